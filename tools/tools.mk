@@ -1,0 +1,15 @@
+# Tool invocations, included by the top-level Makefile
+
+THREADS := 8
+
+# Synthesis: the script reads its inputs from the environment
+SYNTHESIS := gatesyn tools/synth.tcl
+
+# Layout: one stage script a run
+LAYOUT := laypnr -threads $(THREADS) -exit
+
+# Pictures: the layout tool draws none, so the open OpenROAD reads the DEF
+PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
+
+# Versions, for tools/README.rst
+TOOL_VERSIONS := gatesyn --version; laypnr --version; poppy --version; eqcheck --version
