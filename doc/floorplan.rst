@@ -1,0 +1,162 @@
+Floorplan
+=========
+
+The block ``nzara_dil`` is laid out flat on a die of 3300 x 2200 um, a 3:2
+rectangle with a core 10 um inside its edge. The twelve
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros (685.49 x 219.77 um) stand in
+facing pairs, and the channel between the two macros of a pair is sized for
+the logic that serves them. The die is sized for 62% utilization on
+the final layout, counted as standard cells (no fill) plus macros over the
+core area.
+
+Die size
+--------
+
+The die follows from the first synthesis of the full RTL at the slow corner.
+The netlist holds 136,340 cells, 16,688 of them registers, with 1.997 mm2 of
+standard cells. The scan swap replaces each ``sg13g2_dfrbpq_1`` (48.99 um2) by
+``sg13g2_sdfrbpq_1`` (63.50 um2) and each ``sg13g2_dfrbpq_2`` by its scan
+twin, which adds 0.242 mm2. The clock trees, hold cells and repair add 15 to
+20% on top of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+   * - Standard cells from synthesis
+     - 1.997
+   * - Scan flops in place of plain ones
+     - 0.242
+   * - Trees, hold cells and repair (17.5%, within 15 to 20%)
+     - 0.392
+   * - Standard cells on the final layout
+     - 2.631
+   * - Twelve macros (0.1507 mm2 each)
+     - 1.808
+   * - Core at 62% utilization
+     - 7.159
+
+A 3:2 core of 7.159 mm2 measures 3277 x 2185 um. With the 10 um margin that
+gives the die of 3300 x 2200 um, whose core of 3280 x 2180 um becomes
+7.141 mm2 once the rows are cut to the site grid. At 15% and 20% growth the
+final utilization comes out at 61.4% and 62.9%.
+
+Macro places
+------------
+
+The delay-line macros stand in the west as two pairs, D2 over D3 and D0
+over D1, flush with the core's west edge. The swath banks stand in the
+northeast as four pairs in two columns: S6 and S7 over S4 and S5, then S2
+and S3 over S0 and S1, with the top row flush with the core's north edge.
+Every signal pin of the macro lies on Metal2 along its bottom edge in R0, so
+in each pair the upper macro is placed R0 and the lower one MX, and both pin
+edges face the channel between them. Pairs meet back to back with a gap of
+24 um, which is two halos, so no row is left between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Place
+   * - D2, D0 (``g_delay[2]``, ``g_delay[0]``)
+     - R0
+     - west column, upper macro of each pair
+   * - D3, D1 (``g_delay[3]``, ``g_delay[1]``)
+     - MX
+     - west column, lower macro of each pair
+   * - S6, S7, S2, S3 (``g_bank[6]``, ``[7]``, ``[2]``, ``[3]``)
+     - R0
+     - northeast block, upper row of each pair
+   * - S4, S5, S0, S1 (``g_bank[4]``, ``[5]``, ``[0]``, ``[1]``)
+     - MX
+     - northeast block, lower row of each pair
+
+The lower delay pair starts 400 um above the core's south edge, which leaves
+the southwest corner to the clock root, the dividers and the reset
+synchronizers beside ``core_clk``. The bank block ends 170 um short of the
+core's east edge, which leaves the strip for the line readout by the swath
+pins. The middle and the south are left to the spot lanes and the geometry
+unit, which the encoder pins draw south. Each macro has a keep-out halo of 12 um on every side,
+and the rows under it and its halo are cut.
+
+Channel widths
+--------------
+
+Each channel is sized from its content at a density of 65% at most, over
+the rows that remain between the two halos. The content is the synthesized
+area of its logic with scan flops, grown by 17.5%, plus one delay cell of
+about 0.7 ns (``sg13g2_dlygate4sd3_1``, 16.33 um2) for each of the 84 timed
+inputs of a macro (both addresses and enables, write data and write mask).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Content
+     - Area (um2)
+     - Length (um)
+     - Width (um)
+   * - Bank pair
+     - four merge engines (97,068) and their scan flops (16,315), four queue
+       heads (11,047), grown, and 336 delay cells (5,487)
+     - 151,692
+     - 1395
+     - 167 + 24 = 191, taken as 200
+   * - Delay-line pair
+     - half the deinterleaver (43,885) and its scan flops (8,724), grown,
+       and 168 delay cells (2,743)
+     - 64,559
+     - 685
+     - 145 + 24 = 169, taken as 170
+
+A queue head is taken as one of the sixteen entries of its queue. The
+readout strip holds the line readout (99,731 um2 and 21,773 um2 of scan
+flops, grown to 142,767 um2) along the 1303 um of the bank block, which at
+65% needs 168 um and is taken as 170 um. Rows snap the places to 3.78 um,
+so the channels come out at 203.6 um and 173.3 um.
+
+Pins
+----
+
+Pins are placed by script from these groups, and no pin stands on an edge
+stretch that a macro covers. Lane k of ``smp_data`` feeds delay-line SRAM k,
+so ``smp_data[31:0]``, ``smp_slot0`` and ``smp_valid`` enter by the channel
+of D0 and D1, ``smp_data[63:32]`` by the channel of D2 and D3, and the resets
+below D1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+   * - West
+     - ``smp_data[63:0]``, ``smp_slot0``, ``smp_valid``, ``core_rst_n``,
+       ``half_rst_n``, ``quarter_rst_n``
+   * - Southwest corner (south edge, first 80 um)
+     - ``core_clk``, ``scan_clk``
+   * - South
+     - ``enc_angle[31:0]``, ``enc_radius[23:0]``, ``enc_valid``,
+       ``quarter_phase``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+   * - North (west of the bank block)
+     - all ``axi_*`` ports, ``half_phase``
+   * - East
+     - ``swath_data[127:0]``, ``swath_valid``, ``swath_ready``,
+       ``swath_last``, ``swath_window_end``
+
+Layers and grid
+---------------
+
+Signals use Metal1 to Metal5, with routing tracks at 0.48 um in x and
+0.42 um in y on each of them. The grid has Metal1 rails along the rows and
+TopMetal1 straps of 2.2 um at a pitch of 50.4 um, which are the block's
+supply pins. The macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``)
+run upright on Metal4, so Metal5 stripes of 2 um at a pitch of 20 um cross
+each macro and join the straps above. The block has no TopMetal2 shape.
+
+The strap pitch is set by the static drop. With straps every 75.6 um the
+placed design showed 2.1% of drop on VDD in the lanes, where the rails run
+farthest from a strap, before any clock tree and against the limit of 3%.
+At 50.4 um it showed 1.1%.

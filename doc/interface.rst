@@ -1,0 +1,447 @@
+Nzara-DIL interface
+===================
+
+Nzara-DIL takes the interleaved samples of up to sixteen laser spots, delays each spot so that all spots line up, corrects every sample, places it in a cell of a 64 x 32 cell window of the wafer map and keeps a peak and a sum per cell. Closed windows leave as lines on a 128-bit stream. This document gives what is seen at the ports and registers, in enough detail to build a checking model from it. The internal structure is in the specification.
+
+``SPOTS`` is the block's only parameter (16 planned, 8 to 16 accepted). A frame is the set of one sample per spot. It takes ``SLOTS = ceil(SPOTS/4)`` beats of the sample port.
+
+Ports
+-----
+
+Every budgeted port has a register next to its pin. Outputs are driven straight from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - southwest
+     - core clock, 125 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - southwest
+     - scan shift clock, 25 MHz, used only when ``test_mode`` is high
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core domain reset, active low
+   * - ``half_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - half domain reset (registers), active low
+   * - ``quarter_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - quarter domain reset (lanes, geometry), active low
+   * - ``smp_data``
+     - in
+     - 64
+     - core
+     - west
+     - four 16-bit samples, lane ``k`` in bits ``16k+15:16k``
+   * - ``smp_slot0``
+     - in
+     - 1
+     - core
+     - west
+     - marks slot 0 of a frame
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - west
+     - beat valid
+   * - ``enc_angle``
+     - in
+     - 32
+     - quarter
+     - south
+     - scan angle, a full turn is 2\ :sup:`32`
+   * - ``enc_radius``
+     - in
+     - 24
+     - quarter
+     - south
+     - head radius in cells, unsigned, 8 fraction bits
+   * - ``enc_valid``
+     - in
+     - 1
+     - quarter
+     - south
+     - encoder word valid
+   * - ``quarter_phase``
+     - out
+     - 1
+     - core
+     - south
+     - high in each core cycle that ends on a ``quarter_clk`` rising edge
+   * - ``half_phase``
+     - out
+     - 1
+     - core
+     - north
+     - high in each core cycle that ends on a ``half_clk`` rising edge
+   * - ``axi_*``
+     - both
+     -
+     - half
+     - north
+     - AXI4-Lite slave, 12-bit address, 32-bit data (no ``axi_awprot`` or ``axi_arprot``)
+   * - ``swath_data``
+     - out
+     - 128
+     - core
+     - east
+     - four cells per beat
+   * - ``swath_valid``
+     - out
+     - 1
+     - core
+     - east
+     - beat valid
+   * - ``swath_ready``
+     - in
+     - 1
+     - core
+     - east
+     - sink ready
+   * - ``swath_last``
+     - out
+     - 1
+     - core
+     - east
+     - last beat of a line
+   * - ``swath_window_end``
+     - out
+     - 1
+     - core
+     - east
+     - last beat of a window
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - scan
+     - south
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - scan
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan
+     - south
+     - scan chain outputs
+
+The AXI ports are ``axi_awaddr[11:0]``, ``axi_awvalid``, ``axi_awready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr[11:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid`` and ``axi_rready``.
+
+Clocks and phase outputs
+------------------------
+
+``half_clk`` and ``quarter_clk`` are divided from ``core_clk`` on the block and are not ports. Their rising edges coincide with ``core_clk`` rising edges. Logic outside that works on the AXI or encoder ports follows them through ``half_phase`` and ``quarter_phase``. A port on a divided clock is sampled, and changes, only at the ``core_clk`` edge that ends a core cycle in which the matching phase output was high. We call such an edge a half edge or a quarter edge. Every quarter edge is also a half edge.
+
+While the core domain is in reset both divided clocks are stopped low and both phase outputs are low. The dividers stop only at the end of a quarter cycle, so a divided clock never gives a short pulse. The phase outputs announce every divided edge that still comes after ``core_rst_n`` falls, and are low from the core edge at which the dividers stop.
+
+After ``core_rst_n`` rises, the first half edge and the first quarter edge are both the third ``core_clk`` rising edge after the rise (counting the first edge that sees ``core_rst_n`` high, with its setup time met, as the first). From then on half edges come every second core edge and quarter edges every fourth.
+
+Resets
+------
+
+Each reset port is sampled by a two-register synchronizer on the core clock, for assertion as well as release. A domain therefore enters and leaves reset at core clock edges, and every path from a reset register into a running domain is timed. The minimum length of every reset is 16 ``core_clk`` cycles (128 ns). That covers the synchronizer (2 cycles), the wait for the end of a quarter cycle before the dividers stop (up to 4 cycles), and the divider settling described in the specification (8 cycles), with margin.
+
+A domain leaves reset at the second ``core_clk`` edge after its reset port rises. The first transfer that a port of that domain can accept is at its first clock edge after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - What the other domains see
+   * - ``core_rst_n``
+     - the sample port, deinterleaver, serializer, crossbar queues, merge engines, readout, window control, core counters, and the dividers (stopped at the end of a quarter cycle)
+     - ``half_clk`` and ``quarter_clk`` stop low, so the register file and the lanes hold their state. AXI transfers in progress wait and complete after the reset. Lanes keep pending values, which are then discarded during the clear (see Clear after core reset)
+   * - ``half_rst_n``
+     - the register file: every configuration register returns to its reset value and AXI outputs go low
+     - the core domain and the lanes use the reset values of the configuration from the next cycle on
+   * - ``quarter_rst_n``
+     - the lanes, geometry unit and the outside counter
+     - frames handed to the lanes during the reset are lost without being counted, and so are the lanes' pending values. The core domain goes on, and a window closed during or after the reset still drains
+
+No port accepts a transfer while the logic behind it is in reset. The AXI ready and valid outputs are low during a half reset. Sample beats are ignored during a core reset, encoder words during a quarter reset, and ``swath_valid`` is low during a core reset. In test mode (``test_mode`` high) every reset is held inactive inside the block.
+
+Samples
+-------
+
+A beat is taken at a ``core_clk`` edge where ``smp_valid`` is high. A beat with ``smp_slot0`` high is slot 0 of a new frame, and the next ``SLOTS - 1`` beats are slots 1 to ``SLOTS - 1``. Slot ``s``, lane ``k`` carries spot ``4s + k``. Lanes of spots at or above ``SPOTS`` are ignored. Beats may be separated by cycles with ``smp_valid`` low. A frame ends with its last slot. A beat with ``smp_slot0`` low that is not expected (no frame in progress) is ignored and counted in ``FRAME_ERRORS``, and a slot 0 beat that arrives before the previous frame is complete aborts that frame, which is counted in ``FRAME_ERRORS`` and not used.
+
+The block takes at most one frame per quarter cycle. A complete frame is handed to the lanes at the first quarter edge that comes at least three core edges after the edge that took its last beat. A frame that is overtaken by a newer complete frame before it is handed over is lost and counted in ``FRAME_ERRORS``. So a front end that sends one frame every four core cycles (``SLOTS = 4``) never loses one, whatever the alignment of slot 0 to ``quarter_phase``.
+
+Delay lines
+~~~~~~~~~~~
+
+Frames are numbered ``n = 0, 1, 2, ...`` in the order they complete, from the end of a core reset. Spot ``s`` has a delay ``d_s`` (register ``SPOT_DELAY``, 0 to 255 frames). The sample that the lanes receive for spot ``s`` in frame ``n`` is the sample of spot ``s`` from frame ``n - d_s``. It is valid only if ``n >= d_s``. An invalid sample makes no operation of its own and is not counted, and the baseline holds. Like any sample that does not join the pending operation, it sends that operation on.
+
+Encoder and geometry
+--------------------
+
+An encoder word is taken at a quarter edge where ``enc_valid`` is high. The word in use is the last one taken, or zero after a quarter reset. A frame handed to the lanes at quarter edge ``q`` is placed with the encoder word in use at ``q`` (including a word taken at ``q`` itself).
+
+Arithmetic
+----------
+
+All arithmetic below is exact integer arithmetic. ``>>>`` is an arithmetic (flooring) right shift of a signed value. Widths are wide enough that nothing overflows unless saturation is stated.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+From the angle ``a = enc_angle``, the quadrant is ``Q = a[31:30]`` and ``z0 = a[29:12]`` (18 bits, a quarter turn is 2\ :sup:`18`). Start with ``x0 = 39797``, ``y0 = 0``, ``z = z0`` (signed). For ``i = 0`` to ``15``, with ``d = +1`` when ``z >= 0`` and ``-1`` otherwise::
+
+   x' = x - d * (y >>> i)
+   y' = y + d * (x >>> i)
+   z' = z - d * ATAN[i]
+
+where ``ATAN = {131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5}``. The quarter-turn results are ``c0 = x16 >>> 2`` and ``s0 = y16 >>> 2``. The quadrant turns them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``Q``
+     - ``cos``
+     - ``sin``
+   * - 0
+     - ``c0``
+     - ``s0``
+   * - 1
+     - ``-s0``
+     - ``c0``
+   * - 2
+     - ``-c0``
+     - ``-s0``
+   * - 3
+     - ``s0``
+     - ``-c0``
+
+``cos`` and ``sin`` are signed 16-bit values with 14 fraction bits.
+
+Position and cell
+~~~~~~~~~~~~~~~~~
+
+``R = enc_radius`` (unsigned, 8 fraction bits). Spot ``s`` has the head-frame offset ``u_s``, ``v_s`` (registers ``SPOT_OFFSET_U`` and ``SPOT_OFFSET_V``, signed 16-bit, 8 fraction bits). The window origin ``(ox, oy)`` is signed 16-bit, in whole cells. Then::
+
+   hx = (R * cos) >>> 14
+   hy = (R * sin) >>> 14
+   x  = hx + ((u_s * cos - v_s * sin) >>> 14) - ox * 256
+   y  = hy + ((u_s * sin + v_s * cos) >>> 14) - oy * 256
+   wx = x >>> 8
+   wy = y >>> 8
+
+The sample is inside the window when ``0 <= wx <= 63`` and ``0 <= wy <= 31``.
+
+Intensity
+~~~~~~~~~
+
+For a valid sample ``r`` of spot ``s``, with ``dark_s``, ``gain_s`` (unsigned, 12 fraction bits), the spot's baseline ``b_s`` (unsigned 24-bit, 8 fraction bits, zero after a quarter reset) and ``k = BASELINE_SHIFT``::
+
+   dc = max(r - dark_s, 0)
+   g  = min((dc * gain_s) >> 12, 65535)
+   i  = max(g - (b_s >> 8), 0)
+   b_s <= b_s + ((g * 256 - b_s) >>> k)
+
+The baseline is updated after ``i`` is taken, for every valid sample, inside the window or not. The sample's operation has ``peak = i >> 8`` (8 bits) and ``sum = i`` (24 bits).
+
+Combining
+~~~~~~~~~
+
+Each spot keeps one pending operation (tag, ``wx``, ``wy``, ``peak``, ``sum``), so that a spot that stays in one cell sends one operation instead of many. At each quarter edge at which a frame's samples reach this step, a valid in-window sample of the spot whose tag and cell equal the pending one is added to it (``peak`` the larger of the two, ``sum`` added with saturation at 2\ :sup:`24` - 1). Otherwise the pending operation is sent on and the sample, if valid and in the window, becomes pending. A valid sample outside the window sends the pending operation on. When the tag changes (the window is closed), a pending operation of the old tag is sent on even if no frame arrives. Spots send operations in any order. Because peak and sum are commutative, the map does not depend on that order.
+
+Cells and banks
+---------------
+
+A cell word is 32 bits: ``peak`` in bits 31:24 and ``sum`` in bits 23:0. An operation updates its cell with ``peak = max(peak, op.peak)`` and ``sum = min(sum + op.sum, 2^24 - 1)``. A cell can be hit on consecutive core cycles, and every hit is counted.
+
+Each of the eight swath banks holds 256 cells of each of the two buffers. The bank of cell ``(wx, wy)`` is ``wx[2:0]`` XOR a fixed 3 x 3 bit matrix times ``wy[2:0]`` (the bank map is given in the specification, section Banks). Four cells with consecutive ``wx`` from a multiple of four lie in four different banks. An operation that finds its bank's queue full is dropped and counted in ``QUEUE_DROPS``. With the supported scan geometry (specification, section Supported scan geometry) no operation is dropped.
+
+Windows
+-------
+
+One buffer, called the open buffer, takes the samples. After a core reset buffer 0 is open, with origin (0, 0), and every cell of both buffers is zero. The other buffer is idle or being read out.
+
+Close command
+~~~~~~~~~~~~~
+
+Writing 1 to ``COMMAND.CLOSE`` closes the open window. Let ``w`` be the half edge at which that write takes effect (the edge at which ``axi_bvalid`` rises). At core edge ``w + 1`` the command captures ``NEXT_ORIGIN_X`` and ``NEXT_ORIGIN_Y``. If no readout is in progress and none is waiting, the switch happens at the first quarter edge ``q`` at least three core edges after ``w``. Every frame handed to the lanes at ``q`` or later carries the other buffer's tag and the captured origin, and every earlier frame carries the old ones. The closed buffer is read out once every operation of its tag has been merged.
+
+A close that arrives while the other buffer is still being read out, waiting to be read, or between an earlier close and its switch, is held pending. ``STATUS.CLOSE_PENDING`` is then high and ``CLOSES_HELD`` counts it. The open window keeps accumulating. A second close while one is pending is counted too and replaces the pending one's captured origin. The pending switch happens at the first quarter edge at least three core edges after the readout's last beat is accepted at the swath port.
+
+Readout
+~~~~~~~
+
+A closed buffer leaves as 32 lines (``wy = 0`` first) of 16 beats (beat ``b`` carries ``wx = 4b`` to ``4b + 3``, cell ``wx = 4b + j`` in ``swath_data[32j+31:32j]``). ``swath_last`` is high on beat 15 of every line, and ``swath_window_end`` on beat 15 of line 31. A beat is transferred at a core edge where ``swath_valid`` and ``swath_ready`` are both high. ``swath_valid`` stays high, with the beat unchanged, until it is transferred. Every cell is cleared as it is read. A buffer takes at least 512 core cycles to leave. So the shortest window period is 512 core cycles (128 quarter cycles), and at full rate the port carries at most 16 cells per quarter cycle.
+
+Clear after core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the block writes zero to both buffers of every bank, which takes 512 core cycles, with ``STATUS.CLEARING`` high. Frames handed to the lanes meanwhile are not merged, although the lanes still update their baselines with them. Their valid samples are counted in ``CLEAR_DROPS``, and the lanes discard their pending operations. Readout never starts while the clear runs.
+
+Registers
+---------
+
+The register file sits on the half clock behind the AXI4-Lite port. Addresses are byte addresses of 32-bit words. Unused bits read 0. Writes honour ``axi_wstrb`` byte by byte. An address that holds no register reads 0 and ignores writes. Every response is OKAY. Registers of spots at or above ``SPOTS`` read 0 and ignore writes. Counters are 32 bits, saturate at 2\ :sup:`32` - 1, clear only with the reset of the domain that counts, and read as held data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E5A4431
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x00000004
+     - ``BASELINE_SHIFT`` in bits 3:0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000001 after a core reset
+     - bit 0 ``CLEARING``, bit 1 ``READOUT``, bit 2 ``CLOSE_PENDING``, bit 3 ``BUFFER`` (the open buffer), bit 4 ``DRAINING`` (closed, waiting for its operations)
+   * - 0x00C
+     - ``COMMAND``
+     - WO
+     - 0
+     - bit 0 ``CLOSE``. Reads 0
+   * - 0x010
+     - ``NEXT_ORIGIN_X``
+     - RW
+     - 0
+     - bits 15:0, signed whole cells
+   * - 0x014
+     - ``NEXT_ORIGIN_Y``
+     - RW
+     - 0
+     - bits 15:0, signed whole cells
+   * - 0x020
+     - ``QUEUE_DROPS``
+     - RO
+     - 0
+     - operations dropped at a full queue (core)
+   * - 0x024
+     - ``CLEAR_DROPS``
+     - RO
+     - 0
+     - valid samples of frames handed over during the clear (core)
+   * - 0x028
+     - ``OUTSIDE_SAMPLES``
+     - RO
+     - 0
+     - valid samples outside the window (quarter)
+   * - 0x02C
+     - ``CLOSES_HELD``
+     - RO
+     - 0
+     - close commands held pending (core)
+   * - 0x030
+     - ``WINDOWS_DONE``
+     - RO
+     - 0
+     - windows whose last beat has left (core)
+   * - 0x034
+     - ``FRAMES``
+     - RO
+     - 0
+     - frames handed to the lanes (core)
+   * - 0x038
+     - ``FRAME_ERRORS``
+     - RO
+     - 0
+     - unexpected beats, aborted and overtaken frames (core)
+   * - 0x100 + 0x20 s
+     - ``SPOT_DELAY``
+     - RW
+     - 0
+     - bits 7:0, frames
+   * - 0x104 + 0x20 s
+     - ``SPOT_DARK``
+     - RW
+     - 0
+     - bits 15:0, unsigned
+   * - 0x108 + 0x20 s
+     - ``SPOT_GAIN``
+     - RW
+     - 0x00001000
+     - bits 15:0, unsigned, 12 fraction bits
+   * - 0x10C + 0x20 s
+     - ``SPOT_OFFSET_U``
+     - RW
+     - 0
+     - bits 15:0, signed, 8 fraction bits
+   * - 0x110 + 0x20 s
+     - ``SPOT_OFFSET_V``
+     - RW
+     - 0
+     - bits 15:0, signed, 8 fraction bits
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+The slave handles one write and one read at a time. Write address and data may come in either order or together. A write takes effect at the half edge at which the later of the two is accepted, and ``axi_bvalid`` is high from that edge until ``axi_bready`` is seen. ``axi_awready`` and ``axi_wready`` are low from the acceptance of their channel until the response is accepted. A read is answered with the register's value just before the half edge at which ``axi_araddr`` is accepted, and ``axi_rvalid`` is high from that edge until ``axi_rready`` is seen. ``axi_arready`` is low until then.
+
+When a write and a read of the same register are accepted at the same half edge, the read returns the old value.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The same cell hit on consecutive core cycles, or by several spots in one frame
+     - every hit is merged (peak and saturating sum), in any order
+   * - A close during readout
+     - held pending and counted, the open window keeps accumulating, the switch follows the end of readout
+   * - A close during the clear after core reset
+     - switches as usual. The closed buffer is read out after the clear
+   * - AXI write and read of one register at one edge
+     - the read returns the old value
+   * - A configuration write during traffic
+     - frames handed to the lanes at least 24 core cycles (six quarter cycles) before the write's half edge use the old value, frames handed at or after that edge use the new one, and frames in between may use either, field by field (the order is free)
+   * - A ``SPOT_DELAY`` write during traffic
+     - as a configuration write. A frame whose delayed sample would reach back before frame 0 is invalid for that spot
+   * - ``NEXT_ORIGIN_X`` or ``_Y`` written while a close is pending
+     - the pending close keeps the origin captured at its command. A new close captures the new value
+   * - A half reset while windows are open
+     - no window is closed by it. A close whose write took effect before the reset stands
+   * - A reset during a transfer
+     - see Resets. A beat in flight on the swath port when the core reset asserts is lost. An AXI transfer is never accepted twice

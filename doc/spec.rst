@@ -1,0 +1,238 @@
+Nzara-DIL specification
+=======================
+
+Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acquisition ASIC. The front end interleaves the samples of sixteen laser spots, four per core cycle. The block delays every spot so that the leading spots line up with the rest, corrects each sample (dark offset, gain, slow baseline), rotates the spot's fixed offset by the scan angle to find its cell in a window of the wafer map, and keeps an 8-bit peak and a 24-bit sum per cell in double-buffered SRAM banks. Closed windows leave as lines on a 128-bit stream, and the block is configured over AXI4-Lite. It is one flat level, ``nzara_dil``, in IHP SG13G2 with twelve two-port 512 x 32 SRAMs and about 105,000 standard cells.
+
+What is seen at the ports and registers, with every format and the outcome wherever requests meet, is in the interface document. This document gives the structure that produces it, the clocks, resets and memories, and the sizes that follow from the rates.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Clocks and resets
+     - ``clock_reset``
+     - all
+     - root and bypass muxes, 2:1 and 4:1 dividers, reset synchronizers, phase outputs
+   * - Deinterleaver
+     - ``deinterleaver``
+     - core
+     - frames the sample beats, writes and reads the delay lines, hands one frame per quarter cycle to the lanes
+   * - Delay lines
+     - 4 x ``sram_2p_512x32``
+     - core
+     - SRAM ``k`` holds spots ``k``, ``k + 4``, ``k + 8``, ``k + 12``, 256 samples each
+   * - Geometry unit
+     - ``geometry_unit``
+     - quarter
+     - sine and cosine of the scan angle, head position less the window origin, tag and clear flags of each slot
+   * - Spot lanes
+     - 16 x ``spot_lane``
+     - quarter
+     - dark, gain, baseline, rotation of the spot offset, cell, combining
+   * - Serializer
+     - ``lane_serializer``
+     - core
+     - sends the 16 lane operations of a quarter cycle as four streams over four core cycles
+   * - Crossbar
+     - ``bank_crossbar``
+     - core
+     - routes each stream to one of eight bank queues of 16 entries
+   * - Merge engines
+     - 8 x ``merge_engine``
+     - core
+     - read-modify-write of a cell per core cycle, with forwarding
+   * - Swath banks
+     - 8 x ``sram_2p_512x32``
+     - core
+     - two buffers of 256 cells, one cell a word
+   * - Readout
+     - ``line_readout``
+     - core
+     - window control, reads and clears the closed buffer, sends 4 cells per beat
+   * - Registers
+     - ``axi_regs``
+     - half
+     - AXI4-Lite slave, configuration, status and counter reads
+
+Rates
+-----
+
+A frame arrives every quarter cycle (four core cycles) at full rate, so the block takes 16 samples per quarter cycle. Each delay-line SRAM is written once and read once per core cycle, a halfword each. The lanes emit at most one operation each per quarter cycle, which the serializer spreads to four per core cycle. Each bank serves one operation per core cycle, so the mean bank load is at most 0.5 and the rest is left for readout. Combining in the lanes lowers the load further whenever spots dwell in a cell (at a motion of 0.25 cell per frame a spot stays about four frames in a cell).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - port, southwest corner
+     - 8.0 ns
+     - ``func``
+   * - ``half_clk``
+     - divide by 2 of the root
+     - 16.0 ns
+     - ``func``
+   * - ``quarter_clk``
+     - divide by 4 of the root
+     - 32.0 ns
+     - ``func``
+   * - ``scan_clk``
+     - port, test pin
+     - 40.0 ns
+     - ``shift``
+
+The root mux selects ``scan_clk`` when ``test_mode`` is high, else ``core_clk``. Two divider registers on the root clock, ``half_q`` and ``quarter_q``, step through (0, 0), (1, 1), (0, 1), (1, 0) and back to (0, 0), so both rise together every fourth core edge and ``half_q`` also rises halfway. Each divided clock passes a bypass mux that selects the root in test mode. The bypass leg carries a delay cell matched to the divider register's clock-to-output, so that in shift mode the divided trees arrive with the core tree as they do in functional mode. The generated clocks are defined on the bypass mux outputs.
+
+The phase outputs are core registers loaded with the divider's next state, so ``half_phase`` is high exactly in the core cycles that end on a half edge. No data logic reads a clock net. Logic on the core clock that needs the phase uses a copy of the divider state.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``half_clk``, ``quarter_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on every register
+
+Every register is a scan flop (``sg13g2_sdfrbp``). Every clock gate is ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. In test mode the synchronized resets are held inactive and the SRAM wrappers hold ``A_MEN`` and ``B_MEN`` low, so scan shift never writes a memory. Sixteen scan chains are stitched by placement. A chain stays within one clock tree, so no lockup latch is needed, and never ends on a synchronizer's first stage.
+
+Crossings between clocks
+------------------------
+
+The three functional clocks come from one root and their edges coincide, so every crossing is a plain register-to-register path that static timing checks at the tightest edge pair: 8 ns between the core clock and a divided clock, 16 ns between the half and quarter clocks. No path between them is cut and none is a multicycle path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Rule
+   * - half
+     - core, quarter
+     - configuration, ``NEXT_ORIGIN``
+     - held data, changed only by a register write
+   * - half
+     - core
+     - close command
+     - a toggle register. The core detects the change one core cycle later, so no event is lost
+   * - core
+     - half
+     - counters, status
+     - read as held data at the half edge that accepts a read
+   * - quarter
+     - half
+     - outside counter
+     - read as held data
+   * - core
+     - quarter
+     - frame samples and valid mask, tag, origin, clear flag
+     - loaded at least one core cycle before the quarter edge that takes them, and held until that edge
+   * - quarter
+     - core
+     - lane operations
+     - held for the whole quarter cycle. The serializer reads lane ``4p + j`` in the ``p``-th core cycle after the quarter edge
+
+Resets
+------
+
+Each of ``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` passes a two-register synchronizer (``sync_cell``) on the root clock, for assertion and release. The synchronized level clears its domain's registers through their asynchronous reset pins. Since assertion is synchronous too, a domain's registers clear just after a core edge, and the clear-to-output paths into running domains are timed like any other path. In test mode the three synchronized resets are held inactive.
+
+The core reset also stops the dividers, but only at the end of a quarter cycle. The dividers step on while their state is not (0, 0), and hold (0, 0) while the synchronized core reset is active. A divided clock therefore never gives a short pulse (review finding R8). After release both divided clocks rise on the second core edge after the synchronized reset falls, which is the third core edge after the port rises. The divider registers have no reset of their own. Once the core reset has been active for eight core cycles they have already stopped, and only then a registered clear forces them to (0, 0). That clear changes nothing in silicon but gives simulation a known divider state at power-up.
+
+The minimum length of each reset is 16 core cycles (interface document, section Resets).
+
+Memories
+--------
+
+Every macro is ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind ``sram_2p_512x32``. Port A reads and port B writes. The wrapper ties ``A_DLY`` and ``B_DLY`` to 1, holds the BIST inputs inactive, and keeps ``A_MEN`` and ``B_MEN`` low in test mode. The macro has no protection when one address is read and written in the same cycle, so neither user ever does that.
+
+At the slow corner the macro's clock-to-``A_DOUT`` is 6.62 ns against the 8.0 ns period. After 0.25 ns of uncertainty, 5% derate and the capture register's setup (0.3 ns), about 0.5 ns is left, so ``A_DOUT`` always goes straight into a register. Input hold into the macro is 0.9 to 1.0 ns at the slow corner and 0.3 to 0.4 ns at the fast one. The clock tree gives the macros up to 0.3 ns of early clock within the domain skew, and hold repair adds delay cells on the timed macro inputs with both corners loaded (review finding R6).
+
+Delay lines
+~~~~~~~~~~~
+
+Spot ``4g + k`` lives in SRAM ``k``, group ``g``. Its sample of frame ``n`` is halfword ``256 g + (n mod 256)``, so word ``{g, n[7:1]}`` and half ``n[0]`` (upper half for odd ``n``). The write of slot ``g`` uses the byte mask. In the cycle that writes group ``g``, the read port reads group ``(g + 1) mod SLOTS``, so a word is never read in the cycle in which it is written. A delay of zero takes the sample of the current frame directly. A fill counter, cleared by the core reset and saturating at 256, marks a delayed sample valid only when ``n >= d``.
+
+Banks
+~~~~~
+
+A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. The queue model chose::
+
+   bank[2] = wx[2] ^ wy[0]
+   bank[1] = wx[1] ^ wy[2]
+   bank[0] = wx[0] ^ wy[0] ^ wy[1]
+
+The model, its sweep and the results are in the queue model document.
+
+Pipelines
+---------
+
+Lanes and geometry
+~~~~~~~~~~~~~~~~~~
+
+At a quarter edge the lanes take the frame's samples and valid mask, and the geometry unit takes the encoder word together with the window tag, the origin and the clear flag from the core. The geometry unit turns the angle into sine and cosine (16 CORDIC steps, four a quarter cycle) and forms the head position less the origin. Each lane delays its sample, and works out the intensity meanwhile, until the geometry of the same quarter edge is ready. It then rotates its offset, finds the cell and updates its pending operation. The tag and clear flag travel with each slot of the pipeline, whether or not the slot holds a frame, so a tag change reaches the combining step even without traffic.
+
+Serializer, crossbar and queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The serializer registers the sixteen operations at the core edge after each quarter edge and sends four per core cycle. The crossbar writes each stream's operation into the queue of its bank. A queue holds 16 operations and takes up to four in a cycle, in stream order. An operation that does not fit is dropped and counted. Each queue counts its entries of each tag, for the drain check below.
+
+Merge engine
+~~~~~~~~~~~~
+
+Each engine runs one operation per core cycle through four stages. A readout operation enters in a cycle that leaves its queue empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Action
+   * - Issue
+     - queue head (or readout) drives port A address, and its address is compared with the two operations ahead
+   * - Read
+     - SRAM access, ``A_DOUT`` captured in a register beside the macro
+   * - Merge
+     - operand is the newest older result for the same word, else the read data. Peak and sum update, readout writes zero
+   * - Write
+     - port B writes the result
+
+The write of operation ``n`` lands at the edge where operation ``n + 3`` reads, so the Merge stage forwards from the three newest results. The compares are registered one stage early, and the loop that closes in one core cycle is the forwarding select, the 24-bit saturating add and the peak compare. Queue head to bank write is four core cycles, inside the budget of six.
+
+Window control
+~~~~~~~~~~~~~~
+
+A close command switches the tag and origin at a quarter edge (interface document, section Windows). The closed buffer drains before readout starts. The drain is complete when at least 44 core cycles (``DRAIN_CYCLES``) have passed since the switch, which covers the lane pipeline (7 quarter cycles), the combining step and the serializer with a margin of 10 cycles, and no queue entry or merge stage holds an operation of the closed buffer's tag. The fixed wait does not depend on the quarter domain, so a quarter reset cannot block readout (second review, case 5). Readout then issues a read-and-clear operation for each cell, four banks per beat, and sends beats in order.
+
+After a core reset the engines write zero to every word (512 cycles). The clear flag sent with every slot makes the lanes discard their pending operations and suppresses the operations of frames handed over meanwhile. The deinterleaver counts those frames' valid samples.
+
+Supported scan geometry
+-----------------------
+
+The block is specified for spot pitch 1.0 to 1.5 cells and any motion from 0 to 1 cell per frame, at every scan angle. The queue model document gives the model's result for that range.
+
+Floorplan
+---------
+
+The floorplan, macro orientations and channel widths are derived in the floorplan document.
