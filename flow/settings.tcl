@@ -1,0 +1,89 @@
+# Settings of the layout flow, by stage
+
+# Design and kit
+set top nzara_dil
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set dont_use_cells {
+  sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
+  sg13g2_lgcp_1
+}
+set_thread_count 8
+
+# Floorplan
+# Die from the trial synthesis, see the floorplan document
+set die_width 3300.0
+set die_height 2200.0
+set core_margin 10.0
+set site CoreSite
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set macro_halo 12.0
+set delay_channel 170.0
+set bank_channel 200.0
+set pair_gap 24.0
+set delay_column_bottom 400.0
+set bank_column_gap 24.0
+set readout_strip 170.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_corner_length 80.0
+
+# Pins by side
+set pins_west {smp_data* smp_slot0 smp_valid core_rst_n half_rst_n quarter_rst_n}
+# Lane k of smp_data feeds delay-line SRAM k, so each half of the sample
+# word enters by the channel of its pair
+set samples_lower {smp_data 0 31 smp_slot0 smp_valid}
+set samples_upper {smp_data 32 63}
+set pins_reset {core_rst_n half_rst_n quarter_rst_n}
+set pins_southwest {core_clk scan_clk}
+set pins_south {enc_angle* enc_radius* enc_valid quarter_phase test_mode scan_en scan_in* scan_out*}
+set pins_north {axi_* half_phase}
+set pins_east {swath_*}
+
+# Routing layers
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Scan
+set scan_chain_count 16
+set scan_domains {core_clk half_clk quarter_clk}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_flop_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set sync_first_stage {*.stage1_q*}
+set scan_band_height 60.0
+
+# Power grid
+set rail_layer Metal1
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 50.4
+set strap_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# Placement
+# Cells that the RTL places by hand on clock paths (gates, muxes, delays)
+set hand_placed_cells {*.u_cell}
+set place_density 0.65
+set setup_derate_early 0.95
+set setup_derate_late 1.05

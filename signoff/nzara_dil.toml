@@ -1,0 +1,43 @@
+# Nzara-DIL sign-off configuration, the implementation's part
+include = "signoff/nzara_dil.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/nzara_dil.v"
+def = "build/flow/final/nzara_dil.def"
+gds = "build/flow/final/nzara_dil.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the sixteen scan chains are stitched by placement, after synthesis"
+
+# Reset ports
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "half_rst_n", "quarter_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, synchronized on the root clock for assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "half_rst_n", "quarter_rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronized resets are held inactive, so the ports reach no register that shifts"
+
+[power]
+mode = "func"
+workload = "test=workload"
