@@ -1,0 +1,2037 @@
+`timescale 1ns / 1ps
+
+`ifndef NZARA_SPOTS
+`define NZARA_SPOTS 16
+`endif
+
+// Self-checking testbench of nzara_dil. The reference model follows the
+// ports: it takes every beat, encoder word and register write where the
+// interface document says the block takes it, computes the expected map of
+// each window and compares every beat read out.
+module nzara_dil_tb;
+  import nzara_tb_pkg::*;
+
+  localparam int SPOTS = `NZARA_SPOTS;
+  localparam int SLOTS = (SPOTS + 3) / 4;
+  localparam int CLEAR_CYCLES = 512;
+  localparam int CERTAIN_QUARTERS = 16;
+
+  // Ports
+  logic core_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 1;
+  logic half_rst_n = 1;
+  logic quarter_rst_n = 1;
+  logic [63:0] smp_data = '0;
+  logic smp_slot0 = 0;
+  logic smp_valid = 0;
+  logic [31:0] enc_angle = '0;
+  logic [23:0] enc_radius = '0;
+  logic enc_valid = 0;
+  wire quarter_phase;
+  wire half_phase;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_awvalid = 0;
+  wire axi_awready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_wvalid = 0;
+  wire axi_wready;
+  wire [1:0] axi_bresp;
+  wire axi_bvalid;
+  logic axi_bready = 0;
+  logic [11:0] axi_araddr = '0;
+  logic axi_arvalid = 0;
+  wire axi_arready;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire axi_rvalid;
+  logic axi_rready = 0;
+  wire [127:0] swath_data;
+  wire swath_valid;
+  logic swath_ready = 0;
+  wire swath_last;
+  wire swath_window_end;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  nzara_dil dut (.*);
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 8.0;
+  longint timeout_cycles = 60000;
+  bit trace_ops = 0;
+  int trace_spot = -1;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.0;
+    if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
+      timeout_cycles = 60000;
+    trace_ops = $test$plusargs("trace_ops");
+    if (!$value$plusargs("trace_spot=%d", trace_spot))
+      trace_spot = -1;
+  end
+
+  // Clocks
+  initial begin
+    #1;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #20.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // Failure reporting
+  int errors = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("MISMATCH cycle %0d: %s", cycle, text);
+    if (errors == 2000) begin
+      $display("MISMATCH cycle %0d: too many mismatches, run stopped", cycle);
+      finish_run();
+    end
+  endfunction
+
+  // Model state: resets, as seen at core edges
+  int core_low = 0;
+  int core_high = 0;
+  bit core_in_reset = 1;
+  int half_low = 0;
+  int half_high = 0;
+  bit half_in_reset = 1;
+  int quarter_low = 0;
+  int quarter_high = 0;
+  bit quarter_in_reset = 1;
+  bit core_judged = 0;
+  bit half_judged = 0;
+  longint core_release_edge = 0;
+  longint core_fall_edge = 0;
+  longint half_enter_edge = -10;
+
+  // Edge information for the drivers, valid from the negedge after an edge
+  bit edge_half = 0;
+  bit edge_quarter = 0;
+  bit hs_aw = 0;
+  bit hs_w = 0;
+  bit hs_b = 0;
+  bit hs_ar = 0;
+  bit hs_r = 0;
+  bit [31:0] hs_rdata = '0;
+  longint hs_ar_edge = 0;
+  longint hs_aw_edge = 0;
+  longint quarter_count = 0;
+
+  // Frame assembly and delay lines
+  bit assembling = 0;
+  int assembly_slot = 0;
+  int assembly [16];
+  longint waiting_edge [$];
+  int waiting_number [$];
+  int frames_completed = 0;
+  int history [16][256];
+
+  // Encoder word in use
+  bit [31:0] word_angle = '0;
+  longint word_radius = 0;
+  int word_cos = 16384;
+  int word_sin = 0;
+
+  // Configuration: index 0 is in use now, index 1 before the last change
+  int cfg_delay [2][16];
+  int cfg_dark [2][16];
+  int cfg_gain [2][16];
+  int cfg_u [2][16];
+  int cfg_v [2][16];
+  int cfg_shift [2];
+  int cfg_age = 99;
+  int next_origin_x = 0;
+  int next_origin_y = 0;
+
+  // Lanes
+  longint baseline [16];
+  bit pend_valid [16];
+  bit pend_tag [16];
+  int pend_x [16];
+  int pend_y [16];
+  int pend_peak [16];
+  int pend_sum [16];
+  int pend_samples [16];
+
+  // Operations not yet certain to reach a bank
+  window_map fifo_window [$];
+  int fifo_cell [$];
+  int fifo_peak [$];
+  int fifo_sum [$];
+  longint fifo_quarter [$];
+
+  // Windows
+  bit open_tag = 0;
+  int origin_x = 0;
+  int origin_y = 0;
+  window_map open_window [2];
+  window_map readout_queue [$];
+  int window_number = 0;
+  bit busy = 0;
+  bit switch_due = 0;
+  longint switch_earliest = 0;
+  int switch_origin_x = 0;
+  int switch_origin_y = 0;
+  bit close_pending = 0;
+  int pending_origin_x = 0;
+  int pending_origin_y = 0;
+  longint clear_end = 0;
+  longint last_switch_edge = 0;
+  int switches = 0;
+  int readout_beats = 0;
+  longint readout_start_edge = 0;
+  longint longest_switch_to_end = 0;
+  int windows_compared = 0;
+  bit drop_tolerant = 0;
+  int missing_cells = 0;
+  int missing_ops_max = 0;
+  int cells_differ = 0;
+  int cells_missing = 0;
+
+  // Model counters
+  longint m_clear_drops = 0;
+  longint m_outside = 0;
+  longint m_closes_held = 0;
+  longint m_windows_done = 0;
+  longint m_frames = 0;
+  longint m_frame_errors = 0;
+
+  // Throughput measurement
+  bit stat_on = 0;
+  longint stat_inside = 0;
+  longint stat_outside = 0;
+  longint stat_quarters = 0;
+
+  // AXI slave as the model sees it
+  bit slave_aw = 0;
+  bit slave_w = 0;
+  bit [11:0] slave_awaddr = '0;
+  bit [31:0] slave_wdata = '0;
+  bit [3:0] slave_wstrb = '0;
+  bit slave_wait_b = 0;
+  bit slave_wait_r = 0;
+  bit read_known = 0;
+  bit [31:0] read_expected = '0;
+  logic [38:0] axi_out_last = '0;
+  bit axi_out_last_valid = 0;
+  bit last_edge_half = 0;
+  bit last_edge_half_enter = 0;
+
+  // Phase pattern
+  int phase_position = -1;
+
+  // Swath port
+  bit swath_held = 0;
+  logic [130:0] swath_held_beat = '0;
+
+  // Configuration at reset
+  function automatic void config_reset(int index);
+    for (int s = 0; s < 16; s++) begin
+      cfg_delay[index][s] = 0;
+      cfg_dark[index][s] = 0;
+      cfg_gain[index][s] = 'h1000;
+      cfg_u[index][s] = 0;
+      cfg_v[index][s] = 0;
+    end
+    cfg_shift[index] = 4;
+  endfunction
+
+  function automatic void config_keep_old();
+    for (int s = 0; s < 16; s++) begin
+      cfg_delay[1][s] = cfg_delay[0][s];
+      cfg_dark[1][s] = cfg_dark[0][s];
+      cfg_gain[1][s] = cfg_gain[0][s];
+      cfg_u[1][s] = cfg_u[0][s];
+      cfg_v[1][s] = cfg_v[0][s];
+    end
+    cfg_shift[1] = cfg_shift[0];
+  endfunction
+
+  function automatic int sign16(int value);
+    return int'(signed'(16'(value)));
+  endfunction
+
+  initial begin
+    config_reset(0);
+    config_reset(1);
+    for (int s = 0; s < 16; s++) begin
+      assembly[s] = 0;
+      baseline[s] = 0;
+      pend_valid[s] = 0;
+      pend_tag[s] = 0;
+      pend_x[s] = 0;
+      pend_y[s] = 0;
+      pend_peak[s] = 0;
+      pend_sum[s] = 0;
+      pend_samples[s] = 0;
+      for (int n = 0; n < 256; n++)
+        history[s][n] = 0;
+    end
+    open_window[0] = new(0, 0, 0, 0);
+    open_window[1] = new(1, 1, 0, 0);
+    window_number = 2;
+  end
+
+  // Register file model
+  function automatic bit [31:0] register_value(bit [11:0] address, output bit known);
+    int spot;
+    known = 1;
+    if (address >= ADDR_SPOT_BASE && address < ADDR_SPOT_BASE + 16 * SPOT_STRIDE) begin
+      spot = (address - ADDR_SPOT_BASE) / SPOT_STRIDE;
+      if (spot >= SPOTS)
+        return 0;
+      case ((address - ADDR_SPOT_BASE) % SPOT_STRIDE)
+        'h00: return 32'(cfg_delay[0][spot]);
+        'h04: return 32'(cfg_dark[0][spot]);
+        'h08: return 32'(cfg_gain[0][spot]);
+        'h0C: return {16'd0, 16'(cfg_u[0][spot])};
+        'h10: return {16'd0, 16'(cfg_v[0][spot])};
+        default: return 0;
+      endcase
+    end
+    case (address)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CONFIG: return 32'(cfg_shift[0]);
+      ADDR_COMMAND: return 0;
+      ADDR_NEXT_ORIGIN_X: return {16'd0, 16'(next_origin_x)};
+      ADDR_NEXT_ORIGIN_Y: return {16'd0, 16'(next_origin_y)};
+      ADDR_STATUS, ADDR_QUEUE_DROPS, ADDR_CLEAR_DROPS, ADDR_OUTSIDE_SAMPLES, ADDR_CLOSES_HELD,
+      ADDR_WINDOWS_DONE, ADDR_FRAMES, ADDR_FRAME_ERRORS: begin
+        known = 0;
+        return 0;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int apply_strobe(int old_value, bit [31:0] data, bit [3:0] strobe, int width);
+    bit [31:0] word;
+    bit [31:0] mask;
+    word = 32'(old_value);
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        word[8*b +: 8] = data[8*b +: 8];
+    mask = (width >= 32) ? 32'hFFFFFFFF : ((32'd1 << width) - 1);
+    return int'(word & mask);
+  endfunction
+
+  function automatic void register_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    int spot;
+    int value;
+    bit changed;
+    changed = 0;
+    if (address >= ADDR_SPOT_BASE && address < ADDR_SPOT_BASE + 16 * SPOT_STRIDE) begin
+      spot = (address - ADDR_SPOT_BASE) / SPOT_STRIDE;
+      if (spot >= SPOTS)
+        return;
+      config_keep_old();
+      case ((address - ADDR_SPOT_BASE) % SPOT_STRIDE)
+        'h00: begin
+          value = apply_strobe(cfg_delay[0][spot], data, strobe, 8);
+          changed = value != cfg_delay[0][spot];
+          cfg_delay[0][spot] = value;
+        end
+        'h04: begin
+          value = apply_strobe(cfg_dark[0][spot], data, strobe, 16);
+          changed = value != cfg_dark[0][spot];
+          cfg_dark[0][spot] = value;
+        end
+        'h08: begin
+          value = apply_strobe(cfg_gain[0][spot], data, strobe, 16);
+          changed = value != cfg_gain[0][spot];
+          cfg_gain[0][spot] = value;
+        end
+        'h0C: begin
+          value = sign16(apply_strobe(16'(cfg_u[0][spot]), data, strobe, 16));
+          changed = value != cfg_u[0][spot];
+          cfg_u[0][spot] = value;
+        end
+        'h10: begin
+          value = sign16(apply_strobe(16'(cfg_v[0][spot]), data, strobe, 16));
+          changed = value != cfg_v[0][spot];
+          cfg_v[0][spot] = value;
+        end
+        default: ;
+      endcase
+      if (changed)
+        cfg_age = 0;
+      return;
+    end
+    case (address)
+      ADDR_CONFIG: begin
+        config_keep_old();
+        value = apply_strobe(cfg_shift[0], data, strobe, 4);
+        if (value != cfg_shift[0])
+          cfg_age = 0;
+        cfg_shift[0] = value;
+      end
+      ADDR_NEXT_ORIGIN_X: next_origin_x = sign16(apply_strobe(16'(next_origin_x), data, strobe, 16));
+      ADDR_NEXT_ORIGIN_Y: next_origin_y = sign16(apply_strobe(16'(next_origin_y), data, strobe, 16));
+      ADDR_COMMAND:
+        if (strobe[0] && data[0])
+          close_command();
+      default: ;
+    endcase
+  endfunction
+
+  // Window control
+  function automatic void close_command();
+    if (busy || close_pending) begin
+      m_closes_held++;
+      close_pending = 1;
+      pending_origin_x = next_origin_x;
+      pending_origin_y = next_origin_y;
+    end else if (switch_due) begin
+      fail("bench: close issued while a switch is still due");
+    end else begin
+      switch_due = 1;
+      switch_earliest = cycle + 3;
+      switch_origin_x = next_origin_x;
+      switch_origin_y = next_origin_y;
+    end
+  endfunction
+
+  function automatic void send_pending(int spot);
+    int cell_index;
+    window_map target;
+    if (!pend_valid[spot])
+      return;
+    cell_index = pend_y[spot] * WINDOW_WIDTH + pend_x[spot];
+    target = open_window[pend_tag[spot]];
+    if (trace_ops)
+      $display("op cycle %0d window %0d spot %0d cell (%0d, %0d) peak %0d sum %0d samples %0d", cycle, target.number,
+               spot, pend_x[spot], pend_y[spot], pend_peak[spot], pend_sum[spot], pend_samples[spot]);
+    target.add_hi(cell_index, pend_peak[spot], pend_sum[spot], pend_samples[spot]);
+    fifo_window.push_back(target);
+    fifo_cell.push_back(cell_index);
+    fifo_peak.push_back(pend_peak[spot]);
+    fifo_sum.push_back(pend_sum[spot]);
+    fifo_quarter.push_back(quarter_count);
+    pend_valid[spot] = 0;
+  endfunction
+
+  function automatic void commit_certain(longint older_than, window_map only);
+    int keep;
+    keep = 0;
+    if (only == null) begin
+      while (fifo_window.size() > 0 && fifo_quarter[0] <= older_than) begin
+        fifo_window[0].add_lo(fifo_cell[0], fifo_peak[0], fifo_sum[0]);
+        void'(fifo_window.pop_front());
+        void'(fifo_cell.pop_front());
+        void'(fifo_peak.pop_front());
+        void'(fifo_sum.pop_front());
+        void'(fifo_quarter.pop_front());
+      end
+      return;
+    end
+    while (fifo_window.size() > keep) begin
+      if (fifo_window[keep] == only) begin
+        fifo_window[keep].add_lo(fifo_cell[keep], fifo_peak[keep], fifo_sum[keep]);
+        fifo_window.delete(keep);
+        fifo_cell.delete(keep);
+        fifo_peak.delete(keep);
+        fifo_sum.delete(keep);
+        fifo_quarter.delete(keep);
+      end else begin
+        keep++;
+      end
+    end
+  endfunction
+
+  function automatic void do_switch();
+    window_map closed;
+    for (int s = 0; s < SPOTS; s++)
+      if (pend_valid[s] && pend_tag[s] == open_tag)
+        send_pending(s);
+    closed = open_window[open_tag];
+    readout_queue.push_back(closed);
+    open_tag = ~open_tag;
+    origin_x = switch_origin_x;
+    origin_y = switch_origin_y;
+    open_window[open_tag] = new(window_number, open_tag, origin_x, origin_y);
+    open_window[open_tag].lossy = drop_tolerant;
+    window_number++;
+    busy = 1;
+    switch_due = 0;
+    last_switch_edge = cycle;
+    switches++;
+  endfunction
+
+  // One spot of a frame under one configuration
+  function automatic void spot_result(int index, int spot, int number, output bit valid, output int value,
+                                      output longint new_baseline, output int cell_x, output int cell_y);
+    int delay;
+    int sample;
+    delay = cfg_delay[index][spot];
+    valid = number >= delay;
+    sample = history[spot][(number - delay) & 255];
+    new_baseline = baseline[spot];
+    value = intensity(sample, cfg_dark[index][spot], cfg_gain[index][spot], cfg_shift[index], new_baseline);
+    place(word_radius, word_cos, word_sin, cfg_u[index][spot], cfg_v[index][spot], origin_x, origin_y,
+          cell_x, cell_y);
+  endfunction
+
+  function automatic void hand_over(int number, bit clearing, bit lost);
+    bit valid;
+    int value;
+    longint new_baseline;
+    int cell_x;
+    int cell_y;
+    bit valid_old;
+    int value_old;
+    longint baseline_old;
+    int cell_x_old;
+    int cell_y_old;
+    bit in_window;
+    m_frames++;
+    if (clearing)
+      for (int s = 0; s < SPOTS; s++)
+        pend_valid[s] = 0;
+    for (int s = 0; s < SPOTS; s++) begin
+      spot_result(0, s, number, valid, value, new_baseline, cell_x, cell_y);
+      if (cfg_age < 4) begin
+        spot_result(1, s, number, valid_old, value_old, baseline_old, cell_x_old, cell_y_old);
+        if (valid != valid_old || (valid && (value != value_old || new_baseline != baseline_old
+            || inside_window(cell_x, cell_y) != inside_window(cell_x_old, cell_y_old)
+            || (value != 0 && (cell_x != cell_x_old || cell_y != cell_y_old)))))
+          fail($sformatf("bench: frame %0d spot %0d handed over while a configuration change settles", number, s));
+      end
+      if (s == trace_spot)
+        $display("frame %0d cycle %0d spot %0d valid %0d sample %0d value %0d baseline %0d cell (%0d, %0d) tag %0d clear %0d lost %0d angle %h radius %0d",
+                 number, cycle, s, valid, history[s][(number - cfg_delay[0][s]) & 255], value, new_baseline, cell_x,
+                 cell_y, open_tag, clearing, lost, word_angle, word_radius);
+      if (!valid || lost)
+        continue;
+      baseline[s] = new_baseline;
+      in_window = inside_window(cell_x, cell_y);
+      if (clearing) begin
+        m_clear_drops++;
+        if (!in_window)
+          fail("bench: a sample outside the window during the clear");
+        continue;
+      end
+      if (stat_on) begin
+        if (in_window)
+          stat_inside++;
+        else
+          stat_outside++;
+      end
+      if (!in_window) begin
+        m_outside++;
+        send_pending(s);
+        continue;
+      end
+      if (pend_valid[s] && pend_tag[s] == open_tag && pend_x[s] == cell_x && pend_y[s] == cell_y) begin
+        if (value >> 8 > pend_peak[s])
+          pend_peak[s] = value >> 8;
+        pend_sum[s] = int'((longint'(pend_sum[s]) + value > SUM_MAX) ? SUM_MAX : longint'(pend_sum[s]) + value);
+        pend_samples[s]++;
+      end else begin
+        send_pending(s);
+        pend_valid[s] = 1;
+        pend_tag[s] = open_tag;
+        pend_x[s] = cell_x;
+        pend_y[s] = cell_y;
+        pend_peak[s] = value >> 8;
+        pend_sum[s] = value;
+        pend_samples[s] = 1;
+      end
+    end
+  endfunction
+
+  // Sample port
+  function automatic void frame_complete();
+    int number;
+    number = frames_completed;
+    frames_completed++;
+    for (int s = 0; s < SPOTS; s++)
+      history[s][number & 255] = assembly[s];
+    waiting_edge.push_back(cycle);
+    waiting_number.push_back(number);
+  endfunction
+
+  // Of the frames due at a quarter edge the newest is handed over and the
+  // older ones are overtaken
+  function automatic bit frame_due(output int number);
+    bit found;
+    found = 0;
+    while (waiting_edge.size() > 0 && cycle - waiting_edge[0] >= 3) begin
+      if (found)
+        m_frame_errors++;
+      found = 1;
+      number = waiting_number.pop_front();
+      void'(waiting_edge.pop_front());
+    end
+    return found;
+  endfunction
+
+  function automatic void take_beat(bit slot0, bit [63:0] data);
+    if (slot0) begin
+      if (assembling)
+        m_frame_errors++;
+      assembling = 1;
+      assembly_slot = 0;
+    end else if (!assembling) begin
+      m_frame_errors++;
+      return;
+    end
+    for (int k = 0; k < 4; k++)
+      if (4 * assembly_slot + k < SPOTS)
+        assembly[4 * assembly_slot + k] = int'(data[16*k +: 16]);
+    assembly_slot++;
+    if (assembly_slot == SLOTS) begin
+      assembling = 0;
+      frame_complete();
+    end
+  endfunction
+
+  // Readout
+  function automatic void compare_beat(logic [127:0] data, logic last, logic window_end);
+    window_map expected;
+    int line;
+    int beat;
+    int cell_index;
+    bit [31:0] seen;
+    bit [31:0] high;
+    bit [31:0] low;
+    if (readout_queue.size() == 0) begin
+      fail($sformatf("a swath beat with no closed window (data %h)", data));
+      return;
+    end
+    expected = readout_queue[0];
+    if (readout_beats == 0) begin
+      commit_certain(-1, expected);
+      readout_start_edge = cycle;
+      if (cycle < clear_end)
+        fail("readout started while the clear runs");
+    end
+    line = readout_beats / 16;
+    beat = readout_beats % 16;
+    if (last !== (beat == 15) || window_end !== (line == 31 && beat == 15))
+      fail($sformatf("window %0d line %0d beat %0d: swath_last %b swath_window_end %b", expected.number,
+                     line, beat, last, window_end));
+    for (int j = 0; j < 4; j++) begin
+      cell_index = line * WINDOW_WIDTH + 4 * beat + j;
+      seen = data[32*j +: 32];
+      high = expected.hi[cell_index];
+      low = expected.lo[cell_index];
+      if ($isunknown(data[32*j +: 32])) begin
+        fail($sformatf("window %0d cell_index (%0d, %0d) is unknown", expected.number, 4 * beat + j, line));
+      end else if (expected.bounded) begin
+        if (seen[31:24] > high[31:24] || seen[23:0] > high[23:0] || seen[31:24] < low[31:24]
+            || seen[23:0] < low[23:0])
+          fail($sformatf("window %0d cell_index (%0d, %0d): %h outside %h to %h", expected.number, 4 * beat + j,
+                         line, seen, low, high));
+      end else if (expected.lossy) begin
+        if (seen != high) begin
+          missing_cells++;
+          missing_ops_max += expected.ops[cell_index];
+          if (seen[31:24] > high[31:24] || seen[23:0] > high[23:0] || (expected.ops[cell_index] == 1 && seen != 0))
+            fail($sformatf("window %0d cell_index (%0d, %0d): %h is no subset of %0d operations giving %h",
+                           expected.number, 4 * beat + j, line, seen, expected.ops[cell_index], high));
+        end
+      end else if (seen != high) begin
+        cells_differ++;
+        if (seen == 0)
+          cells_missing++;
+        fail($sformatf("window %0d (tag %0d, origin %0d %0d) cell_index (%0d, %0d): got %h expected %h (%0d ops)",
+                       expected.number, expected.tag, expected.origin_x, expected.origin_y, 4 * beat + j,
+                       line, seen, high, expected.ops[cell_index]));
+      end
+    end
+    readout_beats++;
+    if (readout_beats == 512) begin
+      if (cells_differ != 0)
+        $display("MISMATCH cycle %0d: window %0d: %0d of %0d cells differ, %0d of them read zero", cycle,
+                 expected.number, cells_differ, CELLS, cells_missing);
+      cells_differ = 0;
+      cells_missing = 0;
+      void'(readout_queue.pop_front());
+      readout_beats = 0;
+      windows_compared++;
+      m_windows_done++;
+      busy = 0;
+      if (cycle - last_switch_edge > longest_switch_to_end)
+        longest_switch_to_end = cycle - last_switch_edge;
+      if (close_pending) begin
+        close_pending = 0;
+        switch_due = 1;
+        switch_earliest = cycle + 3;
+        switch_origin_x = pending_origin_x;
+        switch_origin_y = pending_origin_y;
+      end
+    end
+  endfunction
+
+  // Resets of the model's domains
+  function automatic void core_reset_model();
+    assembling = 0;
+    waiting_edge.delete();
+    waiting_number.delete();
+    frames_completed = 0;
+    m_clear_drops = 0;
+    m_closes_held = 0;
+    m_windows_done = 0;
+    m_frames = 0;
+    m_frame_errors = 0;
+    open_tag = 0;
+    origin_x = 0;
+    origin_y = 0;
+    busy = 0;
+    switch_due = 0;
+    close_pending = 0;
+    readout_queue.delete();
+    readout_beats = 0;
+    for (int s = 0; s < 16; s++)
+      pend_valid[s] = 0;
+    fifo_window.delete();
+    fifo_cell.delete();
+    fifo_peak.delete();
+    fifo_sum.delete();
+    fifo_quarter.delete();
+    open_window[0] = new(window_number, 0, 0, 0);
+    open_window[1] = new(window_number + 1, 1, 0, 0);
+    open_window[0].lossy = drop_tolerant;
+    open_window[1].lossy = drop_tolerant;
+    window_number += 2;
+    swath_held = 0;
+  endfunction
+
+  function automatic void quarter_reset_model();
+    for (int s = 0; s < 16; s++) begin
+      baseline[s] = 0;
+      pend_valid[s] = 0;
+    end
+    foreach (fifo_window[i])
+      fifo_window[i].bounded = 1;
+    fifo_window.delete();
+    fifo_cell.delete();
+    fifo_peak.delete();
+    fifo_sum.delete();
+    fifo_quarter.delete();
+    word_angle = 0;
+    word_radius = 0;
+    sine_cosine(0, word_cos, word_sin);
+    m_outside = 0;
+  endfunction
+
+  function automatic void half_reset_model();
+    config_keep_old();
+    config_reset(0);
+    cfg_age = 0;
+    next_origin_x = 0;
+    next_origin_y = 0;
+    slave_aw = 0;
+    slave_w = 0;
+    slave_wait_b = 0;
+    slave_wait_r = 0;
+  endfunction
+
+  // Phase outputs: the pattern of a quarter cycle is quarter and half edge,
+  // idle, half edge, idle; the dividers may stop only where a quarter edge
+  // would come, and restart with both at the third edge after release
+  function automatic void check_phases(logic half_seen, logic quarter_seen);
+    int position;
+    if (!core_judged)
+      return;
+    if ($isunknown({half_seen, quarter_seen})) begin
+      fail("phase output unknown");
+      return;
+    end
+    if (quarter_seen && !half_seen)
+      fail("quarter_phase high without half_phase");
+    if (phase_position < 0) begin
+      if (half_seen || quarter_seen) begin
+        if (!(half_seen && quarter_seen))
+          fail("divided clocks restart with a half edge alone");
+        if (core_low > 0 || core_high != 3)
+          fail($sformatf("divided clocks restart at core edge %0d after release, not the third", core_high));
+        phase_position = 0;
+      end else if (core_high == 3) begin
+        fail("no divided edge at the third core edge after release");
+      end
+      return;
+    end
+    position = phase_position + 1;
+    case (position)
+      1, 3: if (half_seen || quarter_seen)
+        fail($sformatf("short divided cycle: phase high %0d core cycles after a quarter edge", position));
+      2: if (!half_seen || quarter_seen)
+        fail("half edge missing in the middle of a quarter cycle");
+      default: ;
+    endcase
+    if (position == 4) begin
+      if (half_seen && quarter_seen) begin
+        position = 0;
+      end else if (!half_seen && !quarter_seen) begin
+        if (core_low < 3 || core_low > 6)
+          fail($sformatf("dividers stop %0d core edges after core_rst_n fell", core_low));
+        position = -1;
+      end else begin
+        fail("half edge without quarter edge at the end of a quarter cycle");
+      end
+    end
+    if (position > 0 && quarter_seen)
+      position = 0;
+    else if (position > 0 && position != 2 && half_seen)
+      position = 2;
+    phase_position = position;
+    if (phase_position >= 0 && core_low > 6)
+      fail("dividers still run six core edges into a core reset");
+  endfunction
+
+  // AXI slave as seen at a half edge, before the edge acts
+  function automatic void half_edge_axi();
+    bit known;
+    if (slave_wait_b !== axi_bvalid)
+      fail($sformatf("axi_bvalid %b, a write response %s pending", axi_bvalid, slave_wait_b ? "is" : "is not"));
+    if (slave_wait_r !== axi_rvalid)
+      fail($sformatf("axi_rvalid %b, a read response %s pending", axi_rvalid, slave_wait_r ? "is" : "is not"));
+    if ((slave_aw || slave_wait_b) && axi_awready)
+      fail("axi_awready high before the write response is accepted");
+    if ((slave_w || slave_wait_b) && axi_wready)
+      fail("axi_wready high before the write response is accepted");
+    if (slave_wait_r && axi_arready)
+      fail("axi_arready high before the read response is accepted");
+    hs_b = axi_bvalid && axi_bready;
+    hs_r = axi_rvalid && axi_rready;
+    hs_aw = axi_awvalid && axi_awready;
+    hs_w = axi_wvalid && axi_wready;
+    hs_ar = axi_arvalid && axi_arready;
+    if (hs_b) begin
+      slave_wait_b = 0;
+      if (axi_bresp !== 2'b00)
+        fail($sformatf("axi_bresp %b", axi_bresp));
+    end
+    if (hs_r) begin
+      slave_wait_r = 0;
+      hs_rdata = axi_rdata;
+      if (axi_rresp !== 2'b00)
+        fail($sformatf("axi_rresp %b", axi_rresp));
+      if (read_known && axi_rdata !== read_expected)
+        fail($sformatf("read returned %h, expected %h", axi_rdata, read_expected));
+    end
+    if (hs_ar) begin
+      read_expected = register_value(axi_araddr, known);
+      read_known = known;
+      slave_wait_r = 1;
+      hs_ar_edge = cycle;
+    end
+    if (hs_aw) begin
+      slave_aw = 1;
+      slave_awaddr = axi_awaddr;
+      hs_aw_edge = cycle;
+    end
+    if (hs_w) begin
+      slave_w = 1;
+      slave_wdata = axi_wdata;
+      slave_wstrb = axi_wstrb;
+    end
+    if (slave_aw && slave_w) begin
+      slave_aw = 0;
+      slave_w = 0;
+      slave_wait_b = 1;
+      register_write(slave_awaddr, slave_wdata, slave_wstrb);
+    end
+  endfunction
+
+  // AXI outputs change only at announced half edges or when the half reset acts
+  function automatic void check_axi_outputs();
+    logic [38:0] now;
+    now = {axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready, axi_rdata, axi_rresp, axi_rvalid};
+    if (half_judged && axi_out_last_valid && now !== axi_out_last && !last_edge_half && !last_edge_half_enter)
+      fail($sformatf("AXI outputs changed at a core edge that was no announced half edge (%h to %h)",
+                     axi_out_last, now));
+    if (half_judged && half_in_reset && now !== '0)
+      fail($sformatf("AXI outputs %h during the half reset", now));
+    axi_out_last = now;
+    axi_out_last_valid = half_judged;
+  endfunction
+
+  function automatic void check_swath();
+    logic [130:0] beat;
+    beat = {swath_data, swath_last, swath_window_end, swath_valid};
+    if (!core_judged)
+      return;
+    if (core_in_reset) begin
+      if (swath_valid !== 1'b0)
+        fail("swath_valid high during the core reset");
+      swath_held = 0;
+      return;
+    end
+    if ($isunknown(swath_valid))
+      fail("swath_valid unknown");
+    if (swath_held && beat !== swath_held_beat)
+      fail("swath beat changed or withdrawn before it was accepted");
+    swath_held = swath_valid && !swath_ready;
+    swath_held_beat = beat;
+  endfunction
+
+  // Everything the block takes at a core edge, in the order it acts
+  always @(posedge core_clk) begin
+    bit half_edge;
+    bit quarter_edge;
+    bit core_run;
+    bit half_run;
+    bit quarter_run;
+    bit core_enter;
+    bit core_leave;
+    bit half_enter;
+    bit quarter_enter;
+    bit [31:0] angle;
+    longint radius;
+    int number;
+
+    cycle++;
+    half_edge = (half_phase === 1'b1);
+    quarter_edge = (quarter_phase === 1'b1);
+
+    // Reset synchronizers as the model sees them
+    if (core_rst_n) begin
+      core_high++;
+      core_low = 0;
+    end else begin
+      core_low++;
+      core_high = 0;
+    end
+    if (half_rst_n) begin
+      half_high++;
+      half_low = 0;
+    end else begin
+      half_low++;
+      half_high = 0;
+    end
+    if (quarter_rst_n) begin
+      quarter_high++;
+      quarter_low = 0;
+    end else begin
+      quarter_low++;
+      quarter_high = 0;
+    end
+    core_run = !core_in_reset;
+    half_run = !half_in_reset;
+    quarter_run = !quarter_in_reset;
+    core_enter = core_low == 2;
+    core_leave = core_high == 2 && core_in_reset;
+    half_enter = half_low == 2;
+    quarter_enter = quarter_low == 2;
+
+    check_phases(half_phase, quarter_phase);
+    check_axi_outputs();
+    check_swath();
+
+    if (quarter_edge)
+      quarter_count++;
+
+    // Sample beats
+    if (core_run && smp_valid)
+      take_beat(smp_slot0, smp_data);
+
+    // Quarter edge: switch, encoder word, frame hand-over
+    if (quarter_edge) begin
+      if (cfg_age < 99)
+        cfg_age++;
+      commit_certain(quarter_count - CERTAIN_QUARTERS, null);
+      if (core_run && switch_due && cycle >= switch_earliest)
+        do_switch();
+      if (quarter_run && enc_valid) begin
+        angle = enc_angle;
+        radius = longint'(enc_radius);
+        if (angle != word_angle)
+          sine_cosine(angle, word_cos, word_sin);
+        word_angle = angle;
+        word_radius = radius;
+      end
+      if (stat_on)
+        stat_quarters++;
+      if (core_run && frame_due(number)) begin
+        if (cycle >= core_release_edge + 440 && cycle < core_release_edge + 600)
+          fail("bench: a frame handed over at the end of the clear");
+        hand_over(number, cycle < clear_end, !quarter_run || quarter_enter);
+      end
+    end
+
+    // Swath port
+    if (core_run && swath_valid === 1'b1 && swath_ready)
+      compare_beat(swath_data, swath_last, swath_window_end);
+
+    // Register file
+    hs_aw = 0;
+    hs_w = 0;
+    hs_b = 0;
+    hs_ar = 0;
+    hs_r = 0;
+    if (half_edge && half_run && half_judged)
+      half_edge_axi();
+    edge_half = half_edge;
+    edge_quarter = quarter_edge;
+    last_edge_half = half_edge;
+    last_edge_half_enter = half_enter;
+
+    // Domains entering and leaving reset act after the edge
+    if (core_enter) begin
+      core_in_reset = 1;
+      core_fall_edge = cycle;
+      core_reset_model();
+    end
+    if (core_leave) begin
+      core_in_reset = 0;
+      core_release_edge = cycle;
+      clear_end = cycle + CLEAR_CYCLES;
+    end
+    if (core_low >= 16)
+      core_judged = 1;
+    if (half_enter) begin
+      half_in_reset = 1;
+      half_enter_edge = cycle;
+      half_reset_model();
+    end
+    if (half_high == 2)
+      half_in_reset = 0;
+    if (half_low >= 2)
+      half_judged = 1;
+    if (quarter_enter) begin
+      quarter_in_reset = 1;
+      quarter_reset_model();
+    end
+    if (quarter_high == 2)
+      quarter_in_reset = 0;
+
+    if (cycle > timeout_cycles) begin
+      fail("watchdog: the run did not finish");
+      finish_run();
+    end
+  end
+
+  // Drivers
+  // Sample stream: one frame per frame_period core cycles, slots in its
+  // first cycles, spots of the frame made by make_sample
+  bit traffic_on = 0;
+  bit traffic_running = 0;
+  int frame_period = 4;
+  int period_position = 0;
+  int driver_slot = 0;
+  int driver_frame = 0;
+  int frame_samples [16];
+  int sample_style = 0;
+  int sample_level = 2000;
+  bit garbage_beats = 0;
+  longint garbage_until = 0;
+  longint traffic_from = 0;
+  bit manual_beats = 0;
+
+  function automatic int make_sample(int spot, int frame);
+    case (sample_style)
+      0: begin
+        if ($urandom_range(0, 99) < 3)
+          return $urandom_range(3000, 60000);
+        return 500 + spot * 20 + $urandom_range(0, 300);
+      end
+      1: return sample_level + spot * 37 + $urandom_range(0, 255);
+      2: return 0;
+      default: return $urandom_range(0, 65535);
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit [63:0] data;
+    if (manual_beats) begin
+    end else if (garbage_beats && cycle < garbage_until) begin
+      smp_valid = $urandom_range(0, 3) != 0;
+      smp_slot0 = $urandom_range(0, 2) == 0;
+      smp_data = {$urandom, $urandom};
+    end else if (traffic_running || (traffic_on && period_position == 0 && cycle >= traffic_from)) begin
+      traffic_running = 1;
+      if (period_position == 0 && driver_slot == 0)
+        for (int s = 0; s < 16; s++)
+          frame_samples[s] = make_sample(s, driver_frame);
+      if (driver_slot < SLOTS && period_position == driver_slot) begin
+        for (int k = 0; k < 4; k++)
+          data[16*k +: 16] = (4 * driver_slot + k < SPOTS) ? 16'(frame_samples[4 * driver_slot + k]) : 16'($urandom);
+        smp_valid = 1;
+        smp_slot0 = driver_slot == 0;
+        smp_data = data;
+        driver_slot++;
+      end else begin
+        smp_valid = 0;
+        smp_slot0 = 0;
+      end
+      period_position++;
+      if (period_position >= frame_period) begin
+        period_position = 0;
+        driver_slot = 0;
+        driver_frame++;
+        if (!traffic_on)
+          traffic_running = 0;
+      end
+    end else begin
+      smp_valid = 0;
+      smp_slot0 = 0;
+    end
+  end
+
+  // Encoder: a new word after every quarter edge, from the head trajectory
+  bit encoder_on = 0;
+  int trajectory_index = 0;
+  real head_angle_deg = 0.0;
+  real head_angle_rate = 0.0;
+  real head_radius = 1000.0;
+  real head_radius_rate = 0.0;
+  real head_radius_swing = 0.0;
+  int swing_quarters = 1;
+
+  function automatic real trajectory_angle(int index);
+    return head_angle_deg + head_angle_rate * index;
+  endfunction
+
+  function automatic real trajectory_radius(int index);
+    return head_radius + head_radius_rate * index + (((index / swing_quarters) % 2) ? head_radius_swing : 0.0);
+  endfunction
+
+  always @(negedge core_clk) begin
+    real turns;
+    longint word;
+    if (edge_quarter && encoder_on) begin
+      turns = trajectory_angle(trajectory_index) / 360.0;
+      turns = turns - $floor(turns);
+      word = longint'(turns * 4294967296.0);
+      enc_angle = 32'(word);
+      enc_radius = 24'(longint'(trajectory_radius(trajectory_index) * 256.0));
+      enc_valid = 1;
+      trajectory_index++;
+    end
+  end
+
+  // Swath sink: 0 always ready, 1 random, 2 held low
+  int ready_mode = 0;
+  int ready_percent = 80;
+
+  always @(negedge core_clk) begin
+    case (ready_mode)
+      0: swath_ready = 1;
+      1: swath_ready = $urandom_range(0, 99) < ready_percent;
+      default: swath_ready = 0;
+    endcase
+  end
+
+  // AXI master: changes its outputs only after an announced half edge
+  task automatic half_slot();
+    do
+      @(negedge core_clk);
+    while (!edge_half);
+  endtask
+
+  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    bit address_done;
+    bit data_done;
+    address_done = 0;
+    data_done = 0;
+    half_slot();
+    axi_awaddr = address;
+    axi_awvalid = 1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_wvalid = 1;
+    axi_bready = 1;
+    forever begin
+      half_slot();
+      if (hs_aw)
+        axi_awvalid = 0;
+      if (hs_w)
+        axi_wvalid = 0;
+      if (hs_b) begin
+        axi_bready = 0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data);
+    half_slot();
+    axi_araddr = address;
+    axi_arvalid = 1;
+    axi_rready = 1;
+    forever begin
+      half_slot();
+      if (hs_ar)
+        axi_arvalid = 0;
+      if (hs_r) begin
+        axi_rready = 0;
+        data = hs_rdata;
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_register(bit [11:0] address, longint expected, string name);
+    bit [31:0] data;
+    axi_read(address, data);
+    if (data !== 32'(expected))
+      fail($sformatf("%s reads %0d (%h), expected %0d", name, data, data, expected));
+  endtask
+
+  // Every spot register read back against the model
+  task automatic check_spot_registers();
+    bit [31:0] data;
+    for (int s = 0; s < 16; s++)
+      for (int r = 0; r < 5; r++)
+        axi_read(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s + 4 * r), data);
+  endtask
+
+  // Test helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic pulse_resets(bit core, bit half, bit quarter, int length);
+    @(negedge core_clk);
+    if (core)
+      core_rst_n = 0;
+    if (half)
+      half_rst_n = 0;
+    if (quarter)
+      quarter_rst_n = 0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1;
+    half_rst_n = 1;
+    quarter_rst_n = 1;
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    while (traffic_running)
+      @(negedge core_clk);
+  endtask
+
+  task automatic set_spot(int spot, int delay, int dark, int gain, int offset_u, int offset_v);
+    if (cfg_delay[0][spot] != delay)
+      axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * spot), 32'(delay));
+    if (cfg_dark[0][spot] != dark)
+      axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * spot) + 12'h4, 32'(dark));
+    if (cfg_gain[0][spot] != gain)
+      axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * spot) + 12'h8, 32'(gain));
+    if (cfg_u[0][spot] != offset_u)
+      axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * spot) + 12'hC, 32'(16'(offset_u)));
+    if (cfg_v[0][spot] != offset_v)
+      axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * spot) + 12'h10, 32'(16'(offset_v)));
+  endtask
+
+  // Spots in a line across the motion, as the front end places them
+  task automatic spot_line(real pitch, bit realistic);
+    int delay;
+    int dark;
+    int gain;
+    int lead;
+    for (int s = 0; s < SPOTS; s++) begin
+      delay = 0;
+      dark = 0;
+      gain = 'h1000;
+      lead = 0;
+      if (realistic) begin
+        delay = (s % 4) * 8;
+        dark = 200 + 10 * s;
+        gain = 'h0E00 + 'h40 * s;
+        lead = -(s % 4) * 2 * 256;
+      end
+      set_spot(s, delay, dark, gain, lead, int'((s - (SPOTS - 1) / 2.0) * pitch * 256.0));
+    end
+  endtask
+
+  // Window origin that centres the spots at a given trajectory index
+  task automatic centre_origin(int index, output int x, output int y);
+    real angle;
+    real radius;
+    real sum_x;
+    real sum_y;
+    real u;
+    real v;
+    angle = trajectory_angle(index) * 3.14159265358979 / 180.0;
+    radius = trajectory_radius(index);
+    sum_x = 0.0;
+    sum_y = 0.0;
+    for (int s = 0; s < SPOTS; s++) begin
+      u = cfg_u[0][s] / 256.0;
+      v = cfg_v[0][s] / 256.0;
+      sum_x += (radius + u) * $cos(angle) - v * $sin(angle);
+      sum_y += (radius + u) * $sin(angle) + v * $cos(angle);
+    end
+    x = int'($floor(sum_x / SPOTS)) - WINDOW_WIDTH / 2;
+    y = int'($floor(sum_y / SPOTS)) - WINDOW_HEIGHT / 2;
+  endtask
+
+  task automatic close_window(int x, int y);
+    if (next_origin_x != x)
+      axi_write(ADDR_NEXT_ORIGIN_X, 32'(16'(x)));
+    if (next_origin_y != y)
+      axi_write(ADDR_NEXT_ORIGIN_Y, 32'(16'(y)));
+    axi_write(ADDR_COMMAND, 1);
+  endtask
+
+  // Close when it cannot meet the end of a readout, centred ahead on the head
+  task automatic close_following(int ahead_quarters);
+    int x;
+    int y;
+    while (switch_due || (busy && readout_beats >= 470 - 2 * 16))
+      @(negedge core_clk);
+    centre_origin(trajectory_index + ahead_quarters, x, y);
+    close_window(x, y);
+  endtask
+
+  task automatic wait_switched();
+    while (switch_due)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_readouts();
+    longint start;
+    start = cycle;
+    while (switch_due || busy || close_pending || readout_queue.size() != 0) begin
+      @(negedge core_clk);
+      if (cycle - start > 20000) begin
+        fail("readout did not finish within 20000 core cycles");
+        break;
+      end
+    end
+  endtask
+
+  // Close the open window, read it out, and compare every counter
+  task automatic settle_and_check(longint queue_drops);
+    stop_traffic();
+    wait_cycles(120);
+    wait_readouts();
+    close_window(origin_x, origin_y);
+    wait_readouts();
+    wait_cycles(40);
+    check_counters(queue_drops);
+  endtask
+
+  task automatic check_counters(longint queue_drops);
+    if (queue_drops >= 0)
+      expect_register(ADDR_QUEUE_DROPS, queue_drops, "QUEUE_DROPS");
+    expect_register(ADDR_CLEAR_DROPS, m_clear_drops, "CLEAR_DROPS");
+    expect_register(ADDR_OUTSIDE_SAMPLES, m_outside, "OUTSIDE_SAMPLES");
+    expect_register(ADDR_CLOSES_HELD, m_closes_held, "CLOSES_HELD");
+    expect_register(ADDR_WINDOWS_DONE, m_windows_done, "WINDOWS_DONE");
+    expect_register(ADDR_FRAMES, m_frames, "FRAMES");
+    expect_register(ADDR_FRAME_ERRORS, m_frame_errors, "FRAME_ERRORS");
+  endtask
+
+  function automatic bit [31:0] status_expected(bit clearing);
+    return {27'd0, 1'b0, open_tag, close_pending, busy, clearing};
+  endfunction
+
+  task automatic check_status_idle();
+    expect_register(ADDR_STATUS, status_expected(0), "STATUS");
+  endtask
+
+  task automatic read_counter(bit [11:0] address, output longint value);
+    bit [31:0] data;
+    axi_read(address, data);
+    value = data;
+  endtask
+
+  // Reset of all domains at power-up. The ports start high for a few cycles
+  // so that every synchronizer output falls once; a register with a non-zero
+  // reset value is otherwise never cleared in a two-state simulator.
+  task automatic power_up();
+    wait_cycles(4);
+    core_rst_n = 0;
+    half_rst_n = 0;
+    quarter_rst_n = 0;
+    wait_cycles(20);
+    core_rst_n = 1;
+    half_rst_n = 1;
+    quarter_rst_n = 1;
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_clear_done();
+    while (cycle < core_release_edge + 600)
+      @(negedge core_clk);
+  endtask
+
+  function automatic void start_measure();
+    stat_on = 1;
+    stat_inside = 0;
+    stat_outside = 0;
+    stat_quarters = 0;
+  endfunction
+
+  function automatic real samples_per_quarter();
+    if (stat_quarters == 0)
+      return 0.0;
+    return real'(stat_inside + stat_outside) / real'(stat_quarters);
+  endfunction
+
+  // Workload: rotating head, spots along the radius, windows follow the head
+  task automatic run_workload();
+    longint drops;
+    real figure;
+    power_up();
+    wait_clear_done();
+    axi_write(ADDR_CONFIG, 6);
+    head_angle_deg = 10.0;
+    head_radius = 2000.0;
+    head_angle_rate = 0.25 / 2000.0 * 180.0 / 3.14159265358979;
+    head_radius_rate = 0.0;
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, (s % 4) * 8, 200 + 10 * s, 'h0E00 + 'h40 * s,
+               int'((s - (SPOTS - 1) / 2.0) * 1.4 * 256.0), (s % 4) * 2 * 256);
+    ready_mode = 1;
+    ready_percent = 90;
+    sample_style = 0;
+    encoder_on = 1;
+    wait_cycles(8);
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(4 * 40);
+    start_measure();
+    for (int w = 0; w < 5; w++) begin
+      wait_cycles(640);
+      close_following(80);
+    end
+    stat_on = 0;
+    figure = samples_per_quarter();
+    $display("FIGURE samples_per_quarter %0.2f", figure);
+    if (figure != real'(SPOTS))
+      fail($sformatf("samples_per_quarter %0.2f, expected %0d", figure, SPOTS));
+    settle_and_check(0);
+    $display("workload: %0d windows compared, longest switch to window end %0d core cycles", windows_compared,
+             longest_switch_to_end);
+  endtask
+
+  // Fixed scan angle, spots in a line at that angle, moving across it
+  task automatic scan_case(real angle_deg, real pitch, real motion, int windows, int period, bit tolerant,
+                           output real figure);
+    int x;
+    int y;
+    stop_traffic();
+    drop_tolerant = tolerant;
+    spot_line(pitch, 0);
+    head_angle_deg = angle_deg - 90.0;
+    head_angle_rate = 0.0;
+    head_radius = 1000.0;
+    head_radius_rate = motion;
+    trajectory_index = 0;
+    wait_cycles(40);
+    close_following(period / 8);
+    wait_switched();
+    open_window[open_tag].lossy = tolerant;
+    start_traffic();
+    wait_cycles(12);
+    start_measure();
+    for (int w = 0; w < windows; w++) begin
+      wait_cycles(period);
+      close_following(period / 8);
+    end
+    stat_on = 0;
+    figure = samples_per_quarter();
+  endtask
+
+  task automatic run_scan_set(bit slow_set);
+    real figure;
+    longint drops_before;
+    longint drops_after;
+    power_up();
+    wait_clear_done();
+    axi_write(ADDR_CONFIG, 15);
+    sample_style = 1;
+    sample_level = 3000;
+    ready_mode = 0;
+    encoder_on = 1;
+    if (!slow_set) begin
+      for (int a = 0; a < 2; a++)
+        for (int p = 0; p < 2; p++)
+          for (int m = 0; m < 2; m++) begin
+            read_counter(ADDR_QUEUE_DROPS, drops_before);
+            scan_case(a ? 225.0 : 45.0, p ? 1.414 : 1.40, m ? 0.5 : 0.25, 1, 640, 0, figure);
+            stop_traffic();
+            wait_cycles(100);
+            wait_readouts();
+            read_counter(ADDR_QUEUE_DROPS, drops_after);
+            $display("scan angle %0d pitch %0.3f motion %0.2f: samples_per_quarter %0.2f, QUEUE_DROPS %0d",
+                     a ? 225 : 45, p ? 1.414 : 1.40, m ? 0.5 : 0.25, figure, drops_after - drops_before);
+            if (figure != real'(SPOTS))
+              fail($sformatf("samples_per_quarter %0.2f, expected %0d", figure, SPOTS));
+            if (drops_after != drops_before)
+              fail("operations dropped in_window the supported scan geometry");
+          end
+      settle_and_check(0);
+    end else begin
+      // Below the supported motion: drops must show in the counter
+      for (int m = 0; m < 2; m++) begin
+        missing_cells = 0;
+        missing_ops_max = 0;
+        read_counter(ADDR_QUEUE_DROPS, drops_before);
+        scan_case(45.0, 1.414, m ? 0.05 : 0.0, 1, 640, 1, figure);
+        stop_traffic();
+        wait_cycles(100);
+        wait_readouts();
+        close_window(origin_x, origin_y);
+        wait_readouts();
+        read_counter(ADDR_QUEUE_DROPS, drops_after);
+        $display("scan angle 45 pitch 1.414 motion %0.2f: QUEUE_DROPS %0d, cells short %0d (at most %0d ops)",
+                 m ? 0.05 : 0.0, drops_after - drops_before, missing_cells, missing_ops_max);
+        if (drops_after - drops_before < missing_cells || drops_after - drops_before > missing_ops_max)
+          fail("QUEUE_DROPS does not account for what is missing from the map");
+      end
+      drop_tolerant = 0;
+      // Readout active at 90 degrees and pitch 1.0: every buffer leaves within the period
+      longest_switch_to_end = 0;
+      read_counter(ADDR_QUEUE_DROPS, drops_before);
+      scan_case(90.0, 1.0, 0.25, 3, 700, 0, figure);
+      stop_traffic();
+      wait_cycles(100);
+      wait_readouts();
+      read_counter(ADDR_QUEUE_DROPS, drops_after);
+      $display("scan angle 90 pitch 1.0 motion 0.25: longest switch to window end %0d core cycles, CLOSES_HELD %0d",
+               longest_switch_to_end, m_closes_held);
+      if (longest_switch_to_end > 700)
+        fail("a buffer did not leave within the window period of 700 core cycles");
+      if (m_closes_held != 0)
+        fail("a close was held at a window period of 700 core cycles");
+      if (drops_after != drops_before)
+        fail("operations dropped at 90 degrees");
+      settle_and_check(-1);
+    end
+  endtask
+
+  // R2: a close held pending behind a stalled readout
+  task automatic run_held_close();
+    int x;
+    int y;
+    bit [31:0] status;
+    power_up();
+    wait_clear_done();
+    sample_style = 1;
+    sample_level = 2500;
+    axi_write(ADDR_CONFIG, 10);
+    spot_line(1.2, 1);
+    head_angle_deg = 30.0;
+    head_radius = 1500.0;
+    head_radius_rate = 0.25;
+    encoder_on = 1;
+    ready_mode = 0;
+    wait_cycles(8);
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_readouts();
+    wait_cycles(100);
+    ready_mode = 2;
+    close_following(60);
+    wait_switched();
+    wait_cycles(300);
+    centre_origin(trajectory_index + 100, x, y);
+    close_window(x, y);
+    if (!close_pending)
+      fail("bench: the second close was not held");
+    expect_register(ADDR_CLOSES_HELD, m_closes_held, "CLOSES_HELD");
+    if (m_closes_held != 1)
+      fail("bench: one close held expected at this point");
+    axi_read(ADDR_STATUS, status);
+    if (status[2] !== 1'b1 || status[3] !== open_tag || status[1] !== 1'b1 || status[0] !== 1'b0
+        || status[4] !== 1'b0)
+      fail($sformatf("STATUS %h while a close is pending behind a stalled readout", status));
+    // The pending close keeps its origin when NEXT_ORIGIN changes
+    axi_write(ADDR_NEXT_ORIGIN_X, 32'(16'(x + 5)));
+    axi_write(ADDR_NEXT_ORIGIN_Y, 32'(16'(y - 3)));
+    wait_cycles(1000 - 300 - 60);
+    ready_mode = 1;
+    ready_percent = 70;
+    wait_switched();
+    wait_cycles(200);
+    wait_readouts();
+    // A second close while one is pending replaces its origin
+    ready_mode = 2;
+    close_following(40);
+    wait_switched();
+    wait_cycles(100);
+    centre_origin(trajectory_index + 60, x, y);
+    close_window(x + 7, y);
+    close_window(x, y);
+    expect_register(ADDR_CLOSES_HELD, m_closes_held, "CLOSES_HELD");
+    wait_cycles(300);
+    ready_mode = 0;
+    wait_readouts();
+    settle_and_check(0);
+  endtask
+
+  // R3: random start, close during the clear, core reset mid-window
+  task automatic run_core_reset();
+    bit [31:0] status;
+    bit [31:0] data;
+    power_up();
+    axi_read(ADDR_STATUS, status);
+    if (status !== 32'h1)
+      fail($sformatf("STATUS %h in the clear after reset", status));
+    // A close during the clear switches; its buffer leaves after the clear
+    close_window(0, 0);
+    wait_switched();
+    axi_write(ADDR_CONFIG, 5);
+    spot_line(1.3, 1);
+    head_angle_deg = 200.0;
+    head_radius = 800.0;
+    head_radius_rate = 0.3;
+    sample_style = 0;
+    ready_mode = 1;
+    ready_percent = 85;
+    encoder_on = 1;
+    wait_readouts();
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(500);
+    close_following(60);
+    wait_switched();
+    wait_cycles(300);
+    // Core reset at its minimum length in mid-window, mid-traffic and mid-readout
+    stop_traffic();
+    wait_cycles(10);
+    core_rst_n = 0;
+    wait_cycles(3);
+    garbage_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    garbage_beats = 1;
+    while (phase_position >= 0)
+      @(negedge core_clk);
+    // A read waiting for the first half edge after the reset
+    axi_araddr = ADDR_STATUS;
+    axi_arvalid = 1;
+    axi_rready = 1;
+    while (core_low < 16)
+      @(negedge core_clk);
+    core_rst_n = 1;
+    // The first beat is taken at the third edge after release
+    garbage_until = cycle + 2;
+    traffic_from = cycle + 2;
+    head_angle_deg = 30.0;
+    head_radius = 30.0;
+    head_radius_rate = 0.25;
+    trajectory_index = 0;
+    start_traffic();
+    forever begin
+      half_slot();
+      if (hs_ar)
+        axi_arvalid = 0;
+      if (hs_r) begin
+        axi_rready = 0;
+        data = hs_rdata;
+        break;
+      end
+    end
+    if (hs_ar_edge != core_release_edge + 1)
+      $display("note: read after the core reset accepted %0d edges after release", hs_ar_edge - core_release_edge + 2);
+    if (data !== 32'h1)
+      fail($sformatf("STATUS %h read at the first half edge after the core reset", data));
+    axi_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS %h early in the clear", status));
+    while (cycle < core_release_edge + 200)
+      @(negedge core_clk);
+    stop_traffic();
+    garbage_beats = 0;
+    while (cycle < core_release_edge + 700)
+      @(negedge core_clk);
+    axi_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS %h after the clear", status));
+    expect_register(ADDR_CLEAR_DROPS, m_clear_drops, "CLEAR_DROPS");
+    if (m_clear_drops == 0)
+      fail("bench: no samples during the clear");
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(600);
+    close_following(60);
+    settle_and_check(0);
+  endtask
+
+  // Half reset alone in mid-traffic
+  task automatic run_half_reset();
+    bit [31:0] data;
+    int x;
+    int y;
+    power_up();
+    wait_clear_done();
+    axi_write(ADDR_CONFIG, 7);
+    spot_line(1.1, 1);
+    head_angle_deg = 300.0;
+    head_radius = 1200.0;
+    head_radius_rate = 0.25;
+    sample_style = 0;
+    ready_mode = 1;
+    encoder_on = 1;
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(300);
+    centre_origin(trajectory_index, x, y);
+    axi_write(ADDR_NEXT_ORIGIN_X, 32'(16'(x)));
+    axi_write(ADDR_NEXT_ORIGIN_Y, 32'(16'(y)));
+    stop_traffic();
+    wait_cycles(12);
+    half_rst_n = 0;
+    wait_cycles(4);
+    // A read held through the reset, taken at the first half edge after it
+    half_slot();
+    axi_araddr = ADDR_CONFIG;
+    axi_arvalid = 1;
+    axi_rready = 1;
+    while (half_low < 16)
+      @(negedge core_clk);
+    half_rst_n = 1;
+    forever begin
+      half_slot();
+      if (hs_ar)
+        axi_arvalid = 0;
+      if (hs_r) begin
+        axi_rready = 0;
+        data = hs_rdata;
+        break;
+      end
+    end
+    if (data !== 32'h4)
+      fail($sformatf("CONFIG %h after the half reset", data));
+    wait_cycles(24);
+    start_traffic();
+    for (int s = 0; s < SPOTS; s++) begin
+      expect_register(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s), 0, "SPOT_DELAY");
+      expect_register(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s) + 4, 0, "SPOT_DARK");
+      expect_register(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s) + 8, 'h1000, "SPOT_GAIN");
+      expect_register(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s) + 12, 0, "SPOT_OFFSET_U");
+      expect_register(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s) + 16, 0, "SPOT_OFFSET_V");
+    end
+    expect_register(ADDR_NEXT_ORIGIN_X, 0, "NEXT_ORIGIN_X");
+    expect_register(ADDR_NEXT_ORIGIN_Y, 0, "NEXT_ORIGIN_Y");
+    wait_cycles(200);
+    close_following(60);
+    wait_cycles(700);
+    settle_and_check(0);
+  endtask
+
+  // Quarter reset alone, with frames of the closed window still in the lanes
+  task automatic run_quarter_reset();
+    int switched;
+    power_up();
+    wait_clear_done();
+    axi_write(ADDR_CONFIG, 8);
+    spot_line(1.25, 1);
+    head_angle_deg = 135.0;
+    head_radius = 900.0;
+    head_radius_rate = 0.25;
+    sample_style = 0;
+    ready_mode = 0;
+    encoder_on = 1;
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(500);
+    close_following(60);
+    switched = switches;
+    stop_traffic();
+    while (switches == switched)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    quarter_rst_n = 0;
+    wait_cycles(16);
+    quarter_rst_n = 1;
+    wait_cycles(40);
+    start_traffic();
+    wait_readouts();
+    wait_cycles(300);
+    close_following(60);
+    settle_and_check(0);
+  endtask
+
+  // R8: resets together, core reset at each phase, resets during AXI transfers
+  task automatic run_resets();
+    bit [31:0] data;
+    power_up();
+    wait_clear_done();
+    axi_write(ADDR_CONFIG, 9);
+    spot_line(1.2, 0);
+    head_angle_deg = 10.0;
+    head_radius = 700.0;
+    head_radius_rate = 0.25;
+    sample_style = 1;
+    ready_mode = 1;
+    encoder_on = 1;
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(300);
+    // All three together at minimum length
+    stop_traffic();
+    pulse_resets(1, 1, 1, 16);
+    wait_clear_done();
+    // Core reset asserted at each core phase of a quarter cycle
+    for (int phase = 0; phase < 4; phase++) begin
+      do
+        @(negedge core_clk);
+      while (!edge_quarter);
+      repeat (phase)
+        @(negedge core_clk);
+      #(period_ns / 4.0);
+      core_rst_n = 0;
+      repeat (16)
+        @(negedge core_clk);
+      core_rst_n = 1;
+      wait_cycles(30);
+    end
+    // Core reset in each core cycle of a write and of a read
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        axi_write(ADDR_CONFIG, 32'(offset + 1));
+        begin
+          half_slot();
+          repeat (offset)
+            @(negedge core_clk);
+          #(period_ns / 8.0 * (offset % 4 + 1));
+          core_rst_n = 0;
+          repeat (16)
+            @(negedge core_clk);
+          core_rst_n = 1;
+        end
+      join
+      expect_register(ADDR_CONFIG, offset + 1, "CONFIG");
+      fork
+        axi_read(ADDR_ID, data);
+        begin
+          half_slot();
+          repeat (offset)
+            @(negedge core_clk);
+          #(period_ns / 8.0 * (offset % 4 + 1));
+          core_rst_n = 0;
+          repeat (16)
+            @(negedge core_clk);
+          core_rst_n = 1;
+        end
+      join
+      if (data !== ID_VALUE)
+        fail($sformatf("ID read across a core reset returned %h", data));
+    end
+    wait_clear_done();
+    axi_write(ADDR_CONFIG, 9);
+    spot_line(1.2, 1);
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(700);
+    close_following(60);
+    settle_and_check(0);
+  endtask
+
+  // R9 and the cases where requests meet
+  task automatic run_collisions();
+    bit [31:0] data;
+    bit [31:0] other;
+    longint drops_before;
+    longint drops_after;
+    int base_x;
+    int row;
+    int overload_ops;
+    power_up();
+    wait_clear_done();
+    // Register file
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    axi_write(ADDR_ID, 0);
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    axi_write(12'h03C, 32'hFFFFFFFF);
+    expect_register(12'h03C, 0, "unused address");
+    axi_write(12'h0FC, 32'hFFFFFFFF);
+    expect_register(12'h0FC, 0, "unused address");
+    axi_write(ADDR_COMMAND, 0);
+    expect_register(ADDR_COMMAND, 0, "COMMAND");
+    axi_write(ADDR_FRAMES, 32'h1234);
+    expect_register(ADDR_FRAMES, 0, "FRAMES");
+    axi_write(ADDR_CONFIG, 32'hFFFFFFF3);
+    expect_register(ADDR_CONFIG, 3, "CONFIG");
+    axi_write(ADDR_SPOT_BASE + 12'h8, 32'hA5A5_1234, 4'b0010);
+    expect_register(ADDR_SPOT_BASE + 12'h8, 'h1200, "SPOT_GAIN");
+    axi_write(ADDR_SPOT_BASE + 12'h0, 32'h0000_01FF);
+    expect_register(ADDR_SPOT_BASE + 12'h0, 'hFF, "SPOT_DELAY");
+    axi_write(ADDR_SPOT_BASE + 12'hC, 32'hFFFF_8001);
+    expect_register(ADDR_SPOT_BASE + 12'hC, 'h8001, "SPOT_OFFSET_U");
+    axi_write(ADDR_SPOT_BASE + 12'h0, 0);
+    axi_write(ADDR_SPOT_BASE + 12'hC, 0);
+    axi_write(ADDR_SPOT_BASE + 12'h8, 'h1000);
+    axi_write(ADDR_SPOT_BASE + 16 * SPOT_STRIDE, 32'h55);
+    expect_register(ADDR_SPOT_BASE + 16 * SPOT_STRIDE, 0, "past the last spot");
+    for (int s = SPOTS; s < 16; s++) begin
+      axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s) + 4, 32'h77);
+      expect_register(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s) + 4, 0, "SPOT_DARK of an absent spot");
+    end
+    // Write and read of one register at the same half edge
+    axi_write(ADDR_SPOT_BASE + 12'h4, 100);
+    fork
+      axi_write(ADDR_SPOT_BASE + 12'h4, 200);
+      axi_read(ADDR_SPOT_BASE + 12'h4, data);
+    join
+    if (hs_ar_edge != hs_aw_edge)
+      fail("bench: the write and the read were not accepted at one half edge");
+    if (data !== 100)
+      fail($sformatf("read at the write's edge returned %0d, expected the old 100", data));
+    expect_register(ADDR_SPOT_BASE + 12'h4, 200, "SPOT_DARK");
+    axi_write(ADDR_SPOT_BASE + 12'h4, 0);
+    axi_write(ADDR_CONFIG, 15);
+
+    // Frame errors: an unexpected beat and an aborted frame
+    manual_beats = 1;
+    @(negedge core_clk);
+    smp_valid = 1;
+    smp_slot0 = 0;
+    smp_data = 64'h1;
+    @(negedge core_clk);
+    smp_slot0 = 1;
+    @(negedge core_clk);
+    smp_slot0 = 0;
+    @(negedge core_clk);
+    smp_valid = 0;
+    manual_beats = 0;
+    wait_cycles(20);
+
+    // Several spots in one cell_index, hit on consecutive core cycles
+    for (int s = 0; s < SPOTS; s++) begin
+      row = (s % 4 < 2) ? 0 : 1;
+      set_spot(s, 0, 0, 'h1000, (4 * row + 20 * (s / 8) + 2) * 256 + 128, (3 * row + 5 * (s / 8) + 2) * 256 + 128);
+    end
+    check_spot_registers();
+    head_angle_deg = 0.0;
+    head_angle_rate = 0.0;
+    head_radius = 10.0;
+    head_radius_rate = 0.0;
+    head_radius_swing = 1.0;
+    swing_quarters = 2;
+    trajectory_index = 0;
+    sample_style = 1;
+    sample_level = 40000;
+    frame_period = 8;
+    ready_mode = 0;
+    encoder_on = 1;
+    close_window(0, 0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(8 * 60);
+    stop_traffic();
+    wait_cycles(100);
+    frame_period = 4;
+    head_radius_swing = 0.0;
+
+    // Configuration writes during traffic, with the frames in between held back
+    start_traffic();
+    wait_cycles(80);
+    stop_traffic();
+    axi_write(ADDR_SPOT_BASE + 12'h8, 'h1800);
+    axi_write(ADDR_SPOT_BASE + 12'h4 + 12'(SPOT_STRIDE), 'd900);
+    axi_write(ADDR_CONFIG, 3);
+    axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * 2), 5);
+    wait_cycles(4 * 6);
+    start_traffic();
+    wait_cycles(120);
+    stop_traffic();
+    wait_cycles(100);
+    close_window(0, 0);
+    wait_readouts();
+
+    // One bank overloaded, each operation in a cell_index of its own
+    axi_write(ADDR_CONFIG, 15);
+    for (int s = 0; s < SPOTS; s++) begin
+      row = s;
+      base_x = (row & 1) * 4 + ((row >> 2) & 1) * 2 + ((row & 1) ^ ((row >> 1) & 1));
+      set_spot(s, 0, 0, 'h1000, base_x * 256 + 128, row * 256 + 128);
+    end
+    head_radius = 0.0;
+    head_radius_rate = 8.0;
+    sample_level = 30000;
+    drop_tolerant = 1;
+    missing_cells = 0;
+    missing_ops_max = 0;
+    read_counter(ADDR_QUEUE_DROPS, drops_before);
+    trajectory_index = 0;
+    wait_cycles(12);
+    close_window(0, 0);
+    wait_switched();
+    trajectory_index = 0;
+    start_traffic();
+    wait_cycles(4 * 10);
+    stop_traffic();
+    wait_cycles(200);
+    overload_ops = open_window[open_tag].total_ops;
+    close_window(0, 0);
+    wait_readouts();
+    drop_tolerant = 0;
+    read_counter(ADDR_QUEUE_DROPS, drops_after);
+    $display("bank overload: %0d operations, QUEUE_DROPS %0d, cells missing %0d", overload_ops,
+             drops_after - drops_before, missing_cells);
+    if (overload_ops < 64)
+      fail("bench: the overload sent too few operations");
+    if (missing_ops_max != missing_cells)
+      fail("bench: overload cells were hit more than once");
+    if (drops_after - drops_before != missing_cells)
+      fail("QUEUE_DROPS differs from the operations missing from the map");
+    if (drops_after == drops_before)
+      fail("no operation dropped when one bank takes four per core cycle");
+    wait_cycles(50);
+    check_counters(drops_after);
+  endtask
+
+  // End of run
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("model: frames completed %0d, handed over %0d, quarter edges %0d, outside %0d", frames_completed, m_frames, quarter_count, m_outside);
+    $display("run %s seed %0d: %0d windows compared, %0d core cycles, %0d mismatches", test_name, seed,
+             windows_compared, cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  initial begin
+    #2;
+    void'($urandom(seed));
+    case (test_name)
+      "workload": run_workload();
+      "scan": run_scan_set(0);
+      "scan_slow": run_scan_set(1);
+      "held_close": run_held_close();
+      "core_reset": run_core_reset();
+      "half_reset": run_half_reset();
+      "quarter_reset": run_quarter_reset();
+      "resets": run_resets();
+      "collisions": run_collisions();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
