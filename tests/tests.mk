@@ -1,0 +1,211 @@
+# Own simulation checks, included by the top-level Makefile
+
+TEST_DIR := build/tests
+TEST_CHECKPOINT := build/flow/place/place.odb
+TEST_CHAINS := build/flow/place/scan_chains.txt
+TEST_ORDER := build/flow/place/scan_order.txt
+TEST_NETLIST := $(TEST_DIR)/netlist/nzara_dil.v
+GATE_MODELS := tests/gate_models.f
+KIT_PRIMITIVES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SPOTS_VARIANTS := 8 10 13 16
+
+.PHONY: tests netlist scan-shift scan-shift-bad four-state four-state-bad \
+        divider-phase divider-phase-bad sim-spots sim-spots-bad
+
+tests: scan-shift scan-shift-bad four-state four-state-bad \
+       divider-phase divider-phase-bad sim-spots sim-spots-bad
+
+# A run passes when it exits 0 and prints its pass line.
+# $(call run_check,NAME,LOG,COMMAND,PASS_LINE)
+define run_check
+	@mkdir -p $(dir $(strip $(2)))
+	@echo "$(strip $(1)): running, log in $(strip $(2))"; \
+	start=$$(date +%s); \
+	( $(3) ) > $(2) 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && grep -qx '$(strip $(4))' $(2); then \
+	  echo "$(strip $(1)): passed in $$seconds s"; \
+	else \
+	  echo "$(strip $(1)): failed, exit $$status, $$seconds s"; \
+	  tail -15 $(2); \
+	  exit 1; \
+	fi
+endef
+
+# A run on a faulty input passes when it fails with the expected line.
+# $(call expect_failure,NAME,LOG,COMMAND,FAILURE_PATTERN)
+define expect_failure
+	@mkdir -p $(dir $(strip $(2)))
+	@echo "$(strip $(1)): running on a faulty input, log in $(strip $(2))"; \
+	( $(3) ) > $(2) 2>&1; \
+	status=$$?; \
+	grep -E '$(strip $(4))' $(2) | head -3; \
+	if [ $$status -ne 0 ] && grep -qE '$(strip $(4))' $(2); then \
+	  echo "$(strip $(1)): the check failed on the faulty input, exit $$status"; \
+	else \
+	  echo "$(strip $(1)): the check did not fail on the faulty input, exit $$status"; \
+	  exit 1; \
+	fi
+endef
+
+# ---------------------------------------------------------------------------
+# Netlist of a layout checkpoint
+# ---------------------------------------------------------------------------
+
+# Written on every call, as the checkpoint can be given on the command line
+netlist:
+	@test -f $(TEST_CHECKPOINT) || { echo "netlist: no checkpoint $(TEST_CHECKPOINT)"; exit 1; }
+	@mkdir -p $(TEST_DIR)/netlist
+	@env CHECKPOINT=$(TEST_CHECKPOINT) NETLIST=$(TEST_NETLIST) \
+	  $(NETLIST_WRITER) scripts/write_netlist.tcl > $(TEST_DIR)/netlist/write_netlist.log 2>&1 \
+	  || { echo "netlist: failed"; tail -5 $(TEST_DIR)/netlist/write_netlist.log; exit 1; }
+	@echo "netlist: $(TEST_NETLIST) from $(TEST_CHECKPOINT)"
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------------------
+
+scan-shift: netlist
+	@test -f $(TEST_CHAINS) || { echo "scan-shift: no chain summary $(TEST_CHAINS)"; exit 1; }
+	$(call run_check,scan-shift,$(TEST_DIR)/scan_shift/run.log,\
+	  $(call simulate,$(GATE_MODELS),$(TEST_NETLIST) tests/scan_shift_tb.sv,scan_shift_tb,+chains=$(TEST_CHAINS)),\
+	  SCAN SHIFT PASS)
+
+# Swaps the scan inputs of the two flops named first and second. The file is
+# read twice: first for their scan input pins, then to write the copy.
+define swap_scan_inputs
+$$1 ~ /^(sg13g2_|RM_)/ { instance = $$2; sub(/^\\/, "", instance) }
+NR == FNR {
+  if ((instance == first || instance == second) && match($$0, /\.SCD\([^)]*\)/))
+    pin[instance] = substr($$0, RSTART, RLENGTH)
+  next
+}
+(instance == first || instance == second) && match($$0, /\.SCD\([^)]*\)/) {
+  $$0 = substr($$0, 1, RSTART - 1) pin[instance == first ? second : first] substr($$0, RSTART + RLENGTH)
+}
+{ print }
+endef
+export swap_scan_inputs
+
+# The 100th and 103rd flops of chain 5 swap their scan inputs, which cuts
+# three flops out of the chain into a loop of their own.
+scan-shift-bad: netlist
+	@mkdir -p $(TEST_DIR)/scan_shift_bad
+	@first=$$(awk '$$1 == 5 && ++count == 100 { print $$2 }' $(TEST_ORDER)); \
+	second=$$(awk '$$1 == 5 && ++count == 103 { print $$2 }' $(TEST_ORDER)); \
+	test -n "$$first" && test -n "$$second" || { echo "scan-shift-bad: chain 5 too short"; exit 1; }; \
+	awk -v first="$$first" -v second="$$second" "$$swap_scan_inputs" \
+	  $(TEST_NETLIST) $(TEST_NETLIST) > $(TEST_DIR)/scan_shift_bad/swapped.v; \
+	changed=$$(diff $(TEST_NETLIST) $(TEST_DIR)/scan_shift_bad/swapped.v | grep -c '^>'); \
+	echo "scan-shift-bad: scan inputs of $$first and $$second swapped, $$changed lines changed"; \
+	test "$$changed" -eq 2 || { echo "scan-shift-bad: the swap did not apply"; exit 1; }
+	$(call expect_failure,scan-shift-bad,$(TEST_DIR)/scan_shift_bad/run.log,\
+	  $(call simulate,$(GATE_MODELS),$(TEST_DIR)/scan_shift_bad/swapped.v tests/scan_shift_tb.sv,scan_shift_tb,+chains=$(TEST_CHAINS)),\
+	  ^MISMATCH chain 5 shift)
+	@rm -f $(TEST_DIR)/scan_shift_bad/swapped.v
+
+# ---------------------------------------------------------------------------
+# Unknown control outputs after reset
+# ---------------------------------------------------------------------------
+
+four-state: netlist
+	$(call run_check,four-state rtl,$(TEST_DIR)/four_state/rtl.log,\
+	  $(call simulate,rtl/files.f $(GATE_MODELS),tests/four_state_tb.sv,four_state_tb),\
+	  FOUR STATE PASS)
+	$(call run_check,four-state netlist,$(TEST_DIR)/four_state/netlist.log,\
+	  $(call simulate,$(GATE_MODELS),$(TEST_NETLIST) tests/four_state_tb.sv,four_state_tb),\
+	  FOUR STATE PASS)
+
+# An RTL copy in which axi_bvalid's register has no reset
+four-state-bad:
+	@rm -rf $(TEST_DIR)/four_state_bad/copy
+	@mkdir -p $(TEST_DIR)/four_state_bad/copy
+	@cp -r rtl $(TEST_DIR)/four_state_bad/copy/
+	@sed -i "/^      bvalid_q <= 1'b0;$$/d" $(TEST_DIR)/four_state_bad/copy/rtl/axi_regs.sv
+	@! cmp -s rtl/axi_regs.sv $(TEST_DIR)/four_state_bad/copy/rtl/axi_regs.sv \
+	  || { echo "four-state-bad: the reset line was not found"; exit 1; }
+	$(call expect_failure,four-state-bad,$(TEST_DIR)/four_state_bad/run.log,\
+	  cd $(TEST_DIR)/four_state_bad/copy && \
+	  $(call simulate,rtl/files.f $(CURDIR)/$(GATE_MODELS),$(CURDIR)/tests/four_state_tb.sv,four_state_tb),\
+	  ^UNKNOWN cycle [0-9]+: axi_bvalid)
+	@rm -rf $(TEST_DIR)/four_state_bad/copy
+
+# ---------------------------------------------------------------------------
+# Divider phase after each core reset
+# ---------------------------------------------------------------------------
+
+# On the netlist the bench sees the clock and reset unit through a module of
+# the same name that reaches into the flat netlist.
+divider-phase: netlist
+	$(call run_check,divider-phase rtl,$(TEST_DIR)/divider_phase/rtl.log,\
+	  $(call simulate,rtl/files.f $(GATE_MODELS),tests/divider_phase_tb.sv,divider_phase_tb),\
+	  DIVIDER PHASE PASS)
+	$(call run_check,divider-phase netlist,$(TEST_DIR)/divider_phase/netlist.log,\
+	  $(call simulate,$(GATE_MODELS),$(TEST_NETLIST) tests/clock_reset_in_netlist.sv tests/divider_phase_tb.sv,divider_phase_tb),\
+	  DIVIDER PHASE PASS)
+
+# An RTL copy whose dividers stop at once, without waiting for the end of a
+# quarter cycle
+divider-phase-bad:
+	@rm -rf $(TEST_DIR)/divider_phase_bad/copy
+	@mkdir -p $(TEST_DIR)/divider_phase_bad/copy
+	@cp -r rtl $(TEST_DIR)/divider_phase_bad/copy/
+	@sed -i 's/^  assign divider_hold = .*;$$/  assign divider_hold = ~core_reset_n;/' \
+	  $(TEST_DIR)/divider_phase_bad/copy/rtl/clock_reset.sv
+	@! cmp -s rtl/clock_reset.sv $(TEST_DIR)/divider_phase_bad/copy/rtl/clock_reset.sv \
+	  || { echo "divider-phase-bad: the divider hold was not found"; exit 1; }
+	$(call expect_failure,divider-phase-bad,$(TEST_DIR)/divider_phase_bad/run.log,\
+	  cd $(TEST_DIR)/divider_phase_bad/copy && \
+	  $(call simulate,rtl/files.f $(CURDIR)/$(GATE_MODELS),$(CURDIR)/tests/divider_phase_tb.sv,divider_phase_tb),\
+	  ^ERROR (half|quarter)_clk high for)
+	@rm -rf $(TEST_DIR)/divider_phase_bad/copy
+
+# ---------------------------------------------------------------------------
+# Top-level bench at several SPOTS values
+# ---------------------------------------------------------------------------
+
+# $(call spots_run,NAME,SOURCE_ROOT,BUILD_DIR,SPOTS)
+define spots_run
+	dir=$(3); \
+	rm -rf $$dir; \
+	mkdir -p $$dir; \
+	start=$$(date +%s); \
+	( cd $(2) && $(call verilate,tb/nzara_dil_tb.f,$(KIT_PRIMITIVES),nzara_dil_tb,NZARA_SPOTS=$(4),$(abspath $(3))) ) \
+	  > $$dir/build.log 2>&1 || { echo "$(1): build failed"; tail -5 $$dir/build.log; exit 1; }; \
+	( cd $(2) && $(abspath $(3))/nzara_dil_tb +test=workload ) > $$dir/run.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	figure=$$(sed -n 's/^FIGURE samples_per_quarter //p' $$dir/run.log); \
+	echo "$(1): exit $$status, samples_per_quarter $${figure:-missing}, $$(grep -x 'BENCH [A-Z]*' $$dir/run.log | tail -1), $$seconds s"
+endef
+
+sim-spots:
+	@for spots in $(SPOTS_VARIANTS); do \
+	  $(call spots_run,sim-spots $$spots,$(CURDIR),$(TEST_DIR)/spots/$$spots,$$spots); \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$dir/run.log || grep -q 'BENCH FAIL' $$dir/run.log \
+	     || ! awk -v figure="$$figure" -v spots=$$spots 'BEGIN { exit !(figure != "" && figure + 0 == spots) }'; then \
+	    echo "sim-spots $$spots: failed, log in $$dir/run.log"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "sim-spots: passed at SPOTS = $(SPOTS_VARIANTS)"
+
+# An RTL copy that frames SPOTS / 4 slots, rounded down, at SPOTS = 10
+sim-spots-bad:
+	@rm -rf $(TEST_DIR)/spots_bad/copy
+	@mkdir -p $(TEST_DIR)/spots_bad/copy
+	@cp -r rtl tb $(TEST_DIR)/spots_bad/copy/
+	@sed -i 's|^  localparam int SLOTS = (SPOTS + 3) / 4;$$|  localparam int SLOTS = SPOTS / 4;|' \
+	  $(TEST_DIR)/spots_bad/copy/rtl/deinterleaver.sv
+	@! cmp -s rtl/deinterleaver.sv $(TEST_DIR)/spots_bad/copy/rtl/deinterleaver.sv \
+	  || { echo "sim-spots-bad: the slot count was not found"; exit 1; }
+	@$(call spots_run,sim-spots-bad 10,$(TEST_DIR)/spots_bad/copy,$(TEST_DIR)/spots_bad/10,10); \
+	rm -rf $(TEST_DIR)/spots_bad/copy; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$dir/run.log \
+	   || ! awk -v figure="$$figure" 'BEGIN { exit !(figure != "" && figure + 0 == 10) }'; then \
+	  echo "sim-spots-bad: the check failed on the faulty input"; \
+	else \
+	  echo "sim-spots-bad: the check did not fail on the faulty input"; \
+	  exit 1; \
+	fi
