@@ -64,6 +64,11 @@ set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Scan ports
-# The chains carry data only in shift mode, which the shift constraints time
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains are idle in functional mode, so no register takes these
+# ports. The delays only keep every port constrained.
+set chain_in [get_ports {scan_in[*]}]
+set chain_out [get_ports {scan_out[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 4.0 $chain_in
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $chain_in
+set_output_delay {*}[at_mean_arrival core_clk] -max 4.0 $chain_out
+set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $chain_out

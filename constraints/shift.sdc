@@ -28,9 +28,11 @@ set_output_delay {*}[at_mean_arrival scan_clk] -max 10.0 $chain_out
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $chain_out
 
 # Functional ports
-# While shifting, every register takes its scan input, so the functional
-# ports carry nothing that a register captures
+# While shifting every register takes its scan input, so these ports reach
+# no capture. They get the scan ports' budget to stay constrained.
 set functional_in [get_ports {core_rst_n half_rst_n quarter_rst_n smp_* enc_* axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid axi_rready swath_ready}]
 set functional_out [get_ports {half_phase quarter_phase axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid swath_data[*] swath_valid swath_last swath_window_end}]
-set_false_path -from $functional_in
-set_false_path -to $functional_out
+set_input_delay {*}[at_mean_arrival scan_clk] -max 10.0 $functional_in
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 $functional_in
+set_output_delay {*}[at_mean_arrival scan_clk] -max 10.0 $functional_out
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $functional_out
