@@ -167,12 +167,12 @@ Clocks and phase outputs
 
 While the core domain is in reset both divided clocks are stopped low and both phase outputs are low. The dividers stop only at the end of a quarter cycle, so a divided clock never gives a short pulse. The phase outputs announce every divided edge that still comes after ``core_rst_n`` falls, and are low from the core edge at which the dividers stop.
 
-After ``core_rst_n`` rises, the first half edge and the first quarter edge are both the third ``core_clk`` rising edge after the rise (counting the first edge that sees ``core_rst_n`` high, with its setup time met, as the first). From then on half edges come every second core edge and quarter edges every fourth.
+After ``core_rst_n`` rises, the first half edge and the first quarter edge are both the fourth ``core_clk`` rising edge after the rise (counting the first edge that sees ``core_rst_n`` high, with its setup time met, as the first). From then on half edges come every second core edge and quarter edges every fourth.
 
 Resets
 ------
 
-Each reset port is sampled by a two-register synchronizer on the core clock, for assertion as well as release. A domain therefore enters and leaves reset at core clock edges, and every path from a reset register into a running domain is timed. The minimum length of every reset is 16 ``core_clk`` cycles (128 ns). That covers the synchronizer (2 cycles), the wait for the end of a quarter cycle before the dividers stop (up to 4 cycles), and the divider settling described in the specification (8 cycles), with margin.
+Each reset port is sampled by a two-register synchronizer on the core clock, for assertion as well as release. A domain therefore enters and leaves reset at core clock edges, and every path from a reset register into a running domain is timed. The minimum length of every reset is 16 ``core_clk`` cycles (128 ns). That covers the synchronizer and the dividers' run register (3 cycles), the wait for the end of a quarter cycle before the dividers stop (up to 4 cycles), and the divider settling described in the specification (8 cycles), with margin.
 
 A domain leaves reset at the second ``core_clk`` edge after its reset port rises. The first transfer that a port of that domain can accept is at its first clock edge after that.
 

@@ -159,7 +159,7 @@ Resets
 
 Each of ``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` passes a two-register synchronizer (``sync_cell``) on the root clock, for assertion and release. The synchronized level clears its domain's registers through their asynchronous reset pins. Since assertion is synchronous too, a domain's registers clear just after a core edge, and the clear-to-output paths into running domains are timed like any other path. In test mode the three synchronized resets are held inactive.
 
-The core reset also stops the dividers, but only at the end of a quarter cycle. The dividers step on while their state is not (0, 0), and hold (0, 0) while the synchronized core reset is active. A divided clock therefore never gives a short pulse (review finding R8). After release both divided clocks rise on the second core edge after the synchronized reset falls, which is the third core edge after the port rises. The divider registers have no reset of their own. Once the core reset has been active for eight core cycles they have already stopped, and only then a registered clear forces them to (0, 0). That clear changes nothing in silicon but gives simulation a known divider state at power-up.
+The core reset also stops the dividers, but only at the end of a quarter cycle. The dividers step on while their state is not (0, 0), and hold (0, 0) while the synchronized core reset is active. A divided clock therefore never gives a short pulse (review finding R8). After release both divided clocks rise on the second core edge after the synchronized reset is released, which is the fourth core edge after the port rises. The dividers follow the synchronized reset through one more register, so that the phase outputs can announce that first edge from the synchronizer's output alone. The divider registers have no reset of their own. Once the core reset has been active for eight core cycles they have already stopped, and only then a registered clear forces them to (0, 0). That clear changes nothing in silicon but gives simulation a known divider state at power-up.
 
 The minimum length of each reset is 16 core cycles (interface document, section Resets).
 

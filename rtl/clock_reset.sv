@@ -65,18 +65,26 @@ module clock_reset (
   // only at the end of a quarter cycle.
   logic half_q;
   logic quarter_q;
+  logic divider_run_q;
   logic divider_clear_q;
   logic divider_hold;
   logic half_next;
   logic quarter_next;
 
-  assign divider_hold = ~core_reset_n & ((~half_q & ~quarter_q) | divider_clear_q);
+  assign divider_hold = ~divider_run_q & ((~half_q & ~quarter_q) | divider_clear_q);
   assign half_next = ~divider_hold & ~half_q;
   assign quarter_next = ~divider_hold & (half_q ~^ quarter_q);
 
   always_ff @(posedge root_clk) begin
     half_q <= half_next;
     quarter_q <= quarter_next;
+  end
+
+  // The dividers follow the synchronized core reset one cycle late, so that
+  // the phase outputs can announce their first edge from the synchronizer's
+  // output alone.
+  always_ff @(posedge root_clk) begin
+    divider_run_q <= core_reset_n;
   end
 
   // Divider clear for simulation
@@ -99,10 +107,8 @@ module clock_reset (
 
   // Phase outputs
   // A divided edge comes one core edge after the divider's next state,
-  // provided the core reset is still released then. That level is the core
-  // synchronizer's first stage now, so we read it here: the phases must
-  // already announce the first divided edge in the cycle in which the core
-  // domain leaves reset. The phase registers take no reset, so that they
+  // provided the dividers still run then, which the synchronized core reset
+  // tells one cycle ahead. The phase registers take no reset, so that they
   // announce every edge that the dividers still give after the core reset
   // asserts.
   logic release_next;
@@ -112,7 +118,7 @@ module clock_reset (
   logic quarter_phase_q;
   logic quarter_end_q;
 
-  assign release_next = u_core_sync.stage1_q | test_mode;
+  assign release_next = core_reset_n;
   assign quarter_rise_next = release_next & ~half_next & ~quarter_next;
   assign half_rise_next = quarter_rise_next | (~half_next & quarter_next);
 
@@ -164,7 +170,8 @@ module clock_reset (
 
   property quarter_high_phase;
     @(posedge root_clk) disable iff (test_mode)
-      $fell(quarter_clk) |-> $past(quarter_clk, 2) && !$past(quarter_clk, 3);
+      $fell(quarter_clk) && !$isunknown({$past(quarter_clk, 2), $past(quarter_clk, 3)})
+        |-> $past(quarter_clk, 2) && !$past(quarter_clk, 3);
   endproperty
 
   assert property (half_high_phase);

@@ -96,7 +96,12 @@ module line_readout
       toggle_seen <= close_toggle;
       toggle_primed <= half_reset_n;
       quarter_delay <= {quarter_delay[1:0], quarter_end};
-      clearing <= |engine_clearing;
+      // The lanes take the flag at quarter edges, so it changes only one core
+      // cycle ahead of one, as the tag does. Simulation clocks the divided
+      // domain a step after the core edge and would otherwise see it early.
+      if (quarter_delay[2]) begin
+        clearing <= |engine_clearing;
+      end
       tag_busy <= queue_tag_busy | engine_tag_busy_any(engine_tag_busy);
     end
   end
