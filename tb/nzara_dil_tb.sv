@@ -162,9 +162,25 @@ module nzara_dil_tb;
   int cfg_u [2][16];
   int cfg_v [2][16];
   int cfg_shift [2];
-  int cfg_age = 99;
   int next_origin_x = 0;
   int next_origin_y = 0;
+
+  // Frames handed over in the last 24 core cycles, which a configuration
+  // change may still reach
+  localparam int SETTLE_CYCLES = 24;
+
+  typedef struct {
+    longint handed_cycle;
+    int number;
+    longint radius;
+    int cosine;
+    int sine;
+    int origin_x;
+    int origin_y;
+    longint baseline [16];
+  } frame_record;
+
+  frame_record recent_frames [$];
 
   // Lanes
   longint baseline [16];
@@ -377,16 +393,17 @@ module nzara_dil_tb;
         default: ;
       endcase
       if (changed)
-        cfg_age = 0;
+        config_changed(cycle);
       return;
     end
     case (address)
       ADDR_CONFIG: begin
         config_keep_old();
         value = apply_strobe(cfg_shift[0], data, strobe, 4);
-        if (value != cfg_shift[0])
-          cfg_age = 0;
+        changed = value != cfg_shift[0];
         cfg_shift[0] = value;
+        if (changed)
+          config_changed(cycle);
       end
       ADDR_NEXT_ORIGIN_X: next_origin_x = sign16(apply_strobe(16'(next_origin_x), data, strobe, 16));
       ADDR_NEXT_ORIGIN_Y: next_origin_y = sign16(apply_strobe(16'(next_origin_y), data, strobe, 16));
@@ -481,20 +498,23 @@ module nzara_dil_tb;
   endfunction
 
   // One spot of a frame under one configuration
-  function automatic void spot_result(int index, int spot, int number, output bit valid, output int value,
+  function automatic void spot_result(int index, int spot, frame_record frame, output bit valid, output int value,
                                       output longint new_baseline, output int cell_x, output int cell_y);
     int delay;
     int sample;
     delay = cfg_delay[index][spot];
-    valid = number >= delay;
-    sample = history[spot][(number - delay) & 255];
-    new_baseline = baseline[spot];
+    valid = frame.number >= delay;
+    sample = history[spot][(frame.number - delay) & 255];
+    new_baseline = frame.baseline[spot];
     value = intensity(sample, cfg_dark[index][spot], cfg_gain[index][spot], cfg_shift[index], new_baseline);
-    place(word_radius, word_cos, word_sin, cfg_u[index][spot], cfg_v[index][spot], origin_x, origin_y,
-          cell_x, cell_y);
+    place(frame.radius, frame.cosine, frame.sine, cfg_u[index][spot], cfg_v[index][spot], frame.origin_x,
+          frame.origin_y, cell_x, cell_y);
   endfunction
 
-  function automatic void hand_over(int number, bit clearing, bit lost);
+  // Frames handed over less than 24 core cycles before a change may use the
+  // old or the new value of each field. We keep the stimulus out of that
+  // window and stop the run where a frame would depend on the choice.
+  function automatic void config_changed(longint change_edge);
     bit valid;
     int value;
     longint new_baseline;
@@ -505,20 +525,49 @@ module nzara_dil_tb;
     longint baseline_old;
     int cell_x_old;
     int cell_y_old;
+    foreach (recent_frames[i]) begin
+      if (change_edge - recent_frames[i].handed_cycle >= SETTLE_CYCLES
+          || recent_frames[i].handed_cycle >= change_edge)
+        continue;
+      for (int s = 0; s < SPOTS; s++) begin
+        spot_result(0, s, recent_frames[i], valid, value, new_baseline, cell_x, cell_y);
+        spot_result(1, s, recent_frames[i], valid_old, value_old, baseline_old, cell_x_old, cell_y_old);
+        if (valid != valid_old || (valid && (value != value_old || new_baseline != baseline_old
+            || inside_window(cell_x, cell_y) != inside_window(cell_x_old, cell_y_old)
+            || (value != 0 && (cell_x != cell_x_old || cell_y != cell_y_old)))))
+          fail($sformatf("bench: frame %0d spot %0d handed over %0d core cycles before a configuration change",
+                         recent_frames[i].number, s, change_edge - recent_frames[i].handed_cycle));
+      end
+    end
+  endfunction
+
+  function automatic void hand_over(int number, bit clearing, bit lost);
+    bit valid;
+    int value;
+    longint new_baseline;
+    int cell_x;
+    int cell_y;
     bit in_window;
+    frame_record frame;
     m_frames++;
     if (clearing)
       for (int s = 0; s < SPOTS; s++)
         pend_valid[s] = 0;
+
+    frame.handed_cycle = cycle;
+    frame.number = number;
+    frame.radius = word_radius;
+    frame.cosine = word_cos;
+    frame.sine = word_sin;
+    frame.origin_x = origin_x;
+    frame.origin_y = origin_y;
+    frame.baseline = baseline;
+    while (recent_frames.size() > 0 && cycle - recent_frames[0].handed_cycle >= SETTLE_CYCLES)
+      void'(recent_frames.pop_front());
+    recent_frames.push_back(frame);
+
     for (int s = 0; s < SPOTS; s++) begin
-      spot_result(0, s, number, valid, value, new_baseline, cell_x, cell_y);
-      if (cfg_age < 4) begin
-        spot_result(1, s, number, valid_old, value_old, baseline_old, cell_x_old, cell_y_old);
-        if (valid != valid_old || (valid && (value != value_old || new_baseline != baseline_old
-            || inside_window(cell_x, cell_y) != inside_window(cell_x_old, cell_y_old)
-            || (value != 0 && (cell_x != cell_x_old || cell_y != cell_y_old)))))
-          fail($sformatf("bench: frame %0d spot %0d handed over while a configuration change settles", number, s));
-      end
+      spot_result(0, s, frame, valid, value, new_baseline, cell_x, cell_y);
       if (s == trace_spot)
         $display("frame %0d cycle %0d spot %0d valid %0d sample %0d value %0d baseline %0d cell (%0d, %0d) tag %0d clear %0d lost %0d angle %h radius %0d",
                  number, cycle, s, valid, history[s][(number - cfg_delay[0][s]) & 255], value, new_baseline, cell_x,
@@ -707,6 +756,7 @@ module nzara_dil_tb;
     readout_beats = 0;
     for (int s = 0; s < 16; s++)
       pend_valid[s] = 0;
+    recent_frames.delete();
     fifo_window.delete();
     fifo_cell.delete();
     fifo_peak.delete();
@@ -725,6 +775,7 @@ module nzara_dil_tb;
       baseline[s] = 0;
       pend_valid[s] = 0;
     end
+    recent_frames.delete();
     foreach (fifo_window[i])
       fifo_window[i].bounded = 1;
     fifo_window.delete();
@@ -741,7 +792,7 @@ module nzara_dil_tb;
   function automatic void half_reset_model();
     config_keep_old();
     config_reset(0);
-    cfg_age = 0;
+    config_changed(cycle + 1);
     next_origin_x = 0;
     next_origin_y = 0;
     slave_aw = 0;
@@ -752,7 +803,7 @@ module nzara_dil_tb;
 
   // Phase outputs: the pattern of a quarter cycle is quarter and half edge,
   // idle, half edge, idle; the dividers may stop only where a quarter edge
-  // would come, and restart with both at the third edge after release
+  // would come, and restart with both at the fourth edge after release
   function automatic void check_phases(logic half_seen, logic quarter_seen);
     int position;
     if (!core_judged)
@@ -767,11 +818,11 @@ module nzara_dil_tb;
       if (half_seen || quarter_seen) begin
         if (!(half_seen && quarter_seen))
           fail("divided clocks restart with a half edge alone");
-        if (core_low > 0 || core_high != 3)
-          fail($sformatf("divided clocks restart at core edge %0d after release, not the third", core_high));
+        if (core_low > 0 || core_high != 4)
+          fail($sformatf("divided clocks restart at core edge %0d after release, not the fourth", core_high));
         phase_position = 0;
-      end else if (core_high == 3) begin
-        fail("no divided edge at the third core edge after release");
+      end else if (core_high == 4) begin
+        fail("no divided edge at the fourth core edge after release");
       end
       return;
     end
@@ -787,7 +838,7 @@ module nzara_dil_tb;
       if (half_seen && quarter_seen) begin
         position = 0;
       end else if (!half_seen && !quarter_seen) begin
-        if (core_low < 3 || core_low > 6)
+        if (core_low < 4 || core_low > 7)
           fail($sformatf("dividers stop %0d core edges after core_rst_n fell", core_low));
         position = -1;
       end else begin
@@ -950,10 +1001,17 @@ module nzara_dil_tb;
     if (core_run && smp_valid)
       take_beat(smp_slot0, smp_data);
 
+    // Register file, ahead of the frame that the same edge hands over
+    hs_aw = 0;
+    hs_w = 0;
+    hs_b = 0;
+    hs_ar = 0;
+    hs_r = 0;
+    if (half_edge && half_run && half_judged)
+      half_edge_axi();
+
     // Quarter edge: switch, encoder word, frame hand-over
     if (quarter_edge) begin
-      if (cfg_age < 99)
-        cfg_age++;
       commit_certain(quarter_count - CERTAIN_QUARTERS, null);
       if (core_run && switch_due && cycle >= switch_earliest)
         do_switch();
@@ -978,14 +1036,6 @@ module nzara_dil_tb;
     if (core_run && swath_valid === 1'b1 && swath_ready)
       compare_beat(swath_data, swath_last, swath_window_end);
 
-    // Register file
-    hs_aw = 0;
-    hs_w = 0;
-    hs_b = 0;
-    hs_ar = 0;
-    hs_r = 0;
-    if (half_edge && half_run && half_judged)
-      half_edge_axi();
     edge_half = half_edge;
     edge_quarter = quarter_edge;
     last_edge_half = half_edge;
@@ -1361,11 +1411,15 @@ module nzara_dil_tb;
   // so that every synchronizer output falls once; a register with a non-zero
   // reset value is otherwise never cleared in a two-state simulator.
   task automatic power_up();
+    // The design's own assertions are judged only once the resets have acted,
+    // since a random start state need not satisfy them before.
+    $assertoff;
     wait_cycles(4);
     core_rst_n = 0;
     half_rst_n = 0;
     quarter_rst_n = 0;
     wait_cycles(20);
+    $asserton;
     core_rst_n = 1;
     half_rst_n = 1;
     quarter_rst_n = 1;
@@ -1693,15 +1747,32 @@ module nzara_dil_tb;
     wait_switched();
     start_traffic();
     wait_cycles(300);
-    centre_origin(trajectory_index, x, y);
+    wait_readouts();
+    centre_origin(trajectory_index + 40, x, y);
     axi_write(ADDR_NEXT_ORIGIN_X, 32'(16'(x)));
     axi_write(ADDR_NEXT_ORIGIN_Y, 32'(16'(y)));
     stop_traffic();
     wait_cycles(12);
-    half_rst_n = 0;
-    wait_cycles(4);
-    // A read held through the reset, taken at the first half edge after it
+
+    // A close taken one core cycle before the half reset acts stands, with
+    // the origin written before the reset
     half_slot();
+    axi_awaddr = ADDR_COMMAND;
+    axi_wdata = 1;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_bready = 1;
+    @(negedge core_clk);
+    half_rst_n = 0;
+    @(negedge core_clk);
+    if (!(hs_aw && hs_w) || !switch_due)
+      fail("bench: the close was not taken one core cycle before the half reset");
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_bready = 0;
+
+    // A read held through the reset, taken at the first half edge after it
     axi_araddr = ADDR_CONFIG;
     axi_arvalid = 1;
     axi_rready = 1;
@@ -1858,6 +1929,7 @@ module nzara_dil_tb;
     int base_x;
     int row;
     int overload_ops;
+    int invisible_ops;
     power_up();
     wait_clear_done();
     // Register file
@@ -1945,15 +2017,16 @@ module nzara_dil_tb;
     frame_period = 4;
     head_radius_swing = 0.0;
 
-    // Configuration writes during traffic, with the frames in between held back
+    // Configuration writes between frames, with no frame in the 24 core
+    // cycles before a write and traffic again right after the last one
     start_traffic();
     wait_cycles(80);
     stop_traffic();
+    wait_cycles(2);
     axi_write(ADDR_SPOT_BASE + 12'h8, 'h1800);
     axi_write(ADDR_SPOT_BASE + 12'h4 + 12'(SPOT_STRIDE), 'd900);
     axi_write(ADDR_CONFIG, 3);
     axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * 2), 5);
-    wait_cycles(4 * 6);
     start_traffic();
     wait_cycles(120);
     stop_traffic();
@@ -1961,7 +2034,11 @@ module nzara_dil_tb;
     close_window(0, 0);
     wait_readouts();
 
-    // One bank overloaded, each operation in a cell_index of its own
+    // One bank overloaded, each operation in a cell of its own. The quarter
+    // reset clears the baselines, so that every operation has a non-zero sum
+    // and a dropped one shows in the map.
+    pulse_resets(0, 0, 1, 16);
+    wait_cycles(8);
     axi_write(ADDR_CONFIG, 15);
     for (int s = 0; s < SPOTS; s++) begin
       row = s;
@@ -1985,6 +2062,7 @@ module nzara_dil_tb;
     stop_traffic();
     wait_cycles(200);
     overload_ops = open_window[open_tag].total_ops;
+    invisible_ops = open_window[open_tag].invisible_ops;
     close_window(0, 0);
     wait_readouts();
     drop_tolerant = 0;
@@ -1993,9 +2071,11 @@ module nzara_dil_tb;
              drops_after - drops_before, missing_cells);
     if (overload_ops < 64)
       fail("bench: the overload sent too few operations");
+    if (invisible_ops != 0)
+      fail($sformatf("bench: %0d overload operations of zero intensity", invisible_ops));
     if (missing_ops_max != missing_cells)
       fail("bench: overload cells were hit more than once");
-    if (drops_after - drops_before != missing_cells)
+    if (drops_after - drops_before < missing_cells || drops_after - drops_before > missing_cells + invisible_ops)
       fail("QUEUE_DROPS differs from the operations missing from the map");
     if (drops_after == drops_before)
       fail("no operation dropped when one bank takes four per core cycle");

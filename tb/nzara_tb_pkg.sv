@@ -124,6 +124,7 @@ package nzara_tb_pkg;
     bit [31:0] lo [CELLS];
     int ops [CELLS];
     int total_ops;
+    int invisible_ops;
     longint merged_samples;
 
     function new(int number_in, bit tag_in, int origin_x_in, int origin_y_in);
@@ -134,6 +135,7 @@ package nzara_tb_pkg;
       bounded = 0;
       lossy = 0;
       total_ops = 0;
+      invisible_ops = 0;
       merged_samples = 0;
       for (int c = 0; c < CELLS; c++) begin
         hi[c] = 0;
@@ -146,6 +148,8 @@ package nzara_tb_pkg;
       hi[cell_index] = merge_word(hi[cell_index], peak, sum);
       ops[cell_index] = ops[cell_index] + 1;
       total_ops = total_ops + 1;
+      if (peak == 0 && sum == 0)
+        invisible_ops = invisible_ops + 1;
       merged_samples = merged_samples + samples;
     endfunction
 

@@ -129,9 +129,9 @@ module divider_phase_tb;
     if (first_half < 0 || first_quarter < 0 || first_half != first_quarter) begin
       errors++;
       $display("ERROR the divided clocks do not first rise on the same edge");
-    end else if (first_half != first_core + 2.0 * PERIOD) begin
+    end else if (first_half != first_core + 3.0 * PERIOD) begin
       errors++;
-      $display("ERROR the divided clocks first rise %0.3f ns after the first core edge, not at the third edge",
+      $display("ERROR the divided clocks first rise %0.3f ns after the first core edge, not at the fourth edge",
                first_half - first_core);
     end
   endtask
