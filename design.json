@@ -68,7 +68,9 @@
       "+test=half_reset +seed=6",
       "+test=quarter_reset +seed=7",
       "+test=resets +seed=8",
-      "+test=collisions +seed=9"
+      "+test=collisions +seed=9",
+      "+test=limits +seed=10",
+      "+test=delay_abort +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -572,8 +572,12 @@ module nzara_dil_tb;
         $display("frame %0d cycle %0d spot %0d valid %0d sample %0d value %0d baseline %0d cell (%0d, %0d) tag %0d clear %0d lost %0d angle %h radius %0d",
                  number, cycle, s, valid, history[s][(number - cfg_delay[0][s]) & 255], value, new_baseline, cell_x,
                  cell_y, open_tag, clearing, lost, word_angle, word_radius);
-      if (!valid || lost)
+      if (lost)
         continue;
+      if (!valid) begin
+        send_pending(s);
+        continue;
+      end
       baseline[s] = new_baseline;
       in_window = inside_window(cell_x, cell_y);
       if (clearing) begin
@@ -688,25 +692,25 @@ module nzara_dil_tb;
       high = expected.hi[cell_index];
       low = expected.lo[cell_index];
       if ($isunknown(data[32*j +: 32])) begin
-        fail($sformatf("window %0d cell_index (%0d, %0d) is unknown", expected.number, 4 * beat + j, line));
+        fail($sformatf("window %0d cell (%0d, %0d) is unknown", expected.number, 4 * beat + j, line));
       end else if (expected.bounded) begin
         if (seen[31:24] > high[31:24] || seen[23:0] > high[23:0] || seen[31:24] < low[31:24]
             || seen[23:0] < low[23:0])
-          fail($sformatf("window %0d cell_index (%0d, %0d): %h outside %h to %h", expected.number, 4 * beat + j,
+          fail($sformatf("window %0d cell (%0d, %0d): %h outside %h to %h", expected.number, 4 * beat + j,
                          line, seen, low, high));
       end else if (expected.lossy) begin
         if (seen != high) begin
           missing_cells++;
           missing_ops_max += expected.ops[cell_index];
           if (seen[31:24] > high[31:24] || seen[23:0] > high[23:0] || (expected.ops[cell_index] == 1 && seen != 0))
-            fail($sformatf("window %0d cell_index (%0d, %0d): %h is no subset of %0d operations giving %h",
+            fail($sformatf("window %0d cell (%0d, %0d): %h is no subset of %0d operations giving %h",
                            expected.number, 4 * beat + j, line, seen, expected.ops[cell_index], high));
         end
       end else if (seen != high) begin
         cells_differ++;
         if (seen == 0)
           cells_missing++;
-        fail($sformatf("window %0d (tag %0d, origin %0d %0d) cell_index (%0d, %0d): got %h expected %h (%0d ops)",
+        fail($sformatf("window %0d (tag %0d, origin %0d %0d) cell (%0d, %0d): got %h expected %h (%0d ops)",
                        expected.number, expected.tag, expected.origin_x, expected.origin_y, 4 * beat + j,
                        line, seen, high, expected.ops[cell_index]));
       end
@@ -1194,44 +1198,95 @@ module nzara_dil_tb;
     while (!edge_half);
   endtask
 
+  // With axi_stalls set, the master holds back each valid and ready for up
+  // to three half cycles, so that address and data come in either order
+  bit axi_stalls = 0;
+
+  function automatic int stall_slots();
+    return axi_stalls ? $urandom_range(0, 3) : 0;
+  endfunction
+
   task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
     bit address_done;
     bit data_done;
+    int address_wait;
+    int data_wait;
+    int response_wait;
     address_done = 0;
     data_done = 0;
+    address_wait = stall_slots();
+    data_wait = stall_slots();
+    response_wait = stall_slots();
     half_slot();
     axi_awaddr = address;
-    axi_awvalid = 1;
+    axi_awvalid = address_wait == 0;
     axi_wdata = data;
     axi_wstrb = strobe;
-    axi_wvalid = 1;
-    axi_bready = 1;
+    axi_wvalid = data_wait == 0;
+    axi_bready = response_wait == 0;
     forever begin
       half_slot();
-      if (hs_aw)
+      if (hs_aw) begin
         axi_awvalid = 0;
-      if (hs_w)
+        address_done = 1;
+      end
+      if (hs_w) begin
         axi_wvalid = 0;
+        data_done = 1;
+      end
       if (hs_b) begin
         axi_bready = 0;
         break;
+      end
+      if (!address_done && !axi_awvalid) begin
+        address_wait--;
+        if (address_wait <= 0)
+          axi_awvalid = 1;
+      end
+      if (!data_done && !axi_wvalid) begin
+        data_wait--;
+        if (data_wait <= 0)
+          axi_wvalid = 1;
+      end
+      if (axi_bvalid === 1'b1 && !axi_bready) begin
+        response_wait--;
+        if (response_wait <= 0)
+          axi_bready = 1;
       end
     end
   endtask
 
   task automatic axi_read(bit [11:0] address, output bit [31:0] data);
+    bit address_done;
+    int address_wait;
+    int response_wait;
+    address_done = 0;
+    address_wait = stall_slots();
+    response_wait = stall_slots();
     half_slot();
     axi_araddr = address;
-    axi_arvalid = 1;
-    axi_rready = 1;
+    axi_arvalid = address_wait == 0;
+    axi_rready = response_wait == 0;
     forever begin
       half_slot();
-      if (hs_ar)
+      if (hs_ar) begin
         axi_arvalid = 0;
+        address_done = 1;
+      end
       if (hs_r) begin
         axi_rready = 0;
         data = hs_rdata;
         break;
+      end
+      if (!address_done && !axi_arvalid) begin
+        address_wait--;
+        if (address_wait <= 0)
+          axi_arvalid = 1;
+      end
+      if (axi_rvalid === 1'b1 && !axi_rready) begin
+        response_wait--;
+        if (response_wait <= 0)
+          axi_rready = 1;
       end
     end
   endtask
@@ -1536,7 +1591,7 @@ module nzara_dil_tb;
             if (figure != real'(SPOTS))
               fail($sformatf("samples_per_quarter %0.2f, expected %0d", figure, SPOTS));
             if (drops_after != drops_before)
-              fail("operations dropped in_window the supported scan geometry");
+              fail("operations dropped in the supported scan geometry");
           end
       settle_and_check(0);
     end else begin
@@ -1752,7 +1807,7 @@ module nzara_dil_tb;
     axi_write(ADDR_NEXT_ORIGIN_X, 32'(16'(x)));
     axi_write(ADDR_NEXT_ORIGIN_Y, 32'(16'(y)));
     stop_traffic();
-    wait_cycles(12);
+    wait_cycles(SETTLE_CYCLES + 16);
 
     // A close taken one core cycle before the half reset acts stands, with
     // the origin written before the reset
@@ -1885,7 +1940,7 @@ module nzara_dil_tb;
           half_slot();
           repeat (offset)
             @(negedge core_clk);
-          #(period_ns / 8.0 * (offset % 4 + 1));
+          #(period_ns / 10.0 * (offset % 4 + 1));
           core_rst_n = 0;
           repeat (16)
             @(negedge core_clk);
@@ -1899,7 +1954,7 @@ module nzara_dil_tb;
           half_slot();
           repeat (offset)
             @(negedge core_clk);
-          #(period_ns / 8.0 * (offset % 4 + 1));
+          #(period_ns / 10.0 * (offset % 4 + 1));
           core_rst_n = 0;
           repeat (16)
             @(negedge core_clk);
@@ -1975,6 +2030,18 @@ module nzara_dil_tb;
     axi_write(ADDR_SPOT_BASE + 12'h4, 0);
     axi_write(ADDR_CONFIG, 15);
 
+    // Every spot register written a byte at a time, with stalls on every channel
+    axi_stalls = 1;
+    for (int s = 0; s < 16; s++)
+      for (int r = 0; r < 5; r++) begin
+        axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s + 4 * r), $urandom, 4'b0001);
+        axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s + 4 * r), $urandom, 4'b0010);
+      end
+    check_spot_registers();
+    axi_stalls = 0;
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, 0, 0, 'h1000, 0, 0);
+
     // Frame errors: an unexpected beat and an aborted frame
     manual_beats = 1;
     @(negedge core_clk);
@@ -1990,10 +2057,15 @@ module nzara_dil_tb;
     manual_beats = 0;
     wait_cycles(20);
 
-    // Several spots in one cell_index, hit on consecutive core cycles
+    // Several spots in one cell, hit on consecutive core cycles. Spots 0 to 3
+    // hit cells 8 apart in one bank, with spot 3 back on the cell of spot 0,
+    // so that the third operation ahead in the bank is one of the same cell.
     for (int s = 0; s < SPOTS; s++) begin
       row = (s % 4 < 2) ? 0 : 1;
-      set_spot(s, 0, 0, 'h1000, (4 * row + 20 * (s / 8) + 2) * 256 + 128, (3 * row + 5 * (s / 8) + 2) * 256 + 128);
+      if (s < 4)
+        set_spot(s, 0, 0, 'h1000, (8 * (s % 3) + 2) * 256 + 128, 2 * 256 + 128);
+      else
+        set_spot(s, 0, 0, 'h1000, (4 * row + 20 * (s / 8) + 2) * 256 + 128, (3 * row + 5 * (s / 8) + 2) * 256 + 128);
     end
     check_spot_registers();
     head_angle_deg = 0.0;
@@ -2022,7 +2094,7 @@ module nzara_dil_tb;
     start_traffic();
     wait_cycles(80);
     stop_traffic();
-    wait_cycles(2);
+    wait_cycles(SETTLE_CYCLES + 8);
     axi_write(ADDR_SPOT_BASE + 12'h8, 'h1800);
     axi_write(ADDR_SPOT_BASE + 12'h4 + 12'(SPOT_STRIDE), 'd900);
     axi_write(ADDR_CONFIG, 3);
@@ -2083,6 +2155,98 @@ module nzara_dil_tb;
     check_counters(drops_after);
   endtask
 
+  // Gain and sums at their limits: spots that stay in one cell for more than
+  // 256 frames at full intensity, so that the pending sum saturates in the
+  // lanes and again in the cells that two spots share. Then delays that reach
+  // back before frame 0, while the delay lines still hold older samples.
+  task automatic run_limits();
+    power_up();
+    wait_clear_done();
+    axi_write(ADDR_CONFIG, 15);
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, s % 3, 100, 'hFFFF, (s % 8) * 3 * 256 + 128, (s / 8) * 4 * 256 + 128);
+    head_angle_deg = 0.0;
+    head_angle_rate = 0.0;
+    head_radius = 20.0;
+    head_radius_rate = 0.0;
+    sample_style = 1;
+    sample_level = 4000;
+    ready_mode = 1;
+    ready_percent = 60;
+    encoder_on = 1;
+    wait_cycles(8);
+    close_window(0, 0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(4 * 280);
+    stop_traffic();
+    wait_cycles(60);
+    close_window(0, 0);
+    wait_readouts();
+
+    // Two spots on one cell, each with a saturated pending sum
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, 0, 100, 'hFFFF, (s % 8) * 3 * 256 + 128, 4 * 256 + 128);
+    start_traffic();
+    wait_cycles(4 * 270);
+    settle_and_check(0);
+
+    // Frames numbered afresh after a core reset, every spot delayed
+    pulse_resets(1, 0, 0, 16);
+    wait_cycles(4);
+    wait_clear_done();
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, 1 + s % 5, 100, 'h1000, (s % 8) * 3 * 256 + 128, (s / 8) * 4 * 256 + 128);
+    sample_level = 3000;
+    start_traffic();
+    wait_cycles(4 * 30);
+
+    // Every other spot delayed past the frames taken so far, in place
+    stop_traffic();
+    wait_cycles(SETTLE_CYCLES + 8);
+    for (int s = 0; s < SPOTS; s += 2)
+      axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s), 200);
+    start_traffic();
+    wait_cycles(4 * 30);
+    settle_and_check(0);
+  endtask
+
+  // A delay written while a frame is incomplete, and a slot 0 beat that then
+  // aborts that frame: the new frame must use the delay in force
+  task automatic run_delay_abort();
+    power_up();
+    wait_clear_done();
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, 7, 0, 'h1000, (s % 8) * 3 * 256 + 128, (s / 8) * 4 * 256 + 128);
+    head_angle_deg = 0.0;
+    head_angle_rate = 0.0;
+    head_radius = 20.0;
+    head_radius_rate = 0.0;
+    sample_style = 1;
+    sample_level = 3000;
+    ready_mode = 0;
+    encoder_on = 1;
+    wait_cycles(8);
+
+    // Slots 0 and 1 of a frame, then the delays back to zero
+    manual_beats = 1;
+    @(negedge core_clk);
+    smp_valid = 1;
+    smp_slot0 = 1;
+    smp_data = {4{16'd3000}};
+    @(negedge core_clk);
+    smp_slot0 = 0;
+    @(negedge core_clk);
+    smp_valid = 0;
+    manual_beats = 0;
+    for (int s = 0; s < SPOTS; s++)
+      axi_write(ADDR_SPOT_BASE + 12'(SPOT_STRIDE * s), 0);
+    wait_cycles(SETTLE_CYCLES + 8);
+    start_traffic();
+    wait_cycles(4 * 20);
+    settle_and_check(0);
+  endtask
+
   // End of run
   function automatic void finish_run();
     $display("FIGURE cycles %0d", cycle);
@@ -2109,6 +2273,8 @@ module nzara_dil_tb;
       "quarter_reset": run_quarter_reset();
       "resets": run_resets();
       "collisions": run_collisions();
+      "limits": run_limits();
+      "delay_abort": run_delay_abort();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
