@@ -438,7 +438,9 @@ Where requests meet
    * - A configuration write during traffic
      - frames handed to the lanes at least 24 core cycles (six quarter cycles) before the write's half edge use the old value, frames handed at or after that edge use the new one, and frames in between may use either, field by field (the order is free)
    * - A ``SPOT_DELAY`` write during traffic
-     - as a configuration write. A frame whose delayed sample would reach back before frame 0 is invalid for that spot
+     - frames whose first beat is taken at least three core edges after the write's half edge use the new delay, frames handed at least 24 core cycles before that edge use the old one, and any other frame may use either, spot by spot. A frame whose delayed sample would reach back before frame 0 is invalid for that spot
+   * - A ``SPOT_DELAY`` write while a frame is incomplete, followed by a slot 0 beat that aborts it
+     - the new frame uses the new delay, as any frame whose first beat comes three core edges after the write
    * - ``NEXT_ORIGIN_X`` or ``_Y`` written while a close is pending
      - the pending close keeps the origin captured at its command. A new close captures the new value
    * - A half reset while windows are open

@@ -150,8 +150,21 @@ module deinterleaver
     delay_table[SPOTS-1:0] = spot_delay;
   end
 
+  // Between beats of a frame the idle reads alternate between the next
+  // group and group 0, so that a slot 0 beat that aborts the frame finds
+  // group 0 read with the delays now in force.
+  logic refresh_start_q;
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_start_q <= 1'b0;
+    end else begin
+      refresh_start_q <= ~beat_taken & in_frame_q & ~refresh_start_q;
+    end
+  end
+
   assign read_next_frame = beat_last;
-  assign read_group = beat_taken ? (beat_last ? 2'd0 : beat_group + 2'd1) : (in_frame_q ? expected_slot_q : 2'd0);
+  assign read_group = beat_taken ? (beat_last ? 2'd0 : beat_group + 2'd1) : (in_frame_q & ~refresh_start_q ? expected_slot_q : 2'd0);
   assign target_number = frame_number_q + {7'd0, read_next_frame};
   assign target_fill = fill_q + {8'd0, read_next_frame & ~fill_q[8]};
   assign read_lanes = group_lanes(read_group);
