@@ -10,8 +10,8 @@ read_liberty \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef \
-  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 # Cells left to the layout or barred
