@@ -160,3 +160,95 @@ The strap pitch is set by the static drop. With straps every 75.6 um the
 placed design showed 2.1% of drop on VDD in the lanes, where the rails run
 farthest from a strap, before any clock tree and against the limit of 3%.
 At 50.4 um it showed 1.1%.
+
+Clock trees
+-----------
+
+The root mux stands at the southwest corner beside ``core_clk`` and
+``scan_clk``. Both divider registers, both bypass delay cells and both bypass
+muxes are placed right beside it and take the root clock directly, ahead of
+any tree, so each divided tree starts one register (in shift mode one delay
+cell) and one mux after the root. That start costs about 0.4 ns at the slow
+corner, so the core tree starts behind a delay cell of the same size
+(``sg13g2_dlygate4sd2_1``) and a root buffer (``sg13g2_buf_16``), and the
+three trees arrive together. Each divider register drives its bypass mux
+alone and the phase logic through a buffer, which keeps its clock edge sharp.
+
+The tree builder grows the core, half and quarter trees from these roots. A
+leaf drives at most eight sinks, which is the kit's fanout limit, and the
+skew bound is 0.3 ns. The upper half of each tree's levels gets a
+non-default rule. The builder reaches the banks and the readout in the
+northeast within the insertion limit, so the core tree needs no separate
+trunk.
+
+The final layout gives these arrivals from the clock port, each the mean of
+the early and the late arrival, with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least (ns)
+     - Mean (ns)
+     - Most (ns)
+     - Skew (ns)
+   * - ``core_clk``
+     - slow
+     - 2.37
+     - 2.47
+     - 2.55
+     - 0.18
+   * - ``half_clk``
+     - slow
+     - 2.57
+     - 2.69
+     - 2.82
+     - 0.25
+   * - ``quarter_clk``
+     - slow
+     - 2.44
+     - 2.57
+     - 2.73
+     - 0.29
+   * - ``scan_clk`` (shift)
+     - slow
+     - 2.37
+     - 2.49
+     - 2.73
+     - 0.35
+   * - ``core_clk``
+     - fast
+     - 1.10
+     - 1.14
+     - 1.18
+     - 0.08
+   * - ``half_clk``
+     - fast
+     - 1.08
+     - 1.14
+     - 1.19
+     - 0.11
+   * - ``quarter_clk``
+     - fast
+     - 1.07
+     - 1.12
+     - 1.17
+     - 0.11
+   * - ``scan_clk`` (shift)
+     - fast
+     - 1.05
+     - 1.13
+     - 1.18
+     - 0.13
+
+Of the 9,358 register pairs that cross between ``core_clk`` and a divided
+clock, the worst differ by 0.39 ns at the slow corner and 0.07 ns at the fast
+one. The macros' clock pins arrive between 0.09 ns before and 0.02 ns after
+the core mean.
+
+The two divider registers are clocked from the root in shift mode too, about
+2.2 ns before the registers that follow them in their scan chains. Hold
+repair pads the paths that leave them, and they meet hold in shift mode like
+every other path. The clock report lists the two registers apart from the
+sinks of the trees.

@@ -1,5 +1,6 @@
 # Shared steps of the stage scripts
 source [file dirname [info script]]/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 set flow_dir $::env(FLOW_DIR)
 set place_sdc $::env(SDC)

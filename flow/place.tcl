@@ -24,14 +24,16 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-# scan_en and test_mode are held by case analysis, and only -case_ports
-# gives their nets a buffer tree.
-repair_design -case_ports
+
+# Port buffers
+# Every switching port meets one buffer, not the logic behind it
+buffer_ports
+repair_limits
 detailed_placement
 
 # Legalizing moves cells, and a weak driver can then miss its slew limit
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 detailed_placement
 check_placement
 

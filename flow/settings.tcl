@@ -3,9 +3,13 @@
 # Design and kit
 set top nzara_dil
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The technology and cell views of the flow scripts' platform, which the
+# sign-off reads too. The kit's own technology LEF names its generated vias
+# differently, and a DEF written with it does not read back there.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
 set cell_lefs [list \
-  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $platform_lef/sg13g2_stdcell.lef \
   $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -19,8 +23,8 @@ set_thread_count 8
 
 # Floorplan
 # Die from the trial synthesis, see the floorplan document
-set die_width 3300.0
-set die_height 2200.0
+set die_width 3225.0
+set die_height 2150.0
 set core_margin 10.0
 set site CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -87,3 +91,45 @@ set hand_placed_cells {*.u_cell}
 set place_density 0.65
 set setup_derate_early 0.95
 set setup_derate_late 1.05
+
+# Corners
+# The slow corner is read first, so that it stays the session's default.
+set corners {slow fast}
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Clock trees
+set root_mux u_clock_reset.u_root_mux.u_cell
+set divider_cells {
+  u_clock_reset.half_q$_DFF_P_ u_clock_reset.quarter_q$_DFF_P_
+  u_clock_reset.u_half_delay.u_cell u_clock_reset.u_quarter_delay.u_cell
+  u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell
+}
+set divider_offset 20.0
+set core_root_cell sg13g2_buf_16
+set core_root_delays {sg13g2_dlygate4sd2_1}
+set divider_data_cell sg13g2_buf_4
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set cts_ndr half
+set hold_margin 0.1
+set shift_hold_margin 0.05
+
+# Routing
+# The placement's reserve on Metal2 to Metal5 left 1,247 gcell edges over
+# capacity at global route, all with free tracks, mostly in the gap between
+# the bank columns and at the delay-line macro corners. These smaller cuts
+# leave three edges over by one track each.
+set route_layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+# The ECO keeps the tree's hold margin in the functional mode, where it
+# guards the macro inputs, and pads shift paths only up to 0.03 ns, as the
+# full margin there would take thousands of cells on the chains.
+set eco_hold_margins {func 0.1 shift 0.03}
+set antenna_margin 30
+set detailed_bottom_layer Metal1
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

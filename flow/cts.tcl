@@ -1,0 +1,143 @@
+# Clock trees, then setup and hold repair on propagated clocks
+source [file dirname [info script]]/corners.tcl
+
+load_corner_stage place $place_sdc
+file mkdir $flow_dir/cts
+
+hold_off_crosstalk_repair
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set root [$block findInst $root_mux]
+set root_net [[$root findITerm X] getNet]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+lassign [$root getLocation] root_x root_y
+set root_x [expr {double($root_x) / $dbu}]
+set root_y [expr {double($root_y) / $dbu}]
+
+proc place_near_root {inst dx rows} {
+  global root_x root_y row_height dbu
+  $inst setLocation [expr {round(($root_x + $dx) * $dbu)}] [expr {round(($root_y + $rows * $row_height) * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Dividers beside the root mux
+# Both divider registers and both bypass legs take the root clock ahead of
+# any tree, so the divided trees start one register (or one delay cell) and
+# one mux after the root, as the core tree does after its root buffer.
+set index 0
+foreach name $divider_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no divider cell $name"
+  }
+  place_near_root $inst [expr {$divider_offset * (1 + $index / 2)}] [expr {$index % 2}]
+  incr index
+}
+
+# Core tree root
+# Every other load of the root net moves behind one buffer, so that the tree
+# builder starts the core tree there and leaves the dividers on the root.
+set core_root [odb::dbInst_create $block [$db findMaster $core_root_cell] core_tree_root]
+set core_net [odb::dbNet_create $block core_tree]
+$core_net setSigType CLOCK
+set divider_pins 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[$inst getName] in $divider_cells} {
+    incr divider_pins
+    continue
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $core_net
+  $inst setDoNotTouch $kept
+}
+if {$divider_pins != 4} {
+  error "root net feeds $divider_pins divider pins, expected 4"
+}
+[$core_root findITerm X] connect $core_net
+place_near_root $core_root [expr {$divider_offset / 2}] 2
+
+# Core root delay
+# The divided trees start a register and a mux after the root, about 0.4 ns
+# at the slow corner, so the core tree starts behind delay cells of about
+# that much, and all three trees then arrive together.
+set feed $root_net
+set index 0
+set root_delay_names {}
+foreach master $core_root_delays {
+  set delay [odb::dbInst_create $block [$db findMaster $master] core_root_delay_$index]
+  set net [odb::dbNet_create $block core_root_delay_${index}_clock]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect $feed
+  [$delay findITerm X] connect $net
+  place_near_root $delay [expr {$divider_offset / 4}] [expr {2 + $index}]
+  lappend root_delay_names [$delay getName]
+  set feed $net
+  incr index
+}
+[$core_root findITerm A] connect $feed
+foreach name [concat core_tree_root $root_delay_names] {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# Divider outputs
+# Each divider register drives its bypass mux alone and the phase logic
+# through a buffer, which keeps the clock edge at its Q sharp.
+foreach name [lrange $divider_cells 0 1] {
+  set net [[[$block findInst $name] findITerm Q] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $divider_cells} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  insert_buffer -buffer_cell $divider_data_cell -load_pins $loads \
+    -location [list [expr {$root_x + 1.5 * $divider_offset}] [expr {$root_y + 2 * $row_height}]] \
+    -buffer_name divider_data -net_name divider_data_net
+}
+
+detailed_placement
+foreach name [concat $divider_cells $root_delay_names core_tree_root] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Trees
+set_cts_config -skip_nets [list [$root_net getName]]
+estimate_parasitics -placement
+build_clock_trees $cts_cluster_size $cts_max_skew $cts_ndr
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $place_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair on both corners
+repair_limits
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+write_slack_table $flow_dir/cts/timing.rpt "Worst slack by clock and corner, estimated wires, propagated clocks"
+report_tns >> $flow_dir/cts/timing.rpt
+report_worst_slack -max >> $flow_dir/cts/timing.rpt
+report_worst_slack -min >> $flow_dir/cts/timing.rpt
+report_clock_latency -digits 3 >> $flow_dir/cts/timing.rpt
+report_design_area >> $flow_dir/cts/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/cts/limits.rpt
+
+save_stage cts
