@@ -2,28 +2,46 @@
 
 SIGNOFF_CONFIG := signoff/nzara_dil.toml
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_JOBS := 8
 
-.PHONY: ci bench early equivalence equivalence-bad queue-model signoff
+.PHONY: ci bench early equivalence equivalence-bad check-route check-route-bad queue-model signoff
 
 # Testbench, coverage and mutants on the RTL
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/bench
 
 # Constraints of both modes on the placed layout
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/$(TOP).def --out $(SIGNOFF_DIR)/early
 
-# The flow's last netlist against the RTL, scan outputs left out
-EQUIVALENCE_CHECKPOINT := $(FLOW)/place/place.odb
-equivalence: synth
-	$(MAKE) netlist TEST_CHECKPOINT=$(EQUIVALENCE_CHECKPOINT)
-	$(EQUIVALENCE) $(TEST_NETLIST) $(FLOW)/synth/stages $(BUILD)/equivalence
+# Router markers, open nets, antennas and slack of the routed layout
+check-route: layout
+	python3 scripts/check_route.py --flow $(FLOW)
 
-# The check must fail on a copy of the netlist with one gate changed
+# The check must fail on a copy of the reports with a negative hold slack
+check-route-bad: check-route
+	@scratch=$$(mktemp -d); \
+	mkdir -p $$scratch/route $$scratch/eco $$scratch/final; \
+	cp $(FLOW)/route/checks.rpt $$scratch/route/; \
+	cp $(FLOW)/eco/drc_func.rpt $(FLOW)/eco/drc_shift.rpt $$scratch/eco/; \
+	cp $(FLOW)/final/timing_shift.rpt $$scratch/final/; \
+	sed -E 's/^(all +fast +[-0-9.]+ +)[-0-9.]+/\1-0.010/' $(FLOW)/final/timing_func.rpt > $$scratch/final/timing_func.rpt; \
+	if python3 scripts/check_route.py --flow $$scratch > $$scratch/check.log 2>&1; then \
+	  cat $$scratch/check.log; echo "check-route-bad: the check passed a negative hold slack"; rm -rf $$scratch; exit 1; \
+	else \
+	  grep 'NOT listed' $$scratch/check.log; echo "check-route-bad: the check failed on the negative hold slack"; rm -rf $$scratch; \
+	fi
+
+# The flow's last netlist against the RTL, scan outputs left out
+equivalence: layout
+	$(EQUIVALENCE) $(FLOW)/final/$(TOP).v $(FLOW)/synth/stages $(BUILD)/equivalence
+
+# The check must fail on a copy of the netlist with an output inverted; it
+# ran once by hand (runs/ has the record) and takes minutes, so CI leaves it out
 equivalence-bad: equivalence
 	@scratch=$(BUILD)/equivalence_bad; mkdir -p $$scratch; \
-	python3 scripts/mutate_netlist.py $(TEST_NETLIST) -o $$scratch/netlist.v; \
+	python3 scripts/mutate_netlist.py $(FLOW)/final/$(TOP).v -o $$scratch/netlist.v; \
 	if $(EQUIVALENCE) $$scratch/netlist.v $(FLOW)/synth/stages $$scratch/run; then \
 	  echo "equivalence-bad: the check passed a changed netlist"; exit 1; \
 	else \
@@ -33,4 +51,16 @@ equivalence-bad: equivalence
 queue-model:
 	python3 model/queue_model.py --quick
 
-ci: bench flow check-floorplan check-floorplan-bad early equivalence queue-model tests
+# Own simulation checks on the routed netlist
+CI_TESTS := $(MAKE) tests TEST_CHECKPOINT=$(FLOW)/final/final.odb
+
+ci: bench
+	$(MAKE) layout check-route check-route-bad check-floorplan check-floorplan-bad early equivalence queue-model
+	$(CI_TESTS)
+
+# Everything from a clean checkout to GDS, the sign-off command and the
+# project's own checks of the final layout. Runs outside CI (about an hour).
+signoff: layout
+	$(MAKE) clock-report utilization check-gds check-route handoff
+	$(CI_TESTS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block ``nzara_dil`` is laid out flat on a die of 3300 x 2200 um, a 3:2
+The block ``nzara_dil`` is laid out flat on a die of 3225 x 2150 um, a 3:2
 rectangle with a core 10 um inside its edge. The twelve
 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros (685.49 x 219.77 um) stand in
 facing pairs, and the channel between the two macros of a pair is sized for
@@ -16,8 +16,11 @@ The die follows from the first synthesis of the full RTL at the slow corner.
 The netlist holds 136,340 cells, 16,688 of them registers, with 1.997 mm2 of
 standard cells. The scan swap replaces each ``sg13g2_dfrbpq_1`` (48.99 um2) by
 ``sg13g2_sdfrbpq_1`` (63.50 um2) and each ``sg13g2_dfrbpq_2`` by its scan
-twin, which adds 0.242 mm2. The clock trees, hold cells and repair add 15 to
-20% on top of that.
+twin, which adds 0.242 mm2. The plan allowed 15 to 20% more for the clock
+trees, hold cells and repair, and the first die (3300 x 2200 um) was sized
+with 17.5%. The first routed layout (run ``route-1``) grew by only 9%, to
+2.438 mm2 of standard cells, and came out at 59.5%, so the die was sized
+again from that measured figure.
 
 .. list-table::
    :header-rows: 1
@@ -28,19 +31,19 @@ twin, which adds 0.242 mm2. The clock trees, hold cells and repair add 15 to
      - 1.997
    * - Scan flops in place of plain ones
      - 0.242
-   * - Trees, hold cells and repair (17.5%, within 15 to 20%)
-     - 0.392
+   * - Trees, hold cells, repair and port buffers (measured, 9%)
+     - 0.202
    * - Standard cells on the final layout
-     - 2.631
+     - 2.441
    * - Twelve macros (0.1507 mm2 each)
      - 1.808
    * - Core at 62% utilization
-     - 7.159
+     - 6.853
 
-A 3:2 core of 7.159 mm2 measures 3277 x 2185 um. With the 10 um margin that
-gives the die of 3300 x 2200 um, whose core of 3280 x 2180 um becomes
-7.141 mm2 once the rows are cut to the site grid. At 15% and 20% growth the
-final utilization comes out at 61.4% and 62.9%.
+A 3:2 core of 6.853 mm2 measures 3206 x 2138 um. With the 10 um margin and
+rounding to whole microns that gives the die of 3225 x 2150 um, whose core of
+3205 x 2130 um holds 6.83 mm2 of rows, for 62.2%. Every 0.07 mm2 of cells
+that a later run adds or saves moves the figure by one point.
 
 Macro places
 ------------

@@ -3,10 +3,15 @@ include = "signoff/nzara_dil.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout to judge; a run on a kept copy names it with -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+synthesis = "build/flow/synth"
+
 [files]
-synth = "build/flow/synth/nzara_dil.v"
-def = "build/flow/final/nzara_dil.def"
-gds = "build/flow/final/nzara_dil.gds"
+synth = "$synthesis/nzara_dil.v"
+def = "$layout/nzara_dil.def"
+gds = "$layout/nzara_dil.gds"
 
 [[mode]]
 name = "func"
@@ -54,6 +59,11 @@ from = ["core_rst_n", "half_rst_n", "quarter_rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronized resets are held inactive, so the ports reach no register that shifts"
 
+# The kit's extra DRC rules run on one core for over an hour at this size.
+# A release over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"

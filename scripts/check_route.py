@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Hold the routed layout to the CI bars: no router marker, no unrouted net, no
+antenna fault, and no negative slack in either mode, unless signoff/pending
+lists the miss under its key."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def number_after(text, label, path):
+    match = re.search(r"^" + re.escape(label) + r":\s*(\d+)\s*$", text, re.M)
+    if not match:
+        sys.exit(f"check_route: no line '{label}' in {path}")
+    return int(match.group(1))
+
+
+def markers(path):
+    if not path.exists():
+        sys.exit(f"check_route: no router report {path}")
+    return sum(1 for line in path.read_text().splitlines() if line.lower().startswith("violation type"))
+
+
+def worst_slack(path):
+    if not path.exists():
+        sys.exit(f"check_route: no timing report {path}")
+    worst = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "all":
+            try:
+                worst[fields[1]] = (float(fields[2]), float(fields[3]))
+            except ValueError:
+                sys.exit(f"check_route: unreadable line in {path}: {line}")
+    if set(worst) != {"slow", "fast"}:
+        sys.exit(f"check_route: {path} lacks the slow or fast summary line")
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+    flow = Path(args.flow)
+    listed = pending_keys(Path(args.pending))
+
+    checks = (flow / "route" / "checks.rpt").read_text() if (flow / "route" / "checks.rpt").exists() else None
+    if checks is None:
+        sys.exit(f"check_route: no {flow / 'route' / 'checks.rpt'}")
+    misses = []
+    figures = {
+        "route_markers": number_after(checks, "router markers", "checks.rpt"),
+        "route_unrouted": number_after(checks, "unrouted nets", "checks.rpt"),
+        "route_antenna": number_after(checks, "antenna violations", "checks.rpt"),
+        "eco_markers": markers(flow / "eco" / "drc_func.rpt") + markers(flow / "eco" / "drc_shift.rpt"),
+    }
+    for key, value in figures.items():
+        print(f"{key:24s} {value}")
+        if value > 0:
+            misses.append(key)
+
+    for mode in ("func", "shift"):
+        for corner, (setup, hold) in sorted(worst_slack(flow / "final" / f"timing_{mode}.rpt").items()):
+            print(f"slack_{mode}_{corner:6s}         setup {setup:8.3f}  hold {hold:8.3f}")
+            if setup < 0:
+                misses.append(f"route_setup_{mode}_{corner}")
+            if hold < 0:
+                misses.append(f"route_hold_{mode}_{corner}")
+
+    unlisted = [key for key in misses if key not in listed]
+    for key in misses:
+        print(f"miss {key}: {'listed in pending' if key in listed else 'NOT listed in pending'}")
+    if unlisted:
+        print("check_route: FAIL")
+        sys.exit(1)
+    print("check_route: pass")
+
+
+if __name__ == "__main__":
+    main()
