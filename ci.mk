@@ -3,6 +3,8 @@
 SIGNOFF_CONFIG := signoff/nzara_dil.toml
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS :=
 
 .PHONY: ci bench early equivalence equivalence-bad check-route check-route-bad queue-model signoff
 
@@ -63,4 +65,4 @@ ci: bench
 signoff: layout
 	$(MAKE) clock-report utilization check-gds check-route handoff
 	$(CI_TESTS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says whether that test or run exists and what it showed, with the run or commit behind it.
+The plan was reviewed twice before the RTL, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Bench results are those of sign-off run ``signoff-2`` (commit ``0534a82``), layout figures those of ``route-2``.
 
 First review
 ------------
@@ -20,74 +20,74 @@ First review
      - The bank map ``(x + 3y) mod 8`` moves by 4 on a (1, 1) step, so at 45 and 225 degrees (pitch 1.414) a frame's 16 samples fall into two banks and the queues overflow
      - high
      - bank is ``x[2:0]`` XOR a full-rank 3 x 3 matrix times ``y[2:0]``, chosen by the queue model sweep, 16-entry queues taking four writes a cycle
-     - queue model sweep (queue model document), bench run ``geometry`` at 45 and 225 degrees, pitch 1.40 and 1.414, motion 0.25 and 0.5
-     - open
+     - queue model sweep (queue model document), bench run ``scan`` at 45 and 225 degrees, pitch 1.40 and 1.414, motion 0.25 and 0.5
+     - passes: no drop in the sweep, and ``QUEUE_DROPS`` 0 with 16 samples per quarter cycle in ``scan``
    * - R2
      - A close can come before the other buffer has left (512 core cycles at best), and a held ``swath_ready`` makes it certain. Read literally, the close condition is never met under traffic
      - high
      - two-step close (tag switch at a quarter edge, readout after the drain), a close during readout held pending, flagged and counted
-     - bench run ``close_hold``: swath_ready low for 1,000 cycles, a second close, both windows against the model
-     - open
+     - bench run ``held_close``: swath_ready low for 1,000 cycles, a second close, both windows against the model
+     - passes
    * - R3
      - Banks and delay lines hold old data after power-up or a core reset
      - high
      - 512-cycle clear of every bank after a core reset with samples dropped and counted, delay-line fill counter
-     - bench run ``reset_core`` from a random start, gate-level runs from random starts
-     - open
+     - bench run ``core_reset`` from a random start, gate-level runs from random starts
+     - passes, also at gate level from three random starts and all ones
    * - R4
      - Every macro's pin edge faced away from its channel
      - medium
      - upper macro of each pair R0, lower MX
      - floorplan check in CI, global route overflow at the channel mouths
-     - open
+     - check passes. Six global-route entries remain at the delay-macro corners, all with free tracks, and detailed routing is clean
    * - R5
      - A 100 um bank channel beside four macros is 80 to 93% full before hold cells and clock buffers
      - high
      - bank channels of about 200 um at 65% density at most, open at both ends
      - placement density and full-size global route, recorded in runs/
-     - open
+     - recorded in ``placement-1`` and ``route-2``. The bank channels route with no marker
    * - R6
      - Macro input hold is 0.9 to 1.0 ns at the slow corner, so a register beside ``B_DIN`` misses hold by about 0.6 ns
      - medium
      - up to 0.3 ns of early macro clock and a delay cell on each timed macro input, hold repaired at both corners
      - sign-off hold in both modes at both corners
-     - open
+     - passes: all 36 slack items, hold into the SRAMs 0.30 ns slow and 0.13 ns fast
    * - R7
      - In shift mode the bypass mux skips the divider's clock-to-output and the scan clock spreads by about 0.7 ns
      - medium
      - a delay cell on each bypass leg
      - own skew report on ``scan_clk`` in shift mode at both corners
-     - open
+     - passes: 0.39 ns slow, 0.20 ns fast
    * - R8
      - An asynchronous clear of the dividers can cut a divided high phase to about 0.3 ns
      - medium
      - the dividers stop through the core reset synchronizer at the end of a quarter cycle
-     - bench run ``reset_phases`` (core reset at each phase of a quarter cycle) with the pulse-width assertion in ``clock_reset``, and the divider phase simulation
-     - open
+     - bench run ``resets`` (core reset at each phase of a quarter cycle) with the pulse-width assertion in ``clock_reset``, and the divider phase simulation
+     - passes, on the RTL and on the placed netlist
    * - R9
      - Drop counters in the half-clock register file lose events
      - medium
      - counters live in the domain of their events and are read as held data
      - bench run ``collisions``: every operation of an overloaded bank is either in the map or in ``QUEUE_DROPS``
-     - open
+     - passes: 112 operations, 70 dropped and counted, 70 cells missing
    * - R10
      - ``SPOTS`` was limited to multiples of four
      - medium
      - ``ceil(SPOTS/4)`` slots, lanes at or above ``SPOTS`` ignored
      - workload at ``SPOTS`` = 8, 10, 13 and 16 (``make sim-spots``)
-     - open
+     - passes: samples per quarter cycle equal to ``SPOTS`` at each
    * - R11
      - The outline was drawn at 6 mm2 against about 5 mm2 without a reason, and sized before the tree and repair
      - medium
      - utilization defined on the final layout, die sized from trial synthesis plus growth (floorplan document)
      - own utilization script on the routed layout, 62% within 2 points
-     - open
+     - passes: 62.3% after the die was sized again from ``route-1`` (59.5%)
    * - R12
      - The cell split added to 110,000
      - low
      - split corrected
      - cell count by unit at first synthesis, in runs/
-     - open
+     - recorded in ``synthesis-1``: 136,340 cells, 30% over the plan, with the reasons
 
 Second review
 -------------
@@ -106,35 +106,35 @@ Second review
      - With ``{x2^y0, x1, x0^y0^y1}`` a line of spots along y at one x (90 degrees, pitch 1.0, motion 0.25) uses only four banks, which are then busy every cycle, and readout starves
      - high
      - a full-rank matrix, chosen by a sweep with readout active that requires every buffer to empty within the window period
-     - queue model sweep, bench run ``geometry`` at 90 degrees
-     - open
+     - queue model sweep, bench run ``scan_slow`` at 90 degrees
+     - bank map fixed and passing. Above about ``d / 139`` cells per frame (0.15 to 0.46) the port, not the map, keeps a buffer from leaving within the window period, which the specification now states (open, listed)
    * - C2
      - Near the wafer centre motion per frame falls towards zero, several spots dwell in one bank and its queue overflows
      - high
      - each lane combines consecutive samples of its spot in one cell into one operation, so the bank load falls with the motion
-     - queue model down to zero motion, bench run ``geometry`` below 0.25 cell per frame
-     - open
+     - queue model down to zero motion, bench run ``scan_slow`` below 0.25 cell per frame
+     - passes: no drop at 0, 0.05 and 0.1 cell per frame
    * - C3
      - The origin register and the buffer tag change at different times, so samples at a window edge land in wrong cells
      - high
      - the close command captures the next origin, and tag and origin switch together at one quarter edge
      - bench run ``collisions``: origin written while a close is pending
-     - open
+     - passes
    * - C4
      - A core reset clears the phase outputs at once while ``half_clk`` still rises, so the AXI master misses an edge and can hang
      - medium
      - phase outputs are not on the asynchronous reset and announce every remaining divided edge
-     - bench run ``reset_phases``, whose AXI master follows ``half_phase``
-     - open
+     - bench run ``resets``, whose AXI master follows ``half_phase``
+     - passes
    * - C5
      - A quarter reset loses operations whose count the core still waits for, so readout never starts
      - medium
      - the drain is a fixed wait for the lanes plus per-tag counts in the core domain only
-     - bench run ``reset_quarter``
-     - open
+     - bench run ``quarter_reset``
+     - passes
    * - C6
      - An asynchronous reset assertion changes registers at any time, violating setup in domains that keep running
      - medium
      - every reset is synchronized for assertion as well as release, so its paths are timed
      - sign-off timing (recovery and removal) and the crossing check
-     - open
+     - passes in ``signoff-2`` (slack). The crossing check passes once the reset entry for shift mode is dropped (``signoff-3``)

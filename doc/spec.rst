@@ -178,13 +178,13 @@ Spot ``4g + k`` lives in SRAM ``k``, group ``g``. Its sample of frame ``n`` is h
 Banks
 ~~~~~
 
-A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. The queue model chose::
+A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. The map below (``M143`` in the queue model) drops nothing in the model's whole sweep, with or without combining::
 
    bank[2] = wx[2] ^ wy[0]
    bank[1] = wx[1] ^ wy[2]
    bank[0] = wx[0] ^ wy[0] ^ wy[1]
 
-The model, its sweep and the results are in the queue model document.
+The model, its sweep, the ranking of the drop-free maps and the results are in the queue model document.
 
 Pipelines
 ---------
@@ -230,7 +230,9 @@ After a core reset the engines write zero to every word (512 cycles). The clear 
 Supported scan geometry
 -----------------------
 
-The block is specified for spot pitch 1.0 to 1.5 cells and any motion from 0 to 1 cell per frame, at every scan angle. The queue model document gives the model's result for that range.
+The bank queues drop no operation for spot pitch 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle, with a largest queue occupancy of 8 of the 16 entries (queue model document). Combining in the lanes is what carries the slow end: without it every map drops at 0.1 cell per frame or less.
+
+Windows are another matter. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, so a window must last that long. The head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window (21 to 63 cells, by angle and pitch) and ``m`` the motion per frame. The fastest sweep that the map can follow is therefore about ``d / 139`` cells per frame, 0.154 to 0.456 by geometry, and every buffer empties within the window period at 0.1 cell per frame or less at every angle. Above that limit a close is held until the readout ends, and samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle.
 
 Floorplan
 ---------

@@ -46,6 +46,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the sixteen scan chains are stitched by placement, after synthesis"
 
+# Ports that the specification defines but the logic need not read or drive
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "every AXI response is OKAY (interface document, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are 32-bit words at word addresses and hold at most 16 bits, so the byte offset, the upper halfword and its strobes are never read"
+
+[[allow]]
+what = "unread_input"
+names = ["enc_angle[0]", "enc_angle[1]", "enc_angle[2]", "enc_angle[3]", "enc_angle[4]", "enc_angle[5]", "enc_angle[6]", "enc_angle[7]", "enc_angle[8]", "enc_angle[9]", "enc_angle[10]", "enc_angle[11]"]
+reason = "the sine and cosine take the angle's upper 20 bits (interface document, Sine and cosine)"
+
 # Reset ports
 [[crossing]]
 scheme = "synchroniser"
@@ -53,11 +69,6 @@ from = ["core_rst_n", "half_rst_n", "quarter_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, synchronized on the root clock for assertion and release"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "half_rst_n", "quarter_rst_n"]
-modes = ["shift"]
-reason = "in test mode the synchronized resets are held inactive, so the ports reach no register that shifts"
 
 # The kit's extra DRC rules run on one core for over an hour at this size.
 # A release over 10,000 cells leaves them out too.

@@ -1,0 +1,634 @@
+#!/usr/bin/env python3
+"""Cycle-level model of the swath bank queues and readout, used to choose the bank map."""
+
+import os
+
+# One thread per worker process, set before numpy loads
+for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ[_name] = "1"
+
+import argparse
+import csv
+import multiprocessing
+import sys
+import time
+
+import numpy as np
+
+# Block sizes
+SPOTS = 16
+STREAMS = 4
+CYCLES_PER_FRAME = 4
+BANKS = 8
+QUEUE_DEPTH = 16
+WINDOW_WIDTH = 64
+WINDOW_HEIGHT = 32
+CELLS_PER_BEAT = 4
+BEATS = WINDOW_WIDTH * WINDOW_HEIGHT // CELLS_PER_BEAT
+OUTSTANDING_BEATS = 4
+DRAIN_CYCLES = 44
+
+# Sweep
+PITCHES = (1.0, 1.1, 1.2, 1.3, 1.4, 1.414, 1.5)
+MOTIONS = (0.0, 0.05, 0.1, 0.25, 0.5, 0.75, 1.0)
+HEAD_START = (0.31, 0.62)
+FAST_MOTIONS = (0.25, 0.5, 0.75, 1.0)
+SLOWEST_MOTION = 0.05
+LIMIT_ANGLES = (0.0, 15.0, 30.0, 45.0, 60.0, 75.0, 90.0)
+EXTRA_STARTS = ((0.05, 0.05), (0.5, 0.5), (0.83, 0.17))
+
+# Every case runs until the head has moved three window widths, and at least
+# 768 frames so that the fast cases see several readouts.
+TRAVEL_CELLS = 3 * WINDOW_WIDTH
+MIN_FRAMES = 768
+MAX_PROCESSES = 4
+
+# With the head at rest no window is ever left, so the host is assumed to close
+# one every 256 frames to keep readout busy during the stationary cases.
+STATIONARY_CLOSE_FRAMES = 256
+
+# Bank map rows for bank2, bank1 and bank0, each a mask of y bits (bit 0 is y0)
+# The first matrix is singular. It stays here to show readout starvation.
+FIRST_MATRIX = (0b001, 0b000, 0b011)
+CHOSEN_MATRIX = (0b001, 0b100, 0b011)
+
+EPSILON = 1e-9
+
+
+# Bank maps
+
+def matrix_label(rows):
+    return "M" + "".join(str(row) for row in rows)
+
+
+def matrix_text(rows):
+    terms = []
+    for bit, row in zip((2, 1, 0), rows):
+        ys = ["y%d" % index for index in range(3) if row >> index & 1]
+        terms.append("bank%d = " % bit + " ^ ".join(["x%d" % bit] + ys))
+    return ", ".join(terms)
+
+
+def gf2_rank(rows):
+    rows = list(rows)
+    rank = 0
+    for bit in range(3):
+        pivot = next((index for index in range(rank, 3) if rows[index] >> bit & 1), None)
+        if pivot is None:
+            continue
+        rows[rank], rows[pivot] = rows[pivot], rows[rank]
+        for index in range(3):
+            if index != rank and rows[index] >> bit & 1:
+                rows[index] ^= rows[rank]
+        rank += 1
+    return rank
+
+
+def invertible_matrices():
+    every = [(a, b, c) for a in range(8) for b in range(8) for c in range(8)]
+    return [rows for rows in every if gf2_rank(rows) == 3]
+
+
+def xor_map_table(rows):
+    y = np.arange(WINDOW_HEIGHT)[:, None]
+    x = np.arange(WINDOW_WIDTH)[None, :]
+    bank = np.broadcast_to(x & 7, (WINDOW_HEIGHT, WINDOW_WIDTH)).copy()
+    for bit, row in zip((2, 1, 0), rows):
+        parity = np.zeros_like(y)
+        for index in range(3):
+            if row >> index & 1:
+                parity ^= y >> index & 1
+        bank ^= parity << bit
+    return bank.astype(np.int8)
+
+
+def linear_map_table(step):
+    y = np.arange(WINDOW_HEIGHT)[:, None]
+    x = np.arange(WINDOW_WIDTH)[None, :]
+    return ((x + step * y) % BANKS).astype(np.int8)
+
+
+def beat_masks(tables):
+    cells = tables.reshape(len(tables), BEATS, CELLS_PER_BEAT).astype(np.int64)
+    masks = np.zeros((len(tables), BEATS), dtype=np.int64)
+    for cell in range(CELLS_PER_BEAT):
+        masks |= 1 << cells[:, :, cell]
+    spread = np.array([bin(value).count("1") for value in range(256)])[masks]
+    if (spread != CELLS_PER_BEAT).any():
+        raise ValueError("a bank map puts two cells of one beat in the same bank")
+    return masks.astype(np.uint8)
+
+
+# Cycle simulation
+
+def window_origin(cells, step, size):
+    low = cells.min(0)
+    high = cells.max(0)
+    centred = low - (size - (high - low + 1)) // 2
+    return np.where(step > EPSILON, low, np.where(step < -EPSILON, high - size + 1, centred))
+
+
+def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, start=HEAD_START):
+    """Run a batch of cases side by side and return per-case counters."""
+    count = len(angle)
+    cells_per_window = WINDOW_WIDTH * WINDOW_HEIGHT
+    flat_tables = tables.reshape(-1).astype(np.int8)
+    table_base = (map_index * cells_per_window).astype(np.int32)
+    masks = beat_masks(tables)
+    field_shift = (3 * np.arange(BANKS, dtype=np.int32))[:, None]
+    bank_bits = (1 << np.arange(BANKS)).astype(np.uint8)[:, None]
+
+    # Spot geometry, one row per spot and one column per case
+    theta = np.radians(angle)
+    offset = (np.arange(SPOTS) - (SPOTS - 1) / 2)[:, None] * pitch[None, :]
+    spot_x = start[0] + offset * np.cos(theta)
+    spot_y = start[1] + offset * np.sin(theta)
+    step_x = -motion * np.sin(theta)
+    step_y = motion * np.cos(theta)
+    stationary = motion == 0
+
+    # Window state
+    origin_x = np.zeros(count, dtype=np.int32)
+    origin_y = np.zeros(count, dtype=np.int32)
+    tag = np.zeros(count, dtype=np.int32)
+    pending = np.zeros(count, dtype=bool)
+    last_switch = np.zeros(count, dtype=np.int64)
+
+    # Lane state: tag and window cell of the pending operation, or -1
+    lane_key = np.full((SPOTS, count), -1, dtype=np.int32)
+
+    # Queue state, one row per bank
+    queue = np.zeros((BANKS, count), dtype=np.int16)
+    old_entries = np.zeros((BANKS, count), dtype=np.int16)
+
+    # Readout state, one mask of unread banks per outstanding beat
+    draining = np.zeros(count, dtype=bool)
+    drain_frame = np.zeros(count, dtype=np.int64)
+    reading = np.zeros(count, dtype=bool)
+    read_start = np.zeros(count, dtype=np.int64)
+    retired = np.zeros(count, dtype=np.int64)
+    slots = np.zeros((OUTSTANDING_BEATS, count), dtype=np.uint8)
+
+    # Counters
+    result = {
+        "ops": np.zeros(count, dtype=np.int64),
+        "drops": np.zeros(count, dtype=np.int64),
+        "outside": np.zeros(count, dtype=np.int64),
+        "closes": np.zeros(count, dtype=np.int64),
+        "pending_closes": np.zeros(count, dtype=np.int64),
+        "readouts": np.zeros(count, dtype=np.int64),
+        "longest_readout": np.zeros(count, dtype=np.int64),
+        "unfinished_readout": np.zeros(count, dtype=bool),
+        "peak_queue": np.zeros(count, dtype=np.int64),
+        "shortest_period": np.full(count, np.iinfo(np.int64).max, dtype=np.int64),
+    }
+
+    for frame in range(frames):
+        cell_x = np.floor(spot_x + frame * step_x).astype(np.int32)
+        cell_y = np.floor(spot_y + frame * step_y).astype(np.int32)
+
+        # Window control
+        if frame == 0:
+            origin_x = window_origin(cell_x, step_x, WINDOW_WIDTH)
+            origin_y = window_origin(cell_y, step_y, WINDOW_HEIGHT)
+        window_x = cell_x - origin_x
+        window_y = cell_y - origin_y
+        inside = (window_x.view(np.uint32) < WINDOW_WIDTH) & (window_y.view(np.uint32) < WINDOW_HEIGHT)
+        if frame > 0:
+            leaving = np.where(stationary, frame % STATIONARY_CLOSE_FRAMES == 0, ~inside.all(0))
+            request = leaving & ~pending
+            busy = draining | reading
+            held = request & busy
+            result["pending_closes"] += held
+            pending |= held
+            switch = (request | pending) & ~busy
+            pending &= ~switch
+            if switch.any():
+                moved = np.nonzero(switch)[0]
+                tag[moved] += 1
+                origin_x[moved] = window_origin(cell_x[:, moved], step_x[moved], WINDOW_WIDTH)
+                origin_y[moved] = window_origin(cell_y[:, moved], step_y[moved], WINDOW_HEIGHT)
+                window_x = cell_x - origin_x
+                window_y = cell_y - origin_y
+                inside = (window_x.view(np.uint32) < WINDOW_WIDTH) & (window_y.view(np.uint32) < WINDOW_HEIGHT)
+                period = frame - last_switch[moved]
+                result["shortest_period"][moved] = np.minimum(result["shortest_period"][moved], period)
+                last_switch[moved] = frame
+                result["closes"][moved] += 1
+                draining[moved] = True
+                drain_frame[moved] = frame
+                old_entries[:, moved] = queue[:, moved]
+        result["outside"] += SPOTS - inside.sum(0)
+
+        # Lane combining
+        tag_base = tag * cells_per_window
+        key = np.where(inside, tag_base + window_y * WINDOW_WIDTH + window_x, -1)
+        emit = lane_key >= 0
+        if combine:
+            emit &= lane_key != key
+        result["ops"] += emit.sum(0)
+        bank = flat_tables.take(table_base + (lane_key & (cells_per_window - 1))).astype(np.int32)
+
+        # Every operation of a frame carries one tag, the old one only in the
+        # frame that switches windows. Arrivals are counted in 3-bit fields, one per bank.
+        closing = (emit & (lane_key < tag_base)).any(0)
+        code = np.left_shift(emit.astype(np.int32), 3 * bank)
+        arrivals_packed = code.reshape(CYCLES_PER_FRAME, STREAMS, count).sum(1)
+        lane_key = key
+
+        for phase in range(CYCLES_PER_FRAME):
+            cycle = frame * CYCLES_PER_FRAME + phase
+
+            # Merge engines take the queue heads
+            start = queue
+            empty = start == 0
+            served = ~empty
+            old_entries = old_entries - (served & (old_entries > 0))
+
+            # Crossbar writes
+            # A queue counts as full on its start-of-cycle level, so the head
+            # leaving in this cycle does not make room until the next one.
+            arrivals = ((arrivals_packed[phase] >> field_shift) & 7).astype(np.int16)
+            accepted = np.minimum(arrivals, QUEUE_DEPTH - start)
+            result["drops"] += (arrivals - accepted).sum(0)
+            np.maximum(result["peak_queue"], (start + accepted).max(0), out=result["peak_queue"])
+            queue = start - served + accepted
+            old_entries += accepted * closing
+
+            # Readout reads in banks whose queue was empty
+            if reading.any():
+                available = np.bitwise_or.reduce(empty.view(np.uint8) * bank_bits, axis=0)
+                for slot in range(OUTSTANDING_BEATS):
+                    take = slots[slot] & available
+                    slots[slot] ^= take
+                    available &= ~take
+                leaving_beat = reading & (slots[0] == 0)
+                if leaving_beat.any():
+                    moved = np.nonzero(leaving_beat)[0]
+                    slots[:-1, moved] = slots[1:, moved]
+                    following = retired[moved] + OUTSTANDING_BEATS
+                    slots[-1, moved] = np.where(following < BEATS,
+                                                masks[map_index[moved], np.minimum(following, BEATS - 1)], 0)
+                    retired[moved] += 1
+                    finished = moved[retired[moved] == BEATS]
+                    elapsed = cycle + 1 - read_start[finished]
+                    result["longest_readout"][finished] = np.maximum(result["longest_readout"][finished], elapsed)
+                    result["readouts"][finished] += 1
+                    reading[finished] = False
+
+            # Readout starts after the fixed drain wait once the closed window has left the queues
+            ready = draining & (cycle + 1 - drain_frame * CYCLES_PER_FRAME >= DRAIN_CYCLES)
+            ready &= ~old_entries.any(0)
+            if ready.any():
+                moved = np.nonzero(ready)[0]
+                draining[moved] = False
+                reading[moved] = True
+                read_start[moved] = cycle + 1
+                retired[moved] = 0
+                slots[:, moved] = masks[map_index[moved], :OUTSTANDING_BEATS].T
+
+    # A readout still running counts with its time so far
+    end = frames * CYCLES_PER_FRAME
+    result["unfinished_readout"] = reading.copy()
+    result["longest_readout"] = np.where(reading, np.maximum(result["longest_readout"], end - read_start),
+                                         result["longest_readout"])
+    result["shortest_period"] = np.where(result["closes"] > 0, result["shortest_period"], 0)
+    result["shortest_period"] *= CYCLES_PER_FRAME
+    return result
+
+
+def frames_for(motion):
+    if motion == 0:
+        return 4 * STATIONARY_CLOSE_FRAMES
+    return max(MIN_FRAMES, int(np.ceil(TRAVEL_CELLS / motion)))
+
+
+# Sweep driver
+
+MAP_NAMES = []
+MAP_TABLES = None
+
+
+def build_maps():
+    global MAP_NAMES, MAP_TABLES
+    matrices = invertible_matrices()
+    MAP_NAMES = [matrix_label(rows) for rows in matrices] + [matrix_label(FIRST_MATRIX), "linear3"]
+    tables = [xor_map_table(rows) for rows in matrices]
+    tables += [xor_map_table(FIRST_MATRIX), linear_map_table(3)]
+    MAP_TABLES = np.stack(tables)
+
+
+def map_number(name):
+    return MAP_NAMES.index(name)
+
+
+def map_equation(name):
+    if name == "linear3":
+        return "bank = (x + 3y) mod 8"
+    return matrix_text(tuple(int(digit) for digit in name[1:]))
+
+
+def run_task(task):
+    numbers, angle, pitch, motion, combine, start = task
+    used, local = np.unique(numbers, return_inverse=True)
+    motions = np.full(len(angle), motion)
+    result = simulate(MAP_TABLES[used], local, angle, pitch, motions, frames_for(motion), combine, start)
+    return task, result
+
+
+def make_tasks(names, angles, pitches, motions, combine, start, chunk):
+    numbers = [map_number(name) for name in names]
+    grid_map, grid_pitch, grid_angle = np.meshgrid(numbers, pitches, angles, indexing="ij")
+    flat_map = grid_map.ravel()
+    flat_pitch = grid_pitch.ravel()
+    flat_angle = grid_angle.ravel()
+    tasks = []
+    for motion in motions:
+        # Slow cases run longer, so they go in smaller batches
+        size = max(4096, chunk * frames_for(1.0) // frames_for(motion))
+        for first in range(0, len(flat_angle), size):
+            part = slice(first, first + size)
+            tasks.append((flat_map[part], flat_angle[part], flat_pitch[part], motion, combine, start))
+    tasks.sort(key=lambda task: -len(task[1]) * frames_for(task[3]))
+    return tasks
+
+
+def run_sweep(names, angles, pitches, motions, combine, processes, start=HEAD_START, chunk=16384):
+    """Simulate every map, pitch, angle and motion and return one array per column."""
+    tasks = make_tasks(names, angles, pitches, motions, combine, start, chunk)
+
+    # The calling process takes a share of the work itself, so that no more
+    # than the given number of processes exist at any time.
+    helpers = processes - 1
+    own = tasks[helpers::processes] if helpers else tasks
+    shared = [task for task in tasks if not any(task is mine for mine in own)]
+    finished = []
+    if shared:
+        with multiprocessing.get_context("fork").Pool(helpers) as pool:
+            waiting = pool.map_async(run_task, shared, chunksize=1)
+            finished = [run_task(task) for task in own]
+            finished += waiting.get()
+    else:
+        finished = [run_task(task) for task in own]
+
+    parts = []
+    for task, result in finished:
+        numbers, angle, pitch, motion = task[:4]
+        part = {"map": numbers, "angle": np.round(angle, 1), "pitch": pitch,
+                "motion": np.full(len(angle), motion)}
+        part.update(result)
+        parts.append(part)
+    return {key: np.concatenate([part[key] for part in parts]) for key in parts[0]}
+
+
+def select(table, members):
+    return {key: values[members] for key, values in table.items()}
+
+
+def summarize(table, keys):
+    """Totals and worst figures of a sweep, one row per value of the keys."""
+    columns = np.stack([table[key].astype(float) for key in keys], 1)
+    groups, inverse = np.unique(columns, axis=0, return_inverse=True)
+    inverse = inverse.ravel()
+    rows = []
+    for number, group in enumerate(groups):
+        part = select(table, inverse == number)
+        row = {}
+        for key, value in zip(keys, group):
+            row[key] = MAP_NAMES[int(value)] if key == "map" else (round(value, 3))
+        dropping = part["drops"] > 0
+        row.update({
+            "cases": len(part["drops"]),
+            "drops": int(part["drops"].sum()),
+            "cases_with_drops": int(dropping.sum()),
+            "worst_angle": float(part["angle"][np.argmax(part["drops"])]) if dropping.any() else "",
+            "pending_closes": int(part["pending_closes"].sum()),
+            "cases_with_pending": int((part["pending_closes"] > 0).sum()),
+            "longest_readout": int(part["longest_readout"].max()),
+            "peak_queue": int(part["peak_queue"].max()),
+            "outside": int(part["outside"].sum()),
+        })
+        rows.append(row)
+    return rows
+
+
+def save_table(path, table):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    np.savez_compressed(path, **table)
+
+
+def write_csv(path, rows, columns):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w", newline="") as handle:
+        handle.write("# generated by model/queue_model.py\n")
+        writer = csv.DictWriter(handle, fieldnames=columns, extrasaction="ignore")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def print_table(rows, columns):
+    widths = [max(len(column), *(len(str(row[column])) for row in rows)) for column in columns]
+    print("  ".join(column.rjust(width) for column, width in zip(columns, widths)))
+    for row in rows:
+        print("  ".join(str(row[column]).rjust(width) for column, width in zip(columns, widths)))
+
+
+# Runs that must fail
+
+def failure_runs(chosen):
+    first = matrix_label(FIRST_MATRIX)
+    runs = [
+        (first, 90.0, 1.0, 0.25, False, 2048),
+        (chosen, 90.0, 1.0, 0.25, False, 2048),
+        (first, 90.0, 1.0, 0.25, True, 2048),
+        (first, 90.0, 1.0, 0.0, False, 1024),
+        (chosen, 90.0, 1.0, 0.0, False, 1024),
+        ("linear3", 45.0, 1.414, 0.25, False, 768),
+        (chosen, 45.0, 1.414, 0.25, False, 768),
+        ("linear3", 45.0, 1.414, 0.25, True, 768),
+    ]
+    rows = []
+    for name, angle, pitch, motion, combine, frames in runs:
+        number = np.array([map_number(name)])
+        result = simulate(MAP_TABLES[number], np.zeros(1, dtype=np.int64), np.array([angle]),
+                          np.array([pitch]), np.array([motion]), frames, combine)
+        row = {"map": name, "angle": angle, "pitch": pitch, "motion": motion,
+               "combining": "yes" if combine else "no", "frames": frames}
+        for key in ("ops", "drops", "closes", "pending_closes", "outside", "readouts", "longest_readout",
+                    "unfinished_readout", "peak_queue"):
+            row[key] = int(result[key][0])
+        rows.append(row)
+
+    # The first map must starve readout and (x + 3y) mod 8 must drop
+    starved = rows[0]["longest_readout"] > 2 * BEATS and rows[3]["unfinished_readout"]
+    dropped = rows[5]["drops"] > 0
+    return rows, starved and dropped
+
+
+# Ranking
+
+def rank_rows(combined, uncombined):
+    """Order maps by drops with and without combining, then by queue margin and gate count."""
+    rows = summarize(combined, ("map",))
+    extra = {row["map"]: row for row in summarize(uncombined, ("map",))}
+    slow = {row["map"]: row for row in summarize(select(combined, combined["motion"] <= 0.1), ("map",))}
+    for row in rows:
+        label = row["map"]
+        row["equation"] = map_equation(label)
+        row["xor_terms"] = sum(bin(int(digit)).count("1") for digit in label[1:] if digit.isdigit())
+        row["drops_uncombined"] = extra[label]["drops"]
+        row["peak_queue_uncombined"] = extra[label]["peak_queue"]
+        row["peak_queue_either"] = max(row["peak_queue"], row["peak_queue_uncombined"])
+        row["longest_readout_slow"] = slow[label]["longest_readout"]
+    rows.sort(key=lambda row: (row["drops"], row["drops_uncombined"], row["peak_queue_either"],
+                               row["peak_queue"], row["xor_terms"], row["longest_readout_slow"], row["map"]))
+    return rows
+
+
+def sweep_both(names, angles, processes):
+    combined = run_sweep(names, angles, PITCHES, MOTIONS, True, processes)
+    uncombined = run_sweep(names, angles, PITCHES, FAST_MOTIONS, False, processes)
+    return combined, uncombined
+
+
+# Window period
+
+def sweep_limits(table):
+    """Head travel per window and the fastest motion that an unloaded readout can follow."""
+    slow = select(table, table["motion"] == SLOWEST_MOTION)
+    rows = []
+    for pitch in (PITCHES[0], PITCHES[-1]):
+        travel_by_angle = {}
+        for angle in np.unique(slow["angle"]):
+            case = select(slow, (slow["pitch"] == pitch) & (slow["angle"] == angle))
+            travel_by_angle[float(angle)] = case["shortest_period"][0] / CYCLES_PER_FRAME * SLOWEST_MOTION
+        worst = min(travel_by_angle, key=travel_by_angle.get)
+        for angle in sorted(set(LIMIT_ANGLES) | {worst}):
+            travel = travel_by_angle[angle]
+            here = select(table, (table["pitch"] == pitch) & (table["angle"] == angle))
+            clean = [motion for motion in MOTIONS[1:]
+                     if not here["pending_closes"][here["motion"] == motion].any()]
+            rows.append({"pitch": pitch, "angle": angle, "worst": "yes" if angle == worst else "",
+                         "travel_cells": round(travel, 2),
+                         "fastest_motion": round(travel * CYCLES_PER_FRAME / (BEATS + DRAIN_CYCLES), 3),
+                         "fastest_swept_without_pending": max(clean) if clean else 0})
+    return rows
+
+
+# Main
+
+RANK_COLUMNS = ["map", "equation", "drops", "cases_with_drops", "drops_uncombined", "peak_queue_either",
+                "peak_queue", "peak_queue_uncombined", "xor_terms", "longest_readout_slow", "pending_closes"]
+MOTION_COLUMNS = ["motion", "cases", "drops", "cases_with_drops", "worst_angle", "peak_queue",
+                  "pending_closes", "cases_with_pending", "longest_readout", "outside"]
+PITCH_COLUMNS = ["pitch", "motion", "drops", "cases_with_drops", "worst_angle", "peak_queue",
+                 "pending_closes", "cases_with_pending", "longest_readout", "outside"]
+FAILURE_COLUMNS = ["map", "angle", "pitch", "motion", "combining", "frames", "ops", "drops", "closes",
+                   "pending_closes", "outside", "readouts", "longest_readout", "unfinished_readout", "peak_queue"]
+LIMIT_COLUMNS = ["pitch", "angle", "worst", "travel_cells", "fastest_motion",
+                 "fastest_swept_without_pending"]
+CASE_COLUMNS = ["angle", "pitch", "motion", "ops", "drops", "pending_closes", "longest_readout",
+                "peak_queue", "outside", "closes", "shortest_period"]
+
+
+def show_failures(checked):
+    rows, seen = failure_runs(checked)
+    print("Failure runs")
+    print_table(rows, FAILURE_COLUMNS)
+    print()
+    return rows, seen
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description="Bank queue model of the swath banks")
+    parser.add_argument("--quick", action="store_true", help="5 degree sweep of one map and the failure runs")
+    parser.add_argument("--map", help="map checked, a matrix label or linear3 (default: %s in quick mode, "
+                        "the best of the sweep otherwise)" % matrix_label(CHOSEN_MATRIX))
+    parser.add_argument("--processes", type=int, default=MAX_PROCESSES)
+    parser.add_argument("--shortlist", type=int, default=10, help="maps taken to the 0.1 degree sweep")
+    parser.add_argument("--results", default=os.path.join(root, "model", "results"))
+    parser.add_argument("--scratch", default=os.path.join(root, "build", "queue_model"))
+    args = parser.parse_args()
+    args.processes = max(1, min(args.processes, MAX_PROCESSES))
+
+    build_maps()
+    if args.map is not None and args.map not in MAP_NAMES:
+        parser.error("unknown map %s" % args.map)
+    began = time.time()
+
+    if args.quick:
+        checked_map = args.map or matrix_label(CHOSEN_MATRIX)
+        _, failures_seen = show_failures(checked_map)
+        checked = run_sweep([checked_map], np.arange(0.0, 360.0, 5.0), PITCHES, MOTIONS, True, args.processes)
+        by_motion = summarize(checked, ("motion",))
+        print("Map %s, 5 degree sweep (%.0f s)" % (checked_map, time.time() - began))
+        print_table(by_motion, MOTION_COLUMNS)
+        drops = sum(row["drops"] for row in by_motion)
+    else:
+        # Coarse sweep of every invertible matrix
+        candidates = [matrix_label(rows) for rows in invertible_matrices()]
+        combined, uncombined = sweep_both(candidates, np.arange(0.0, 360.0, 1.0), args.processes)
+        save_table(os.path.join(args.scratch, "coarse.npz"), combined)
+        save_table(os.path.join(args.scratch, "coarse_uncombined.npz"), uncombined)
+        coarse_rows = rank_rows(combined, uncombined)
+        write_csv(os.path.join(args.results, "coarse.csv"), coarse_rows, RANK_COLUMNS)
+        print("Coarse sweep of %d maps, best ten (%.0f s)" % (len(coarse_rows), time.time() - began))
+        print_table(coarse_rows[:10], RANK_COLUMNS)
+        print()
+
+        # Fine sweep of the shortlist
+        shortlist = [row["map"] for row in coarse_rows[:args.shortlist]]
+        if args.map and args.map not in shortlist:
+            shortlist.append(args.map)
+        fine_angles = np.round(np.arange(0, 3600) * 0.1, 1)
+        combined, uncombined = sweep_both(shortlist, fine_angles, args.processes)
+        save_table(os.path.join(args.scratch, "fine.npz"), combined)
+        save_table(os.path.join(args.scratch, "fine_uncombined.npz"), uncombined)
+        fine_rows = rank_rows(combined, uncombined)
+        write_csv(os.path.join(args.results, "shortlist.csv"), fine_rows, RANK_COLUMNS)
+        print("Shortlist, 0.1 degree sweep (%.0f s)" % (time.time() - began))
+        print_table(fine_rows, RANK_COLUMNS)
+        print()
+        checked_map = args.map or fine_rows[0]["map"]
+        if fine_rows[0]["map"] != matrix_label(CHOSEN_MATRIX):
+            print("note: %s ranks first, and CHOSEN_MATRIX is %s" % (fine_rows[0]["map"], matrix_label(CHOSEN_MATRIX)))
+
+        # Checked map by pitch and motion
+        failure_rows, failures_seen = show_failures(checked_map)
+        write_csv(os.path.join(args.results, "failures.csv"), failure_rows, FAILURE_COLUMNS)
+        checked = select(combined, combined["map"] == map_number(checked_map))
+        by_pitch = summarize(checked, ("pitch", "motion"))
+        by_motion = summarize(checked, ("motion",))
+        write_csv(os.path.join(args.results, "chosen.csv"), by_pitch, PITCH_COLUMNS)
+        write_csv(os.path.join(args.scratch, "chosen_cases.csv"),
+                  [dict(zip(CASE_COLUMNS, values)) for values in zip(*(checked[key] for key in CASE_COLUMNS))],
+                  CASE_COLUMNS)
+        limit_rows = sweep_limits(checked)
+        write_csv(os.path.join(args.results, "sweep_limit.csv"), limit_rows, LIMIT_COLUMNS)
+        print("Window travel and sweep limit")
+        print_table(limit_rows, LIMIT_COLUMNS)
+        print()
+        print("Map %s by motion" % checked_map)
+        print_table(by_motion, MOTION_COLUMNS)
+        print()
+        drops = sum(row["drops"] for row in by_pitch)
+
+        # Other start positions of the head
+        for start in EXTRA_STARTS:
+            moved = run_sweep([checked_map], np.arange(0.0, 360.0, 1.0), PITCHES, MOTIONS, True, args.processes,
+                              start)
+            row = summarize(moved, ("map",))[0]
+            print("head start %s: drops %d, peak queue %d" % (start, row["drops"], row["peak_queue"]))
+            drops += row["drops"]
+
+    print("Map %s: %s" % (checked_map, map_equation(checked_map)))
+    print("drops in the swept range: %d, failure runs seen to fail: %s, %.0f s"
+          % (drops, "yes" if failures_seen else "no", time.time() - began))
+    if drops or not failures_seen:
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the worst slack at the slow and fast corner in functional mode, in ns. Layout figures up to routing come from the layout tool's extraction, sign-off figures from the sign-off command's. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - ``synthesis-1``
+     - ``480475d``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1.997
+     - ``synthesis-1.rst``
+   * - ``placement-1``
+     - ``2c7575d``
+     - placement
+     - +0.239 (ideal clocks)
+     - 0
+     -
+     - 1,691 tracks on 697 edges (lowered capacities)
+     -
+     -
+     - ``placement-1.rst``
+   * - ``route-1``
+     - ``8dbcc41``
+     - GDS
+     - +0.222
+     - 0
+     - +0.121
+     - 2 entries
+     - 0
+     - 2.454
+     - ``route-1.rst``
+   * - ``signoff-1``
+     - ``8dbcc41``
+     - sign-off, stopped in DRC
+     - pass
+     - 0
+     - pass
+     -
+     - not reached
+     -
+     - ``route-1.rst``
+   * - ``route-2``
+     - ``0534a82``
+     - GDS
+     - +0.253
+     - 0
+     - +0.127
+     - 6 entries
+     - 0
+     - 2.441
+     - ``route-2.rst``
+   * - ``signoff-2``
+     - ``0534a82``
+     - sign-off, whole
+     - +0.317
+     - 0
+     - +0.089
+     -
+     - 0
+     - 2.441
+     - ``signoff-2.rst``
+
+The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
