@@ -1,5 +1,9 @@
 # Nzara-DIL build
 
+# Where the machine installs the kit and the flow scripts' platform
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 
 TOP := nzara_dil

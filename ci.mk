@@ -26,7 +26,7 @@ check-route-bad: check-route
 	@scratch=$$(mktemp -d); \
 	mkdir -p $$scratch/route $$scratch/eco $$scratch/final; \
 	cp $(FLOW)/route/checks.rpt $$scratch/route/; \
-	cp $(FLOW)/eco/drc_func.rpt $(FLOW)/eco/drc_shift.rpt $$scratch/eco/; \
+	cp -p $(FLOW)/eco/drc_*.rpt $$scratch/eco/; \
 	cp $(FLOW)/final/timing_shift.rpt $$scratch/final/; \
 	sed -E 's/^(all +fast +[-0-9.]+ +)[-0-9.]+/\1-0.010/' $(FLOW)/final/timing_func.rpt > $$scratch/final/timing_func.rpt; \
 	if python3 scripts/check_route.py --flow $$scratch > $$scratch/check.log 2>&1; then \

@@ -31,6 +31,16 @@ def markers(path):
     return sum(1 for line in path.read_text().splitlines() if line.lower().startswith("violation type"))
 
 
+def eco_markers(folder, mode):
+    # The ECO checks the routed design first, and again only after it has
+    # rerouted something, so the newer of the two reports stands.
+    before = folder / f"drc_before_{mode}.rpt"
+    after = folder / f"drc_{mode}.rpt"
+    if after.exists() and (not before.exists() or after.stat().st_mtime >= before.stat().st_mtime):
+        return markers(after)
+    return markers(before)
+
+
 def worst_slack(path):
     if not path.exists():
         sys.exit(f"check_route: no timing report {path}")
@@ -63,7 +73,7 @@ def main():
         "route_markers": number_after(checks, "router markers", "checks.rpt"),
         "route_unrouted": number_after(checks, "unrouted nets", "checks.rpt"),
         "route_antenna": number_after(checks, "antenna violations", "checks.rpt"),
-        "eco_markers": markers(flow / "eco" / "drc_func.rpt") + markers(flow / "eco" / "drc_shift.rpt"),
+        "eco_markers": eco_markers(flow / "eco", "func") + eco_markers(flow / "eco", "shift"),
     }
     for key, value in figures.items():
         print(f"{key:24s} {value}")
