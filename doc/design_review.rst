@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Bench results are those of sign-off run ``signoff-2`` (commit ``0534a82``), layout figures those of ``route-2``.
+The plan was reviewed twice before the RTL, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Bench and sign-off results are those of ``signoff-3`` (commit ``f1af565``), layout figures those of ``route-2``.
 
 First review
 ------------
@@ -137,4 +137,4 @@ Second review
      - medium
      - every reset is synchronized for assertion as well as release, so its paths are timed
      - sign-off timing (recovery and removal) and the crossing check
-     - passes in ``signoff-2`` (slack). The crossing check passes once the reset entry for shift mode is dropped (``signoff-3``)
+     - passes in ``signoff-3``: slack (recovery and removal included) and crossings

@@ -19,15 +19,18 @@ Hand-off views
      - kit cells and SRAMs merged in. No shape on TopMetal2
    * - Abstract
      - ``nzara_dil.lef``
-     - pins on Metal2 to Metal4 at the edges, supply pins on the TopMetal1 straps
+     - signal pins at the edges, supply pins on the TopMetal1 straps
    * - Timing views
      - ``nzara_dil_slow.lib``, ``nzara_dil_fast.lib``
-     - slow 1.08 V 125 C, fast 1.32 V -40 C, each written in a session of its own
-   * - Netlist
-     - ``nzara_dil.v``
-     - flat, scan chains stitched
+     - slow 1.08 V 125 C, fast 1.32 V -40 C, functional mode, each written in a session of its own
+   * - Parasitics
+     - ``nzara_dil_slow.spef``, ``nzara_dil_fast.spef``
+     - from the layout tool's extraction, one nominal RC model scaled by corner
+   * - Netlists
+     - ``nzara_dil.v``, ``nzara_dil.power.v``
+     - flat, scan chains stitched, without and with supply pins
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``nzara_dil.func.sdc``, ``nzara_dil.shift.sdc``
      - one file per mode
 
 Clocks
@@ -45,7 +48,7 @@ Each of the three resets is asynchronous at the port, active low, and must be he
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``. The grid uses Metal1 rails, Metal5 straps over the macros and TopMetal1 straps over the whole block, which the chip's grid contacts from TopMetal2. The requirements allow 3% of static drop per rail for the chip as a whole. The block's own share is measured by the sign-off at the TopMetal1 straps, and the chip's grid must keep its part within what is left.
+The supplies are ``VDD`` and ``VSS``. The grid uses Metal1 rails, Metal5 straps over the macros and TopMetal1 straps over the whole block, which the chip's grid contacts from TopMetal2. The requirements allow 3% of static drop per rail for the chip as a whole. The block's own share, fed at every one of its TopMetal1 straps, is 0.05% (sign-off run ``signoff-3``), and the chip's grid must keep its part within what is left.
 
 Placement
 ---------

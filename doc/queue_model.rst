@@ -44,18 +44,18 @@ Every matrix is swept over the whole turn at pitch 1.0, 1.1, 1.2, 1.3, 1.4, 1.41
 #. the number of XOR terms, since each is a gate on the bank select of every crossbar stream
 #. the longest readout at 0.1 cell per frame or less
 
-A sweep in 1 degree steps over all 168 matrices gives a shortlist of ten, which a sweep in 0.1 degree steps then ranks. In the 1 degree sweep 166 matrices drop nothing with combining, so the choice rests on the margins. Only 70 of them also drop nothing without combining. The chosen map is::
+A sweep in 1 degree steps over all 168 matrices gives a shortlist of ten, which a sweep in 0.1 degree steps then ranks together with the map that the RTL uses. In the 1 degree sweep 166 matrices drop nothing with combining, so the choice rests on the margins. Only 70 of them also drop nothing without combining. The RTL uses::
 
-   bank[2] = x[2] ^ y[1]
-   bank[1] = x[1] ^ y[0] ^ y[1] ^ y[2]
-   bank[0] = x[0] ^ y[2]
+   bank[2] = x[2] ^ y[0]
+   bank[1] = x[1] ^ y[2]
+   bank[0] = x[0] ^ y[0] ^ y[1]
 
-In the script this map is ``M274``. The digits give the rows of ``M`` for bank bits 2, 1 and 0, each in octal as a mask of ``y[2:0]``.
+In the script this map is ``M143``. The digits give the rows of ``M`` for bank bits 2, 1 and 0, each in octal as a mask of ``y[2:0]``. It drops nothing in any swept case, with or without combining, and has four XOR terms. The 0.1 degree ranking puts it fifth, because without combining its largest queue occupancy is 15 entries, against 13 for the first, ``M274`` (``x2^y1, x1^y0^y1^y2, x0^y2``). ``M143`` was fixed in the RTL from an earlier coarse sweep, before the full ranking existed, and the layout was signed off with it. We keep it: both maps drop nothing, and the difference is the margin left when noise defeats combining, 1 entry against 3. That thin margin is a known weakness, and ``M274`` is the better choice for a later revision.
 
 Results
 -------
 
-Each row of the table below covers the whole turn in 0.1 degree steps at all seven pitches, which is 25,200 cases. The chosen map drops nothing in any case. Samples outside are given as a share of all samples of the cases.
+Each row of the table below covers the whole turn in 0.1 degree steps at all seven pitches, which is 25,200 cases, for the RTL's map ``M143``. It drops nothing in any case. ``model/results/chosen.csv`` gives the same by pitch, with the samples outside the window.
 
 .. list-table::
    :header-rows: 1
@@ -65,51 +65,43 @@ Each row of the table below covers the whole turn in 0.1 degree steps at all sev
      - Largest occupancy
      - Cases with a held close
      - Longest readout (core cycles)
-     - Samples outside
    * - 0
      - 0
      - 5
      - 0
      - 512
-     - 0
    * - 0.05
      - 0
-     - 6
+     - 7
      - 0
-     - 525
-     - 0
+     - 522
    * - 0.1
      - 0
-     - 6
+     - 7
      - 0
-     - 547
-     - 0
+     - 532
    * - 0.25
      - 0
-     - 6
-     - 18,571
-     - 577
-     - 5.1%
+     - 7
+     - 18,947
+     - 598
    * - 0.5
      - 0
      - 7
      - 25,200
-     - 594
-     - 37%
+     - 627
    * - 0.75
      - 0
      - 8
      - 25,200
-     - 589
-     - 57%
+     - 597
    * - 1.0
      - 0
      - 8
      - 25,200
-     - 597
-     - 67%
+     - 603
 
-The shortlist after the 0.1 degree sweep is below. Every one of the ten drops nothing with combining. Occupancy is the largest over all cases. The last column is the longest readout at 0.1 cell per frame or less.
+The shortlist after the 0.1 degree sweep, with the RTL's map added, is below in rank order. Every one drops nothing with combining. Occupancy is the largest over all cases. The last column is the longest readout at 0.1 cell per frame or less.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +112,7 @@ The shortlist after the 0.1 degree sweep is below. Every one of the ten drops no
      - Occupancy without combining
      - XOR terms
      - Readout (core cycles)
-   * - ``x2^y1, x1^y0^y1^y2, x0^y2`` (chosen)
+   * - ``x2^y1, x1^y0^y1^y2, x0^y2``
      - 0
      - 8
      - 13
@@ -144,6 +136,12 @@ The shortlist after the 0.1 degree sweep is below. Every one of the ten drops no
      - 14
      - 5
      - 562
+   * - ``x2^y0, x1^y2, x0^y0^y1`` (RTL)
+     - 0
+     - 8
+     - 15
+     - 4
+     - 532
    * - ``x2^y0, x1^y0^y2, x0^y1``
      - 0
      - 8
@@ -181,7 +179,7 @@ The shortlist after the 0.1 degree sweep is below. Every one of the ten drops no
      - 4
      - 552
 
-The largest occupancy of the chosen map is 8 entries with combining and 13 without. So the queue depth of 16 stands, with a margin of 8 entries in normal operation and 3 when combining does not help. Because the full test uses the start-of-cycle level, a queue as deep as the largest occupancy would have behaved exactly the same in these runs. The chosen map was also swept in 1 degree steps from three other head starts, (0.05, 0.05), (0.5, 0.5) and (0.83, 0.17) cells, with no drop and a largest occupancy of 8.
+The largest occupancy of the RTL's map is 8 entries with combining and 15 without. So the queue depth of 16 stands, with a margin of 8 entries in normal operation and only 1 when combining does not help. Because the full test uses the start-of-cycle level, a queue as deep as the largest occupancy would have behaved exactly the same in these runs. The RTL's map was also swept in 1 degree steps from three other head starts, (0.05, 0.05), (0.5, 0.5) and (0.83, 0.17) cells, with no drop and a largest occupancy of 8.
 
 Window period and sweep rate
 ----------------------------
@@ -270,7 +268,7 @@ Both full and quick runs repeat the two known failures, so that the model is see
      - 5
      - 1,377
      - 2
-   * - chosen
+   * - RTL map
      - 90, 1.0, 0.25
      - no
      - 32,752
@@ -294,7 +292,7 @@ Both full and quick runs repeat the two known failures, so that the model is see
      - 1
      - 3,028, not finished
      - 2
-   * - chosen
+   * - RTL map
      - 90, 1.0, 0
      - no
      - 16,368
@@ -310,14 +308,14 @@ Both full and quick runs repeat the two known failures, so that the model is see
      - 3
      - 978
      - 16
-   * - chosen
+   * - RTL map
      - 45, 1.414, 0.25
      - no
-     - 8,072
+     - 11,217
      - 0
-     - 3
-     - 893
      - 4
+     - 544, not finished
+     - 3
    * - linear
      - 45, 1.414, 0.25
      - yes

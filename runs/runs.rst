@@ -76,5 +76,15 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.441
      - ``signoff-2.rst``
+   * - ``signoff-3``
+     - ``f1af565``
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +0.317
+     - 0
+     - +0.089
+     -
+     - 0
+     - 2.441
+     - ``signoff-3.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.

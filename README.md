@@ -6,35 +6,44 @@ Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acqui
 
 ## Targets and results
 
-Figures from commit `0534a82`: layout run `route-2` (own scripts, the layout tool's extraction), bench and sign-off run `signoff-2` (the sign-off command's own extraction). Records are in `runs/`.
+Figures from commit `f1af565`, as built from a clean checkout by `make signoff`: layout run `route-2` (own scripts on the final layout, the layout tool's extraction) and sign-off run `signoff-3` (the sign-off command's own extraction, both modes, slow, typical and fast corners). Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput on the sustained workload | 16 samples per quarter cycle | 16.00 | bench `workload` |
-| Core clock setup, slow corner, functional | 8.0 ns, slack >= 0 | +0.253 ns | route-2 |
-| Hold, fast corner, functional / shift | slack >= 0 | +0.127 / +0.035 ns | route-2 |
+| Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-3 |
+| Throughput on the sustained workload | 16 samples per quarter cycle | 16.00 | signoff-3, bench `workload` |
+| Worst setup slack, all clocks, modes and corners | >= 0 | +0.317 ns (functional, slow) | signoff-3 |
+| Worst hold slack, all clocks, modes and corners | >= 0 | +0.089 ns (shift, fast) | signoff-3 |
 | Core clock insertion from the port, slow | <= 3.0 ns | 2.77 ns | route-2 |
 | Divided clock insertion (divider included), slow | <= 3.5 ns | 2.77 half, 2.86 quarter | route-2 |
 | Skew within a domain, slow | <= 0.6 ns | 0.26 core, 0.32 half, 0.29 quarter, 0.39 scan | route-2 |
 | Core versus divided arrival at every crossing pair (9,358) | <= 0.7 ns | 0.26 ns slow, 0.13 ns fast | route-2 |
+| Static IR drop per rail | <= 3% | 0.05% (fed at every TopMetal1 strap) | signoff-3 |
 | Utilization (cells without fill, plus macros, over the core) | 62 +- 2% | 62.3% | route-2 |
-| Outline | 3:2, about 5 mm2 | 3225 x 2150 um, 6.93 mm2 (see the floorplan document) | route-2 |
+| Outline | 3:2 rectangle, about 5 mm2 | 3225 x 2150 um, 6.93 mm2 | route-2 |
 | Cells | about 105,000 | 136,340 synthesized, 163,390 on the layout | synthesis-1, route-2 |
-| Static IR drop per rail | <= 3% | see `runs/signoff-2.rst` | signoff-2 |
-| Router markers, open nets, antenna faults | 0 | 0, 0, 0 | route-2 |
-| Sign-off in both modes at both corners | SIGNOFF PASS | see `runs/signoff-2.rst` | signoff-2 |
+| Router markers, open nets, antenna faults, DRC, LVS | 0 | 0 | route-2, signoff-3 |
+| Bank queue drops, pitch 1.0 to 1.5, motion 0 to 1 cell per frame | 0 | 0 | queue model full sweep |
 
-The outline is larger than "about 5 mm2" because that figure rests on an estimate of 0.13 mm2 a macro, and the LEF gives 0.1507 mm2, and because the lanes need five multiplies each, which brings the design to 136,000 cells. The specification's 62% utilization binds, so the die follows from the cells (floorplan document). `SPOTS` stays at 16, since the throughput goal needs all sixteen lanes.
+The outline is larger than "about 5 mm2" because that figure rests on an estimate of 0.13 mm2 a macro, where the LEF gives 0.1507 mm2, and because the lanes need five multiplies each, which brings the design to 136,000 cells. The specification's 62% utilization binds, so the die follows from the cells (floorplan document). `SPOTS` stays at 16, since the throughput goal needs all sixteen lanes.
 
 ## Status
 
+RTL freeze: commit `1cdbf57`. Later RTL changes need a reason from a report, a review or a failing test.
+
+Sign-off: `make signoff` on a clean checkout of `f1af565` gave SIGNOFF PASS, and every own check of the final layout passed (run `signoff-3`). One item of the specification stays open, below.
+
 Closed:
 
-- Specification, interface, design review (both reviews), floorplan and integration notes in `doc/`.
-- RTL of every unit at full size, the self-checking bench (eleven runs, all passing, lines 100% and branches 99.6% covered, mutants within the bars), and the own checks: scan shift through all sixteen chains, four-state control outputs after reset, divider phase after every reset, and the workload at `SPOTS` = 8, 10, 13 and 16.
+- Specification, interface, design review (both reviews, each finding with its result), floorplan, queue model and integration notes in `doc/`.
+- RTL of every unit at full size, the self-checking bench (eleven runs, all passing, lines 100% and branches 99.6% covered, mutants 26 of 30 and 20 of 20), and the own checks: scan shift through all sixteen chains, four-state control outputs after reset, divider phase after every reset (RTL and netlist), and the workload at `SPOTS` = 8, 10, 13 and 16.
 - Constraints for the functional and shift modes, the flow from synthesis to GDS and hand-off views, the clock report with every crossing pair, utilization, GDS layers, and the equivalence of the routed netlist with the RTL.
 
-Open: every item in `signoff/pending`, with its figure. The design is not signed off until one `make signoff` gives SIGNOFF PASS.
+Open, each with its figure in `signoff/pending`:
+
+- Windows follow the head only up to about d/139 cells per frame (0.15 to 0.46 by scan angle and pitch). Above that, closes are held and samples outside the open window are counted and lost, because the 128-bit port carries 16 cells per quarter cycle.
+
+Known weaknesses, not misses of a limit: the bank map in the RTL leaves one queue entry of margin when noise defeats combining (the queue model document names a map with three), four mutants survive that no test from the ports can see (`runs/signoff-2.rst`), and the rtl check rests 682 of 53,805 compare points on random cycles.
 
 ## Use
 
@@ -42,7 +51,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the whole flow at full size to a routed layout, the routed-layout, floorplan and early constraint checks, the equivalence of the routed netlist with the RTL, the queue model's quick run and the own simulation checks. It takes about 30 minutes on 8 threads.
+It runs the bench, coverage and mutants through the sign-off command, the whole flow at full size to a routed layout, the routed-layout, floorplan and early constraint checks, the equivalence of the routed netlist with the RTL, the queue model's quick run and the own simulation checks. It took 17 minutes on a clean clone of `f1af565` on this machine (15 cores).
 
     make layout        # synthesis to GDS, build/flow/final
     make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff
