@@ -1,7 +1,7 @@
 Nzara-DIL specification
 =======================
 
-Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acquisition ASIC. The front end interleaves the samples of sixteen laser spots, four per core cycle. The block delays every spot so that the leading spots line up with the rest, corrects each sample (dark offset, gain, slow baseline), rotates the spot's fixed offset by the scan angle to find its cell in a window of the wafer map, and keeps an 8-bit peak and a 24-bit sum per cell in double-buffered SRAM banks. Closed windows leave as lines on a 128-bit stream, and the block is configured over AXI4-Lite. It is one flat level, ``nzara_dil``, in IHP SG13G2 with twelve two-port 512 x 32 SRAMs and about 105,000 standard cells.
+Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acquisition ASIC. The front end interleaves the samples of sixteen laser spots, four per core cycle. The block delays every spot so that the leading spots line up with the rest, corrects each sample (dark offset, gain, slow baseline), rotates the spot's fixed offset by the scan angle to find its cell in a window of the wafer map, and keeps an 8-bit peak and a 24-bit sum per cell in double-buffered SRAM banks. Closed windows leave as lines on a 128-bit stream, and the block is configured over AXI4-Lite. It is one flat level, ``nzara_dil``, in IHP SG13G2 with twelve two-port 512 x 32 SRAMs and about 136,000 standard cells from synthesis (105,000 were planned; the lanes take more than the plan allowed).
 
 What is seen at the ports and registers, with every format and the outcome wherever requests meet, is in the interface document. This document gives the structure that produces it, the clocks, resets and memories, and the sizes that follow from the rates.
 

@@ -359,12 +359,12 @@ def run_sweep(names, angles, pitches, motions, combine, processes, start=HEAD_ST
 
     # The calling process takes a share of the work itself, so that no more
     # than the given number of processes exist at any time.
-    helpers = processes - 1
-    own = tasks[helpers::processes] if helpers else tasks
+    workers = processes - 1
+    own = tasks[workers::processes] if workers else tasks
     shared = [task for task in tasks if not any(task is mine for mine in own)]
     finished = []
     if shared:
-        with multiprocessing.get_context("fork").Pool(helpers) as pool:
+        with multiprocessing.get_context("fork").Pool(workers) as pool:
             waiting = pool.map_async(run_task, shared, chunksize=1)
             finished = [run_task(task) for task in own]
             finished += waiting.get()
