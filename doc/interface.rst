@@ -174,7 +174,7 @@ Resets
 
 Each reset port is sampled by a two-register synchronizer on the core clock, for assertion as well as release. A domain therefore enters and leaves reset at core clock edges, and every path from a reset register into a running domain is timed. The minimum length of every reset is 16 ``core_clk`` cycles (128 ns). That covers the synchronizer and the dividers' run register (3 cycles), the wait for the end of a quarter cycle before the dividers stop (up to 4 cycles), and the divider settling described in the specification (8 cycles), with margin.
 
-A domain leaves reset at the second ``core_clk`` edge after its reset port rises. The first transfer that a port of that domain can accept is at its first clock edge after that.
+A domain leaves reset at the second ``core_clk`` edge after its reset port rises. A sample beat can be taken at the next core edge. The AXI ready outputs rise at the first half edge after the half domain leaves reset, so the first AXI transfer is accepted at the half edge after that, and an encoder word is taken at the first quarter edge after the quarter domain leaves reset.
 
 .. list-table::
    :header-rows: 1
