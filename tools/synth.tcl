@@ -32,7 +32,13 @@ foreach line [split [read $list] "\n"] {
   }
 }
 close $list
-read_rtl -top $top {*}$files
+# SPOTS, when given, overrides the RTL's default through its define
+set defines {}
+if {[info exists ::env(SPOTS)] && $::env(SPOTS) ne ""} {
+  lappend defines -define NZARA_SPOTS=$::env(SPOTS)
+  puts "SPOTS = $::env(SPOTS)"
+}
+read_rtl -top $top {*}$defines {*}$files
 
 # Registers as written
 set_register_policy keep
