@@ -26,7 +26,10 @@ help:
 # Layout flow
 # ---------------------------------------------------------------------------
 
-FLOW := $(BUILD)/flow
+# SPOTS=N builds the variant with N spot lanes (8 to 16) in its own folder.
+# The floorplan is sized for the RTL's default.
+SPOTS :=
+FLOW := $(BUILD)/flow$(if $(SPOTS),_spots$(SPOTS))
 RTL_FILES := rtl/files.f
 SDC := constraints/func.sdc
 SDC_HELPERS := /opt/signoff
@@ -56,7 +59,7 @@ flow: place picture
 
 synth:
 	$(call stage,synth,tools/synth.tcl scripts/cells_by_unit.py $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(SDC),\
-	  env TOP=$(TOP) REPO=$(CURDIR) RTL_FILES=$(RTL_FILES) SDC=$(SDC) SDC_DIR=$(SDC_HELPERS) \
+	  env TOP=$(TOP) REPO=$(CURDIR) RTL_FILES=$(RTL_FILES) SDC=$(SDC) SDC_DIR=$(SDC_HELPERS) SPOTS=$(SPOTS) \
 	  SYNTH_DIR=$(FLOW)/synth THREADS=$(THREADS) $(SYNTHESIS) && \
 	  python3 scripts/cells_by_unit.py $(FLOW)/synth/$(TOP).v $(addprefix --liberty ,$(SLOW_LIBS)) \
 	  -o $(FLOW)/synth/cells_by_unit.txt)

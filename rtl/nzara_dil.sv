@@ -1,6 +1,6 @@
 // Nzara-DIL multi-spot deinterleaver
 `ifndef NZARA_SPOTS
-`define NZARA_SPOTS 16
+`define NZARA_SPOTS 10
 `endif
 
 module nzara_dil

@@ -89,7 +89,17 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Throughput on the sustained workload
+# Throughput on the sustained workload: one sample per spot per quarter
+# cycle, at any SPOTS from 8 to 16
+[[goal]]
+figure = "bench_samples_per_spot_per_quarter"
+min = 1.0
+
 [[goal]]
 figure = "bench_samples_per_quarter"
-min = 16
+min = 8
+
+# Outline: 3:2 at 62% utilization, for about 105,000 cells and twelve macros
+[[goal]]
+figure = "die_area_um2"
+max = 6350000

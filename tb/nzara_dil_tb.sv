@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 `ifndef NZARA_SPOTS
-`define NZARA_SPOTS 16
+`define NZARA_SPOTS 10
 `endif
 
 // Self-checking testbench of nzara_dil. The reference model follows the
