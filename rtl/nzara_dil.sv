@@ -234,37 +234,17 @@ module nzara_dil
   logic [MAX_SPOTS-1:0]      lane_operation_valid;
   logic [MAX_SPOTS-1:0]      lane_outside;
 
-  for (genvar s = 0; s < MAX_SPOTS; s++) begin : g_lane
-    logic        sample_valid;
-    logic [15:0] dark;
-    logic [15:0] gain;
-    logic [15:0] offset_u;
-    logic [15:0] offset_v;
-
-    if (s < SPOTS) begin : g_used
-      assign sample_valid = frame_valid[s];
-      assign dark = spot_dark[16*s +: 16];
-      assign gain = spot_gain[16*s +: 16];
-      assign offset_u = spot_offset_u[16*s +: 16];
-      assign offset_v = spot_offset_v[16*s +: 16];
-    end else begin : g_unused
-      assign sample_valid = 1'b0;
-      assign dark = '0;
-      assign gain = '0;
-      assign offset_u = '0;
-      assign offset_v = '0;
-    end
-
+  for (genvar s = 0; s < SPOTS; s++) begin : g_lane
     spot_lane u_lane (
       .clock          (quarter_clk),
       .rst_n          (quarter_reset_n),
       .scan_en        (scan_en),
       .sample         (frame_samples[16*s +: 16]),
-      .sample_valid   (sample_valid),
-      .dark           (dark),
-      .gain           (gain),
-      .offset_u       (offset_u),
-      .offset_v       (offset_v),
+      .sample_valid   (frame_valid[s]),
+      .dark           (spot_dark[16*s +: 16]),
+      .gain           (spot_gain[16*s +: 16]),
+      .offset_u       (spot_offset_u[16*s +: 16]),
+      .offset_v       (spot_offset_v[16*s +: 16]),
       .baseline_shift (baseline_shift),
       .cosine         (cosine),
       .sine           (sine),
@@ -277,6 +257,14 @@ module nzara_dil
       .operation_valid(lane_operation_valid[s]),
       .outside        (lane_outside[s])
     );
+  end
+
+  // Lanes above SPOTS are left out, since their registers would only hold
+  // constants that synthesis keeps as written
+  for (genvar s = SPOTS; s < MAX_SPOTS; s++) begin : g_unused_lane
+    assign lane_operation[s] = '0;
+    assign lane_operation_valid[s] = 1'b0;
+    assign lane_outside[s] = 1'b0;
   end
 
   event_counter #(.INPUTS(MAX_SPOTS)) u_outside_counter (
