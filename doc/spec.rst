@@ -1,7 +1,7 @@
 Nzara-DIL specification
 =======================
 
-Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acquisition ASIC. The front end interleaves the samples of sixteen laser spots, four per core cycle. The block delays every spot so that the leading spots line up with the rest, corrects each sample (dark offset, gain, slow baseline), rotates the spot's fixed offset by the scan angle to find its cell in a window of the wafer map, and keeps an 8-bit peak and a 24-bit sum per cell in double-buffered SRAM banks. Closed windows leave as lines on a 128-bit stream, and the block is configured over AXI4-Lite. It is one flat level, ``nzara_dil``, in IHP SG13G2 with twelve two-port 512 x 32 SRAMs and about 136,000 standard cells from synthesis (105,000 were planned; the lanes take more than the plan allowed).
+Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acquisition ASIC. The front end interleaves the samples of ``SPOTS`` laser spots, four per core cycle. ``SPOTS`` is the block's sizing parameter, 8 to 16 with throughput in proportion, and is 10 in this implementation. The block delays every spot so that the leading spots line up with the rest, corrects each sample (dark offset, gain, slow baseline), rotates the spot's fixed offset by the scan angle to find its cell in a window of the wafer map, and keeps an 8-bit peak and a 24-bit sum per cell in double-buffered SRAM banks. Closed windows leave as lines on a 128-bit stream, and the block is configured over AXI4-Lite. It is one flat level, ``nzara_dil``, in IHP SG13G2 with twelve two-port 512 x 32 SRAMs and about 110,000 standard cells from synthesis at ``SPOTS`` = 10, the value whose netlist comes nearest the planned 105,000 cells.
 
 What is seen at the ports and registers, with every format and the outcome wherever requests meet, is in the interface document. This document gives the structure that produces it, the clocks, resets and memories, and the sizes that follow from the rates.
 
@@ -26,19 +26,19 @@ Units
    * - Delay lines
      - 4 x ``sram_2p_512x32``
      - core
-     - SRAM ``k`` holds spots ``k``, ``k + 4``, ``k + 8``, ``k + 12``, 256 samples each
+     - SRAM ``k`` holds spots ``k``, ``k + 4``, ``k + 8`` and ``k + 12`` where present, 256 samples each
    * - Geometry unit
      - ``geometry_unit``
      - quarter
      - sine and cosine of the scan angle, head position less the window origin, tag and clear flags of each slot
    * - Spot lanes
-     - 16 x ``spot_lane``
+     - ``SPOTS`` x ``spot_lane``
      - quarter
      - dark, gain, baseline, rotation of the spot offset, cell, combining
    * - Serializer
      - ``lane_serializer``
      - core
-     - sends the 16 lane operations of a quarter cycle as four streams over four core cycles
+     - sends the lane operations of a quarter cycle (up to 16) as four streams over four core cycles
    * - Crossbar
      - ``bank_crossbar``
      - core
@@ -63,7 +63,7 @@ Units
 Rates
 -----
 
-A frame arrives every quarter cycle (four core cycles) at full rate, so the block takes 16 samples per quarter cycle. Each delay-line SRAM is written once and read once per core cycle, a halfword each. The lanes emit at most one operation each per quarter cycle, which the serializer spreads to four per core cycle. Each bank serves one operation per core cycle, so the mean bank load is at most 0.5 and the rest is left for readout. Combining in the lanes lowers the load further whenever spots dwell in a cell (at a motion of 0.25 cell per frame a spot stays about four frames in a cell).
+A frame takes ``ceil(SPOTS / 4)`` beats of the sample port, and the lanes take one frame every quarter cycle (four core cycles), so at full rate the block absorbs one sample per spot per quarter cycle, 10 samples at ``SPOTS`` = 10. Each delay-line SRAM is written once and read once per core cycle, a halfword each. The lanes emit at most one operation each per quarter cycle, which the serializer spreads to four per core cycle. Each bank serves one operation per core cycle, so the mean bank load is at most 0.5 and the rest is left for readout. Combining in the lanes lowers the load further whenever spots dwell in a cell (at a motion of 0.25 cell per frame a spot stays about four frames in a cell).
 
 Clocks
 ------
@@ -197,7 +197,7 @@ At a quarter edge the lanes take the frame's samples and valid mask, and the geo
 Serializer, crossbar and queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The serializer registers the sixteen operations at the core edge after each quarter edge and sends four per core cycle. The crossbar writes each stream's operation into the queue of its bank. A queue holds 16 operations and takes up to four in a cycle, in stream order. An operation that does not fit is dropped and counted. Each queue counts its entries of each tag, for the drain check below.
+The serializer registers the lanes' operations at the core edge after each quarter edge and sends four per core cycle. The crossbar writes each stream's operation into the queue of its bank. A queue holds 16 operations and takes up to four in a cycle, in stream order. An operation that does not fit is dropped and counted. Each queue counts its entries of each tag, for the drain check below.
 
 Merge engine
 ~~~~~~~~~~~~
