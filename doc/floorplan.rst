@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block ``nzara_dil`` is laid out flat on a die of 3225 x 2150 um, a 3:2
+The block ``nzara_dil`` is laid out flat on a die of 3078 x 2052 um, a 3:2
 rectangle with a core 10 um inside its edge. The twelve
 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros (685.49 x 219.77 um) stand in
 facing pairs, and the channel between the two macros of a pair is sized for
@@ -12,15 +12,14 @@ core area.
 Die size
 --------
 
-The die follows from the first synthesis of the full RTL at the slow corner.
-The netlist holds 136,340 cells, 16,688 of them registers, with 1.997 mm2 of
-standard cells. The scan swap replaces each ``sg13g2_dfrbpq_1`` (48.99 um2) by
-``sg13g2_sdfrbpq_1`` (63.50 um2) and each ``sg13g2_dfrbpq_2`` by its scan
-twin, which adds 0.242 mm2. The plan allowed 15 to 20% more for the clock
-trees, hold cells and repair, and the first die (3300 x 2200 um) was sized
-with 17.5%. The first routed layout (run ``route-1``) grew by only 9%, to
-2.438 mm2 of standard cells, and came out at 59.5%, so the die was sized
-again from that measured figure.
+The die follows from the synthesis at ``SPOTS`` = 10 (run ``synthesis-2b``).
+The netlist holds 110,210 cells, 14,452 of them registers, with 1.638 mm2 of
+standard cells. The scan swap replaces each ``sg13g2_dfrbpq_1`` (48.99 um2)
+by ``sg13g2_sdfrbpq_1`` (63.50 um2), which adds 0.210 mm2. The clock trees,
+hold cells, repair and port buffers added 9% in the first layout of the
+16-spot design, and we sized the die with that figure. The layout of run
+``route-3`` then grew by 10.1%, to 2.035 mm2 of standard cells, and came out
+at 61.9%.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +27,25 @@ again from that measured figure.
    * - Item
      - Area (mm2)
    * - Standard cells from synthesis
-     - 1.997
+     - 1.638
    * - Scan flops in place of plain ones
-     - 0.242
-   * - Trees, hold cells, repair and port buffers (measured, 9%)
-     - 0.202
-   * - Standard cells on the final layout
-     - 2.441
+     - 0.210
+   * - Trees, hold cells, repair and port buffers (9%)
+     - 0.166
+   * - Standard cells expected on the final layout
+     - 2.014
    * - Twelve macros (0.1507 mm2 each)
      - 1.808
    * - Core at 62% utilization
-     - 6.853
+     - 6.164
 
-A 3:2 core of 6.853 mm2 measures 3206 x 2138 um. With the 10 um margin and
-rounding to whole microns that gives the die of 3225 x 2150 um, whose core of
-3205 x 2130 um holds 6.83 mm2 of rows, for 62.2%. Every 0.07 mm2 of cells
-that a later run adds or saves moves the figure by one point.
+The die is 3:2 and its core lies 10 um inside it, so a die of height ``h``
+has a core of ``(1.5h - 20)(h - 20)``. For 6.164 mm2 that gives
+``h`` = 2044 um. We took 2052 um, which leaves room for a few points more of
+repair than the estimate, and a width of 3078 um. The core of
+3058 x 2032 um holds 6.207 mm2 of rows, and the die is 6.316 mm2. Every
+0.062 mm2 of cells that a later run adds or saves moves the figure by one
+point.
 
 Macro places
 ------------
@@ -102,23 +104,26 @@ inputs of a macro (both addresses and enables, write data and write mask).
      - Length (um)
      - Width (um)
    * - Bank pair
-     - four merge engines (97,068) and their scan flops (16,315), four queue
+     - four merge engines (96,510) and their scan flops (16,309), four queue
        heads (11,047), grown, and 336 delay cells (5,487)
-     - 151,692
+     - 151,030
      - 1395
      - 167 + 24 = 191, taken as 200
    * - Delay-line pair
-     - half the deinterleaver (43,885) and its scan flops (8,724), grown,
+     - half the deinterleaver (31,784) and its scan flops (6,421), grown,
        and 168 delay cells (2,743)
-     - 64,559
+     - 47,634
      - 685
-     - 145 + 24 = 169, taken as 170
+     - 107 + 24 = 131, taken as 140
 
 A queue head is taken as one of the sixteen entries of its queue. The
-readout strip holds the line readout (99,731 um2 and 21,773 um2 of scan
-flops, grown to 142,767 um2) along the 1303 um of the bank block, which at
+readout strip holds the line readout (99,635 um2 and 21,765 um2 of scan
+flops, grown to 142,645 um2) along the 1303 um of the bank block, which at
 65% needs 168 um and is taken as 170 um. Rows snap the places to 3.78 um,
-so the channels come out at 203.6 um and 173.3 um.
+so the channels come out at 203.6 um and 143.1 um. The areas are those of
+run ``synthesis-2b``. The delay-line channel is narrower than in the 16-spot
+design, because the deinterleaver shrinks with ``SPOTS``, while the bank
+channels and the readout strip hold the same logic as before.
 
 Pins
 ----

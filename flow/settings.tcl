@@ -23,15 +23,15 @@ set_thread_count 8
 
 # Floorplan
 # Die from the trial synthesis, see the floorplan document
-set die_width 3225.0
-set die_height 2150.0
+set die_width 3078.0
+set die_height 2052.0
 set core_margin 10.0
 set site CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set macro_halo 12.0
-set delay_channel 170.0
+set delay_channel 140.0
 set bank_channel 200.0
 set pair_gap 24.0
 set delay_column_bottom 400.0
