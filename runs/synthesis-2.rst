@@ -3,7 +3,7 @@ SPOTS from the cell count
 
 Runs ``synthesis-2a`` and ``synthesis-2b``, the flow's own synthesis script at the slow corner and an 8.0 ns core clock, registers kept as written, 8 threads. ``SPOTS`` is the block's sizing parameter (8 to 16, throughput in proportion), and we set it to the value whose netlist comes nearest the specification's 105,000 cells. The first synthesis (run ``synthesis-1``) had skipped that step and stayed at 16.
 
-Run ``synthesis-2a`` took the RTL of commit ``58ee1e8``. There the lanes above ``SPOTS`` were still instantiated with their inputs tied low, and each of them kept 232 registers and about 850 cells, because synthesis keeps registers as written. Those cells serve no function, so the top now leaves such lanes out and ties their outputs low (commit ``50c1c6f``). Run ``synthesis-2b`` took that RTL.
+Run ``synthesis-2a`` took the RTL of commit ``58ee1e8``. There the lanes above ``SPOTS`` were still instantiated with their inputs tied low, and each of them kept 232 registers and about 850 cells, because synthesis keeps registers as written. Those cells serve no function, so the top now leaves such lanes out and ties their outputs low (commit ``e0657db``). Run ``synthesis-2b`` took that RTL.
 
 .. list-table::
    :header-rows: 1
