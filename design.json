@@ -70,7 +70,8 @@
       "+test=resets +seed=8",
       "+test=collisions +seed=9",
       "+test=limits +seed=10",
-      "+test=delay_abort +seed=11"
+      "+test=delay_abort +seed=11",
+      "+test=test_mode +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -192,6 +192,16 @@ module nzara_dil_tb;
   int pend_sum [16];
   int pend_samples [16];
 
+  // Bank queues as the specification describes them: the operation of lane
+  // 4p + j reaches the queue of its bank in core cycle p of the quarter
+  // cycle, as stream j, and each engine takes one operation a cycle. Whether
+  // an entry that leaves at an edge makes room for one arriving at that edge
+  // is not stated, so we follow both readings and accept the drops of either.
+  localparam int QUEUE_DEPTH = 16;
+  int queue_bank [16];
+  int queue_level [2][8];
+  longint queue_drops_model [2];
+
   // Operations not yet certain to reach a bank
   window_map fifo_window [$];
   int fifo_cell [$];
@@ -309,6 +319,7 @@ module nzara_dil_tb;
     open_window[0] = new(0, 0, 0, 0);
     open_window[1] = new(1, 1, 0, 0);
     window_number = 2;
+    queue_reset();
   end
 
   // Register file model
@@ -438,6 +449,9 @@ module nzara_dil_tb;
       return;
     cell_index = pend_y[spot] * WINDOW_WIDTH + pend_x[spot];
     target = open_window[pend_tag[spot]];
+    if (queue_bank[spot] >= 0)
+      fail($sformatf("bench: spot %0d sends two operations in one quarter cycle", spot));
+    queue_bank[spot] = bank_of(pend_x[spot], pend_y[spot]);
     if (trace_ops)
       $display("op cycle %0d window %0d spot %0d cell (%0d, %0d) peak %0d sum %0d samples %0d", cycle, target.number,
                spot, pend_x[spot], pend_y[spot], pend_peak[spot], pend_sum[spot], pend_samples[spot]);
@@ -448,6 +462,41 @@ module nzara_dil_tb;
     fifo_sum.push_back(pend_sum[spot]);
     fifo_quarter.push_back(quarter_count);
     pend_valid[spot] = 0;
+  endfunction
+
+  // The four core cycles of a quarter cycle at the bank queues, with the
+  // operations sent at its quarter edge
+  function automatic void queue_quarter();
+    int arrivals;
+    int leaving;
+    int room;
+    for (int p = 0; p < 4; p++)
+      for (int reading = 0; reading < 2; reading++)
+        for (int bank = 0; bank < 8; bank++) begin
+          arrivals = 0;
+          for (int j = 0; j < 4; j++)
+            if (queue_bank[4 * p + j] == bank)
+              arrivals++;
+          leaving = (queue_level[reading][bank] > 0) ? 1 : 0;
+          room = QUEUE_DEPTH - queue_level[reading][bank] + (reading == 1 ? leaving : 0);
+          if (arrivals > room) begin
+            queue_drops_model[reading] += arrivals - room;
+            arrivals = room;
+          end
+          queue_level[reading][bank] += arrivals - leaving;
+        end
+    for (int s = 0; s < 16; s++)
+      queue_bank[s] = -1;
+  endfunction
+
+  function automatic void queue_reset();
+    for (int reading = 0; reading < 2; reading++) begin
+      queue_drops_model[reading] = 0;
+      for (int bank = 0; bank < 8; bank++)
+        queue_level[reading][bank] = 0;
+    end
+    for (int s = 0; s < 16; s++)
+      queue_bank[s] = -1;
   endfunction
 
   function automatic void commit_certain(longint older_than, window_map only);
@@ -766,6 +815,7 @@ module nzara_dil_tb;
     fifo_peak.delete();
     fifo_sum.delete();
     fifo_quarter.delete();
+    queue_reset();
     open_window[0] = new(window_number, 0, 0, 0);
     open_window[1] = new(window_number + 1, 1, 0, 0);
     open_window[0].lossy = drop_tolerant;
@@ -946,7 +996,7 @@ module nzara_dil_tb;
   endfunction
 
   // Everything the block takes at a core edge, in the order it acts
-  always @(posedge core_clk) begin
+  function automatic void model_edge();
     bit half_edge;
     bit quarter_edge;
     bit core_run;
@@ -1034,6 +1084,7 @@ module nzara_dil_tb;
           fail("bench: a frame handed over at the end of the clear");
         hand_over(number, cycle < clear_end, !quarter_run || quarter_enter);
       end
+      queue_quarter();
     end
 
     // Swath port
@@ -1078,7 +1129,26 @@ module nzara_dil_tb;
       fail("watchdog: the run did not finish");
       finish_run();
     end
-  end
+  endfunction
+
+  // The model follows the ports in functional mode only
+  bit model_paused = 0;
+
+  always @(posedge core_clk)
+    if (!model_paused)
+      model_edge();
+
+  // Judging starts afresh with the next reset
+  function automatic void model_resume();
+    model_paused = 0;
+    core_judged = 0;
+    half_judged = 0;
+    phase_position = -1;
+    axi_out_last_valid = 0;
+    swath_held = 0;
+    edge_half = 0;
+    edge_quarter = 0;
+  endfunction
 
   // Drivers
   // Sample stream: one frame per frame_period core cycles, slots in its
@@ -1438,8 +1508,13 @@ module nzara_dil_tb;
   endtask
 
   task automatic check_counters(longint queue_drops);
+    longint drops;
     if (queue_drops >= 0)
       expect_register(ADDR_QUEUE_DROPS, queue_drops, "QUEUE_DROPS");
+    read_counter(ADDR_QUEUE_DROPS, drops);
+    if (drops != queue_drops_model[0] && drops != queue_drops_model[1])
+      fail($sformatf("QUEUE_DROPS reads %0d, the bank queues drop %0d or %0d", drops, queue_drops_model[0],
+                     queue_drops_model[1]));
     expect_register(ADDR_CLEAR_DROPS, m_clear_drops, "CLEAR_DROPS");
     expect_register(ADDR_OUTSIDE_SAMPLES, m_outside, "OUTSIDE_SAMPLES");
     expect_register(ADDR_CLOSES_HELD, m_closes_held, "CLOSES_HELD");
@@ -1530,8 +1605,11 @@ module nzara_dil_tb;
     stat_on = 0;
     figure = samples_per_quarter();
     $display("FIGURE samples_per_quarter %0.2f", figure);
+    $display("FIGURE samples_per_spot_per_quarter %0.2f", figure / SPOTS);
     if (figure != real'(SPOTS))
       fail($sformatf("samples_per_quarter %0.2f, expected %0d", figure, SPOTS));
+    if (figure / SPOTS != 1.0)
+      fail($sformatf("samples_per_spot_per_quarter %0.2f, expected 1.00", figure / SPOTS));
     settle_and_check(0);
     $display("workload: %0d windows compared, longest switch to window end %0d core cycles", windows_compared,
              longest_switch_to_end);
@@ -1985,6 +2063,7 @@ module nzara_dil_tb;
     int row;
     int overload_ops;
     int invisible_ops;
+    longint model_before [2];
     power_up();
     wait_clear_done();
     // Register file
@@ -2050,8 +2129,10 @@ module nzara_dil_tb;
     smp_data = 64'h1;
     @(negedge core_clk);
     smp_slot0 = 1;
+    // Slot 1 would complete the frame with two slots
     @(negedge core_clk);
     smp_slot0 = 0;
+    smp_valid = SLOTS > 2;
     @(negedge core_clk);
     smp_valid = 0;
     manual_beats = 0;
@@ -2141,7 +2222,7 @@ module nzara_dil_tb;
     read_counter(ADDR_QUEUE_DROPS, drops_after);
     $display("bank overload: %0d operations, QUEUE_DROPS %0d, cells missing %0d", overload_ops,
              drops_after - drops_before, missing_cells);
-    if (overload_ops < 64)
+    if (overload_ops < 6 * SPOTS)
       fail("bench: the overload sent too few operations");
     if (invisible_ops != 0)
       fail($sformatf("bench: %0d overload operations of zero intensity", invisible_ops));
@@ -2151,8 +2232,44 @@ module nzara_dil_tb;
       fail("QUEUE_DROPS differs from the operations missing from the map");
     if (drops_after == drops_before)
       fail("no operation dropped when one bank takes four per core cycle");
+
+    // Queue order. Spots 0 to 3 and 8 to 11 share one bank and cross the
+    // window in rows of their own, the second group one frame ahead, so that
+    // the last operations of the first group meet a full queue. How many are
+    // dropped then depends on the order in which the serializer sends the
+    // groups of a quarter cycle. The other spots stay below the window.
+    for (int s = 0; s < SPOTS; s++) begin
+      row = (s / 4 == 2) ? 4 + s % 4 : s % 4;
+      base_x = 0;
+      while (bank_of(base_x, row) != 3)
+        base_x++;
+      if (s / 4 == 0 || s / 4 == 2)
+        set_spot(s, 0, 0, 'h1000, (base_x - 120 + (s / 4 == 2 ? 8 : 0)) * 256 + 128, row * 256 + 128);
+      else
+        set_spot(s, 0, 0, 'h1000, 0, -100 * 256);
+    end
+    drop_tolerant = 1;
+    read_counter(ADDR_QUEUE_DROPS, drops_before);
+    model_before = queue_drops_model;
+    close_window(0, 0);
+    wait_switched();
+    trajectory_index = 0;
+    start_traffic();
+    wait_cycles(4 * 32);
+    stop_traffic();
+    wait_cycles(200);
+    close_window(0, 0);
+    wait_readouts();
+    drop_tolerant = 0;
+    read_counter(ADDR_QUEUE_DROPS, drops_after);
+    $display("queue order: QUEUE_DROPS %0d, the bank queues drop %0d or %0d", drops_after - drops_before,
+             queue_drops_model[0] - model_before[0], queue_drops_model[1] - model_before[1]);
+    if (drops_after - drops_before != queue_drops_model[0] - model_before[0]
+        && drops_after - drops_before != queue_drops_model[1] - model_before[1])
+      fail("QUEUE_DROPS differs from the bank queues when groups of lanes share a bank");
+
     wait_cycles(50);
-    check_counters(drops_after);
+    check_counters(-1);
   endtask
 
   // Gain and sums at their limits: spots that stay in one cell for more than
@@ -2228,7 +2345,8 @@ module nzara_dil_tb;
     encoder_on = 1;
     wait_cycles(8);
 
-    // Slots 0 and 1 of a frame, then the delays back to zero
+    // Slots 0 and 1 of a frame, or slot 0 alone with two slots a frame, then
+    // the delays back to zero
     manual_beats = 1;
     @(negedge core_clk);
     smp_valid = 1;
@@ -2236,6 +2354,7 @@ module nzara_dil_tb;
     smp_data = {4{16'd3000}};
     @(negedge core_clk);
     smp_slot0 = 0;
+    smp_valid = SLOTS > 2;
     @(negedge core_clk);
     smp_valid = 0;
     manual_beats = 0;
@@ -2245,11 +2364,191 @@ module nzara_dil_tb;
     start_traffic();
     wait_cycles(4 * 20);
     settle_and_check(0);
+
+    // Zero and non-zero delays by slot group, so that a group that takes the
+    // zero-delay flags of another takes the wrong samples. The groups of
+    // each pair (0, 1), (2, 3), (0, 2) and (1, 3) differ, and groups 1 and 2
+    // have no delay, as their partners may be absent. Then the other way
+    // round.
+    for (int turn = 0; turn < 2; turn++) begin
+      for (int s = 0; s < SPOTS; s++)
+        set_spot(s, ((s / 4 == 1 || s / 4 == 2) == (turn == 0)) ? 0 : 3 + s % 4, 0, 'h1000,
+                 (s % 8) * 3 * 256 + 128, (s / 8) * 4 * 256 + 128);
+      start_traffic();
+      wait_cycles(4 * 24);
+      settle_and_check(0);
+    end
+  endtask
+
+  // AXI transfers in test mode, where every scan_clk edge is a half edge. A
+  // handshake at the coming edge is judged at the negedge before it, from
+  // the registered outputs and the inputs driven there.
+  task automatic test_write(bit [11:0] address, bit [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    @(negedge scan_clk);
+    axi_awaddr = address;
+    axi_awvalid = 1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1;
+    axi_bready = 1;
+    for (int edges = 0; edges < 16; edges++) begin
+      address_taken = axi_awvalid && axi_awready === 1'b1;
+      data_taken = axi_wvalid && axi_wready === 1'b1;
+      response_taken = axi_bvalid === 1'b1 && axi_bready;
+      if (response_taken && axi_bresp !== 2'b00)
+        fail($sformatf("test mode: axi_bresp %b", axi_bresp));
+      @(negedge scan_clk);
+      if (address_taken)
+        axi_awvalid = 0;
+      if (data_taken)
+        axi_wvalid = 0;
+      if (response_taken)
+        break;
+    end
+    if (!response_taken)
+      fail($sformatf("test mode: no response to a write of %h within 16 scan_clk edges", address));
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_bready = 0;
+  endtask
+
+  task automatic test_read(bit [11:0] address, output bit [31:0] data);
+    bit address_taken;
+    bit response_taken;
+    data = '0;
+    @(negedge scan_clk);
+    axi_araddr = address;
+    axi_arvalid = 1;
+    axi_rready = 1;
+    for (int edges = 0; edges < 16; edges++) begin
+      address_taken = axi_arvalid && axi_arready === 1'b1;
+      response_taken = axi_rvalid === 1'b1 && axi_rready;
+      if (response_taken)
+        data = axi_rdata;
+      @(negedge scan_clk);
+      if (address_taken)
+        axi_arvalid = 0;
+      if (response_taken)
+        break;
+    end
+    if (!response_taken)
+      fail($sformatf("test mode: no response to a read of %h within 16 scan_clk edges", address));
+    axi_arvalid = 0;
+    axi_rready = 0;
+  endtask
+
+  // Test mode with scan_en low: the root mux and both bypass legs give
+  // scan_clk, so the register file and the lanes run on it. The model is
+  // paused meanwhile, and all domains are reset after it.
+  task automatic run_test_mode();
+    bit [31:0] data;
+    longint outside_before;
+    longint outside_after;
+    power_up();
+    wait_clear_done();
+
+    // Functional traffic first
+    axi_write(ADDR_CONFIG, 6);
+    spot_line(1.3, 1);
+    head_angle_deg = 60.0;
+    head_radius = 900.0;
+    head_radius_rate = 0.25;
+    sample_style = 0;
+    ready_mode = 0;
+    encoder_on = 1;
+    close_following(0);
+    wait_switched();
+    start_traffic();
+    wait_cycles(600);
+    close_following(60);
+    settle_and_check(0);
+
+    // Every spot far below the head, so that each sample is outside
+    encoder_on = 0;
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, 0, 0, 'h1000, 0, -100 * 256);
+    axi_write(ADDR_SPOT_BASE + 12'h4, 'h0321);
+    read_counter(ADDR_OUTSIDE_SAMPLES, outside_before);
+    wait_cycles(SETTLE_CYCLES);
+
+    // Both clocks are low at a scan_clk negedge, so the root mux switches
+    // without a pulse.
+    model_paused = 1;
+    @(negedge scan_clk);
+    test_mode = 1;
+    repeat (4)
+      @(negedge scan_clk);
+
+    // Register file: read, write and read back
+    test_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("test mode: ID reads %h", data));
+    test_read(ADDR_SPOT_BASE + 12'h4, data);
+    if (data !== 32'h0321)
+      fail($sformatf("test mode: SPOT_DARK reads %h, written 0321 before test mode", data));
+    test_write(ADDR_SPOT_BASE + 12'h4, 32'h0000_5A5A);
+    test_read(ADDR_SPOT_BASE + 12'h4, data);
+    if (data !== 32'h5A5A)
+      fail($sformatf("test mode: SPOT_DARK reads %h after a write of 5a5a", data));
+
+    // Frames on scan_clk, one every four edges, for the lanes to count
+    manual_beats = 1;
+    for (int frame = 0; frame < 8; frame++)
+      for (int slot = 0; slot < 4; slot++) begin
+        @(negedge scan_clk);
+        smp_valid = slot < SLOTS;
+        smp_slot0 = slot == 0;
+        smp_data = {4{16'd3000}};
+      end
+    @(negedge scan_clk);
+    smp_valid = 0;
+    smp_slot0 = 0;
+    manual_beats = 0;
+    repeat (40)
+      @(negedge scan_clk);
+    test_read(ADDR_OUTSIDE_SAMPLES, data);
+    outside_after = data;
+    $display("test mode: OUTSIDE_SAMPLES from %0d to %0d", outside_before, outside_after);
+    if (outside_after <= outside_before)
+      fail("test mode: the lanes counted no sample outside the window");
+
+    // Back to functional mode. The divided clocks switch from the bypass
+    // legs back to the dividers, which the clock assertions would judge.
+    $assertoff;
+    @(negedge scan_clk);
+    test_mode = 0;
+    @(negedge core_clk);
+    model_resume();
+    power_up();
+    wait_clear_done();
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_SPOT_BASE + 12'h4, 0, "SPOT_DARK");
+    check_status_idle();
+    check_counters(0);
   endtask
 
   // End of run
   function automatic void finish_run();
     $display("FIGURE cycles %0d", cycle);
+    // The head latency checkers are bound only in builds from the file list
+    if (head_latency_checkers == 0) begin
+      $display("head to bank write: no checker bound in this build");
+    end else begin
+      $display("head to bank write: %0d operations met an empty queue, longest %0d core cycles (budget %0d), %0d over",
+               head_latency_ops, head_latency_longest, HEAD_LATENCY_BUDGET, head_latency_errors);
+      errors += head_latency_errors;
+      // fail() would call back into this function, so the count is kept here
+      if (head_latency_checkers != 8) begin
+        errors++;
+        $display("MISMATCH bench: %0d head latency checkers bound, expected one per bank", head_latency_checkers);
+      end else if (head_latency_ops == 0) begin
+        errors++;
+        $display("MISMATCH bench: no operation timed from queue head to bank write");
+      end
+    end
     $display("model: frames completed %0d, handed over %0d, quarter edges %0d, outside %0d", frames_completed, m_frames, quarter_count, m_outside);
     $display("run %s seed %0d: %0d windows compared, %0d core cycles, %0d mismatches", test_name, seed,
              windows_compared, cycle, errors);
@@ -2275,6 +2574,7 @@ module nzara_dil_tb;
       "collisions": run_collisions();
       "limits": run_limits();
       "delay_abort": run_delay_abort();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

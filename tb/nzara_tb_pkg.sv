@@ -26,6 +26,21 @@ package nzara_tb_pkg;
   localparam int SPOT_STRIDE = 'h20;
   localparam bit [31:0] ID_VALUE = 32'h4E5A4431;
 
+  // Queue head to bank write without contention, in core cycles
+  localparam int HEAD_LATENCY_BUDGET = 6;
+
+  // Filled by the checkers bound into the merge engines
+  int head_latency_checkers = 0;
+  int head_latency_ops = 0;
+  int head_latency_longest = 0;
+  int head_latency_errors = 0;
+
+  function automatic void head_latency_report(string text);
+    head_latency_errors++;
+    if (head_latency_errors <= 20)
+      $display("MISMATCH %s", text);
+  endfunction
+
   // Sine and cosine of the scan angle, 14 fraction bits
   function automatic void sine_cosine(input bit [31:0] angle, output int cosine, output int sine);
     longint x;
@@ -74,6 +89,19 @@ package nzara_tb_pkg;
     y = head_y + ((longint'(offset_u) * sine + longint'(offset_v) * cosine) >>> 14) - longint'(origin_y) * 256;
     cell_x = int'(x >>> 8);
     cell_y = int'(y >>> 8);
+  endfunction
+
+  // Bank of a cell, as the specification's bank map gives it
+  function automatic int bank_of(input int cell_x, input int cell_y);
+    bit [5:0] x;
+    bit [4:0] y;
+    bit [2:0] bank;
+    x = 6'(cell_x);
+    y = 5'(cell_y);
+    bank[2] = x[2] ^ y[0];
+    bank[1] = x[1] ^ y[2];
+    bank[0] = x[0] ^ y[0] ^ y[1];
+    return int'(bank);
   endfunction
 
   function automatic bit inside_window(input int cell_x, input int cell_y);

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
 // The clock and reset unit inside a flat netlist of the whole block
+`define CLOCK_RESET_IN_NETLIST
+
 module clock_reset (
   input  logic core_clk,
   input  logic scan_clk,
@@ -71,5 +73,57 @@ module clock_reset (
   assign half_reset_n = u_block.\u_clock_reset.u_half_sync.stage2_q | test_mode;
   assign quarter_reset_n = u_block.\u_clock_reset.u_quarter_sync.stage2_q | test_mode;
   assign quarter_end = u_block.\u_clock_reset.quarter_end_q ;
+
+  // The simulation runs without specify blocks or SDF
+  initial
+    $display("Design: routed netlist with the kit's cell models, zero delay in every cell and wire");
+
+  // Register state of the unit, loaded at the next rising core edge
+  // Each register's D input is held across that edge, in the bit order of
+  // the testbench.
+  task load_state(input logic [19:0] state);
+    force u_block.\u_clock_reset.half_q$_DFF_P_ .D = state[0];
+    force u_block.\u_clock_reset.quarter_q$_DFF_P_ .D = state[1];
+    force u_block.\u_clock_reset.divider_run_q$_SDFF_PP1_ .D = state[2];
+    force u_block.\u_clock_reset.divider_clear_q$_SDFF_PP0_ .D = state[3];
+    force u_block.\u_clock_reset.reset_age_q[0]$_SDFF_PP0_ .D = state[4];
+    force u_block.\u_clock_reset.reset_age_q[1]$_SDFF_PP0_ .D = state[5];
+    force u_block.\u_clock_reset.reset_age_q[2]$_SDFF_PP0_ .D = state[6];
+    force u_block.\u_clock_reset.reset_age_q[3]$_SDFF_PP0_ .D = state[7];
+    force u_block.\u_clock_reset.reset_age_q[4]$_SDFF_PP0_ .D = state[8];
+    force u_block.\u_clock_reset.reset_age_q[5]$_SDFF_PP0_ .D = state[9];
+    force u_block.\u_clock_reset.reset_age_q[6]$_SDFF_PP0_ .D = state[10];
+    force u_block.\u_clock_reset.half_phase_q$_DFF_P_ .D = state[11];
+    force u_block.\u_clock_reset.quarter_phase_q$_DFF_P_ .D = state[12];
+    force u_block.\u_clock_reset.quarter_end_q$_DFF_P_ .D = state[13];
+    force u_block.\u_clock_reset.u_core_sync.stage1_q$_DFF_P_ .D = state[14];
+    force u_block.\u_clock_reset.u_core_sync.stage2_q$_DFF_P_ .D = state[15];
+    force u_block.\u_clock_reset.u_half_sync.stage1_q$_DFF_P_ .D = state[16];
+    force u_block.\u_clock_reset.u_half_sync.stage2_q$_DFF_P_ .D = state[17];
+    force u_block.\u_clock_reset.u_quarter_sync.stage1_q$_DFF_P_ .D = state[18];
+    force u_block.\u_clock_reset.u_quarter_sync.stage2_q$_DFF_P_ .D = state[19];
+    @(posedge core_clk);
+    #1;
+    release u_block.\u_clock_reset.half_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.quarter_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.divider_run_q$_SDFF_PP1_ .D;
+    release u_block.\u_clock_reset.divider_clear_q$_SDFF_PP0_ .D;
+    release u_block.\u_clock_reset.reset_age_q[0]$_SDFF_PP0_ .D;
+    release u_block.\u_clock_reset.reset_age_q[1]$_SDFF_PP0_ .D;
+    release u_block.\u_clock_reset.reset_age_q[2]$_SDFF_PP0_ .D;
+    release u_block.\u_clock_reset.reset_age_q[3]$_SDFF_PP0_ .D;
+    release u_block.\u_clock_reset.reset_age_q[4]$_SDFF_PP0_ .D;
+    release u_block.\u_clock_reset.reset_age_q[5]$_SDFF_PP0_ .D;
+    release u_block.\u_clock_reset.reset_age_q[6]$_SDFF_PP0_ .D;
+    release u_block.\u_clock_reset.half_phase_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.quarter_phase_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.quarter_end_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.u_core_sync.stage1_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.u_core_sync.stage2_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.u_half_sync.stage1_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.u_half_sync.stage2_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.u_quarter_sync.stage1_q$_DFF_P_ .D;
+    release u_block.\u_clock_reset.u_quarter_sync.stage2_q$_DFF_P_ .D;
+  endtask
 
 endmodule

@@ -10,10 +10,12 @@ KIT_PRIMITIVES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
 SPOTS_VARIANTS := 8 10 13 16
 
 .PHONY: tests netlist scan-shift scan-shift-bad four-state four-state-bad \
-        divider-phase divider-phase-bad sim-spots sim-spots-bad
+        divider-phase divider-phase-bad sim-spots sim-spots-bad \
+        head-latency head-latency-bad
 
 tests: scan-shift scan-shift-bad four-state four-state-bad \
-       divider-phase divider-phase-bad sim-spots sim-spots-bad
+       divider-phase divider-phase-bad sim-spots sim-spots-bad \
+       head-latency head-latency-bad
 
 # A run passes when it exits 0 and prints its pass line.
 # $(call run_check,NAME,LOG,COMMAND,PASS_LINE)
@@ -137,29 +139,38 @@ four-state-bad:
 
 # On the netlist the bench sees the clock and reset unit through a module of
 # the same name that reaches into the flat netlist.
+DIVIDER_SEED := 1
+DIVIDER_STARTS := 16
+DIVIDER_PLUSARGS = +seed=$(DIVIDER_SEED) +starts=$(DIVIDER_STARTS)
+
 divider-phase: netlist
 	$(call run_check,divider-phase rtl,$(TEST_DIR)/divider_phase/rtl.log,\
-	  $(call simulate,rtl/files.f $(GATE_MODELS),tests/divider_phase_tb.sv,divider_phase_tb),\
+	  $(call simulate,rtl/files.f $(GATE_MODELS),tests/divider_phase_tb.sv,divider_phase_tb,$(DIVIDER_PLUSARGS)),\
 	  DIVIDER PHASE PASS)
 	$(call run_check,divider-phase netlist,$(TEST_DIR)/divider_phase/netlist.log,\
-	  $(call simulate,$(GATE_MODELS),$(TEST_NETLIST) tests/clock_reset_in_netlist.sv tests/divider_phase_tb.sv,divider_phase_tb),\
+	  $(call simulate,$(GATE_MODELS),$(TEST_NETLIST) tests/clock_reset_in_netlist.sv tests/divider_phase_tb.sv,divider_phase_tb,$(DIVIDER_PLUSARGS)),\
 	  DIVIDER PHASE PASS)
 
-# An RTL copy whose dividers stop at once, without waiting for the end of a
-# quarter cycle
+# RTL copies whose quarter divider leaves reset one core cycle late, and
+# whose dividers stop at once without waiting for the end of a quarter cycle
+# $(call divider_mutant,NAME,SED_SCRIPT,FAILURE_PATTERN)
+define divider_mutant
+	@rm -rf $(TEST_DIR)/divider_phase_bad/$(1)
+	@mkdir -p $(TEST_DIR)/divider_phase_bad/$(1)
+	@cp -r rtl $(TEST_DIR)/divider_phase_bad/$(1)/
+	@sed -i '$(2)' $(TEST_DIR)/divider_phase_bad/$(1)/rtl/clock_reset.sv
+	@! cmp -s rtl/clock_reset.sv $(TEST_DIR)/divider_phase_bad/$(1)/rtl/clock_reset.sv \
+	  || { echo "divider-phase-bad: the line for $(1) was not found"; exit 1; }
+	$(call expect_failure,divider-phase-bad $(1),$(TEST_DIR)/divider_phase_bad/$(1).log,\
+	  cd $(TEST_DIR)/divider_phase_bad/$(1) && \
+	  $(call simulate,rtl/files.f $(CURDIR)/$(GATE_MODELS),$(CURDIR)/tests/divider_phase_tb.sv,divider_phase_tb,$(DIVIDER_PLUSARGS)),\
+	  $(3))
+	@rm -rf $(TEST_DIR)/divider_phase_bad/$(1)
+endef
+
 divider-phase-bad:
-	@rm -rf $(TEST_DIR)/divider_phase_bad/copy
-	@mkdir -p $(TEST_DIR)/divider_phase_bad/copy
-	@cp -r rtl $(TEST_DIR)/divider_phase_bad/copy/
-	@sed -i 's/^  assign divider_hold = .*;$$/  assign divider_hold = ~core_reset_n;/' \
-	  $(TEST_DIR)/divider_phase_bad/copy/rtl/clock_reset.sv
-	@! cmp -s rtl/clock_reset.sv $(TEST_DIR)/divider_phase_bad/copy/rtl/clock_reset.sv \
-	  || { echo "divider-phase-bad: the divider hold was not found"; exit 1; }
-	$(call expect_failure,divider-phase-bad,$(TEST_DIR)/divider_phase_bad/run.log,\
-	  cd $(TEST_DIR)/divider_phase_bad/copy && \
-	  $(call simulate,rtl/files.f $(CURDIR)/$(GATE_MODELS),$(CURDIR)/tests/divider_phase_tb.sv,divider_phase_tb),\
-	  ^ERROR (half|quarter)_clk high for)
-	@rm -rf $(TEST_DIR)/divider_phase_bad/copy
+	$(call divider_mutant,late_quarter,s/^  assign quarter_next = ~divider_hold & (half_q ~^ quarter_q);$$/  assign quarter_next = ~divider_hold \& (half_q ^ quarter_q);/,^ERROR quarter_clk after release)
+	$(call divider_mutant,early_stop,s/^  assign divider_hold = .*;$$/  assign divider_hold = ~core_reset_n;/,^ERROR (half|quarter)_clk high for)
 
 # ---------------------------------------------------------------------------
 # Top-level bench at several SPOTS values
@@ -177,14 +188,20 @@ define spots_run
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	figure=$$(sed -n 's/^FIGURE samples_per_quarter //p' $$dir/run.log); \
-	echo "$(1): exit $$status, samples_per_quarter $${figure:-missing}, $$(grep -x 'BENCH [A-Z]*' $$dir/run.log | tail -1), $$seconds s"
+	per_spot=$$(sed -n 's/^FIGURE samples_per_spot_per_quarter //p' $$dir/run.log); \
+	echo "$(1): exit $$status, samples_per_quarter $${figure:-missing}, samples_per_spot_per_quarter $${per_spot:-missing}, $$(grep -x 'BENCH [A-Z]*' $$dir/run.log | tail -1), $$seconds s"
 endef
+
+# A figure that is missing or not a number fails the comparison.
+# $(call figure_is,VARIABLE,VALUE)
+figure_is = awk -v figure="$$$(1)" -v expected=$(2) \
+  'BEGIN { exit !(figure ~ /^[0-9]+(\.[0-9]+)?$$/ && figure + 0 == expected + 0) }'
 
 sim-spots:
 	@for spots in $(SPOTS_VARIANTS); do \
 	  $(call spots_run,sim-spots $$spots,$(CURDIR),$(TEST_DIR)/spots/$$spots,$$spots); \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$dir/run.log || grep -q 'BENCH FAIL' $$dir/run.log \
-	     || ! awk -v figure="$$figure" -v spots=$$spots 'BEGIN { exit !(figure != "" && figure + 0 == spots) }'; then \
+	     || ! $(call figure_is,figure,$$spots) || ! $(call figure_is,per_spot,1); then \
 	    echo "sim-spots $$spots: failed, log in $$dir/run.log"; \
 	    exit 1; \
 	  fi; \
@@ -203,9 +220,61 @@ sim-spots-bad:
 	@$(call spots_run,sim-spots-bad 10,$(TEST_DIR)/spots_bad/copy,$(TEST_DIR)/spots_bad/10,10); \
 	rm -rf $(TEST_DIR)/spots_bad/copy; \
 	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$dir/run.log \
-	   || ! awk -v figure="$$figure" 'BEGIN { exit !(figure != "" && figure + 0 == 10) }'; then \
+	   || ! $(call figure_is,figure,10) || ! $(call figure_is,per_spot,1); then \
 	  echo "sim-spots-bad: the check failed on the faulty input"; \
 	else \
 	  echo "sim-spots-bad: the check did not fail on the faulty input"; \
+	  exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Queue head to bank write
+# ---------------------------------------------------------------------------
+
+# The bench file list binds a checker into each merge engine that times every
+# operation reaching the head of an empty queue. Each run of the sign-off
+# bench is repeated with it, since the sign-off builds the bench without it.
+HEAD_LATENCY_LINE := ^head to bank write: [1-9][0-9]* operations met an empty queue, .* 0 over$$
+
+head-latency:
+	@dir=$(TEST_DIR)/head_latency; \
+	rm -rf $$dir; \
+	mkdir -p $$dir; \
+	$(call verilate,tb/nzara_dil_tb.f,$(KIT_PRIMITIVES),nzara_dil_tb,,$(abspath $(TEST_DIR))/head_latency) \
+	  > $$dir/build.log 2>&1 || { echo "head-latency: build failed"; tail -5 $$dir/build.log; exit 1; }; \
+	python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["bench"]["plusargs"]))' \
+	  < design.json > $$dir/runs.txt || { echo "head-latency: no runs in design.json"; exit 1; }; \
+	runs=0; \
+	while read -r plusargs; do \
+	  runs=$$((runs + 1)); \
+	  $$dir/nzara_dil_tb $$plusargs < /dev/null > $$dir/run_$$runs.log 2>&1; \
+	  status=$$?; \
+	  echo "head-latency $$plusargs: exit $$status, $$(grep '^head to bank write' $$dir/run_$$runs.log)"; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$dir/run_$$runs.log || grep -q 'BENCH FAIL' $$dir/run_$$runs.log \
+	     || ! grep -qE '$(HEAD_LATENCY_LINE)' $$dir/run_$$runs.log; then \
+	    echo "head-latency: failed, log in $$dir/run_$$runs.log"; \
+	    exit 1; \
+	  fi; \
+	done < $$dir/runs.txt; \
+	test $$runs -gt 0 || { echo "head-latency: no runs in design.json"; exit 1; }; \
+	echo "head-latency: passed in $$runs runs"
+
+# An RTL copy with three more register stages between queue head and Issue,
+# seven core cycles in all. Two more stages (six cycles) still pass.
+head-latency-bad:
+	@rm -rf $(TEST_DIR)/head_latency_bad/copy
+	@mkdir -p $(TEST_DIR)/head_latency_bad/copy
+	@cp -r rtl tb $(TEST_DIR)/head_latency_bad/copy/
+	@sed -i -f tests/cases/head_latency_bad.sed $(TEST_DIR)/head_latency_bad/copy/rtl/merge_engine.sv
+	@grep -q 'late_operation\[2\]\.sum' $(TEST_DIR)/head_latency_bad/copy/rtl/merge_engine.sv \
+	  || { echo "head-latency-bad: the issue stage was not found"; exit 1; }
+	@$(call spots_run,head-latency-bad 10,$(TEST_DIR)/head_latency_bad/copy,$(TEST_DIR)/head_latency_bad/10,10); \
+	rm -rf $(TEST_DIR)/head_latency_bad/copy; \
+	grep -E 'queue head to bank write [0-9]+ core cycles, over the budget' $$dir/run.log | head -3; \
+	if grep -qx 'BENCH FAIL' $$dir/run.log \
+	   && grep -qE 'queue head to bank write [0-9]+ core cycles, over the budget' $$dir/run.log; then \
+	  echo "head-latency-bad: the check failed on the faulty input"; \
+	else \
+	  echo "head-latency-bad: the check did not fail on the faulty input"; \
 	  exit 1; \
 	fi
