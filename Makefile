@@ -14,7 +14,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 .PHONY: help flow synth floorplan scan_swap pdn place picture route-trial \
         cts route eco finish layout handoff clock-report utilization check-gds \
-        clock-report-bad clock-report-into utilization-bad check-gds-bad layout-report \
+        clock-report-bad clock-report-into clock-report-faults utilization-bad check-gds-bad layout-report \
         check-floorplan check-floorplan-bad tool-versions
 
 help:
@@ -118,18 +118,92 @@ finish: eco
 
 layout: finish
 
-# Hand-off views, one layout session a corner
+# Hand-off views, one layout session a corner and mode
 HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef \
+  $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib \
+  $(TOP)_slow.spef $(TOP)_fast.spef $(TOP).v $(TOP).physical.v $(TOP).func.sdc $(TOP).shift.sdc \
+  $(TOP).pins.csv $(TOP).pins.txt $(TOP).scan_chains.txt crossing_pairs.csv
 
-handoff: finish
-	$(call stage,views,flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/final/final.odb $(FLOW)/final/$(TOP).gds,\
-	  mkdir -p $(HANDOFF) && \
+.PHONY: handoff-bad pin-map-bad
+
+# Every view present, not empty and in the manifest: $(call handoff_check,DIR)
+handoff_check = status=0; \
+  [ -s $(1)/MANIFEST ] || { echo "FAIL: MANIFEST is missing or empty"; status=1; }; \
+  for view in $(HANDOFF_VIEWS); do \
+    if [ ! -s $(1)/$$view ]; then \
+      echo "FAIL: $$view is missing or empty"; status=1; \
+    elif ! awk '{print $$1}' $(1)/MANIFEST 2>/dev/null | grep -qxF $$view; then \
+      echo "FAIL: $$view is not in the MANIFEST"; status=1; \
+    fi; \
+  done; \
+  [ $$status -eq 0 ] && echo "handoff: $(words $(HANDOFF_VIEWS)) views and the MANIFEST in $(1)"; \
+  exit $$status
+
+handoff: finish clock-report
+	@test -s $(REPORTS)/crossing_pairs.csv || { echo "handoff: $(REPORTS)/crossing_pairs.csv is missing"; exit 1; }
+	$(call stage,views,flow/views.tcl flow/settings.tcl scripts/pin_map.py constraints/func.sdc constraints/shift.sdc \
+	  $(FLOW)/final/final.odb $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).gds $(FLOW)/place/scan_chains.txt \
+	  $(REPORTS)/crossing_pairs.csv,\
+	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
 	  for corner in slow fast; do \
-	    env FLOW_DIR=$(FLOW) SDC=$(SDC) CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/views.tcl || exit 1; \
+	    for mode in func shift; do \
+	      env FLOW_DIR=$(FLOW) FLOW_HOME=$(FLOW_HOME) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	        HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/views.tcl || exit 1; \
+	    done; \
 	  done && \
-	  cp $(FLOW)/final/$(TOP).v $(FLOW)/final/$(TOP).power.v $(FLOW)/final/$(TOP).gds $(HANDOFF)/ && \
-	  cp constraints/func.sdc $(HANDOFF)/$(TOP).func.sdc && cp constraints/shift.sdc $(HANDOFF)/$(TOP).shift.sdc)
-	@ls -l $(HANDOFF)
+	  python3 scripts/pin_map.py $(FLOW)/final/$(TOP).def --csv $(HANDOFF)/$(TOP).pins.csv --summary $(HANDOFF)/$(TOP).pins.txt && \
+	  cp $(FLOW)/final/$(TOP).gds $(HANDOFF)/ && \
+	  cp constraints/func.sdc $(HANDOFF)/$(TOP).func.sdc && cp constraints/shift.sdc $(HANDOFF)/$(TOP).shift.sdc && \
+	  cp $(FLOW)/place/scan_chains.txt $(HANDOFF)/$(TOP).scan_chains.txt && \
+	  cp $(REPORTS)/crossing_pairs.csv $(HANDOFF)/)
+	@printf '%-26s %-10s %-6s %s\n' \
+	  file corner mode contents \
+	  $(TOP).gds - - 'layout with the kit cells and SRAMs merged in, nothing on TopMetal2' \
+	  $(TOP).lef - - 'abstract: signal pins on the edges, supply straps on TopMetal1, obstructions' \
+	  $(TOP)_func_slow.lib slow func 'timing model, 1.08 V 125 C' \
+	  $(TOP)_func_fast.lib fast func 'timing model, 1.32 V -40 C' \
+	  $(TOP)_shift_slow.lib slow shift 'timing model of scan shift, 1.08 V 125 C' \
+	  $(TOP)_shift_fast.lib fast shift 'timing model of scan shift, 1.32 V -40 C' \
+	  $(TOP)_slow.spef slow - 'parasitics from the nominal extraction rules' \
+	  $(TOP)_fast.spef fast - 'parasitics from the nominal extraction rules' \
+	  $(TOP).v - - 'netlist without physical-only cells and supply pins' \
+	  $(TOP).physical.v - - 'netlist of every cell, fill and antenna diodes included, with supply pins' \
+	  $(TOP).func.sdc - func 'constraints' \
+	  $(TOP).shift.sdc - shift 'constraints' \
+	  $(TOP).pins.csv - - 'every port and supply strap: side, layer, position' \
+	  $(TOP).pins.txt - - 'port groups by side, supply straps' \
+	  $(TOP).scan_chains.txt - shift 'scan chains: clock domain, length, first and last register' \
+	  crossing_pairs.csv 'slow fast' func 'register pairs between core_clk and a divided clock, with their arrivals' \
+	  > $(HANDOFF)/MANIFEST
+	@$(call handoff_check,$(HANDOFF))
+
+# The check must fail on a copy of the hand-off with one timing model emptied
+handoff-bad: handoff
+	@scratch=$$(mktemp -d); \
+	for view in MANIFEST $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF))/$$view $$scratch/$$view; done; \
+	rm $$scratch/$(TOP)_func_fast.lib && touch $$scratch/$(TOP)_func_fast.lib; \
+	if ( $(call handoff_check,$$scratch) ) > $$scratch/check.log 2>&1; then \
+	  echo "handoff-bad: the check passed an empty timing model"; rm -rf $$scratch; exit 1; \
+	fi; \
+	grep 'FAIL' $$scratch/check.log; \
+	echo "handoff-bad: the check failed on an empty timing model"; rm -rf $$scratch
+
+# The pin map must fail on a copy of the DEF's pins with core_clk moved off
+# the die edge
+pin-map-bad: finish
+	@scratch=$$(mktemp -d); \
+	sed '/^END PINS/q' $(FLOW)/final/$(TOP).def | \
+	  sed '/^    - core_clk /,/PLACED/ s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1000000 1000000 )/' > $$scratch/moved.def; \
+	python3 scripts/pin_map.py $$scratch/moved.def --csv $$scratch/pins.csv --summary $$scratch/pins.txt \
+	  > $$scratch/run.log 2>&1; \
+	status=$$?; \
+	cat $$scratch/run.log; \
+	if [ $$status -ne 0 ] && grep -q 'core_clk lies on no die edge' $$scratch/run.log; then \
+	  echo "pin-map-bad: the pin map failed on core_clk inside the die"; rm -rf $$scratch; \
+	else \
+	  echo "pin-map-bad: the pin map did not fail on core_clk inside the die"; rm -rf $$scratch; exit 1; \
+	fi
 
 # A global route of the placed design, for its overflow; no stage reads it
 route-trial: place
@@ -143,34 +217,72 @@ route-trial: place
 REPORTS := $(FLOW)/reports
 STRAP_WIDTH := $(shell sed -n 's/^set strap_width //p' flow/settings.tcl)
 
-# Clock insertion, skew and crossing pairs, one session a mode
-# $(call clock_report,REPORT_DIR,LIMIT_SETTINGS)
+# Clock insertion, skew and crossing pairs, one session a mode and corner
+CORE_INSERTION_LIMIT := 3.0
+DIVIDED_INSERTION_LIMIT := 3.5
+CLOCK_SKEW_LIMIT := 0.6
+CROSSING_LIMIT := 0.7
+CLOCK_LIMITS = CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
+  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CROSSING_LIMIT=$(CROSSING_LIMIT)
+CLOCK_REPORT_DB := $(FLOW)/final/final.odb
+
+# $(call clock_report,REPORT_DIR)
 define clock_report
 	@mkdir -p $(1)
+	@rm -f $(1)/clock_report*.txt $(1)/crossing_pairs* $(1)/crossing_unpaired_* $(1)/crossing_summary.txt
 	@status=0; \
-	for mode in func shift; do \
-	  env $(2) FLOW_DIR=$(FLOW) SDC=constraints/$$mode.sdc MODE=$$mode DB=$(FLOW)/final/final.odb \
-	    REPORT_DIR=$(1) $(LAYOUT) scripts/clock_report.tcl > $(1)/clock_report_$$mode.log 2>&1 || status=1; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    start=$$(date +%s); \
+	    log=$(1)/clock_report_$${mode}_$$corner.log; \
+	    env $(CLOCK_LIMITS) FLOW_DIR=$(FLOW) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	      DB=$(CLOCK_REPORT_DB) REPORT_DIR=$(1) $(LAYOUT) scripts/clock_report.tcl > $$log 2>&1 \
+	      || { status=1; tail -3 $$log; }; \
+	    echo "clock report $$mode $$corner: $$(( $$(date +%s) - start )) s, log in $$log"; \
+	  done; \
 	done; \
-	cat $(1)/clock_report_func.txt $(1)/clock_report_shift.txt > $(1)/clock_report.txt || status=1; \
+	cat $(1)/clock_report_func_slow.txt $(1)/clock_report_func_fast.txt \
+	  $(1)/clock_report_shift_slow.txt $(1)/clock_report_shift_fast.txt > $(1)/clock_report.txt || status=1; \
 	cat $(1)/clock_report.txt; \
+	python3 scripts/crossing_pairs.py --reports $(1) --limit $(CROSSING_LIMIT) || status=1; \
 	exit $$status
 endef
 
 clock-report: finish
-	$(call clock_report,$(REPORTS),)
-
-# The report must fail once the core insertion limit is lowered to 1 ns
-clock-report-bad: finish
-	@scratch=$$(mktemp -d); \
-	if $(MAKE) --no-print-directory clock-report-into SCRATCH=$$scratch LIMITS=CORE_INSERTION_LIMIT=1.0 > $$scratch/run.log 2>&1; then \
-	  echo "clock-report-bad: the report passed with a 1 ns insertion limit"; rm -rf $$scratch; exit 1; \
-	fi; \
-	grep 'FAIL' $$scratch/clock_report.txt; \
-	echo "clock-report-bad: the report failed with a 1 ns insertion limit"; rm -rf $$scratch
+	$(call clock_report,$(REPORTS))
 
 clock-report-into:
-	$(call clock_report,$(SCRATCH),$(LIMITS))
+	@test -n "$(SCRATCH)" || { echo "clock-report-into: give SCRATCH=FOLDER"; exit 1; }
+	$(call clock_report,$(SCRATCH))
+
+# The report must fail on each of three faults: a core insertion limit of
+# 1 ns, a crossing limit of 0.05 ns, and a copy of the layout in which one
+# register that captures from core_clk on quarter_clk is a latch.
+# $(call clock_report_fault,NAME,SETTINGS,FILE,PATTERN)
+define clock_report_fault
+	folder=$$scratch/$$(echo '$(1)' | tr ' ' '_'); \
+	if $(MAKE) --no-print-directory clock-report-into SCRATCH=$$folder $(2) > $$folder.log 2>&1; then \
+	  echo "clock-report-bad: the report passed with $(1)"; rm -rf $$scratch; exit 1; \
+	fi; \
+	grep -E '$(4)' $$folder/$(3) | head -3; \
+	grep -qE '$(4)' $$folder/$(3) \
+	  || { echo "clock-report-bad: $(1) failed without the expected line"; rm -rf $$scratch; exit 1; }; \
+	echo "clock-report-bad: the report failed with $(1)"
+endef
+
+clock-report-bad: finish
+	@$(MAKE) --no-print-directory clock-report-faults
+
+clock-report-faults:
+	@scratch=$$(mktemp -d); \
+	$(call clock_report_fault,a 1 ns insertion limit,CORE_INSERTION_LIMIT=1.0,clock_report.txt,FAIL insertion over 1.0); \
+	$(call clock_report_fault,a 0.05 ns crossing limit,CROSSING_LIMIT=0.05,crossing_summary.txt,^FAIL [0-9]+ pair differences over 0.05); \
+	env FLOW_DIR=$(FLOW) SDC=constraints/func.sdc DB=$(CLOCK_REPORT_DB) OUTPUT=$$scratch/latch.odb \
+	  $(LAYOUT) scripts/latch_crossing_capture.tcl > $$scratch/latch_copy.log 2>&1 \
+	  || { echo "clock-report-bad: the copy with a latch was not written"; tail -3 $$scratch/latch_copy.log; rm -rf $$scratch; exit 1; }; \
+	grep '^latch_crossing_capture:' $$scratch/latch_copy.log; \
+	$(call clock_report_fault,a latch,CLOCK_REPORT_DB=$$scratch/latch.odb,crossing_summary.txt,^FAIL unpaired .*no register); \
+	rm -rf $$scratch
 
 # Stage times, slack tables and routing checks of the layout, in one file
 layout-report: finish

@@ -1,56 +1,235 @@
 Integration notes
 =================
 
-Nzara-DIL is delivered as a hard block, ``nzara_dil``, with twelve SRAM macros inside. This note is for the chip team that places it. Port functions, formats and registers are in the interface document, and the structure in the specification.
+Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
 
-Hand-off views
---------------
+Pins
+----
 
-``make handoff`` writes every view into ``build/handoff/`` from a clean checkout.
+Every signal pin stands on the die edge, on Metal3 along the west and east sides and on Metal2 along the north and south sides. No pin stands on an edge stretch that a macro covers. The supplies have no edge pins (see Power).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - Layout
-     - ``nzara_dil.gds``
-     - kit cells and SRAMs merged in. No shape on TopMetal2
-   * - Abstract
-     - ``nzara_dil.lef``
-     - signal pins at the edges, supply pins on the TopMetal1 straps
-   * - Timing views
-     - ``nzara_dil_slow.lib``, ``nzara_dil_fast.lib``
-     - slow 1.08 V 125 C, fast 1.32 V -40 C, functional mode, each written in a session of its own
-   * - Parasitics
-     - ``nzara_dil_slow.spef``, ``nzara_dil_fast.spef``
-     - from the layout tool's extraction, one nominal RC model scaled by corner
-   * - Netlists
-     - ``nzara_dil.v``, ``nzara_dil.power.v``
-     - flat, scan chains stitched, without and with supply pins
-   * - Constraints
-     - ``nzara_dil.func.sdc``, ``nzara_dil.shift.sdc``
-     - one file per mode
+   * - Side
+     - Layer
+     - Ports
+     - Pins
+   * - West
+     - Metal3
+     - ``smp_data[31:0]``, ``smp_slot0`` and ``smp_valid`` by the channel of the delay-line pair D0 and D1, ``smp_data[63:32]`` by the channel of D2 and D3, and ``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` below D1
+     - 69
+   * - North
+     - Metal2
+     - every ``axi_*`` port and ``half_phase``, west of the bank block
+     - 107
+   * - East
+     - Metal3
+     - ``swath_data[127:0]``, ``swath_valid``, ``swath_ready``, ``swath_last`` and ``swath_window_end``, beside the readout strip
+     - 132
+   * - South
+     - Metal2
+     - ``core_clk`` and ``scan_clk`` within 80 um of the southwest corner, ``enc_angle``, ``enc_radius``, ``enc_valid``, ``quarter_phase``, ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+     - 94
+
+The hand-off holds the position of every pin (``nzara_dil.pins.csv``) and each side's port groups with their spans (``nzara_dil.pins.txt``), both written from the final DEF by ``scripts/pin_map.py``. Positions follow the die, so they are taken from those files and not from this note.
 
 Clocks
 ------
 
-``core_clk`` enters at the southwest corner and feeds the root mux, the two dividers and three clock trees. The block's ports on divided clocks (AXI on ``half_clk``, encoder on ``quarter_clk``) are timed against those clocks inside the block. Logic outside follows them with the phase outputs: a transfer happens only at the ``core_clk`` edge that ends a cycle in which ``half_phase`` (or ``quarter_phase``) was high. The chip must not derive its own divided clocks for these ports, since their phase would not be tied to the block's dividers.
+``core_clk`` enters on the south edge near the southwest corner, beside ``scan_clk``, and goes straight to the root mux in that corner. The block builds its own trees from there: the core tree behind a matched delay cell and a root buffer, and the half and quarter trees behind the two dividers. The chip therefore brings one clock to one pin, and the block's divided clocks are not ports.
 
-Port budgets count from the mean clock arrival at the block's registers, so the chip's own insertion delay to ``core_clk`` adds to them in the usual way.
+The chip balances its other ``core_clk`` sinks against the block's insertion delay, the arrival of the clock edge at the block's registers counted from the ``core_clk`` pin. The table gives it from the clock report with extracted wires.
 
-Resets and test
----------------
+.. list-table::
+   :header-rows: 1
 
-Each of the three resets is asynchronous at the port, active low, and must be held for at least 16 ``core_clk`` cycles while ``core_clk`` runs. The block synchronizes assertion and release, so a reset can come from any source. In test mode (``test_mode`` high) the block's resets are held inactive, ``scan_clk`` clocks every register, and the SRAMs are never written. The sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, their lengths are written by the flow with the chain order, and shift is timed at 25 MHz.
+   * - Corner
+     - Mean (ns)
+     - Least (ns)
+     - Most (ns)
+   * - slow
+     - 2.62
+     - 2.51
+     - 2.77
+   * - fast
+     - 1.18
+     - 1.13
+     - 1.23
+
+These figures are from run ``route-2``, the 16-spot layout before the resize, and stand in until the release layout's clock report replaces them. The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there (0.18 ns at the slow corner) belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block was closed to these budgets, each counted from the mean clock arrival at the block's registers. An input budget is the time that the chip's logic may take after that clock edge, and an output budget is the time that the chip needs before the next capturing edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Period (ns)
+     - Input (ns)
+     - Output (ns)
+   * - ``smp_*``
+     - ``core_clk``
+     - 8
+     - 3.6
+     -
+   * - ``swath_*``
+     - ``core_clk``
+     - 8
+     - 4.0
+     - 4.0
+   * - ``half_phase``, ``quarter_phase``
+     - ``core_clk``
+     - 8
+     -
+     - 4.0
+   * - ``axi_*``
+     - ``half_clk``
+     - 16
+     - 8.0
+     - 8.0
+   * - ``enc_*``
+     - ``quarter_clk``
+     - 32
+     - 12.8
+     -
+   * - ``scan_in``, ``scan_out`` (shift)
+     - ``scan_clk``
+     - 40
+     - 10.0
+     - 10.0
+
+The reset ports go into two-register synchronizers. The block bounds its own path from each reset pin to the first stage at 8 ns and checks no hold there, so the chip can drive the resets from any clock or none.
+
+Phase outputs
+~~~~~~~~~~~~~
+
+``half_clk`` and ``quarter_clk`` rise on ``core_clk`` edges. ``half_phase`` is high in each core cycle that ends on a ``half_clk`` rising edge, and ``quarter_phase`` in each core cycle that ends on a ``quarter_clk`` rising edge. Both are ``core_clk`` register outputs. The AXI ports are sampled and change only at the ``core_clk`` edge that ends a cycle with ``half_phase`` high, and the encoder ports only at the edge that ends a cycle with ``quarter_phase`` high. The chip's AXI master and encoder interface run on ``core_clk`` and use the phase outputs as enables. For example, when ``half_phase`` is high in cycle ``n``, the block samples the AXI inputs at the end of cycle ``n``, and a master that changes its outputs at that same edge has until the end of cycle ``n + 2``, the next half edge.
+
+The timing models relate the AXI and encoder pins to ``core_clk``, the only functional clock pin. The chip's constraints must therefore make these paths multicycle paths of ``core_clk``: ``set_multicycle_path -setup 2`` and ``-hold 1`` to and from ``axi_*``, and ``-setup 4`` and ``-hold 3`` to ``enc_*``. The chip must not divide ``core_clk`` itself for these ports, because its divider would not follow the block's, which stops and restarts with the core reset.
+
+Resets
+------
+
+``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` are active low and asynchronous at the pins. Each must be held low for at least 16 ``core_clk`` cycles while ``core_clk`` runs, because the dividers stop and settle only with the clock running (interface document, section Resets). The three are independent and need no order, so at power-up they are simply asserted together and released together.
+
+After the release a domain leaves reset at the second ``core_clk`` edge. The first half and quarter edges are the fourth ``core_clk`` edge after ``core_rst_n`` rises, and both phase outputs stay low until then. The first AXI transfer is accepted at the second half edge after the half domain leaves reset. After every core reset the block clears both buffers of every bank, which takes 512 core cycles with ``STATUS.CLEARING`` high, and samples handed to the lanes meanwhile are counted in ``CLEAR_DROPS`` and not merged. The front end should therefore start its frames once ``CLEARING`` has fallen.
+
+In test mode (``test_mode`` high) the block holds all three of its synchronized resets inactive.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``. The grid uses Metal1 rails, Metal5 straps over the macros and TopMetal1 straps over the whole block, which the chip's grid contacts from TopMetal2. The requirements allow 3% of static drop per rail for the chip as a whole. The block's own share, fed at every one of its TopMetal1 straps, is 0.05% (sign-off run ``signoff-3``), and the chip's grid must keep its part within what is left.
+The supplies are ``VDD`` and ``VSS``. The block's grid has Metal1 rails along the rows, Metal5 stripes over the SRAMs, and TopMetal1 straps over the whole block, which are its supply pins. The straps run north to south over the full core height, 2.2 um wide, with each net repeating every 50.4 um and ``VDD`` and ``VSS`` alternating 25.2 um apart. The chip connects with TopMetal2 straps that run east to west across them, with TopVia2 at the crossings. The hand-off lists every strap with its position (``nzara_dil.pins.csv``).
 
-Placement
----------
+.. list-table::
+   :header-rows: 1
 
-The die is 3300 x 2200 um (floorplan document). Pins are on the sides given in the interface document's port table: samples and resets on the west, AXI and ``half_phase`` on the north, the swath stream on the east, and encoder, scan and ``quarter_phase`` on the south. TopMetal2 over the block is free for the chip.
+   * - Figure
+     - Value
+     - Run
+   * - Static drop, the block's own share, fed at every TopMetal1 strap
+     - 0.05% (0.6 mV)
+     - ``signoff-3``
+   * - Static drop allowed for the chip as a whole, per rail
+     - 3%
+     - requirement
+   * - Power on the sustained workload, typical corner
+     - 113 mW, 64 mW of it in the SRAMs
+     - ``signoff-3``
+
+The chip's grid down to the straps must keep its own drop within what is left of the 3%.
+
+TopMetal2 is left to the chip. The block's GDS has no TopMetal2 or TopVia2 shape, and TopMetal1 only in the straps, so TopVia2 can land on any strap. TopMetal2 lines over the block must keep the kit's recommended rule TM2.bR, which asks for 5.0 um of space between two TopMetal2 lines where one of them is wider than 5.0 um and they run side by side for more than 50 um.
+
+The block carries no metal or active fill. Its rows are closed with filler cells only. Fill and the density checks are left to the chip, which runs them over the whole die with the block in place.
+
+Scan
+----
+
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Every register is a scan flop, and each chain stays within one clock domain, so no chain needs a lockup latch. With ``test_mode`` high the root mux selects ``scan_clk``, both dividers are bypassed so that ``scan_clk`` clocks every register, the resets are held inactive and the SRAMs are never written. ``scan_en`` high shifts the chains. Shift is timed at 25 MHz (``scan_clk`` at 40 ns) with its own constraints and timing models.
+
+The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In run ``route-2`` the longest chain held 1,256 registers, which takes 50 us to shift at 25 MHz. In functional use ``test_mode`` and ``scan_en`` are tied low.
+
+Supported motion
+----------------
+
+The bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle (specification, section Supported scan geometry). Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (21 to 63 cells by angle and pitch), so the limit lies between 0.154 and 0.456 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle, and it is the one open item of the specification.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final layout, after the clock report. Each timing model and each parasitics file is written in a layout session with only its own corner loaded, since with both corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip. The models are written from the mode's constraints without their ``set_driving_cell`` lines, because a driving cell on the clock pin would count into every arc. The target then checks that every file is there, is not empty and stands in ``MANIFEST``, which lists each file with its corner and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner, mode
+     - Made by
+     - Leaves out
+   * - ``nzara_dil.gds``
+     -
+     - the finish stage, which streams the DEF and merges the kit's cell and SRAM layouts
+     - fill, and anything on TopMetal2
+   * - ``nzara_dil.lef``
+     -
+     - the layout tool's abstract, in the slow functional session
+     - wiring inside the block, which it shows only as obstructions per layer
+   * - ``nzara_dil_func_slow.lib``, ``nzara_dil_func_fast.lib``
+     - slow, fast, func
+     - the layout tool's timing model, with the constraints of the functional mode and the corner's extracted wires
+     - the multicycle relation of the AXI and encoder pins, the port budgets, and scan
+   * - ``nzara_dil_shift_slow.lib``, ``nzara_dil_shift_fast.lib``
+     - slow, fast, shift
+     - as above, with the shift constraints (``test_mode`` and ``scan_en`` high)
+     - every ``core_clk`` arc and the capture cycle of scan
+   * - ``nzara_dil_slow.spef``, ``nzara_dil_fast.spef``
+     - slow, fast
+     - the layout tool's extraction in the corner's functional session
+     - corner scaling, because the kit's extraction rules hold one nominal model, so both files carry nearly the same values
+   * - ``nzara_dil.v``
+     -
+     - the layout tool's netlist writer, without fill, decap, tap, end-cap and antenna-diode cells
+     - supply pins, and the antenna diodes that the parasitics name
+   * - ``nzara_dil.physical.v``
+     -
+     - the same, with every cell and the supply pins
+     -
+   * - ``nzara_dil.func.sdc``, ``nzara_dil.shift.sdc``
+     - func, shift
+     - copies of the project's constraints
+     - the helper that they source for budgets at the mean clock arrival, which belongs to the project's sign-off set-up
+   * - ``nzara_dil.pins.csv``, ``nzara_dil.pins.txt``
+     -
+     - ``scripts/pin_map.py`` from the final DEF
+     -
+   * - ``nzara_dil.scan_chains.txt``
+     - shift
+     - the chain stitching at placement
+     - the order within each chain, which a test tool traces from the netlist
+   * - ``crossing_pairs.csv``
+     - slow, fast, func
+     - the clock report (``make clock-report``)
+     -
+
+The netlist with supply pins is the one for LVS and for flat timing with the parasitics. The one without is for simulation and equivalence checks.
+
+Scan shift has timing models of its own. The chip times ``scan_in`` and ``scan_out`` against ``scan_clk`` at 25 MHz, and the functional models have no ``scan_clk`` arc. The chip's shift timing loads the shift models and holds ``test_mode`` and ``scan_en`` high, as the block's own shift constraints do. Capture (``test_mode`` high, ``scan_en`` low) has neither constraints nor models. Its paths are the functional ones, timed at 8 ns in the functional mode, and at 40 ns they keep a wide margin for setup.
+
+Not checked
+-----------
+
+These were not checked for the block, each for the reason given.
+
+- Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
+- The kit's extra DRC rules were left out of the sign-off, because they run on one core for over an hour at this size. The chip's own DRC run covers them with the block in place.
+- Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
+- The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
+- The static drop was taken with an ideal supply at every TopMetal1 strap, so it shows the block's own share only. Dynamic drop and electromigration in the chip's grid were not looked at.
+- No views were written for the typical corner, which the sign-off timed too.
+- Antennas on nets that cross the block's edge were not checked, because the wire outside belongs to the chip. The abstract gives each pin's antenna areas for the chip's own check.

@@ -1,4 +1,4 @@
-# Picture of the routed block, drawn from its DEF
+# Picture of the routed block from its DEF, standard cells coloured by unit
 source [file dirname [info script]]/settings.tcl
 
 read_lef $tech_lef
@@ -6,11 +6,202 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_def $::env(DEF)
+set block [ord::get_db_block]
 
-save_image -width $::env(WIDTH) \
-  -display_option {{Nets/Power} false} \
-  -display_option {{Nets/Ground} false} \
-  -display_option {{Misc/Instances/Names} false} \
-  -display_option {{Tracks/Pref} false} \
-  -display_option {{Tracks/Non Pref} false} \
-  [file normalize $::env(IMAGE)]
+# Units
+# Each unit is one highlight group of the viewer, in the group's own colour.
+# The legend repeats those colours, so the order must stay as it is.
+set units {
+  {lanes                  green        {g_lane*}}
+  {{serializer, crossbar} yellow       {u_serializer.* u_crossbar.*}}
+  {{merge engines}        cyan         {g_bank*}}
+  {readout                magenta      {u_readout.*}}
+  {deinterleaver          red          {u_deinterleaver.* g_delay*}}
+  {geometry               dark_green   {u_geometry.*}}
+  {{register file}        dark_magenta {u_axi_regs.* u_outside_counter.*}}
+  {clocks                 blue         {u_clock_reset.*}}
+}
+set clock_group [lsearch -index 0 $units clocks]
+
+proc unit_of_name {name} {
+  global units
+  set group 0
+  foreach unit $units {
+    foreach pattern [lindex $unit 2] {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+    incr group
+  }
+  return -1
+}
+
+# Named cells, and cells that drive a named or a clock net
+# Synthesis keeps the names of registers and of cells placed by hand, and
+# gives the rest numbers, so those join a unit through their nets below.
+array set group_of {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[$master isFiller]} {
+    continue
+  }
+  set name [$inst getName]
+  set group [unit_of_name $name]
+  if {$group < 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set group $clock_group
+      } else {
+        set group [unit_of_name [$net getName]]
+      }
+      if {$group >= 0} {
+        break
+      }
+    }
+  }
+  set group_of($name) $group
+}
+
+# Drivers and readers of each signal net
+# Wide nets (resets, scan enable, test mode) would spread one unit over all.
+set wide_net 64
+array set drivers {}
+array set readers {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set out {}
+  set in {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![info exists group_of($name)]} {
+      continue
+    }
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend out $name
+    } else {
+      lappend in $name
+    }
+  }
+  if {[llength $in] > $wide_net || [llength $out] == 0} {
+    continue
+  }
+  foreach name $in {
+    lappend drivers($name) {*}$out
+  }
+  foreach name $out {
+    lappend readers($name) {*}$in
+  }
+}
+
+# Spread the units over the unnamed cells
+# Backwards first, so that logic joins the unit that it feeds, then forwards
+# for logic that feeds only ports.
+proc spread {neighbours_name} {
+  global group_of
+  upvar #0 $neighbours_name neighbours
+  set queue {}
+  foreach {name group} [array get group_of] {
+    if {$group >= 0} {
+      lappend queue $name
+    }
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach name $queue {
+      if {![info exists neighbours($name)]} {
+        continue
+      }
+      foreach other $neighbours($name) {
+        if {$group_of($other) < 0} {
+          set group_of($other) $group_of($name)
+          lappend next $other
+        }
+      }
+    }
+    set queue $next
+  }
+}
+spread drivers
+spread readers
+
+# Cells by unit, for the log
+set counts [dict create -1 0]
+foreach name [array names group_of] {
+  dict incr counts $group_of($name)
+}
+set group 0
+foreach unit $units {
+  puts [format "%-22s %7d cells" [lindex $unit 0] [expr {[dict exists $counts $group] ? [dict get $counts $group] : 0}]]
+  incr group
+}
+puts [format "%-22s %7d cells" "no unit" [dict get $counts -1]]
+
+# Drawing
+# The viewer highlights only in a GUI session, which runs offscreen here.
+proc draw {} {
+  global block units group_of macros image
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      gui::set_display_controls "Layers/[$layer getName]" visible false
+    }
+  }
+  gui::set_display_controls "Blockages/Placement" visible false
+  foreach {name group} [array get group_of] {
+    if {$group >= 0} {
+      gui::highlight_inst $name $group
+    }
+  }
+
+  # Macro names
+  set unit [$block getDbUnitsPerMicron]
+  foreach inst $macros {
+    if {[regexp {^g_(delay|bank)\\?\[(\d+)\\?\]} [$inst getName] -> kind index]} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+      add_label -position [list $x $y] -anchor center -color white -size 14 \
+        [expr {$kind eq "delay" ? "D$index" : "S$index"}]
+    }
+  }
+
+  # Legend below the die, two rows of four
+  set die [$block getDieArea]
+  set left [expr {[$die xMin] / double($unit)}]
+  set bottom [expr {[$die yMin] / double($unit)}]
+  set right [expr {[$die xMax] / double($unit)}]
+  set top [expr {[$die yMax] / double($unit)}]
+  set width [expr {$right - $left}]
+  set strip [expr {($top - $bottom) * 0.12}]
+  set column 0
+  foreach entry $units {
+    lassign $entry label colour
+    set x [expr {$left + $width * (0.02 + 0.25 * ($column % 4))}]
+    set y [expr {$bottom - $strip * ($column < 4 ? 0.3 : 0.75)}]
+    add_label -position [list $x $y] -anchor "left center" -color $colour -size 12 $label
+    incr column
+  }
+
+  set margin [expr {$width * 0.01}]
+  save_image -width $::env(WIDTH) \
+    -area [list [expr {$left - $margin}] [expr {$bottom - $strip}] [expr {$right + $margin}] [expr {$top + $margin}]] \
+    -display_option {{Misc/Instances/Names} false} \
+    $image
+}
+set image [file normalize $::env(IMAGE)]
+file delete $image
+gui::show draw false
+if {![file exists $image]} {
+  error "no picture written to $image"
+}

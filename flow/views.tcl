@@ -1,12 +1,13 @@
-# Hand-off views of one corner: Liberty, SPEF and, at the slow corner, the LEF abstract
+# Hand-off views of the final layout at one corner in one mode
 source [file dirname [info script]]/settings.tcl
 
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 
 # One corner a session
-# With both corners loaded, the fast view would take the slow corner's
+# With both corners loaded, the fast model would take the slow corner's
 # clock-to-output and hide hold misses at the chip.
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -20,7 +21,8 @@ read_db $::env(FLOW_DIR)/final/final.odb
 # Constraints without driving cells
 # A driving cell on the clock port would count into every arc of the model.
 set source [open $::env(SDC) r]
-set sdc [open $handoff/views_$corner.sdc w]
+set sdc_file $handoff/views_${mode}_$corner.sdc
+set sdc [open $sdc_file w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
     puts $sdc $line
@@ -29,17 +31,38 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $sdc
 set ::clock_tree_built 1
-read_sdc $handoff/views_$corner.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-file delete $handoff/views_$corner.sdc
+file delete $sdc_file
 
-# Parasitics and timing model
+# Parasitics
+# The functional session of a corner extracts, and the shift session reads
+# its file. The rules hold one nominal model for every corner.
+set spef $handoff/${top}_$corner.spef
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-extract_parasitics -ext_model_file $rc_rules
-write_spef $handoff/${top}_$corner.spef
-read_spef $handoff/${top}_$corner.spef
-write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+}
+read_spef $spef
 
-if {$corner eq "slow"} {
+# Timing model
+write_timing_model -library_name ${top}_${mode}_$corner $handoff/${top}_${mode}_$corner.lib
+
+# Abstract and netlists, once
+# Physical-only cells are fill, decap, taps, end caps and antenna diodes.
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef $handoff/$top.lef
+
+  set physical_cells {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set type [$master getType]
+      if {$type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* $type]} {
+        lappend physical_cells [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_cells $handoff/$top.v
+  write_verilog -include_pwr_gnd $handoff/$top.physical.v
 }
