@@ -16,9 +16,10 @@ import time
 import numpy as np
 
 # Block sizes
-SPOTS = 16
+SPOTS = 10
 STREAMS = 4
 CYCLES_PER_FRAME = 4
+LANES = STREAMS * CYCLES_PER_FRAME
 BANKS = 8
 QUEUE_DEPTH = 16
 WINDOW_WIDTH = 64
@@ -41,7 +42,7 @@ EXTRA_STARTS = ((0.05, 0.05), (0.5, 0.5), (0.83, 0.17))
 # 768 frames so that the fast cases see several readouts.
 TRAVEL_CELLS = 3 * WINDOW_WIDTH
 MIN_FRAMES = 768
-MAX_PROCESSES = 4
+MAX_PROCESSES = 6
 
 # With the head at rest no window is ever left, so the host is assumed to close
 # one every 256 frames to keep readout busy during the stationary cases.
@@ -50,7 +51,10 @@ STATIONARY_CLOSE_FRAMES = 256
 # Bank map rows for bank2, bank1 and bank0, each a mask of y bits (bit 0 is y0)
 # The first matrix is singular. It stays here to show readout starvation.
 FIRST_MATRIX = (0b001, 0b000, 0b011)
-CHOSEN_MATRIX = (0b001, 0b100, 0b011)
+CHOSEN_MATRIX = (0b010, 0b011, 0b100)
+
+# The sixteen-spot design used M143, so the fine sweep keeps it for comparison
+EARLIER_MATRIX = (0b001, 0b100, 0b011)
 
 EPSILON = 1e-9
 
@@ -128,7 +132,7 @@ def window_origin(cells, step, size):
     return np.where(step > EPSILON, low, np.where(step < -EPSILON, high - size + 1, centred))
 
 
-def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, start=HEAD_START):
+def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, start=HEAD_START, spots=SPOTS):
     """Run a batch of cases side by side and return per-case counters."""
     count = len(angle)
     cells_per_window = WINDOW_WIDTH * WINDOW_HEIGHT
@@ -140,7 +144,7 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
 
     # Spot geometry, one row per spot and one column per case
     theta = np.radians(angle)
-    offset = (np.arange(SPOTS) - (SPOTS - 1) / 2)[:, None] * pitch[None, :]
+    offset = (np.arange(spots) - (spots - 1) / 2)[:, None] * pitch[None, :]
     spot_x = start[0] + offset * np.cos(theta)
     spot_y = start[1] + offset * np.sin(theta)
     step_x = -motion * np.sin(theta)
@@ -155,7 +159,10 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
     last_switch = np.zeros(count, dtype=np.int64)
 
     # Lane state: tag and window cell of the pending operation, or -1
-    lane_key = np.full((SPOTS, count), -1, dtype=np.int32)
+    lane_key = np.full((spots, count), -1, dtype=np.int32)
+
+    # Serializer slots of the lanes above the spot count stay empty
+    code = np.zeros((LANES, count), dtype=np.int32)
 
     # Queue state, one row per bank
     queue = np.zeros((BANKS, count), dtype=np.int16)
@@ -218,7 +225,7 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
                 draining[moved] = True
                 drain_frame[moved] = frame
                 old_entries[:, moved] = queue[:, moved]
-        result["outside"] += SPOTS - inside.sum(0)
+        result["outside"] += spots - inside.sum(0)
 
         # Lane combining
         tag_base = tag * cells_per_window
@@ -232,7 +239,7 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
         # Every operation of a frame carries one tag, the old one only in the
         # frame that switches windows. Arrivals are counted in 3-bit fields, one per bank.
         closing = (emit & (lane_key < tag_base)).any(0)
-        code = np.left_shift(emit.astype(np.int32), 3 * bank)
+        code[:spots] = np.left_shift(emit.astype(np.int32), 3 * bank)
         arrivals_packed = code.reshape(CYCLES_PER_FRAME, STREAMS, count).sum(1)
         lane_key = key
 
@@ -329,14 +336,14 @@ def map_equation(name):
 
 
 def run_task(task):
-    numbers, angle, pitch, motion, combine, start = task
+    numbers, angle, pitch, motion, combine, start, spots = task
     used, local = np.unique(numbers, return_inverse=True)
     motions = np.full(len(angle), motion)
-    result = simulate(MAP_TABLES[used], local, angle, pitch, motions, frames_for(motion), combine, start)
+    result = simulate(MAP_TABLES[used], local, angle, pitch, motions, frames_for(motion), combine, start, spots)
     return task, result
 
 
-def make_tasks(names, angles, pitches, motions, combine, start, chunk):
+def make_tasks(names, angles, pitches, motions, combine, start, spots, chunk):
     numbers = [map_number(name) for name in names]
     grid_map, grid_pitch, grid_angle = np.meshgrid(numbers, pitches, angles, indexing="ij")
     flat_map = grid_map.ravel()
@@ -348,14 +355,14 @@ def make_tasks(names, angles, pitches, motions, combine, start, chunk):
         size = max(4096, chunk * frames_for(1.0) // frames_for(motion))
         for first in range(0, len(flat_angle), size):
             part = slice(first, first + size)
-            tasks.append((flat_map[part], flat_angle[part], flat_pitch[part], motion, combine, start))
+            tasks.append((flat_map[part], flat_angle[part], flat_pitch[part], motion, combine, start, spots))
     tasks.sort(key=lambda task: -len(task[1]) * frames_for(task[3]))
     return tasks
 
 
-def run_sweep(names, angles, pitches, motions, combine, processes, start=HEAD_START, chunk=16384):
+def run_sweep(names, angles, pitches, motions, combine, processes, spots, start=HEAD_START, chunk=16384):
     """Simulate every map, pitch, angle and motion and return one array per column."""
-    tasks = make_tasks(names, angles, pitches, motions, combine, start, chunk)
+    tasks = make_tasks(names, angles, pitches, motions, combine, start, spots, chunk)
 
     # The calling process takes a share of the work itself, so that no more
     # than the given number of processes exist at any time.
@@ -417,10 +424,10 @@ def save_table(path, table):
     np.savez_compressed(path, **table)
 
 
-def write_csv(path, rows, columns):
+def write_csv(path, rows, columns, command="model/queue_model.py"):
     os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w", newline="") as handle:
-        handle.write("# generated by model/queue_model.py\n")
+        handle.write("# generated by %s\n" % command)
         writer = csv.DictWriter(handle, fieldnames=columns, extrasaction="ignore")
         writer.writeheader()
         writer.writerows(rows)
@@ -435,23 +442,25 @@ def print_table(rows, columns):
 
 # Runs that must fail
 
-def failure_runs(chosen):
+def failure_runs(chosen, spots):
+    # At pitch 1.3 and 90 degrees four of ten spots (six of sixteen) share y mod 4,
+    # so with the singular matrix one bank gets an operation in every cycle.
     first = matrix_label(FIRST_MATRIX)
     runs = [
-        (first, 90.0, 1.0, 0.25, False, 2048),
-        (chosen, 90.0, 1.0, 0.25, False, 2048),
-        (first, 90.0, 1.0, 0.25, True, 2048),
-        (first, 90.0, 1.0, 0.0, False, 1024),
-        (chosen, 90.0, 1.0, 0.0, False, 1024),
-        ("linear3", 45.0, 1.414, 0.25, False, 768),
-        (chosen, 45.0, 1.414, 0.25, False, 768),
-        ("linear3", 45.0, 1.414, 0.25, True, 768),
+        (first, 90.0, 1.3, 0.25, False, 2048),
+        (chosen, 90.0, 1.3, 0.25, False, 2048),
+        (first, 90.0, 1.3, 0.25, True, 2048),
+        (first, 90.0, 1.3, 0.0, False, 1024),
+        (chosen, 90.0, 1.3, 0.0, False, 1024),
+        ("linear3", 45.0, 1.414, 0.05, False, 1920),
+        (chosen, 45.0, 1.414, 0.05, False, 1920),
+        ("linear3", 45.0, 1.414, 0.05, True, 1920),
     ]
     rows = []
     for name, angle, pitch, motion, combine, frames in runs:
         number = np.array([map_number(name)])
         result = simulate(MAP_TABLES[number], np.zeros(1, dtype=np.int64), np.array([angle]),
-                          np.array([pitch]), np.array([motion]), frames, combine)
+                          np.array([pitch]), np.array([motion]), frames, combine, spots=spots)
         row = {"map": name, "angle": angle, "pitch": pitch, "motion": motion,
                "combining": "yes" if combine else "no", "frames": frames}
         for key in ("ops", "drops", "closes", "pending_closes", "outside", "readouts", "longest_readout",
@@ -460,7 +469,7 @@ def failure_runs(chosen):
         rows.append(row)
 
     # The first map must starve readout and (x + 3y) mod 8 must drop
-    starved = rows[0]["longest_readout"] > 2 * BEATS and rows[3]["unfinished_readout"]
+    starved = rows[0]["longest_readout"] > 2 * BEATS and rows[3]["readouts"] == 0 and rows[3]["unfinished_readout"]
     dropped = rows[5]["drops"] > 0
     return rows, starved and dropped
 
@@ -485,9 +494,9 @@ def rank_rows(combined, uncombined):
     return rows
 
 
-def sweep_both(names, angles, processes):
-    combined = run_sweep(names, angles, PITCHES, MOTIONS, True, processes)
-    uncombined = run_sweep(names, angles, PITCHES, FAST_MOTIONS, False, processes)
+def sweep_both(names, angles, processes, spots):
+    combined = run_sweep(names, angles, PITCHES, MOTIONS, True, processes, spots)
+    uncombined = run_sweep(names, angles, PITCHES, FAST_MOTIONS, False, processes, spots)
     return combined, uncombined
 
 
@@ -531,8 +540,8 @@ CASE_COLUMNS = ["angle", "pitch", "motion", "ops", "drops", "pending_closes", "l
                 "peak_queue", "outside", "closes", "shortest_period"]
 
 
-def show_failures(checked):
-    rows, seen = failure_runs(checked)
+def show_failures(checked, spots):
+    rows, seen = failure_runs(checked, spots)
     print("Failure runs")
     print_table(rows, FAILURE_COLUMNS)
     print()
@@ -545,12 +554,16 @@ def main():
     parser.add_argument("--quick", action="store_true", help="5 degree sweep of one map and the failure runs")
     parser.add_argument("--map", help="map checked, a matrix label or linear3 (default: %s in quick mode, "
                         "the best of the sweep otherwise)" % matrix_label(CHOSEN_MATRIX))
-    parser.add_argument("--processes", type=int, default=MAX_PROCESSES)
+    parser.add_argument("--spots", type=int, default=SPOTS, help="spots in the line (default %(default)s)")
+    parser.add_argument("--processes", type=int, default=4, help="processes, the calling one included (at most %d)"
+                        % MAX_PROCESSES)
     parser.add_argument("--shortlist", type=int, default=10, help="maps taken to the 0.1 degree sweep")
     parser.add_argument("--results", default=os.path.join(root, "model", "results"))
     parser.add_argument("--scratch", default=os.path.join(root, "build", "queue_model"))
     args = parser.parse_args()
     args.processes = max(1, min(args.processes, MAX_PROCESSES))
+    if not 1 <= args.spots <= LANES:
+        parser.error("--spots must be 1 to %d" % LANES)
 
     build_maps()
     if args.map is not None and args.map not in MAP_NAMES:
@@ -559,34 +572,47 @@ def main():
 
     if args.quick:
         checked_map = args.map or matrix_label(CHOSEN_MATRIX)
-        _, failures_seen = show_failures(checked_map)
-        checked = run_sweep([checked_map], np.arange(0.0, 360.0, 5.0), PITCHES, MOTIONS, True, args.processes)
+        _, failures_seen = show_failures(checked_map, args.spots)
+        checked, uncombined = sweep_both([checked_map], np.arange(0.0, 360.0, 5.0), args.processes, args.spots)
         by_motion = summarize(checked, ("motion",))
         print("Map %s, 5 degree sweep (%.0f s)" % (checked_map, time.time() - began))
         print_table(by_motion, MOTION_COLUMNS)
-        drops = sum(row["drops"] for row in by_motion)
+        print()
+        plain = summarize(uncombined, ("motion",))
+        print("Without combining")
+        print_table(plain, MOTION_COLUMNS)
+        print()
+        drops = sum(row["drops"] for row in by_motion + plain)
     else:
+        # Options that change the results go into the CSV headers
+        command = "python3 model/queue_model.py --spots %d" % args.spots
+        if args.shortlist != 10:
+            command += " --shortlist %d" % args.shortlist
+        if args.map:
+            command += " --map %s" % args.map
+
         # Coarse sweep of every invertible matrix
         candidates = [matrix_label(rows) for rows in invertible_matrices()]
-        combined, uncombined = sweep_both(candidates, np.arange(0.0, 360.0, 1.0), args.processes)
+        combined, uncombined = sweep_both(candidates, np.arange(0.0, 360.0, 1.0), args.processes, args.spots)
         save_table(os.path.join(args.scratch, "coarse.npz"), combined)
         save_table(os.path.join(args.scratch, "coarse_uncombined.npz"), uncombined)
         coarse_rows = rank_rows(combined, uncombined)
-        write_csv(os.path.join(args.results, "coarse.csv"), coarse_rows, RANK_COLUMNS)
+        write_csv(os.path.join(args.results, "coarse.csv"), coarse_rows, RANK_COLUMNS, command)
         print("Coarse sweep of %d maps, best ten (%.0f s)" % (len(coarse_rows), time.time() - began))
         print_table(coarse_rows[:10], RANK_COLUMNS)
         print()
 
         # Fine sweep of the shortlist
         shortlist = [row["map"] for row in coarse_rows[:args.shortlist]]
-        if args.map and args.map not in shortlist:
-            shortlist.append(args.map)
+        for extra in (matrix_label(CHOSEN_MATRIX), matrix_label(EARLIER_MATRIX), args.map):
+            if extra and extra not in shortlist:
+                shortlist.append(extra)
         fine_angles = np.round(np.arange(0, 3600) * 0.1, 1)
-        combined, uncombined = sweep_both(shortlist, fine_angles, args.processes)
+        combined, uncombined = sweep_both(shortlist, fine_angles, args.processes, args.spots)
         save_table(os.path.join(args.scratch, "fine.npz"), combined)
         save_table(os.path.join(args.scratch, "fine_uncombined.npz"), uncombined)
         fine_rows = rank_rows(combined, uncombined)
-        write_csv(os.path.join(args.results, "shortlist.csv"), fine_rows, RANK_COLUMNS)
+        write_csv(os.path.join(args.results, "shortlist.csv"), fine_rows, RANK_COLUMNS, command)
         print("Shortlist, 0.1 degree sweep (%.0f s)" % (time.time() - began))
         print_table(fine_rows, RANK_COLUMNS)
         print()
@@ -595,29 +621,33 @@ def main():
             print("note: %s ranks first, and CHOSEN_MATRIX is %s" % (fine_rows[0]["map"], matrix_label(CHOSEN_MATRIX)))
 
         # Checked map by pitch and motion
-        failure_rows, failures_seen = show_failures(checked_map)
-        write_csv(os.path.join(args.results, "failures.csv"), failure_rows, FAILURE_COLUMNS)
+        failure_rows, failures_seen = show_failures(checked_map, args.spots)
+        write_csv(os.path.join(args.results, "failures.csv"), failure_rows, FAILURE_COLUMNS, command)
         checked = select(combined, combined["map"] == map_number(checked_map))
         by_pitch = summarize(checked, ("pitch", "motion"))
         by_motion = summarize(checked, ("motion",))
-        write_csv(os.path.join(args.results, "chosen.csv"), by_pitch, PITCH_COLUMNS)
+        write_csv(os.path.join(args.results, "chosen.csv"), by_pitch, PITCH_COLUMNS, command)
         write_csv(os.path.join(args.scratch, "chosen_cases.csv"),
                   [dict(zip(CASE_COLUMNS, values)) for values in zip(*(checked[key] for key in CASE_COLUMNS))],
                   CASE_COLUMNS)
         limit_rows = sweep_limits(checked)
-        write_csv(os.path.join(args.results, "sweep_limit.csv"), limit_rows, LIMIT_COLUMNS)
+        write_csv(os.path.join(args.results, "sweep_limit.csv"), limit_rows, LIMIT_COLUMNS, command)
         print("Window travel and sweep limit")
         print_table(limit_rows, LIMIT_COLUMNS)
         print()
         print("Map %s by motion" % checked_map)
         print_table(by_motion, MOTION_COLUMNS)
         print()
-        drops = sum(row["drops"] for row in by_pitch)
+        plain = summarize(select(uncombined, uncombined["map"] == map_number(checked_map)), ("motion",))
+        print("Without combining")
+        print_table(plain, MOTION_COLUMNS)
+        print()
+        drops = sum(row["drops"] for row in by_pitch + plain)
 
         # Other start positions of the head
         for start in EXTRA_STARTS:
             moved = run_sweep([checked_map], np.arange(0.0, 360.0, 1.0), PITCHES, MOTIONS, True, args.processes,
-                              start)
+                              args.spots, start)
             row = summarize(moved, ("map",))[0]
             print("head start %s: drops %d, peak queue %d" % (start, row["drops"], row["peak_queue"]))
             drops += row["drops"]
