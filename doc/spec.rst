@@ -178,11 +178,11 @@ Spot ``4g + k`` lives in SRAM ``k``, group ``g``. Its sample of frame ``n`` is h
 Banks
 ~~~~~
 
-A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. The map below (``M143`` in the queue model) drops nothing in the model's whole sweep, with or without combining::
+A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. The map below (``M234`` in the queue model) drops nothing in the model's whole sweep at ``SPOTS`` = 10, with or without combining, and of all drop-free maps it leaves the most queue entries free in the worst case (6 of 16 used without combining)::
 
-   bank[2] = wx[2] ^ wy[0]
-   bank[1] = wx[1] ^ wy[2]
-   bank[0] = wx[0] ^ wy[0] ^ wy[1]
+   bank[2] = wx[2] ^ wy[1]
+   bank[1] = wx[1] ^ wy[0] ^ wy[1]
+   bank[0] = wx[0] ^ wy[2]
 
 The model, its sweep, the ranking of the drop-free maps and the results are in the queue model document.
 

@@ -288,8 +288,10 @@ module line_readout
     logic        in_source;
     logic [31:0] entry [SLOTS];
 
-    assign in_beat = (beat[0] ^ beat[4]) == bank[2];
-    assign in_source = (source_beat[0] ^ source_beat[4]) == bank[2];
+    // The four cells of a beat differ only in x[1:0], so the top bit of the
+    // bank map says which half of the banks a beat uses
+    assign in_beat = bank_of({beat[3:0], 2'b00}, beat[8:4])[2] == bank[2];
+    assign in_source = bank_of({source_beat[3:0], 2'b00}, source_beat[8:4])[2] == bank[2];
     assign bank_pop[bank] = loaded & in_beat;
     assign accept = readout_valid[bank] & readout_accept[bank];
     assign arrive = readout_data_valid[bank];

@@ -32,9 +32,9 @@ package nzara_pkg;
   // Bank map, chosen by the queue model
   function automatic logic [2:0] bank_of(input logic [5:0] cell_x, input logic [4:0] cell_y);
     logic [2:0] bank;
-    bank[2] = cell_x[2] ^ cell_y[0];
-    bank[1] = cell_x[1] ^ cell_y[2];
-    bank[0] = cell_x[0] ^ cell_y[0] ^ cell_y[1];
+    bank[2] = cell_x[2] ^ cell_y[1];
+    bank[1] = cell_x[1] ^ cell_y[0] ^ cell_y[1];
+    bank[0] = cell_x[0] ^ cell_y[2];
     return bank;
   endfunction
 

@@ -2195,7 +2195,9 @@ module nzara_dil_tb;
     axi_write(ADDR_CONFIG, 15);
     for (int s = 0; s < SPOTS; s++) begin
       row = s;
-      base_x = (row & 1) * 4 + ((row >> 2) & 1) * 2 + ((row & 1) ^ ((row >> 1) & 1));
+      base_x = 0;
+      while (bank_of(base_x, row) != 0)
+        base_x++;
       set_spot(s, 0, 0, 'h1000, base_x * 256 + 128, row * 256 + 128);
     end
     head_radius = 0.0;

@@ -98,9 +98,9 @@ package nzara_tb_pkg;
     bit [2:0] bank;
     x = 6'(cell_x);
     y = 5'(cell_y);
-    bank[2] = x[2] ^ y[0];
-    bank[1] = x[1] ^ y[2];
-    bank[0] = x[0] ^ y[0] ^ y[1];
+    bank[2] = x[2] ^ y[1];
+    bank[1] = x[1] ^ y[0] ^ y[1];
+    bank[0] = x[0] ^ y[2];
     return int'(bank);
   endfunction
 
