@@ -138,3 +138,55 @@ Second review
      - every reset is synchronized for assertion as well as release, so its paths are timed
      - sign-off timing (recovery and removal) and the crossing check
      - passes in ``signoff-3``: slack (recovery and removal included) and crossings
+
+Review of the resized block
+---------------------------
+
+The third review took the first signed-off layout (16 spots, 136,340 cells, 6.93 mm2) against the specification's size and the checks that no test made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - ``SPOTS`` was left at 16 although it is set from the cell count, so the block holds 30% more cells than specified and the die is 6.93 mm2
+     - high
+     - synthesis at ``SPOTS`` = 10, 11 and 12, and the value nearest 105,000 cells (10) made the default; 16 stays as a variant built by ``make SPOTS=16`` and in the bench
+     - ``synthesis-2``, bench figure ``samples_per_spot_per_quarter`` at 8, 10, 13 and 16 (``make sim-spots``)
+     - 110,210 cells; 1.00 sample per spot per quarter cycle at every variant
+   * - S2
+     - Lanes above ``SPOTS`` were still instantiated with tied inputs, and synthesis kept their 232 registers each
+     - medium
+     - the top leaves such lanes out and ties their outputs low
+     - ``synthesis-2b``
+     - 1,392 registers fewer at ``SPOTS`` = 10
+   * - S3
+     - The RTL's bank map M143 uses up to 15 of 16 queue entries when combining does not help (16 spots), where another map leaves more margin
+     - medium
+     - the queue model reruns at ``SPOTS`` = 10 and the map with the most worst-case margin, M234, replaces M143; the readout takes its half-bank select from the package instead of a copy of the old map
+     - queue model full sweep, bench (every run compares the map), ``route-4``
+     - M234 uses at most 6 of 16 entries (M143 8) and drops nothing
+   * - S4
+     - The specification allows at most six core cycles from queue head to bank write without contention, and no test measures it
+     - medium
+     - a checker bound into every merge engine times each operation that finds its queue empty
+     - ``make head-latency`` (all 12 runs), and ``make head-latency-bad`` on a copy with three more stages
+     - passes: at most 4 cycles; the copy fails at 7
+   * - S5
+     - Four mutants survived: ``CLEAR_DROPS`` bit 14, serializer group order, the test-mode bypass delay and unreset queue entries
+     - medium
+     - a model of the bank queues in the bench checks ``QUEUE_DROPS`` in every run, and a ``test_mode`` run takes the divided domains from ``scan_clk``; the other two are equivalent at the ports (argued in ``runs/signoff-5.rst``)
+     - bench runs ``collisions`` and ``test_mode``, the sign-off's mutant check
+     - serializer order and bypass leg caught
+   * - S6
+     - The floorplan was sized for the 16-spot netlist
+     - high
+     - die from 62% utilization and 3:2, 3078 x 2052 um, channels and grid recomputed by the same scripts
+     - ``route-3``, ``route-4``, utilization check, clock report at both corners
+     - 61.7%, 6.32 mm2; insertion, skew and every crossing pair inside their limits

@@ -189,8 +189,11 @@ non-default rule. The builder reaches the banks and the readout in the
 northeast within the insertion limit, so the core tree needs no separate
 trunk.
 
-The final layout gives these arrivals from the clock port, each the mean of
-the early and the late arrival, with extracted wires.
+The final layout of run ``route-4`` gives these arrivals from the clock
+port, each the mean of the early and the late arrival, with extracted wires
+and one corner loaded at a time (``make clock-report``). The limits are
+3.0 ns of insertion for the core clock and 3.5 ns for the divided clocks,
+divider included, and 0.6 ns of skew within a clock.
 
 .. list-table::
    :header-rows: 1
@@ -203,57 +206,59 @@ the early and the late arrival, with extracted wires.
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 2.37
-     - 2.47
-     - 2.55
-     - 0.18
+     - 2.31
+     - 2.43
+     - 2.53
+     - 0.22
    * - ``half_clk``
      - slow
-     - 2.57
-     - 2.69
-     - 2.82
+     - 2.37
+     - 2.53
+     - 2.63
      - 0.25
    * - ``quarter_clk``
      - slow
-     - 2.44
-     - 2.57
-     - 2.73
-     - 0.29
+     - 2.36
+     - 2.45
+     - 2.55
+     - 0.19
    * - ``scan_clk`` (shift)
      - slow
-     - 2.37
-     - 2.49
-     - 2.73
-     - 0.35
+     - 2.29
+     - 2.42
+     - 2.54
+     - 0.25
    * - ``core_clk``
      - fast
-     - 1.10
+     - 1.04
+     - 1.09
      - 1.14
-     - 1.18
-     - 0.08
+     - 0.10
    * - ``half_clk``
      - fast
+     - 1.02
      - 1.08
-     - 1.14
-     - 1.19
-     - 0.11
+     - 1.12
+     - 0.10
    * - ``quarter_clk``
      - fast
+     - 1.00
+     - 1.04
      - 1.07
-     - 1.12
-     - 1.17
-     - 0.11
+     - 0.07
    * - ``scan_clk`` (shift)
      - fast
-     - 1.05
-     - 1.13
-     - 1.18
-     - 0.13
+     - 0.98
+     - 1.08
+     - 1.14
+     - 0.16
 
-Of the 9,358 register pairs that cross between ``core_clk`` and a divided
-clock, the worst differ by 0.39 ns at the slow corner and 0.07 ns at the fast
-one. The macros' clock pins arrive between 0.09 ns before and 0.02 ns after
-the core mean.
+Of the 6,066 register pairs that cross between ``core_clk`` and a divided
+clock (clock gates counted as captures), the worst differ by 0.52 ns at the
+slow corner and 0.17 ns at the fast one, against the limit of 0.7 ns. Both
+worst pairs end on the readout's two clock gates, whose clock pins sit
+higher in the core tree than the registers. The swath banks' clock pins
+arrive at 2.32 to 2.41 ns at the slow corner, within 0.1 ns of the core mean.
 
 The two divider registers are clocked from the root in shift mode too, about
 2.2 ns before the registers that follow them in their scan chains. Hold

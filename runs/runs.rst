@@ -86,5 +86,55 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.441
      - ``signoff-3.rst``
+   * - ``synthesis-2a``
+     - ``58ee1e8``
+     - synthesis at ``SPOTS`` 10, 11, 12
+     -
+     -
+     -
+     -
+     -
+     - 1.646 (10 spots)
+     - ``synthesis-2.rst``
+   * - ``synthesis-2b``
+     - ``e0657db``
+     - synthesis at ``SPOTS`` 10, 11, 12, 16
+     -
+     -
+     -
+     -
+     -
+     - 1.638 (10 spots)
+     - ``synthesis-2.rst``
+   * - ``route-3``
+     - ``baad13d``
+     - GDS
+     - +0.156
+     - 0
+     - +0.074
+     - 1 entry
+     - 0
+     - 2.035
+     - ``route-3.rst``
+   * - ``signoff-4``
+     - ``e0657db`` (RTL)
+     - sign-off of ``route-3``, all but ``record`` passed
+     - +0.108
+     - 0
+     - +0.065
+     -
+     - 0
+     - 2.035
+     - ``route-3.rst``
+   * - ``route-4``
+     - ``518f862``
+     - GDS
+     - +0.250
+     - 0
+     - +0.128
+     - 3 entries
+     - 0
+     - 2.019
+     - ``route-4.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
