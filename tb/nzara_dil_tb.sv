@@ -2063,6 +2063,7 @@ module nzara_dil_tb;
     int row;
     int overload_ops;
     int invisible_ops;
+    int bank;
     longint model_before [2];
     power_up();
     wait_clear_done();
@@ -2269,6 +2270,64 @@ module nzara_dil_tb;
     if (drops_after - drops_before != queue_drops_model[0] - model_before[0]
         && drops_after - drops_before != queue_drops_model[1] - model_before[1])
       fail("QUEUE_DROPS differs from the bank queues when groups of lanes share a bank");
+
+    // Readout under merge load. The open buffer takes its operations in banks
+    // 0 to 3, one of them loaded more than the others, so those banks serve
+    // readout late while banks 4 to 7 run ahead. Each bank of the half takes
+    // a turn as the slowest, and the buffer read meanwhile has its first rows
+    // filled, so a beat sent before its cells arrive shows as wrong data.
+    close_window(0, 0);
+    wait_readouts();
+    pulse_resets(0, 0, 1, 16);
+    wait_cycles(8);
+    head_radius = 0.0;
+    for (int slowest = 0; slowest < 4; slowest++) begin
+      // Fill: one cell per spot and quarter cycle across the first rows
+      for (int s = 0; s < SPOTS; s++)
+        set_spot(s, 0, 0, 'h1000, 128, s * 256 + 128);
+      head_radius_rate = 1.0;
+      head_radius_swing = 0.0;
+      trajectory_index = 0;
+      start_traffic();
+      wait_cycles(4 * WINDOW_WIDTH);
+      stop_traffic();
+      wait_cycles(SETTLE_CYCLES + 8);
+
+      // Load: each spot jumps 8 cells and back every quarter cycle, within
+      // one bank. Three spots share the slowest bank and two each of the
+      // other banks of the half. Spots beyond the ninth go to the idle half.
+      for (int s = 0; s < SPOTS; s++) begin
+        if (s < 8)
+          bank = (slowest + s) % 4;
+        else if (s == 8)
+          bank = slowest;
+        else
+          bank = 4 + s % 4;
+        base_x = 0;
+        while (bank_of(base_x, s) != bank)
+          base_x++;
+        set_spot(s, 0, 0, 'h1000, base_x * 256 + 128, s * 256 + 128);
+      end
+      head_radius_rate = 0.0;
+      head_radius_swing = 8.0;
+      swing_quarters = 1;
+      trajectory_index = 0;
+      start_traffic();
+      wait_cycles(4 * 4);
+      longest_switch_to_end = 0;
+      close_window(0, 0);
+      wait_readouts();
+      stop_traffic();
+      wait_cycles(SETTLE_CYCLES + 8);
+      $display("readout with bank %0d the slowest: switch to window end %0d core cycles", slowest,
+               longest_switch_to_end);
+      // Without the load a buffer leaves about 560 core cycles after its switch
+      if (longest_switch_to_end < 800)
+        fail("bench: the merge load did not hold back the readout");
+    end
+    head_radius_swing = 0.0;
+    close_window(0, 0);
+    wait_readouts();
 
     wait_cycles(50);
     check_counters(-1);

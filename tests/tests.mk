@@ -11,11 +11,11 @@ SPOTS_VARIANTS := 8 10 13 16
 
 .PHONY: tests netlist scan-shift scan-shift-bad four-state four-state-bad \
         divider-phase divider-phase-bad sim-spots sim-spots-bad \
-        head-latency head-latency-bad
+        head-latency head-latency-bad readout-ready-bad
 
 tests: scan-shift scan-shift-bad four-state four-state-bad \
        divider-phase divider-phase-bad sim-spots sim-spots-bad \
-       head-latency head-latency-bad
+       head-latency head-latency-bad readout-ready-bad
 
 # A run passes when it exits 0 and prints its pass line.
 # $(call run_check,NAME,LOG,COMMAND,PASS_LINE)
@@ -276,5 +276,37 @@ head-latency-bad:
 	  echo "head-latency-bad: the check failed on the faulty input"; \
 	else \
 	  echo "head-latency-bad: the check did not fail on the faulty input"; \
+	  exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Readout waits for the banks of each beat
+# ---------------------------------------------------------------------------
+
+# An RTL copy in which bank 1 counts as ready for its own beats without their
+# entries. The collisions run reads buffers while the merge load makes each
+# bank of that half in turn the slowest, so a beat leaves with stale data.
+READOUT_READY_RUN := +test=collisions +seed=9
+READOUT_READY_LINE := ^MISMATCH cycle [0-9]+: window [0-9]+ \(tag [01], origin .*\) cell \([0-9]+, [0-9]+\): got
+
+readout-ready-bad:
+	@rm -rf $(TEST_DIR)/readout_ready_bad
+	@mkdir -p $(TEST_DIR)/readout_ready_bad/copy
+	@cp -r rtl tb $(TEST_DIR)/readout_ready_bad/copy/
+	@sed -i -f tests/cases/readout_ready_bad.sed $(TEST_DIR)/readout_ready_bad/copy/rtl/line_readout.sv
+	@grep -q 'source_beat\[0\] ^ (bank == 1)' $(TEST_DIR)/readout_ready_bad/copy/rtl/line_readout.sv \
+	  || { echo "readout-ready-bad: the ready term was not found"; exit 1; }
+	@dir=$(TEST_DIR)/readout_ready_bad; \
+	echo "readout-ready-bad: running on a faulty input, log in $$dir/run.log"; \
+	( cd $$dir/copy && \
+	  $(call verilate,tb/nzara_dil_tb.f,$(KIT_PRIMITIVES),nzara_dil_tb,,$(abspath $(TEST_DIR))/readout_ready_bad/build) ) \
+	  > $$dir/build.log 2>&1 || { echo "readout-ready-bad: build failed"; tail -5 $$dir/build.log; exit 1; }; \
+	rm -rf $$dir/copy; \
+	$$dir/build/nzara_dil_tb $(READOUT_READY_RUN) < /dev/null > $$dir/run.log 2>&1; \
+	grep -E '$(READOUT_READY_LINE)' $$dir/run.log | head -3; \
+	if grep -qx 'BENCH FAIL' $$dir/run.log && grep -qE '$(READOUT_READY_LINE)' $$dir/run.log; then \
+	  echo "readout-ready-bad: the check failed on the faulty input"; \
+	else \
+	  echo "readout-ready-bad: the check did not fail on the faulty input"; \
 	  exit 1; \
 	fi
