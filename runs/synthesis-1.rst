@@ -3,7 +3,7 @@ First synthesis at full size
 
 Run ``synthesis-1``, RTL of commit ``480475d``, slow corner, 8.0 ns core clock, registers kept as written. It answers review finding R12 with the count by unit.
 
-The netlist holds 136,340 cells, 16,688 of them registers and 342 clock gates, with 1.997 mm2 of standard cells. That is 30% over the planned 105,000. The lanes alone are 89,000 cells, against 75,000 planned, because each lane needs five multiplies (gain, and three for the rotation of its offset) of about 900 to 1,000 cells each here. The crossbar is 13,500 against 10,000, mostly the queue storage (5,500 registers) and the head selects.
+The netlist holds 136,340 cells, 16,688 of them registers and 342 clock gates, with 1.997 mm2 of standard cells. That is 30% over the planned 105,000. The lanes alone are 89,000 cells, against 75,000 planned, because each lane holds four products (the gain, and three for the rotation of its offset) of about 900 to 1,000 cells each here. An earlier version of this record said five. The crossbar is 13,500 against 10,000, mostly the queue storage (5,500 registers) and the head selects.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +62,5 @@ The netlist holds 136,340 cells, 16,688 of them registers and 342 clock gates, w
 The per-unit split is an estimate: synthesis is flat, and ``scripts/cells_by_unit.py`` gives each unnamed cell to the unit of the registers it feeds.
 
 ``SPOTS`` stays at 16. The specification's throughput goal (16 samples per quarter cycle) needs all sixteen lanes, and a smaller ``SPOTS`` would cut function to reach a size. The die was sized from this run (floorplan document).
+
+This choice was reversed in run ``synthesis-2``, which sets ``SPOTS`` from the cell count, as the specification sizes the block.
