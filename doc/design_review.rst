@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Bench and sign-off results are those of ``signoff-3`` (commit ``f1af565``), layout figures those of ``route-2``.
+The plan was reviewed twice before the RTL, and the resized block once more, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Results of the first two reviews were first shown in ``signoff-3`` and ``route-2`` (16 spots). Every test and run named below passes again in the release run ``signoff-5``, with layout figures from ``route-4``.
 
 First review
 ------------
@@ -21,7 +21,7 @@ First review
      - high
      - bank is ``x[2:0]`` XOR a full-rank 3 x 3 matrix times ``y[2:0]``, chosen by the queue model sweep, 16-entry queues taking four writes a cycle
      - queue model sweep (queue model document), bench run ``scan`` at 45 and 225 degrees, pitch 1.40 and 1.414, motion 0.25 and 0.5
-     - passes: no drop in the sweep, and ``QUEUE_DROPS`` 0 with 16 samples per quarter cycle in ``scan``
+     - passes: no drop in the sweep, and ``QUEUE_DROPS`` 0 with one sample per spot per quarter cycle in ``scan``
    * - R2
      - A close can come before the other buffer has left (512 core cycles at best), and a held ``swath_ready`` makes it certain. Read literally, the close condition is never met under traffic
      - high
@@ -183,7 +183,7 @@ The third review took the first signed-off layout (16 spots, 136,340 cells, 6.93
      - medium
      - a model of the bank queues in the bench checks ``QUEUE_DROPS`` in every run, and a ``test_mode`` run takes the divided domains from ``scan_clk``; the other two are equivalent at the ports (argued in ``runs/signoff-5.rst``)
      - bench runs ``collisions`` and ``test_mode``, the sign-off's mutant check
-     - serializer order and bypass leg caught
+     - serializer order and bypass leg caught; a new survivor after the map change (a bank's ready ignoring its own reads) is caught by readout under merge load in ``collisions``
    * - S6
      - The floorplan was sized for the 16-spot netlist
      - high
