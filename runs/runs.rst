@@ -136,5 +136,25 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.019
      - ``route-4.rst``
+   * - ``drc-extra-1``
+     - ``518f862``
+     - the kit's extra DRC rules on ``route-4``
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc-extra-1.rst``
+   * - ``signoff-5``
+     - ``a921a65``
+     - release 1.0, sign-off from a clean checkout, SIGNOFF PASS
+     - +0.276
+     - 0
+     - +0.126
+     -
+     - 0
+     - 2.019
+     - ``release-1.0.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
