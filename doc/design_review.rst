@@ -107,7 +107,7 @@ Second review
      - high
      - a full-rank matrix, chosen by a sweep with readout active that requires every buffer to empty within the window period
      - queue model sweep, bench run ``scan_slow`` at 90 degrees
-     - bank map fixed and passing. Above about ``d / 139`` cells per frame (0.15 to 0.46) the port, not the map, keeps a buffer from leaving within the window period, which the specification now states (open, listed)
+     - bank map fixed and passing. Above about ``d / 139`` cells per frame (0.20 to 0.46 at ``SPOTS`` = 10) the port, not the map, keeps a buffer from leaving within the window period, which the specification now states (open, listed)
    * - C2
      - Near the wafer centre motion per frame falls towards zero, several spots dwell in one bank and its queue overflows
      - high

@@ -133,14 +133,14 @@ The supplies are ``VDD`` and ``VSS``. The block's grid has Metal1 rails along th
      - Value
      - Run
    * - Static drop, the block's own share, fed at every TopMetal1 strap
-     - 0.05% (0.6 mV)
-     - ``signoff-3``
+     - 0.064% (0.76 mV) on VDD, 0.044% on VSS
+     - ``signoff-5``
    * - Static drop allowed for the chip as a whole, per rail
      - 3%
      - requirement
    * - Power on the sustained workload, typical corner
-     - 113 mW, 64 mW of it in the SRAMs
-     - ``signoff-3``
+     - 99.9 mW, 57.1 mW of it in the SRAMs
+     - ``signoff-5``
 
 The chip's grid down to the straps must keep its own drop within what is left of the 3%.
 
@@ -158,7 +158,7 @@ The hand-off lists each chain's clock domain, length and end registers (``nzara_
 Supported motion
 ----------------
 
-The bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle (specification, section Supported scan geometry). Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (21 to 63 cells by angle and pitch), so the limit lies between 0.154 and 0.456 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle, and it is the one open item of the specification.
+The bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle (specification, section Supported scan geometry). Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (28 to 63 cells by angle and pitch at ``SPOTS`` = 10), so the limit lies between 0.20 and 0.46 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 2.6% of them at 0.25 and 62% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 10). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle, and it is the one open item of the specification.
 
 Hand-off views
 --------------
@@ -227,7 +227,7 @@ Not checked
 These were not checked for the block, each for the reason given.
 
 - Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
-- The kit's extra DRC rules were left out of the sign-off, because they run on one core for over an hour at this size. The chip's own DRC run covers them with the block in place.
+- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on the release layout with no marker (run ``drc-extra-1``).
 - Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
 - The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
 - The static drop was taken with an ideal supply at every TopMetal1 strap, so it shows the block's own share only. Dynamic drop and electromigration in the chip's grid were not looked at.

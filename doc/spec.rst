@@ -230,9 +230,9 @@ After a core reset the engines write zero to every word (512 cycles). The clear 
 Supported scan geometry
 -----------------------
 
-The bank queues drop no operation for spot pitch 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle, with a largest queue occupancy of 8 of the 16 entries (queue model document). Combining in the lanes is what carries the slow end: without it every map drops at 0.1 cell per frame or less.
+The bank queues drop no operation for spot pitch 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle, with a largest queue occupancy of 5 of the 16 entries, and 6 when noise defeats combining from 0.25 cell per frame up (queue model document, ``SPOTS`` = 10). Combining in the lanes is what carries the slow end, where spots dwell in one cell for many frames.
 
-Windows are another matter. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, so a window must last that long. The head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window (21 to 63 cells, by angle and pitch) and ``m`` the motion per frame. The fastest sweep that the map can follow is therefore about ``d / 139`` cells per frame, 0.154 to 0.456 by geometry, and every buffer empties within the window period at 0.1 cell per frame or less at every angle. Above that limit a close is held until the readout ends, and samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle.
+Windows are another matter. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, so a window must last that long. The head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window (28 to 63 cells at ``SPOTS`` = 10, by angle and pitch) and ``m`` the motion per frame. The fastest sweep that the map can follow is therefore about ``d / 139`` cells per frame, 0.20 to 0.46 by geometry, and every buffer empties within the window period at 0.1 cell per frame or less at every angle. Above that limit a close is held until the readout ends, and samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle.
 
 Floorplan
 ---------
