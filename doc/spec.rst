@@ -33,8 +33,12 @@ Units
      - sine and cosine of the scan angle, head position less the window origin, tag and clear flags of each slot
    * - Spot lanes
      - ``SPOTS`` x ``spot_lane``
-     - quarter
-     - dark, gain, baseline, rotation of the spot offset, cell, combining
+     - quarter, products on core
+     - dark, gain, baseline, rotation of the spot offset, cell, combining. One multiplier a lane serves the four products of a quarter cycle, one in each core cycle (section Lane schedule)
+   * - Rotation fix-up
+     - ``rotation_fixup``
+     - core
+     - the one rotation product that a register write at the half edge inside a quarter cycle makes stale, for the lane whose offset was written
    * - Serializer
      - ``lane_serializer``
      - core
@@ -153,6 +157,18 @@ The three functional clocks come from one root and their edges coincide, so ever
      - core
      - lane operations
      - held for the whole quarter cycle. The serializer reads lane ``4p + j`` in the ``p``-th core cycle after the quarter edge
+   * - quarter
+     - core
+     - lane sample, cosine, sine and their sum and difference, into the lane's product registers
+     - held for the whole quarter cycle. Each product register loads in one fixed core cycle of the quarter cycle (section Lane schedule)
+   * - half
+     - core
+     - spot dark, gain and offsets, offset-write flags, into the product registers and the fix-up
+     - held data. Read in the core cycle that the lane schedule gives, which decides which half edge's value is used
+   * - core
+     - quarter
+     - lane product registers into the lane's first wait register and its cell registers
+     - loaded at least one core cycle before the quarter edge that takes them (slot 3 reads them), and held until that edge
 
 Resets
 ------
@@ -193,6 +209,54 @@ Lanes and geometry
 ~~~~~~~~~~~~~~~~~~
 
 At a quarter edge the lanes take the frame's samples and valid mask, and the geometry unit takes the encoder word together with the window tag, the origin and the clear flag from the core. The geometry unit turns the angle into sine and cosine (16 CORDIC steps, four a quarter cycle) and forms the head position less the origin. Each lane delays its sample, and works out the intensity meanwhile, until the geometry of the same quarter edge is ready. It then rotates its offset, finds the cell and updates its pending operation. The tag and clear flag travel with each slot of the pipeline, whether or not the slot holds a frame, so a tag change reaches the combining step even without traffic.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+A lane forms four products each quarter cycle: the gain product of the sample it takes in, and the three products that rotate its offset by the angle of the sample it places. Each needs a 16 or 17-bit multiplier. The core clock gives four cycles a quarter cycle, so one 17 x 17 signed multiplier a lane, on the core clock, forms all four, one in each core cycle.
+
+Number the core edges of a quarter cycle from its quarter edge: edge 0 is the quarter edge, edges 1, 2 and 3 follow, and edge 4 is the next quarter edge. Slot ``k`` is the core cycle from edge ``k`` to edge ``k + 1``. Half edges fall on edges 0 and 2. Each lane keeps two core registers loaded with the divider's next state, so they equal the divider state and name the slot: (1, 1) slot 0, (0, 1) slot 1, (1, 0) slot 2 and (0, 0) slot 3. While the core reset holds the dividers at (0, 0), the lanes stay in slot 3.
+
+The lane's registers on the quarter clock are those of the earlier design, with the same contents at every quarter edge. The earlier design formed its products between quarter edges from registers, so each product used the spot registers (half clock) as they stand just before the quarter edge that takes its result, that is, after edge 2. The schedule keeps that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Product
+     - Result
+     - Spot registers used
+   * - 0
+     - ``u * (sin - cos)``
+     - core register ``U`` (32 bits) at edge 1
+     - after edge 0
+   * - 1
+     - ``v * (sin + cos)``
+     - core register ``V`` (32 bits) at edge 2
+     - after edge 0
+   * - 2
+     - ``cos * (u + v)``
+     - core register ``C`` (33 bits) at edge 3, and ``D = max(r - dark, 0)`` beside it
+     - after edge 2
+   * - 3
+     - ``D * gain``
+     - saturated into the first wait register at edge 4
+     - after edge 2
+
+In slot 3 the lane also forms ``x = head_x * 2^14 + C - V`` and ``y = head_y * 2^14 + C + U`` (40 bits), and loads its cell, window and accept registers at edge 4, as before. ``C - V = u cos - v sin`` and ``C + U = u sin + v cos`` exactly, with the earlier design's widths, so every value is the earlier design's. The sum ``sin + cos`` and the difference ``sin - cos`` are formed once, in the geometry unit, as quarter registers beside ``cos`` and ``sin``, with the same 16-bit width as before.
+
+``U`` and ``V`` use the offsets after edge 0. Two events can change an offset between edge 0 and the quarter edge:
+
+* A register write at edge 2. The slave takes one write at a time, so at most one offset register of one spot changes there. The register file keeps, for each half cycle, a flag for each spot's ``SPOT_OFFSET_U`` and ``SPOT_OFFSET_V`` that took a write at the half edge that began it. In slot 2 the rotation fix-up multiplies the written register's new value by ``sin - cos`` or ``sin + cos`` and loads that product and a one-hot lane select at edge 3. In slot 3 the selected lane uses it in place of ``U`` or ``V``. A write at edge 0 comes before slot 0 and needs nothing, and dark and gain are read in slots 2 and 3, after edge 2.
+* A half reset that asserts at edge 1, 2 or 3, or while the core reset holds the dividers. The spot registers then hold their reset values at the quarter edge (offsets 0, dark 0, gain 1.0), for which every rotation product is 0 and the gained value equals the sample. A lane register, cleared at edge 1, records whether the synchronized half reset was active after edges 1 and 2 and during a hold. When it is set, or the half reset is active in slot 3, the lane takes 0 for ``C``, ``U`` and ``V`` and the sample itself as gained value. A half reset lasts at least 16 core cycles, so one that is released inside the quarter cycle was active in slot 0, ``U`` and ``V`` were formed from reset values, and a write at edge 2 after the release is fixed as above.
+
+The product registers take the quarter reset, not the core reset: the core reset stops the quarter clock at the end of slot 3, and the products held then are the ones that the first quarter edge after the release takes.
+
+The products of a quarter cycle are ready by its end, so the lane's latency is unchanged at 7 quarter cycles from the quarter edge that takes a sample to the one that loads its operation, and the drain wait of 44 core cycles stands.
+
+Every path through the multiplier is one core cycle: quarter to core from edge 0 to edge 1, half to core from edge 2 to edge 3, core to core within the lane, and core to quarter from edge 3 to edge 4. Static timing takes exactly those edge pairs by default, so no path is cut and none is a multicycle path. Paths that the schedule never uses, such as from ``gain`` through the multiplier into ``U``, are timed at the same 8 ns. Two assertions in the RTL hold the schedule to the clocks in functional mode: at every quarter edge each lane's slot copy shows slot 3, and at every half edge the fix-up's copy shows slot 1 or 3.
+
+Cell budget. The requirements plan 16 spots in about 105,000 cells. Outside the lanes the block took 43,400 cells at 10 spots and about 47,000 at 16 (run ``synthesis-2b``), and the fix-up adds about 1,300, which leaves about 56,700 cells, or 3,550 a lane, for 16 lanes. The earlier lane took 5,600 to 6,700 cells, its four products about 900 to 1,000 each. A 17 x 17 multiplier with its operand multiplexers took about 1,250 cells at 8 ns in a trial synthesis, and the product registers add about 120, so a lane is expected near 4,100 cells. Sixteen lanes then exceed the plan by about 9,000 cells, and ``SPOTS`` is set from the count (run ``synthesis-3``).
 
 Serializer, crossbar and queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
