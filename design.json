@@ -12,6 +12,7 @@
     "rtl/deinterleaver.sv",
     "rtl/geometry_unit.sv",
     "rtl/spot_lane.sv",
+    "rtl/rotation_fixup.sv",
     "rtl/lane_serializer.sv",
     "rtl/bank_queue.sv",
     "rtl/bank_crossbar.sv",
@@ -72,6 +73,9 @@
       "+test=limits +seed=10",
       "+test=delay_abort +seed=11",
       "+test=test_mode +seed=12"
+    ],
+    "defines": [
+      "NZARA_SPOTS=16"
     ]
   },
   "spec": "doc/spec.rst",
@@ -93,5 +97,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": [
+    "NZARA_SPOTS=16"
+  ]
 }

@@ -39,6 +39,8 @@ module axi_regs #(
   output logic [SPOTS*16-1:0] spot_gain,
   output logic [SPOTS*16-1:0] spot_offset_u,
   output logic [SPOTS*16-1:0] spot_offset_v,
+  output logic [SPOTS-1:0]    offset_u_written,
+  output logic [SPOTS-1:0]    offset_v_written,
 
   input  logic [4:0]          status,
   input  logic [31:0]         queue_drops,
@@ -304,6 +306,18 @@ module axi_regs #(
     assign spot_gain[16*s +: 16] = gain_q;
     assign spot_offset_u[16*s +: 16] = offset_u_q;
     assign spot_offset_v[16*s +: 16] = offset_v_q;
+
+    // Offset writes of the half edge that began this half cycle, for the
+    // lanes' rotation fix-up
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n) begin
+        offset_u_written[s] <= 1'b0;
+        offset_v_written[s] <= 1'b0;
+      end else begin
+        offset_u_written[s] <= offset_u_enable;
+        offset_v_written[s] <= offset_v_enable;
+      end
+    end
   end
 
   // Read channel

@@ -22,7 +22,8 @@ module clock_reset (
   output logic quarter_reset_n,
   output logic half_phase,
   output logic quarter_phase,
-  output logic quarter_end
+  output logic quarter_end,
+  output logic [1:0] divider_next
 );
 
   // Root clock
@@ -74,6 +75,10 @@ module clock_reset (
   assign divider_hold = ~divider_run_q & ((~half_q & ~quarter_q) | divider_clear_q);
   assign half_next = ~divider_hold & ~half_q;
   assign quarter_next = ~divider_hold & (half_q ~^ quarter_q);
+
+  // Next divider state, for the copies that name the core cycle of a quarter
+  // cycle in the lanes
+  assign divider_next = {half_next, quarter_next};
 
   always_ff @(posedge root_clk) begin
     half_q <= half_next;

@@ -9,6 +9,7 @@ rtl/clock_reset.sv
 rtl/deinterleaver.sv
 rtl/geometry_unit.sv
 rtl/spot_lane.sv
+rtl/rotation_fixup.sv
 rtl/lane_serializer.sv
 rtl/bank_queue.sv
 rtl/bank_crossbar.sv

@@ -17,7 +17,8 @@ module geometry_unit
   input  logic               clearing,
   input  logic               frame_present,
   output logic signed [15:0] cosine,
-  output logic signed [15:0] sine,
+  output logic signed [15:0] angle_sum,
+  output logic signed [15:0] angle_difference,
   output logic signed [31:0] head_x,
   output logic signed [31:0] head_y,
   output logic               slot_tag,
@@ -217,7 +218,8 @@ module geometry_unit
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
       cosine <= '0;
-      sine <= '0;
+      angle_sum <= '0;
+      angle_difference <= '0;
       head_x_q <= '0;
       head_y_q <= '0;
       slot_tag <= 1'b0;
@@ -225,7 +227,8 @@ module geometry_unit
       slot_present <= 1'b0;
     end else begin
       cosine <= cosine_next;
-      sine <= sine_next;
+      angle_sum <= cosine_next + sine_next;
+      angle_difference <= sine_next - cosine_next;
       head_x_q <= head_x_next;
       head_y_q <= head_y_next;
       slot_tag <= slot_q[4].tag;

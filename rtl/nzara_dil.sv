@@ -1,6 +1,6 @@
 // Nzara-DIL multi-spot deinterleaver
 `ifndef NZARA_SPOTS
-`define NZARA_SPOTS 10
+`define NZARA_SPOTS 16
 `endif
 
 module nzara_dil
@@ -63,6 +63,7 @@ module nzara_dil
   logic half_reset_n;
   logic quarter_reset_n;
   logic quarter_end;
+  logic [1:0] divider_next;
 
   clock_reset u_clock_reset (
     .core_clk       (core_clk),
@@ -80,7 +81,8 @@ module nzara_dil
     .quarter_reset_n(quarter_reset_n),
     .half_phase     (half_phase),
     .quarter_phase  (quarter_phase),
-    .quarter_end    (quarter_end)
+    .quarter_end    (quarter_end),
+    .divider_next   (divider_next)
   );
 
   // Scan chains are stitched by the layout
@@ -96,6 +98,8 @@ module nzara_dil
   logic [SPOTS*16-1:0] spot_gain;
   logic [SPOTS*16-1:0] spot_offset_u;
   logic [SPOTS*16-1:0] spot_offset_v;
+  logic [SPOTS-1:0]    offset_u_written;
+  logic [SPOTS-1:0]    offset_v_written;
   logic [4:0]          status;
   logic [31:0]         queue_drops_count;
   logic [31:0]         clear_drops_count;
@@ -135,6 +139,8 @@ module nzara_dil
     .spot_gain      (spot_gain),
     .spot_offset_u  (spot_offset_u),
     .spot_offset_v  (spot_offset_v),
+    .offset_u_written(offset_u_written),
+    .offset_v_written(offset_v_written),
     .status         (status),
     .queue_drops    (queue_drops_count),
     .clear_drops    (clear_drops_count),
@@ -202,7 +208,8 @@ module nzara_dil
   logic [15:0]        origin_x;
   logic [15:0]        origin_y;
   logic signed [15:0] cosine;
-  logic signed [15:0] sine;
+  logic signed [15:0] angle_sum;
+  logic signed [15:0] angle_difference;
   logic signed [31:0] head_x;
   logic signed [31:0] head_y;
   logic               slot_tag;
@@ -221,12 +228,36 @@ module nzara_dil
     .clearing     (clearing),
     .frame_present(frame_present),
     .cosine       (cosine),
-    .sine         (sine),
+    .angle_sum    (angle_sum),
+    .angle_difference(angle_difference),
     .head_x       (head_x),
     .head_y       (head_y),
     .slot_tag     (slot_tag),
     .slot_clearing(slot_clearing),
     .slot_present (slot_present)
+  );
+
+  // Rotation fix-up
+  logic signed [31:0] fix_product;
+  logic [SPOTS-1:0]   fix_u;
+  logic [SPOTS-1:0]   fix_v;
+
+  rotation_fixup #(.SPOTS(SPOTS)) u_rotation_fixup (
+    .clock           (root_clk),
+    .rst_n           (quarter_reset_n),
+    .half_clock      (half_clk),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .divider_next    (divider_next),
+    .offset_u_written(offset_u_written),
+    .offset_v_written(offset_v_written),
+    .spot_offset_u   (spot_offset_u),
+    .spot_offset_v   (spot_offset_v),
+    .angle_sum       (angle_sum),
+    .angle_difference(angle_difference),
+    .fix_product     (fix_product),
+    .fix_u           (fix_u),
+    .fix_v           (fix_v)
   );
 
   // Spot lanes
@@ -238,6 +269,10 @@ module nzara_dil
     spot_lane u_lane (
       .clock          (quarter_clk),
       .rst_n          (quarter_reset_n),
+      .core_clock     (root_clk),
+      .divider_next   (divider_next),
+      .half_reset_n   (half_reset_n),
+      .test_mode      (test_mode),
       .scan_en        (scan_en),
       .sample         (frame_samples[16*s +: 16]),
       .sample_valid   (frame_valid[s]),
@@ -247,7 +282,11 @@ module nzara_dil
       .offset_v       (spot_offset_v[16*s +: 16]),
       .baseline_shift (baseline_shift),
       .cosine         (cosine),
-      .sine           (sine),
+      .angle_sum      (angle_sum),
+      .angle_difference(angle_difference),
+      .fix_product    (fix_product),
+      .fix_u          (fix_u[s]),
+      .fix_v          (fix_v[s]),
       .head_x         (head_x),
       .head_y         (head_y),
       .slot_tag       (slot_tag),

@@ -3,11 +3,27 @@
 // geometry of its quarter edge arrives. In that quarter cycle we take off the
 // baseline, rotate the spot offset by the scan angle and find the cell. The last
 // step merges the sample into the pending operation or sends that operation on.
+//
+// The registers on the quarter clock are the lane's pipeline. Its four products
+// come from one multiplier on the core clock, one product in each core cycle of
+// a quarter cycle (specification, section Lane schedule):
+//   slot 0  U = u * (sin - cos)       spot registers as after edge 0
+//   slot 1  V = v * (sin + cos)       spot registers as after edge 0
+//   slot 2  C = cos * (u + v)         spot registers as after edge 2
+//           D = max(sample - dark, 0)
+//   slot 3  D * gain, saturated into the first wait register at the quarter edge
+// An offset write at edge 2 makes U or V stale: the rotation fix-up then gives
+// the right product for slot 3. A half reset after edge 0 makes all of them
+// stale: the lane then uses the reset values' results.
 module spot_lane
   import nzara_pkg::*;
 (
   input  logic               clock,
   input  logic               rst_n,
+  input  logic               core_clock,
+  input  logic [1:0]         divider_next,
+  input  logic               half_reset_n,
+  input  logic               test_mode,
   input  logic               scan_en,
   input  logic [15:0]        sample,
   input  logic               sample_valid,
@@ -17,7 +33,11 @@ module spot_lane
   input  logic signed [15:0] offset_v,
   input  logic [3:0]         baseline_shift,
   input  logic signed [15:0] cosine,
-  input  logic signed [15:0] sine,
+  input  logic signed [15:0] angle_sum,
+  input  logic signed [15:0] angle_difference,
+  input  logic signed [31:0] fix_product,
+  input  logic               fix_u,
+  input  logic               fix_v,
   input  logic signed [31:0] head_x,
   input  logic signed [31:0] head_y,
   input  logic               slot_tag,
@@ -42,29 +62,209 @@ module spot_lane
     end
   end
 
-  // Dark level and gain
-  logic [15:0] dark_corrected;
-  logic [31:0] gain_product;
-  logic [15:0] gained;
+  // Slot of the quarter cycle
+  // A copy of the divider state, loaded with the divider's next state:
+  // (1,1) slot 0, (0,1) slot 1, (1,0) slot 2, (0,0) slot 3. It takes no reset,
+  // like the divider.
+  logic [1:0] slot_q;
+  logic       slot_0;
+  logic       slot_1;
+  logic       slot_2;
+  logic       slot_3;
+
+  always_ff @(posedge core_clock) begin
+    slot_q <= divider_next;
+  end
+
+  assign slot_0 = slot_q == 2'b11;
+  assign slot_1 = slot_q == 2'b01;
+  assign slot_2 = slot_q == 2'b10;
+  assign slot_3 = slot_q == 2'b00;
+
+  // Multiplier operands
+  logic signed [16:0] offset_sum;
+  logic signed [16:0] operand_a;
+  logic signed [16:0] operand_b;
+  logic signed [33:0] product;
+  logic [15:0]        dark_corrected_q;
+
+  assign offset_sum = offset_u + offset_v;
+
+  always_comb begin
+    case (slot_q)
+      2'b11: begin
+        operand_a = 17'(offset_u);
+        operand_b = 17'(angle_difference);
+      end
+      2'b01: begin
+        operand_a = 17'(offset_v);
+        operand_b = 17'(angle_sum);
+      end
+      2'b10: begin
+        operand_a = 17'(cosine);
+        operand_b = offset_sum;
+      end
+      default: begin
+        operand_a = {1'b0, dark_corrected_q};
+        operand_b = {1'b0, gain};
+      end
+    endcase
+  end
+
+  assign product = operand_a * operand_b;
+
+  // Product registers
+  logic signed [31:0] u_product_q;
+  logic signed [31:0] v_product_q;
+  logic signed [32:0] common_product_q;
+  logic [15:0]        dark_corrected;
+  logic               u_clock;
+  logic               v_clock;
+  logic               common_clock;
 
   assign dark_corrected = (sample_q > dark) ? sample_q - dark : 16'd0;
-  assign gain_product = dark_corrected * gain;
-  assign gained = (gain_product[31:28] != 4'd0) ? 16'hFFFF : gain_product[27:12];
+
+  clock_gate u_u_gate (
+    .clock       (core_clock),
+    .enable      (slot_0),
+    .scan_en     (scan_en),
+    .gated_clock (u_clock)
+  );
+
+  clock_gate u_v_gate (
+    .clock       (core_clock),
+    .enable      (slot_1),
+    .scan_en     (scan_en),
+    .gated_clock (v_clock)
+  );
+
+  clock_gate u_common_gate (
+    .clock       (core_clock),
+    .enable      (slot_2),
+    .scan_en     (scan_en),
+    .gated_clock (common_clock)
+  );
+
+  always_ff @(posedge u_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      u_product_q <= '0;
+    end else begin
+      u_product_q <= product[31:0];
+    end
+  end
+
+  always_ff @(posedge v_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      v_product_q <= '0;
+    end else begin
+      v_product_q <= product[31:0];
+    end
+  end
+
+  always_ff @(posedge common_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      common_product_q <= '0;
+      dark_corrected_q <= '0;
+    end else begin
+      common_product_q <= product[32:0];
+      dark_corrected_q <= dark_corrected;
+    end
+  end
+
+  // Half reset after edge 0
+  // The spot registers lose their values to a half reset that asserts after
+  // edge 0, and then hold their reset values at the quarter edge. The seen
+  // register is set when the synchronized half reset is active in slot 1 or 2,
+  // or in any cycle of a hold in slot 3, and cleared at edge 1. The mark
+  // register clears with the spot registers and sets again one core edge after
+  // the release, so it is low in slot 3 after an assertion at edge 3.
+  logic spot_reset_seen_q;
+  logic spot_reset_mark_q;
+  logic spot_reset;
+
+  always_ff @(posedge core_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spot_reset_seen_q <= 1'b0;
+    end else if (slot_0) begin
+      spot_reset_seen_q <= 1'b0;
+    end else begin
+      spot_reset_seen_q <= spot_reset_seen_q | ~half_reset_n;
+    end
+  end
+
+  always_ff @(posedge core_clock or negedge half_reset_n) begin
+    if (!half_reset_n) begin
+      spot_reset_mark_q <= 1'b0;
+    end else begin
+      spot_reset_mark_q <= 1'b1;
+    end
+  end
+
+  assign spot_reset = spot_reset_seen_q | ~spot_reset_mark_q;
+
+  // Dark level and gain
+  // In slot 3 the multiplier forms the gain product, which the gained register
+  // takes at every edge that ends slot 3, so also through a hold. Under a half
+  // reset the spot registers hold dark 0 and gain 1.0, which give the sample
+  // itself. The held register keeps the value from edge 1 to edge 1, so that
+  // the quarter register behind it never takes a value that changes at its
+  // own edge.
+  logic [15:0] gained;
+  logic [15:0] gained_core_q;
+  logic [15:0] gained_held_q;
+  logic        gained_clock;
+
+  always_comb begin
+    if (spot_reset) begin
+      gained = sample_q;
+    end else if (product[31:28] != 4'd0) begin
+      gained = 16'hFFFF;
+    end else begin
+      gained = product[27:12];
+    end
+  end
+
+  clock_gate u_gained_gate (
+    .clock       (core_clock),
+    .enable      (slot_3),
+    .scan_en     (scan_en),
+    .gated_clock (gained_clock)
+  );
+
+  always_ff @(posedge gained_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      gained_core_q <= '0;
+    end else begin
+      gained_core_q <= gained;
+    end
+  end
+
+  always_ff @(posedge u_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      gained_held_q <= '0;
+    end else begin
+      gained_held_q <= gained_core_q;
+    end
+  end
 
   // Wait for the geometry
+  // The first stage is the gained register pair on the core clock, and the
+  // quarter registers hold the later stages.
   localparam int WAIT_STAGES = GEOMETRY_LATENCY;
 
   logic [15:0] gained_q [WAIT_STAGES];
   logic        gained_valid_q [WAIT_STAGES];
 
+  assign gained_q[0] = gained_held_q;
+
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < WAIT_STAGES; stage++) begin
+      gained_valid_q[0] <= 1'b0;
+      for (int stage = 1; stage < WAIT_STAGES; stage++) begin
         gained_q[stage] <= '0;
         gained_valid_q[stage] <= 1'b0;
       end
     end else begin
-      gained_q[0] <= gained;
       gained_valid_q[0] <= sample_valid_q;
       for (int stage = 1; stage < WAIT_STAGES; stage++) begin
         gained_q[stage] <= gained_q[stage-1];
@@ -108,31 +308,27 @@ module spot_lane
   end
 
   // Spot position and cell
-  // We rotate the offset with three products instead of four. The sum and the
-  // difference of cosine and sine stay within +-23170 for every angle, so they
-  // keep 16 bits.
-  logic signed [16:0] offset_sum;
-  logic signed [15:0] angle_sum;
-  logic signed [15:0] angle_difference;
-  logic signed [32:0] common_product;
+  // C - V = u cos - v sin and C + U = u sin + v cos. In slot 3 the fix-up's
+  // product replaces U or V after an offset write at edge 2. After a half
+  // reset every rotation product is 0, so the position is the head's.
   logic signed [31:0] u_product;
   logic signed [31:0] v_product;
   logic signed [39:0] head_scaled_x;
   logic signed [39:0] head_scaled_y;
+  logic signed [39:0] rotated_x;
+  logic signed [39:0] rotated_y;
   logic signed [39:0] position_x;
   logic signed [39:0] position_y;
   logic               in_window;
 
-  assign offset_sum = offset_u + offset_v;
-  assign angle_sum = cosine + sine;
-  assign angle_difference = sine - cosine;
-  assign common_product = cosine * offset_sum;
-  assign u_product = offset_u * angle_difference;
-  assign v_product = offset_v * angle_sum;
+  assign u_product = fix_u ? fix_product : u_product_q;
+  assign v_product = fix_v ? fix_product : v_product_q;
   assign head_scaled_x = {head_x[25:0], 14'd0};
   assign head_scaled_y = {head_y[25:0], 14'd0};
-  assign position_x = head_scaled_x + 40'(common_product) - 40'(v_product);
-  assign position_y = head_scaled_y + 40'(common_product) + 40'(u_product);
+  assign rotated_x = head_scaled_x + 40'(common_product_q) - 40'(v_product);
+  assign rotated_y = head_scaled_y + 40'(common_product_q) + 40'(u_product);
+  assign position_x = spot_reset ? head_scaled_x : rotated_x;
+  assign position_y = spot_reset ? head_scaled_y : rotated_y;
   assign in_window = (position_x[39:28] == 12'd0) && (position_y[39:27] == 13'd0);
 
   // Placed sample
@@ -245,8 +441,20 @@ module spot_lane
     end
   end
 
-  // Head bits beyond the reach of the window
+  // Head bits beyond the reach of the window, and the multiplier's top bit,
+  // which no product reaches
   logic unused_head;
-  assign unused_head = ^{head_x[31:26], head_y[31:26]};
+  assign unused_head = ^{head_x[31:26], head_y[31:26], product[33]};
+
+  // Schedule
+  // The quarter edge ends slot 3, so the products and D that it takes come
+  // from slots 0 to 2 of the same quarter cycle.
+  property quarter_edge_ends_slot_3;
+    @(posedge clock) disable iff (test_mode || !rst_n)
+      slot_3;
+  endproperty
+
+  assert property (quarter_edge_ends_slot_3)
+    else $error("spot_lane: quarter edge outside slot 3");
 
 endmodule
