@@ -190,3 +190,31 @@ The third review took the first signed-off layout (16 spots, 136,340 cells, 6.93
      - die from 62% utilization and 3:2, 3078 x 2052 um, channels and grid recomputed by the same scripts
      - ``route-3``, ``route-4``, utilization check, clock report at both corners
      - 61.7%, 6.32 mm2; insertion, skew and every crossing pair inside their limits
+
+Review of the lane schedule
+---------------------------
+
+The lane rework (one multiplier a lane on the core clock, specification section Lane schedule) was reviewed before its RTL by a reader who had only the requirements, the specification and the interface document, and who worked concrete cases through it: offset, dark and gain writes at each half edge and with partial strobes, half and quarter resets at each core edge, a half reset inside a core reset hold, test mode, the divider restart, the crossing edges and the bit widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - The plan named the quarter reset only for the product registers. With the fix-up's product and lane select on the core reset, an offset write at edge 2 followed by a core reset active after edge 2 leaves the fix-up cleared, and the first quarter edge after the release places the sample with the old offset (a spot at angle 0 lands at ``wy = -1`` instead of 0). A half-reset record on the core or half reset is blind to a half reset that comes and goes inside a core reset hold, and slot copies on the core reset name slot 3 while the dividers still run slots 0 to 2
+     - medium
+     - the specification states every new register's reset: slot copies none (they follow the divider), products, ``D``, ``G``, ``H``, the seen register and the fix-up on the quarter reset, only the mark register on the half reset
+     - ``make release-diff`` (both designs side by side on random traffic with resets at every phase and a half reset inside a core reset hold)
+     - see below
+   * - L2
+     - The lane estimate of about 4,100 cells left out the fix-up's substitution multiplexers and the half-reset selects, about 180 cells a lane
+     - low
+     - the estimate in the specification counts them; ``SPOTS`` is taken from the synthesized count, not from the estimate
+     - ``synthesis-3``
+     - see below

@@ -1,7 +1,7 @@
 Nzara-DIL specification
 =======================
 
-Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acquisition ASIC. The front end interleaves the samples of ``SPOTS`` laser spots, four per core cycle. ``SPOTS`` is the block's sizing parameter, 8 to 16 with throughput in proportion, and is 10 in this implementation. The block delays every spot so that the leading spots line up with the rest, corrects each sample (dark offset, gain, slow baseline), rotates the spot's fixed offset by the scan angle to find its cell in a window of the wafer map, and keeps an 8-bit peak and a 24-bit sum per cell in double-buffered SRAM banks. Closed windows leave as lines on a 128-bit stream, and the block is configured over AXI4-Lite. It is one flat level, ``nzara_dil``, in IHP SG13G2 with twelve two-port 512 x 32 SRAMs and about 110,000 standard cells from synthesis at ``SPOTS`` = 10, the value whose netlist comes nearest the planned 105,000 cells.
+Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acquisition ASIC. The front end interleaves the samples of ``SPOTS`` laser spots, four per core cycle. ``SPOTS`` is the block's sizing parameter, 8 to 16 with throughput in proportion, and is 16 in this implementation, the planned spot count. The block delays every spot so that the leading spots line up with the rest, corrects each sample (dark offset, gain, slow baseline), rotates the spot's fixed offset by the scan angle to find its cell in a window of the wafer map, and keeps an 8-bit peak and a 24-bit sum per cell in double-buffered SRAM banks. Closed windows leave as lines on a 128-bit stream, and the block is configured over AXI4-Lite. It is one flat level, ``nzara_dil``, in IHP SG13G2 with twelve two-port 512 x 32 SRAMs and about 102,000 standard cells from synthesis at ``SPOTS`` = 16 (run ``synthesis-3``). Of the values 8 to 16, 16 comes nearest the planned 105,000 cells.
 
 What is seen at the ports and registers, with every format and the outcome wherever requests meet, is in the interface document. This document gives the structure that produces it, the clocks, resets and memories, and the sizes that follow from the rates.
 
@@ -67,7 +67,7 @@ Units
 Rates
 -----
 
-A frame takes ``ceil(SPOTS / 4)`` beats of the sample port, and the lanes take one frame every quarter cycle (four core cycles), so at full rate the block absorbs one sample per spot per quarter cycle, 10 samples at ``SPOTS`` = 10. Each delay-line SRAM is written once and read once per core cycle, a halfword each. The lanes emit at most one operation each per quarter cycle, which the serializer spreads to four per core cycle. Each bank serves one operation per core cycle, so the mean bank load is at most 0.5 and the rest is left for readout. Combining in the lanes lowers the load further whenever spots dwell in a cell (at a motion of 0.25 cell per frame a spot stays about four frames in a cell).
+A frame takes ``ceil(SPOTS / 4)`` beats of the sample port, and the lanes take one frame every quarter cycle (four core cycles), so at full rate the block absorbs one sample per spot per quarter cycle, 16 samples at ``SPOTS`` = 16. Each delay-line SRAM is written once and read once per core cycle, a halfword each. The lanes emit at most one operation each per quarter cycle, which the serializer spreads to four per core cycle. Each bank serves one operation per core cycle, so the mean bank load is at most 0.5 and the rest is left for readout. Combining in the lanes lowers the load further whenever spots dwell in a cell (at a motion of 0.25 cell per frame a spot stays about four frames in a cell).
 
 Clocks
 ------
@@ -240,23 +240,25 @@ The lane's registers on the quarter clock are those of the earlier design, with 
      - after edge 2
    * - 3
      - ``D * gain``
-     - saturated into the first wait register at edge 4
+     - saturated into core register ``G`` (16 bits) at edge 4, and into ``H`` at edge 1 of the next quarter cycle
      - after edge 2
+
+``G`` and ``H`` stand in for the earlier design's first wait register, and the second wait register (quarter clock) takes ``H`` one quarter cycle later, as before. The pair keeps a rule that the whole block follows: a register on one clock never takes a value from the other clock that changes at the very edge it samples. A quarter register therefore reads core registers that change only at edges 1 to 3, and core registers read quarter registers only at edges 1 to 3 or, like ``G`` reading the sample, as the value held before the edge. ``G`` takes its value at every edge that ends slot 3, also through a hold.
 
 In slot 3 the lane also forms ``x = head_x * 2^14 + C - V`` and ``y = head_y * 2^14 + C + U`` (40 bits), and loads its cell, window and accept registers at edge 4, as before. ``C - V = u cos - v sin`` and ``C + U = u sin + v cos`` exactly, with the earlier design's widths, so every value is the earlier design's. The sum ``sin + cos`` and the difference ``sin - cos`` are formed once, in the geometry unit, as quarter registers beside ``cos`` and ``sin``, with the same 16-bit width as before.
 
 ``U`` and ``V`` use the offsets after edge 0. Two events can change an offset between edge 0 and the quarter edge:
 
 * A register write at edge 2. The slave takes one write at a time, so at most one offset register of one spot changes there. The register file keeps, for each half cycle, a flag for each spot's ``SPOT_OFFSET_U`` and ``SPOT_OFFSET_V`` that took a write at the half edge that began it. In slot 2 the rotation fix-up multiplies the written register's new value by ``sin - cos`` or ``sin + cos`` and loads that product and a one-hot lane select at edge 3. In slot 3 the selected lane uses it in place of ``U`` or ``V``. A write at edge 0 comes before slot 0 and needs nothing, and dark and gain are read in slots 2 and 3, after edge 2.
-* A half reset that asserts at edge 1, 2 or 3, or while the core reset holds the dividers. The spot registers then hold their reset values at the quarter edge (offsets 0, dark 0, gain 1.0), for which every rotation product is 0 and the gained value equals the sample. A lane register, cleared at edge 1, records whether the synchronized half reset was active after edges 1 and 2 and during a hold. When it is set, or the half reset is active in slot 3, the lane takes 0 for ``C``, ``U`` and ``V`` and the sample itself as gained value. A half reset lasts at least 16 core cycles, so one that is released inside the quarter cycle was active in slot 0, ``U`` and ``V`` were formed from reset values, and a write at edge 2 after the release is fixed as above.
+* A half reset that asserts at edge 1, 2 or 3, or while the core reset holds the dividers. The spot registers then hold their reset values at the quarter edge (offsets 0, dark 0, gain 1.0), for which every rotation product is 0, the position is the head's, and the gained value equals the sample. Two registers in the fix-up record it for all lanes. The seen register is cleared at edge 1 and set at any later edge at which the synchronized half reset was active in the cycle before, so it covers slots 1 and 2 and every cycle of a hold. ``G``, a core register, takes the seen register or the reset level in slot 3. The lane's quarter registers take the seen register or the mark register instead: the mark register is cleared by the half reset itself, like the spot registers, and set at each core edge, so it is low in slot 3 after an assertion at edge 3, and still high at an edge at which the half reset asserts. When the flag is set, the lane takes the head's position and the sample itself as gained value. A half reset lasts at least 16 core cycles, so one that is released inside the quarter cycle was active in slot 0, ``U`` and ``V`` were formed from reset values, and a write at edge 2 after the release is fixed as above.
 
-The product registers take the quarter reset, not the core reset: the core reset stops the quarter clock at the end of slot 3, and the products held then are the ones that the first quarter edge after the release takes.
+Resets of the new registers. The slot copies take no reset and follow the divider, whose registered clear gives them a known state in simulation. The product registers, ``D``, ``G``, ``H``, the seen register, and the fix-up's product and lane select take the quarter reset, never the core or the half reset: the core reset stops the quarter clock at the end of slot 3, and the values held then, including a fix-up product and a half reset seen during the hold, are the ones that the first quarter edge after the release takes (first review of the lane schedule, finding 1). Only the mark register takes the half reset, as described above.
 
 The products of a quarter cycle are ready by its end, so the lane's latency is unchanged at 7 quarter cycles from the quarter edge that takes a sample to the one that loads its operation, and the drain wait of 44 core cycles stands.
 
 Every path through the multiplier is one core cycle: quarter to core from edge 0 to edge 1, half to core from edge 2 to edge 3, core to core within the lane, and core to quarter from edge 3 to edge 4. Static timing takes exactly those edge pairs by default, so no path is cut and none is a multicycle path. Paths that the schedule never uses, such as from ``gain`` through the multiplier into ``U``, are timed at the same 8 ns. Two assertions in the RTL hold the schedule to the clocks in functional mode: at every quarter edge each lane's slot copy shows slot 3, and at every half edge the fix-up's copy shows slot 1 or 3.
 
-Cell budget. The requirements plan 16 spots in about 105,000 cells. Outside the lanes the block took 43,400 cells at 10 spots and about 47,000 at 16 (run ``synthesis-2b``), and the fix-up adds about 1,300, which leaves about 56,700 cells, or 3,550 a lane, for 16 lanes. The earlier lane took 5,600 to 6,700 cells, its four products about 900 to 1,000 each. A 17 x 17 multiplier with its operand multiplexers took about 1,250 cells at 8 ns in a trial synthesis, and the product registers add about 120, so a lane is expected near 4,100 cells. Sixteen lanes then exceed the plan by about 9,000 cells, and ``SPOTS`` is set from the count (run ``synthesis-3``).
+Cell budget. The requirements plan 16 spots in about 105,000 cells. Outside the lanes the block took 43,400 cells at 10 spots and about 47,000 at 16 (run ``synthesis-2b``), and the fix-up adds about 1,300, which leaves about 56,700 cells, or 3,550 a lane, for 16 lanes. The earlier lane took 5,600 to 6,700 cells: inside lane 0 at 10 spots, its three rotation products with the position adders and the window compare took 4,614 cells and the gain product 1,185. A 17 x 17 multiplier with its operand multiplexers took about 1,250 cells at 8 ns in a trial synthesis. With about 150 product and slot registers and about 180 cells for the fix-up's substitution and the half-reset selects (first review of the lane schedule, finding 2), a lane was expected near 4,300 cells, over the budget. Synthesis then gave about 3,500 cells a lane, since the multiplier, the position adders and the baseline leave less to the layout estimate than the earlier products did (run ``synthesis-3``), and 16 lanes fit.
 
 Serializer, crossbar and queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

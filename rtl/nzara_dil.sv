@@ -241,6 +241,8 @@ module nzara_dil
   logic signed [31:0] fix_product;
   logic [SPOTS-1:0]   fix_u;
   logic [SPOTS-1:0]   fix_v;
+  logic               spot_reset_core;
+  logic               spot_reset_quarter;
 
   rotation_fixup #(.SPOTS(SPOTS)) u_rotation_fixup (
     .clock           (root_clk),
@@ -249,6 +251,7 @@ module nzara_dil
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .divider_next    (divider_next),
+    .half_reset_n    (half_reset_n),
     .offset_u_written(offset_u_written),
     .offset_v_written(offset_v_written),
     .spot_offset_u   (spot_offset_u),
@@ -257,7 +260,9 @@ module nzara_dil
     .angle_difference(angle_difference),
     .fix_product     (fix_product),
     .fix_u           (fix_u),
-    .fix_v           (fix_v)
+    .fix_v           (fix_v),
+    .spot_reset_core (spot_reset_core),
+    .spot_reset_quarter(spot_reset_quarter)
   );
 
   // Spot lanes
@@ -271,7 +276,6 @@ module nzara_dil
       .rst_n          (quarter_reset_n),
       .core_clock     (root_clk),
       .divider_next   (divider_next),
-      .half_reset_n   (half_reset_n),
       .test_mode      (test_mode),
       .scan_en        (scan_en),
       .sample         (frame_samples[16*s +: 16]),
@@ -287,6 +291,8 @@ module nzara_dil
       .fix_product    (fix_product),
       .fix_u          (fix_u[s]),
       .fix_v          (fix_v[s]),
+      .spot_reset_core(spot_reset_core),
+      .spot_reset_quarter(spot_reset_quarter),
       .head_x         (head_x),
       .head_y         (head_y),
       .slot_tag       (slot_tag),

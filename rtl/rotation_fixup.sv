@@ -6,6 +6,11 @@
 // slot 2 we form that product again from the written register, and load it
 // with a one-hot lane select at edge 3, for the lane to use in slot 3
 // (specification, section Lane schedule).
+//
+// A half reset that asserts after edge 0 clears the spot registers, so all of
+// a lane's products are stale. Two flags then tell the lanes to use the
+// results of the reset values: one for the lanes' core registers, one for
+// their quarter registers.
 module rotation_fixup #(
   parameter int SPOTS = 16
 ) (
@@ -15,6 +20,7 @@ module rotation_fixup #(
   input  logic                test_mode,
   input  logic                scan_en,
   input  logic [1:0]          divider_next,
+  input  logic                half_reset_n,
   input  logic [SPOTS-1:0]    offset_u_written,
   input  logic [SPOTS-1:0]    offset_v_written,
   input  logic [SPOTS*16-1:0] spot_offset_u,
@@ -23,17 +29,21 @@ module rotation_fixup #(
   input  logic signed [15:0]  angle_difference,
   output logic signed [31:0]  fix_product,
   output logic [SPOTS-1:0]    fix_u,
-  output logic [SPOTS-1:0]    fix_v
+  output logic [SPOTS-1:0]    fix_v,
+  output logic                spot_reset_core,
+  output logic                spot_reset_quarter
 );
 
   // Slot of the quarter cycle, a copy of the divider state as in the lanes
   logic [1:0] slot_q;
+  logic       slot_0;
   logic       slot_2;
 
   always_ff @(posedge clock) begin
     slot_q <= divider_next;
   end
 
+  assign slot_0 = slot_q == 2'b11;
   assign slot_2 = slot_q == 2'b10;
 
   // Written register
@@ -79,6 +89,41 @@ module rotation_fixup #(
       fix_v <= offset_v_written;
     end
   end
+
+  // Half reset after edge 0
+  // The seen register is set at each edge after edge 1 at which the
+  // synchronized half reset was active in the cycle before, so it covers
+  // slots 1 and 2 and every cycle of a hold in slot 3, and is cleared at
+  // edge 1. A core register that samples at the quarter edge adds the reset
+  // level of slot 3 itself. A quarter register takes the mark register
+  // instead: it is cleared by the half reset itself, like the spot registers,
+  // and set at each core edge, so it is low in slot 3 after an assertion at
+  // edge 3, and still high at an edge at which the half reset asserts. A half
+  // reset lasts at least 16 core cycles, so one released inside the quarter
+  // cycle was active in slot 0, and U and V hold the reset values' products.
+  logic spot_reset_seen_q;
+  logic spot_reset_mark_q;
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spot_reset_seen_q <= 1'b0;
+    end else if (slot_0) begin
+      spot_reset_seen_q <= 1'b0;
+    end else begin
+      spot_reset_seen_q <= spot_reset_seen_q | ~half_reset_n;
+    end
+  end
+
+  always_ff @(posedge clock or negedge half_reset_n) begin
+    if (!half_reset_n) begin
+      spot_reset_mark_q <= 1'b0;
+    end else begin
+      spot_reset_mark_q <= 1'b1;
+    end
+  end
+
+  assign spot_reset_core = spot_reset_seen_q | ~half_reset_n;
+  assign spot_reset_quarter = spot_reset_seen_q | ~spot_reset_mark_q;
 
   // Schedule
   // Half edges fall on edges 0 and 2 of a quarter cycle, so a half edge ends

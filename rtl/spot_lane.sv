@@ -11,10 +11,11 @@
 //   slot 1  V = v * (sin + cos)       spot registers as after edge 0
 //   slot 2  C = cos * (u + v)         spot registers as after edge 2
 //           D = max(sample - dark, 0)
-//   slot 3  D * gain, saturated into the first wait register at the quarter edge
+//   slot 3  D * gain, saturated into the first wait stage
 // An offset write at edge 2 makes U or V stale: the rotation fix-up then gives
 // the right product for slot 3. A half reset after edge 0 makes all of them
-// stale: the lane then uses the reset values' results.
+// stale: the fix-up then raises spot_reset_core and spot_reset_quarter, and the
+// lane uses the results of the spot registers' reset values.
 module spot_lane
   import nzara_pkg::*;
 (
@@ -22,7 +23,6 @@ module spot_lane
   input  logic               rst_n,
   input  logic               core_clock,
   input  logic [1:0]         divider_next,
-  input  logic               half_reset_n,
   input  logic               test_mode,
   input  logic               scan_en,
   input  logic [15:0]        sample,
@@ -38,6 +38,8 @@ module spot_lane
   input  logic signed [31:0] fix_product,
   input  logic               fix_u,
   input  logic               fix_v,
+  input  logic               spot_reset_core,
+  input  logic               spot_reset_quarter,
   input  logic signed [31:0] head_x,
   input  logic signed [31:0] head_y,
   input  logic               slot_tag,
@@ -171,42 +173,11 @@ module spot_lane
     end
   end
 
-  // Half reset after edge 0
-  // The spot registers lose their values to a half reset that asserts after
-  // edge 0, and then hold their reset values at the quarter edge. The seen
-  // register is set when the synchronized half reset is active in slot 1 or 2,
-  // or in any cycle of a hold in slot 3, and cleared at edge 1. The mark
-  // register clears with the spot registers and sets again one core edge after
-  // the release, so it is low in slot 3 after an assertion at edge 3.
-  logic spot_reset_seen_q;
-  logic spot_reset_mark_q;
-  logic spot_reset;
-
-  always_ff @(posedge core_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      spot_reset_seen_q <= 1'b0;
-    end else if (slot_0) begin
-      spot_reset_seen_q <= 1'b0;
-    end else begin
-      spot_reset_seen_q <= spot_reset_seen_q | ~half_reset_n;
-    end
-  end
-
-  always_ff @(posedge core_clock or negedge half_reset_n) begin
-    if (!half_reset_n) begin
-      spot_reset_mark_q <= 1'b0;
-    end else begin
-      spot_reset_mark_q <= 1'b1;
-    end
-  end
-
-  assign spot_reset = spot_reset_seen_q | ~spot_reset_mark_q;
-
   // Dark level and gain
-  // In slot 3 the multiplier forms the gain product, which the gained register
-  // takes at every edge that ends slot 3, so also through a hold. Under a half
-  // reset the spot registers hold dark 0 and gain 1.0, which give the sample
-  // itself. The held register keeps the value from edge 1 to edge 1, so that
+  // In slot 3 the multiplier forms the gain product from D and the gain as
+  // they stand after edge 2, and the gained register takes it at every
+  // edge that ends slot 3, so also through a hold. Under a half reset the spot
+  // registers hold dark 0 and gain 1.0, which give the sample itself. The held register keeps the value from edge 1 to edge 1, so that
   // the quarter register behind it never takes a value that changes at its
   // own edge.
   logic [15:0] gained;
@@ -215,7 +186,7 @@ module spot_lane
   logic        gained_clock;
 
   always_comb begin
-    if (spot_reset) begin
+    if (spot_reset_core) begin
       gained = sample_q;
     end else if (product[31:28] != 4'd0) begin
       gained = 16'hFFFF;
@@ -248,27 +219,29 @@ module spot_lane
   end
 
   // Wait for the geometry
-  // The first stage is the gained register pair on the core clock, and the
+  // The held register is the first stage of the wait for the sample, and the
   // quarter registers hold the later stages.
   localparam int WAIT_STAGES = GEOMETRY_LATENCY;
 
-  logic [15:0] gained_q [WAIT_STAGES];
+  logic [15:0] gained_q [1:WAIT_STAGES-1];
   logic        gained_valid_q [WAIT_STAGES];
-
-  assign gained_q[0] = gained_held_q;
 
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
-      gained_valid_q[0] <= 1'b0;
+      for (int stage = 0; stage < WAIT_STAGES; stage++) begin
+        gained_valid_q[stage] <= 1'b0;
+      end
       for (int stage = 1; stage < WAIT_STAGES; stage++) begin
         gained_q[stage] <= '0;
-        gained_valid_q[stage] <= 1'b0;
       end
     end else begin
       gained_valid_q[0] <= sample_valid_q;
+      gained_q[1] <= gained_held_q;
       for (int stage = 1; stage < WAIT_STAGES; stage++) begin
-        gained_q[stage] <= gained_q[stage-1];
         gained_valid_q[stage] <= gained_valid_q[stage-1];
+      end
+      for (int stage = 2; stage < WAIT_STAGES; stage++) begin
+        gained_q[stage] <= gained_q[stage-1];
       end
     end
   end
@@ -327,8 +300,8 @@ module spot_lane
   assign head_scaled_y = {head_y[25:0], 14'd0};
   assign rotated_x = head_scaled_x + 40'(common_product_q) - 40'(v_product);
   assign rotated_y = head_scaled_y + 40'(common_product_q) + 40'(u_product);
-  assign position_x = spot_reset ? head_scaled_x : rotated_x;
-  assign position_y = spot_reset ? head_scaled_y : rotated_y;
+  assign position_x = spot_reset_quarter ? head_scaled_x : rotated_x;
+  assign position_y = spot_reset_quarter ? head_scaled_y : rotated_y;
   assign in_window = (position_x[39:28] == 12'd0) && (position_y[39:27] == 13'd0);
 
   // Placed sample
