@@ -15,7 +15,8 @@ SPOTS_VARIANTS := 8 10 13 16
 
 tests: scan-shift scan-shift-bad four-state four-state-bad \
        divider-phase divider-phase-bad sim-spots sim-spots-bad \
-       head-latency head-latency-bad readout-ready-bad
+       head-latency head-latency-bad readout-ready-bad \
+       release-diff release-diff-bad lane-schedule-bad
 
 # A run passes when it exits 0 and prints its pass line.
 # $(call run_check,NAME,LOG,COMMAND,PASS_LINE)
@@ -310,3 +311,152 @@ readout-ready-bad:
 	  echo "readout-ready-bad: the check did not fail on the faulty input"; \
 	  exit 1; \
 	fi
+
+# ---------------------------------------------------------------------------
+# Current design against release 1.0
+# ---------------------------------------------------------------------------
+
+# Release 1.0's RTL comes from its commit, with every module and the package
+# renamed, so that the bench elaborates both tops together, drives them with
+# the same inputs and compares every output port after every core edge. Each
+# seed is one run of RELEASE_DIFF_CYCLES core cycles. SPOTS=N (or
+# RELEASE_DIFF_SPOTS=N) chooses another spot count.
+RELEASE_COMMIT := a921a65
+RELEASE_PREFIX := r1_
+RELEASE_DIR := $(TEST_DIR)/release_diff
+RELEASE_DIFF_SPOTS = $(or $(SPOTS),16)
+RELEASE_DIFF_SEEDS := 1 2 3 4 5 6
+RELEASE_DIFF_CYCLES := 40000
+RELEASE_DIFF_BAD_SEED := 1
+RELEASE_DIFF_PASS_LINE := ^RELEASE DIFF PASS [1-9][0-9]* cycles$$
+RELEASE_DIFF_FAIL_LINE := ^RELEASE DIFF FAIL
+
+.PHONY: release-diff release-diff-bad lane-schedule-bad
+
+# Release 1.0's files in DIR/source, renamed in DIR/release with their file
+# list, taken anew on every call so that a missing commit always fails
+# $(call release_copy,NAME,DIR)
+define release_copy
+	@git cat-file -e '$(RELEASE_COMMIT)^{commit}' 2>/dev/null \
+	  || { echo "$(1): release 1.0 (commit $(RELEASE_COMMIT)) is not in this checkout, nothing compared"; exit 1; }
+	@rm -rf $(2)/source $(2)/release
+	@mkdir -p $(2)/source/rtl
+	@git show $(RELEASE_COMMIT):rtl/files.f > $(2)/source/rtl/files.f \
+	  || { echo "$(1): no rtl/files.f in commit $(RELEASE_COMMIT)"; exit 1; }
+	@for file in $$(cat $(2)/source/rtl/files.f); do \
+	  mkdir -p $(2)/source/$$(dirname $$file); \
+	  git show $(RELEASE_COMMIT):$$file > $(2)/source/$$file \
+	    || { echo "$(1): $$file missing in commit $(RELEASE_COMMIT)"; exit 1; }; \
+	done
+	@python3 scripts/prefix_modules.py --prefix $(RELEASE_PREFIX) --root $(2)/source --out $(2)/release \
+	  $$(cat $(2)/source/rtl/files.f) > $(2)/rename.log 2>&1 \
+	  || { echo "$(1): renaming failed"; cat $(2)/rename.log; exit 1; }
+	@echo "$(1): release 1.0 from commit $(RELEASE_COMMIT), $$(wc -l < $(2)/release/files.f) files renamed with $(RELEASE_PREFIX)"
+endef
+
+# A file list that sets the spot count of both designs
+# $(call spots_list,DIR,SPOTS)
+define spots_list
+	@mkdir -p $(1)
+	@echo '+define+NZARA_SPOTS=$(strip $(2))' > $(1)/spots.f
+endef
+
+# One run of the bench: the current design from SOURCE_ROOT/rtl/files.f,
+# release 1.0 and the spot count from DIR (release_copy, spots_list)
+# $(call release_diff_command,SOURCE_ROOT,DIR,SEED,CYCLES)
+release_diff_command = cd $(1) && \
+  $(call simulate,$(abspath $(2))/spots.f rtl/files.f $(abspath $(2))/release/files.f $(CURDIR)/$(GATE_MODELS),\
+  $(CURDIR)/tests/release_diff_tb.sv,release_diff_tb,+seed=$(3) +cycles=$(4))
+
+release-diff:
+	$(call release_copy,release-diff,$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS))
+	$(call spots_list,$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS),$(RELEASE_DIFF_SPOTS))
+	@dir=$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS); \
+	runs=0; \
+	for seed in $(RELEASE_DIFF_SEEDS); do \
+	  log=$$dir/seed_$$seed.log; \
+	  start=$$(date +%s); \
+	  ( $(call release_diff_command,$(CURDIR),$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS),$$seed,$(RELEASE_DIFF_CYCLES)) ) \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "release-diff SPOTS $(RELEASE_DIFF_SPOTS) seed $$seed: exit $$status, $$(grep -E '$(RELEASE_DIFF_PASS_LINE)|$(RELEASE_DIFF_FAIL_LINE)' $$log | tail -1), $$seconds s"; \
+	  sed -n -e 's/^HAZARD /  /p' -e 's/^\(reset entries: .*\)/  \1/p' -e 's/^\(swath: .*\)/  \1/p' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -qE '$(RELEASE_DIFF_PASS_LINE)' $$log || grep -qE '$(RELEASE_DIFF_FAIL_LINE)' $$log; then \
+	    grep -E '^(MISMATCH|STIMULUS|ERROR)' $$log | head -20; \
+	    echo "release-diff: failed, log in $$log"; \
+	    exit 1; \
+	  fi; \
+	  runs=$$((runs + 1)); \
+	done; \
+	test $$runs -gt 0 || { echo "release-diff: no seed ran"; exit 1; }; \
+	echo "release-diff: passed at SPOTS $(RELEASE_DIFF_SPOTS), $$runs seeds of $(RELEASE_DIFF_CYCLES) core cycles"
+
+# RTL copies broken in a way that only the lane schedule's hazards reveal:
+# the rotation fix-up's lane selects tied to zero, so that an offset write at
+# the half edge inside a quarter cycle leaves a stale product, and the fix-up's
+# half reset flags tied to zero, so that a half reset after edge 0 leaves
+# stale products and gain. Each must fail the bench at SPOTS 10.
+# $(call release_diff_mutant,NAME,FILE)
+define release_diff_mutant
+	@rm -rf $(RELEASE_DIR)/bad/$(1)
+	@mkdir -p $(RELEASE_DIR)/bad/$(1)/copy
+	@cp -r rtl $(RELEASE_DIR)/bad/$(1)/copy/
+	@sed -i -f tests/cases/release_diff_$(1).sed $(RELEASE_DIR)/bad/$(1)/copy/rtl/$(2)
+	@! cmp -s rtl/$(2) $(RELEASE_DIR)/bad/$(1)/copy/rtl/$(2) \
+	  || { echo "release-diff-bad: the lines for $(1) were not found"; exit 1; }
+	$(call expect_failure,release-diff-bad $(1),$(RELEASE_DIR)/bad/$(1)/run.log,\
+	  $(call release_diff_command,$(RELEASE_DIR)/bad/$(1)/copy,$(RELEASE_DIR)/bad,$(RELEASE_DIFF_BAD_SEED),$(RELEASE_DIFF_CYCLES)),\
+	  ^MISMATCH cycle [0-9]+: )
+	@grep -E '$(RELEASE_DIFF_FAIL_LINE)' $(RELEASE_DIR)/bad/$(1)/run.log
+	@rm -rf $(RELEASE_DIR)/bad/$(1)/copy
+endef
+
+release-diff-bad:
+	$(call release_copy,release-diff-bad,$(RELEASE_DIR)/bad)
+	$(call spots_list,$(RELEASE_DIR)/bad,10)
+	$(call release_diff_mutant,no_fixup,nzara_dil.sv)
+	$(call release_diff_mutant,no_half_reset,rotation_fixup.sv)
+
+# RTL copies whose slot copies take a wrong divider phase: the two divider
+# bits swapped, which the fix-up's assertion sees at every half edge inside a
+# quarter cycle, and the present divider state instead of the next one, one
+# core cycle late, which the lanes' assertion sees at every quarter edge too.
+# The named assertions must report and the run must fail.
+LANE_SCHEDULE_CYCLES := 2000
+LANE_FIXUP_MESSAGE := rotation_fixup: half edge inside a slot pair
+LANE_SLOT_MESSAGE := spot_lane: quarter edge outside slot 3
+
+# $(call lane_schedule_mutant,NAME,MESSAGES)
+define lane_schedule_mutant
+	@rm -rf $(RELEASE_DIR)/lane_schedule_bad/$(1)
+	@mkdir -p $(RELEASE_DIR)/lane_schedule_bad/$(1)/copy
+	@cp -r rtl $(RELEASE_DIR)/lane_schedule_bad/$(1)/copy/
+	@sed -i -f tests/cases/lane_schedule_$(1).sed $(RELEASE_DIR)/lane_schedule_bad/$(1)/copy/rtl/clock_reset.sv
+	@! cmp -s rtl/clock_reset.sv $(RELEASE_DIR)/lane_schedule_bad/$(1)/copy/rtl/clock_reset.sv \
+	  || { echo "lane-schedule-bad: the line for $(1) was not found"; exit 1; }
+	@dir=$(RELEASE_DIR)/lane_schedule_bad/$(1); \
+	echo "lane-schedule-bad $(1): running on a faulty input, log in $$dir/run.log"; \
+	( $(call release_diff_command,$$dir/copy,$(RELEASE_DIR)/lane_schedule_bad,$(RELEASE_DIFF_BAD_SEED),$(LANE_SCHEDULE_CYCLES)) ) \
+	  > $$dir/run.log 2>&1; \
+	status=$$?; \
+	rm -rf $$dir/copy; \
+	seen=1; \
+	for message in $(2); do \
+	  count=$$(grep -c "^ERROR: .*: $$message$$" $$dir/run.log); \
+	  echo "lane-schedule-bad $(1): '$$message' reported $$count times"; \
+	  test $$count -gt 0 || seen=0; \
+	done; \
+	if [ $$status -ne 0 ] && [ $$seen -eq 1 ]; then \
+	  echo "lane-schedule-bad $(1): the assertions failed on the faulty input, exit $$status"; \
+	else \
+	  echo "lane-schedule-bad $(1): the assertions did not fail on the faulty input, exit $$status"; \
+	  exit 1; \
+	fi
+endef
+
+lane-schedule-bad:
+	$(call release_copy,lane-schedule-bad,$(RELEASE_DIR)/lane_schedule_bad)
+	$(call spots_list,$(RELEASE_DIR)/lane_schedule_bad,10)
+	$(call lane_schedule_mutant,swapped,'$(LANE_FIXUP_MESSAGE)')
+	$(call lane_schedule_mutant,late,'$(LANE_FIXUP_MESSAGE)' '$(LANE_SLOT_MESSAGE)')
