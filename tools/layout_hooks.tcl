@@ -6,9 +6,11 @@ proc hold_off_crosstalk_repair {} {
   set_signoff_parts -noise_cures 0
 }
 
-# laypnr's tree builder takes a skew bound, which it spends on nothing else
-proc build_clock_trees {cluster_size max_skew ndr} {
-  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr $ndr
+# laypnr's tree builder takes a skew bound, which it spends on nothing else,
+# and the cell that drives each cluster of sinks
+proc build_clock_trees {cluster_size max_skew ndr leaf_cell} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr $ndr \
+    -sink_clustering_buffer $leaf_cell
 }
 
 # Nets of ports under case analysis (scan_en, test_mode) get a buffer tree
