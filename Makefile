@@ -77,7 +77,7 @@ pdn: scan_swap
 	  $(FLOW_ENV) $(LAYOUT) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(FLOW)/pdn/pdn.odb,\
+	$(call stage,place,flow/place.tcl flow/scan_stitch.tcl flow/macro_ties.tcl $(COMMON) $(FLOW)/pdn/pdn.odb,\
 	  $(FLOW_ENV) $(LAYOUT) flow/place.tcl)
 
 picture: place
@@ -90,7 +90,7 @@ SHIFT_ENV := env FLOW_DIR=$(FLOW) SDC=$(SHIFT_SDC) FLOW_HOME=$(FLOW_HOME)
 LAYOUT_COMMON := flow/corners.tcl tools/layout_hooks.tcl $(COMMON)
 
 cts: place
-	$(call stage,cts,flow/cts.tcl flow/cts_shift.tcl $(LAYOUT_COMMON) $(SHIFT_SDC) $(SDC_HELPERS)/sdc.tcl $(FLOW)/place/place.odb,\
+	$(call stage,cts,flow/cts.tcl flow/cts_shift.tcl flow/crossing_gates.tcl $(LAYOUT_COMMON) $(SHIFT_SDC) $(SDC_HELPERS)/sdc.tcl $(FLOW)/place/place.odb,\
 	  $(FLOW_ENV) $(LAYOUT) flow/cts.tcl && $(SHIFT_ENV) $(LAYOUT) flow/cts_shift.tcl)
 
 route: cts

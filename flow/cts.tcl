@@ -115,7 +115,7 @@ foreach name [concat $divider_cells $root_delay_names core_tree_root] {
 # Trees
 set_cts_config -skip_nets [list [$root_net getName]]
 estimate_parasitics -placement
-build_clock_trees $cts_cluster_size $cts_max_skew $cts_ndr
+build_clock_trees $cts_cluster_size $cts_max_skew $cts_ndr $cts_leaf_cell
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -123,9 +123,20 @@ read_sdc $place_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Crossing captures at clock gates
+# Each register that feeds a clock gate of another clock moves up its tree
+# until its arrival is within the margin of the gate's clock pin.
+source [file dirname [info script]]/crossing_gates.tcl
+set over [balance_crossing_gates $clock_gate_cell $clock_buffer_pattern $crossing_gate_margin slow \
+  $flow_dir/cts/crossing_gates.rpt]
+if {$over > 0} {
+  error "$over crossing captures at clock gates stay over $crossing_gate_margin ns, see crossing_gates.rpt"
+}
+
 # Repair on both corners
 repair_limits
 repair_timing -setup
+repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

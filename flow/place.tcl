@@ -17,6 +17,14 @@ set_timing_derate -late $setup_derate_late
 # inner buffers.
 set_dont_touch [get_cells $hand_placed_cells]
 
+# Synthesis buffers high fanouts before any cell has a place. Placement and
+# its repair buffer the nets where their wires need it, with shorter wires.
+remove_buffers
+
+# Tie cells of their own at each macro
+source [file dirname [info script]]/macro_ties.tcl
+tie_macro_pins $tie_group_size
+
 # First placement for the scan order
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl

@@ -70,7 +70,12 @@ if {$given != $scan_chain_count} {
 
 # Order by location
 # Each domain is cut into upright strips of equal count, one a chain, and
-# each strip is walked in bands that alternate in direction.
+# each strip is walked in bands that alternate in direction. Inside a band,
+# the flops behind one clock gate follow each other, groups in the order of
+# their mean place along the band. In shift mode every gate is open, and a
+# gate's subtree gives its flops the clock later than the flops beside it:
+# a chain that steps between subtrees at every flop needs hold cells at many
+# steps, one that keeps to a subtree only where it leaves it.
 set band [expr {round($scan_band_height * $dbu)}]
 set chains {}
 foreach clock $scan_domains {
@@ -80,15 +85,34 @@ foreach clock $scan_domains {
   for {set index 0} {$index < $count} {incr index} {
     set first [expr {$index * $length / $count}]
     set last [expr {($index + 1) * $length / $count - 1}]
-    set keyed {}
+    set rows {}
     foreach member [lrange $by_x $first $last] {
       lassign $member inst x y
       set row [expr {$y / $band}]
-      lappend keyed [list $inst $row [expr {$row % 2 == 0 ? $x : -$x}]]
+      set along [expr {$row % 2 == 0 ? $x : -$x}]
+      set clock_net [[$inst findITerm CLK] getNet]
+      set group [expr {$clock_net eq "NULL" ? 0 : [$clock_net getId]}]
+      dict lappend rows $row [list $inst $group $along]
     }
     set flops {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend flops [lindex $item 0]
+    foreach row [lsort -integer [dict keys $rows]] {
+      set items [dict get $rows $row]
+      set sums {}
+      set counts {}
+      foreach item $items {
+        lassign $item inst group along
+        dict incr counts $group
+        dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0) + $along}]
+      }
+      set keyed {}
+      foreach item $items {
+        lassign $item inst group along
+        set mean [expr {[dict get $sums $group] / [dict get $counts $group]}]
+        lappend keyed [list $inst $mean $group $along]
+      }
+      foreach item [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]] {
+        lappend flops [lindex $item 0]
+      }
     }
     lappend chains [list $clock $flops]
   }

@@ -23,9 +23,9 @@ set_thread_count 8
 
 # Floorplan
 # Die from the trial synthesis, see the floorplan document
-set die_width 3078.0
-set die_height 2052.0
-set core_margin 10.0
+set die_width 3086.25
+set die_height 2057.5
+set core_margin 2.5
 set site CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
@@ -113,8 +113,24 @@ set core_root_delays {sg13g2_dlygate4sd2_1}
 set divider_data_cell sg13g2_buf_4
 set cts_cluster_size 8
 set cts_max_skew 0.3
+# Each leaf drives at most eight registers nearby: a buf_4 does, where the
+# builder's own choice gave a third of the leaves a buf_8
+set cts_leaf_cell sg13g2_buf_4
+# Clock gates that capture a crossing: the launching register's arrival
+# stays within this margin of the gate's clock pin (slow corner, estimated
+# wires), 0.2 ns inside the clock report's 0.7 ns limit. A tighter margin
+# pulls the register so far up its tree that its own clock's skew suffers.
+set clock_gate_cell sg13g2_slgcp_1
+set clock_buffer_pattern sg13g2_buf_*
+set crossing_gate_margin 0.5
 set cts_ndr half
 set hold_margin 0.1
+# Area recovery after setup repair: cells on paths with slack to spare are
+# sized down and buffers taken out, keeping this much setup slack in hand
+set recover_power_percent 100
+# Macro pins that share one tie cell
+set tie_group_size 8
+set recover_setup_margin 0.07
 set shift_hold_margin 0.05
 
 # Routing

@@ -306,6 +306,27 @@ if {$mode eq "func"} {
   }
   puts $out "Endpoints at ports, which pair with no register: $port_endpoints"
 
+  # Crossing captures at clock gates
+  # A gate's clock pin sits above its subtree, earlier than the registers at
+  # the leaves. The clock-tree script moves each register that feeds such a
+  # gate from another clock up its tree until the pair is within its margin
+  # (flow settings, crossing_gate_margin, with estimated wires); this is the
+  # same pair on the final layout, against the limit above.
+  set gate_pairs 0
+  puts $out ""
+  puts $out "Crossing captures at clock gates (launch, gate, difference in ns):"
+  dict for {names pins} $pairs {
+    lassign $pins launch_pin capture_pin launch_clock capture_clock
+    set capture_cell [get_cells -quiet [regsub {/CLK$} $capture_pin {}]]
+    if {[llength $capture_cell] == 0 || ![get_property [lindex $capture_cell 0] is_clock_gate]} {
+      continue
+    }
+    set difference [expr {[dict get $arrival_at $launch_pin] - [dict get $arrival_at $capture_pin]}]
+    puts $out [format "  %-52s %-44s %s>%s %7.3f" {*}$names $launch_clock $capture_clock $difference]
+    incr gate_pairs
+  }
+  puts $out "Crossing captures at clock gates: $gate_pairs"
+
   puts $out ""
   puts $out "Crossing registers without a partner: [dict size $unpaired]"
   dict for {name entry} $unpaired {
