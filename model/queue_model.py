@@ -16,7 +16,7 @@ import time
 import numpy as np
 
 # Block sizes
-SPOTS = 10
+SPOTS = 16
 STREAMS = 4
 CYCLES_PER_FRAME = 4
 LANES = STREAMS * CYCLES_PER_FRAME
@@ -554,7 +554,8 @@ def main():
     parser.add_argument("--quick", action="store_true", help="5 degree sweep of one map and the failure runs")
     parser.add_argument("--map", help="map checked, a matrix label or linear3 (default: %s in quick mode, "
                         "the best of the sweep otherwise)" % matrix_label(CHOSEN_MATRIX))
-    parser.add_argument("--spots", type=int, default=SPOTS, help="spots in the line (default %(default)s)")
+    parser.add_argument("--spots", type=int, default=SPOTS,
+                        help="spots in the line (default %(default)s, the block's spot count)")
     parser.add_argument("--processes", type=int, default=4, help="processes, the calling one included (at most %d)"
                         % MAX_PROCESSES)
     parser.add_argument("--shortlist", type=int, default=10, help="maps taken to the 0.1 degree sweep")

@@ -6,3 +6,9 @@ include = ["signoff/nzara_dil.limits.toml", "signoff/nzara_dil.common.toml"]
 # runs them once on the release layout.
 [decks]
 extra_rules = false
+
+# The lane rework's own target: at least one sample per spot per quarter
+# cycle at the implemented spot count, 16
+[[goal]]
+figure = "bench_samples_per_quarter"
+min = 16

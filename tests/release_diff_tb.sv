@@ -17,7 +17,8 @@
 // dividers in the quarter cycle of such a write. The release copy's outputs
 // steer the handshakes.
 //
-// Plusargs: +seed=N (default 1), +cycles=N core cycles, power-up included
+// Plusargs: +seed=N (default 1), +cycles=N core cycles, power-up included,
+// +offset_share=P percent of the writes that go to offset registers (40)
 // (default 40000).
 module release_diff_tb;
 
@@ -47,6 +48,9 @@ module release_diff_tb;
   localparam int KIND_GAIN = 2;
   localparam int KIND_OFFSET_U = 3;
   localparam int KIND_OFFSET_V = 4;
+
+  // Share of offset writes among the random writes, in percent
+  int offset_share = 40;
   localparam int KIND_CONFIG = 5;
   localparam int KIND_ORIGIN = 6;
   localparam int KIND_CLOSE = 7;
@@ -455,9 +459,11 @@ module release_diff_tb;
     int spot;
     r = $urandom_range(0, 999);
     spot = random_spot();
-    if (r < 200)
+    // Offset writes take offset_share of the mix: 40% by default, nearly
+    // all with +offset_share=95
+    if (r < 5 * offset_share)
       return spot_write(spot, FIELD_OFFSET_U, ($urandom_range(0, 99) < 85) ? small_offset() : $urandom, random_strobe());
-    if (r < 400)
+    if (r < 10 * offset_share)
       return spot_write(spot, FIELD_OFFSET_V, ($urandom_range(0, 99) < 85) ? small_offset() : $urandom, random_strobe());
     if (r < 500)
       return spot_write(spot, FIELD_DARK, ($urandom_range(0, 99) < 85) ? 32'($urandom_range(0, 2000)) : $urandom,
@@ -1178,6 +1184,8 @@ module release_diff_tb;
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("offset_share=%d", offset_share))
+      offset_share = 40;
     if (!$value$plusargs("cycles=%d", run_cycles))
       run_cycles = 40000;
     void'($urandom(seed));

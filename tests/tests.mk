@@ -326,6 +326,8 @@ RELEASE_PREFIX := r1_
 RELEASE_DIR := $(TEST_DIR)/release_diff
 RELEASE_DIFF_SPOTS = $(or $(SPOTS),16)
 RELEASE_DIFF_SEEDS := 1 2 3 4 5 6
+# Seeds whose writes go nearly all to the offset registers
+RELEASE_DIFF_STORM_SEEDS := 4 5 6
 RELEASE_DIFF_CYCLES := 40000
 RELEASE_DIFF_BAD_SEED := 1
 RELEASE_DIFF_PASS_LINE := ^RELEASE DIFF PASS [1-9][0-9]* cycles$$
@@ -365,8 +367,9 @@ endef
 # release 1.0 and the spot count from DIR (release_copy, spots_list)
 # $(call release_diff_command,SOURCE_ROOT,DIR,SEED,CYCLES)
 release_diff_command = cd $(1) && \
+  share=40; case " $(RELEASE_DIFF_STORM_SEEDS) " in *" $(3) "*) share=95;; esac; \
   $(call simulate,$(abspath $(2))/spots.f rtl/files.f $(abspath $(2))/release/files.f $(CURDIR)/$(GATE_MODELS),\
-  $(CURDIR)/tests/release_diff_tb.sv,release_diff_tb,+seed=$(3) +cycles=$(4))
+  $(CURDIR)/tests/release_diff_tb.sv,release_diff_tb,+seed=$(3) +cycles=$(4) +offset_share=$$share)
 
 release-diff:
 	$(call release_copy,release-diff,$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS))
@@ -396,7 +399,9 @@ release-diff:
 # the rotation fix-up's lane selects tied to zero, so that an offset write at
 # the half edge inside a quarter cycle leaves a stale product, and the fix-up's
 # half reset flags tied to zero, so that a half reset after edge 0 leaves
-# stale products and gain. Each must fail the bench at SPOTS 10.
+# stale products and gain, and the mutant that survives the locked bench
+# (bit 3 of the fix-up's written offset stuck at 1). Each must fail the
+# bench at SPOTS 10 in one of the seeds that release-diff runs.
 # $(call release_diff_mutant,NAME,FILE)
 define release_diff_mutant
 	@rm -rf $(RELEASE_DIR)/bad/$(1)
@@ -406,7 +411,9 @@ define release_diff_mutant
 	@! cmp -s rtl/$(2) $(RELEASE_DIR)/bad/$(1)/copy/rtl/$(2) \
 	  || { echo "release-diff-bad: the lines for $(1) were not found"; exit 1; }
 	$(call expect_failure,release-diff-bad $(1),$(RELEASE_DIR)/bad/$(1)/run.log,\
-	  $(call release_diff_command,$(RELEASE_DIR)/bad/$(1)/copy,$(RELEASE_DIR)/bad,$(RELEASE_DIFF_BAD_SEED),$(RELEASE_DIFF_CYCLES)),\
+	  for seed in $(RELEASE_DIFF_SEEDS); do \
+	    ( $(call release_diff_command,$(RELEASE_DIR)/bad/$(1)/copy,$(RELEASE_DIR)/bad,$$seed,$(RELEASE_DIFF_CYCLES)) ) || exit 1; \
+	  done,\
 	  ^MISMATCH cycle [0-9]+: )
 	@grep -E '$(RELEASE_DIFF_FAIL_LINE)' $(RELEASE_DIR)/bad/$(1)/run.log
 	@rm -rf $(RELEASE_DIR)/bad/$(1)/copy
@@ -417,6 +424,7 @@ release-diff-bad:
 	$(call spots_list,$(RELEASE_DIR)/bad,10)
 	$(call release_diff_mutant,no_fixup,nzara_dil.sv)
 	$(call release_diff_mutant,no_half_reset,rotation_fixup.sv)
+	$(call release_diff_mutant,fixup_bit3,rotation_fixup.sv)
 
 # RTL copies whose slot copies take a wrong divider phase: the two divider
 # bits swapped, which the fix-up's assertion sees at every half edge inside a
