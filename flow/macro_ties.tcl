@@ -41,7 +41,9 @@ proc tie_macro_pins {group_size} {
       for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
         set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
         set index [expr {$first / $group_size}]
-        set name "[string map {\\ {}} $macro]_[$master getName]_$index"
+        # Plain names: brackets in a net name read as a bus bit downstream
+        set plain [regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $macro] _]
+        set name "tie_${plain}_[$master getName]_$index"
         set cell [odb::dbInst_create $block $master $name]
         set group_net [odb::dbNet_create $block "${name}_net"]
         [$cell findITerm $out_pin] connect $group_net
