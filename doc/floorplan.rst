@@ -1,25 +1,22 @@
 Floorplan
 =========
 
-The block ``nzara_dil`` is laid out flat on a die of 3078 x 2052 um, a 3:2
-rectangle with a core 10 um inside its edge. The twelve
+The block ``nzara_dil`` is laid out flat on a die of 3086.25 x 2057.5 um, a
+3:2 rectangle with a core 2.5 um inside its edge. The twelve
 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros (685.49 x 219.77 um) stand in
 facing pairs, and the channel between the two macros of a pair is sized for
-the logic that serves them. The die is sized for 62% utilization on
-the final layout, counted as standard cells (no fill) plus macros over the
-core area.
+the logic that serves them. Utilization is counted as standard cells (no
+fill) plus macros over the core area.
 
 Die size
 --------
 
-The die follows from the synthesis at ``SPOTS`` = 10 (run ``synthesis-2b``).
-The netlist holds 110,210 cells, 14,452 of them registers, with 1.638 mm2 of
+The die follows from the synthesis at ``SPOTS`` = 16 (run ``synthesis-3``).
+The netlist holds 102,323 cells, 18,902 of them registers, with 1.736 mm2 of
 standard cells. The scan swap replaces each ``sg13g2_dfrbpq_1`` (48.99 um2)
-by ``sg13g2_sdfrbpq_1`` (63.50 um2), which adds 0.210 mm2. The clock trees,
-hold cells, repair and port buffers added 9% in the first layout of the
-16-spot design, and we sized the die with that figure. The layout of run
-``route-3`` then grew by 10.1%, to 2.035 mm2 of standard cells, and came out
-at 61.9%.
+by ``sg13g2_sdfrbpq_1`` (63.50 um2), which adds 0.274 mm2. The clock trees,
+hold cells, repair and port buffers added 9.6% in the layout of run
+``route-5``, to 2.211 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -27,25 +24,29 @@ at 61.9%.
    * - Item
      - Area (mm2)
    * - Standard cells from synthesis
-     - 1.638
+     - 1.736
    * - Scan flops in place of plain ones
-     - 0.210
-   * - Trees, hold cells, repair and port buffers (9%)
-     - 0.166
-   * - Standard cells expected on the final layout
-     - 2.014
+     - 0.274
+   * - Trees, hold cells, repair and port buffers (9.6%, run ``route-5``)
+     - 0.201
+   * - Standard cells on the final layout
+     - 2.211
    * - Twelve macros (0.1507 mm2 each)
      - 1.808
    * - Core at 62% utilization
-     - 6.164
+     - 6.482
 
-The die is 3:2 and its core lies 10 um inside it, so a die of height ``h``
-has a core of ``(1.5h - 20)(h - 20)``. For 6.164 mm2 that gives
-``h`` = 2044 um. We took 2052 um, which leaves room for a few points more of
-repair than the estimate, and a width of 3078 um. The core of
-3058 x 2032 um holds 6.207 mm2 of rows, and the die is 6.316 mm2. Every
-0.062 mm2 of cells that a later run adds or saves moves the figure by one
-point.
+A core of 6.48 mm2 asks for a die of about 6.55 mm2, over the
+specification's limit of 6.35 mm2. The die is therefore the largest 3:2
+rectangle inside that limit: a height ``h`` of 2057.5 um and a width of
+1.5h = 3086.25 um give 6,349,959 um2. With the core 2.5 um inside the die
+edge, its rows cover 6.311 mm2, and the layout of run ``route-5`` comes out
+at 63.7%, inside the requirements' 62% +- 2%. Every 0.063 mm2 of cells that
+a later run adds or saves moves the figure by one point, so the layout keeps
+its growth down: area recovery after setup repair, one tie cell for every
+eight adjacent constant pins of a macro instead of one a pin, and scan
+chains that keep to one clock gate's subtree, which together took the figure
+from 65.4% to 63.7% (run ``route-5``).
 
 Macro places
 ------------

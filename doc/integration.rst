@@ -158,7 +158,7 @@ The hand-off lists each chain's clock domain, length and end registers (``nzara_
 Supported motion
 ----------------
 
-The bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle (specification, section Supported scan geometry). Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (28 to 63 cells by angle and pitch at ``SPOTS`` = 10), so the limit lies between 0.20 and 0.46 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 2.6% of them at 0.25 and 62% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 10). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle, and it is the one open item of the specification.
+With combining in the lanes, the bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle. When noise defeats combining, they drop in 7 of 100,800 swept cases, at 0.25 cell per frame, pitch 1.4 to 1.414 and angles near 46 and 314 degrees (specification, section Supported scan geometry). Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (21 to 64 cells by angle and pitch at ``SPOTS`` = 16), so the limit lies between 0.15 and 0.46 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 16). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle. These two are the open items of the specification.
 
 Hand-off views
 --------------

@@ -284,7 +284,7 @@ Cells and banks
 
 A cell word is 32 bits: ``peak`` in bits 31:24 and ``sum`` in bits 23:0. An operation updates its cell with ``peak = max(peak, op.peak)`` and ``sum = min(sum + op.sum, 2^24 - 1)``. A cell can be hit on consecutive core cycles, and every hit is counted.
 
-Each of the eight swath banks holds 256 cells of each of the two buffers. The bank of cell ``(wx, wy)`` is ``wx[2:0]`` XOR a fixed 3 x 3 bit matrix times ``wy[2:0]`` (the bank map is given in the specification, section Banks). Four cells with consecutive ``wx`` from a multiple of four lie in four different banks. An operation that finds its bank's queue full is dropped and counted in ``QUEUE_DROPS``. With the supported scan geometry (specification, section Supported scan geometry) no operation is dropped.
+Each of the eight swath banks holds 256 cells of each of the two buffers. The bank of cell ``(wx, wy)`` is ``wx[2:0]`` XOR a fixed 3 x 3 bit matrix times ``wy[2:0]`` (the bank map is given in the specification, section Banks). Four cells with consecutive ``wx`` from a multiple of four lie in four different banks. An operation that finds its bank's queue full is dropped and counted in ``QUEUE_DROPS``. With the supported scan geometry (specification, section Supported scan geometry) no operation is dropped while combining in the lanes is effective, but when noise defeats combining the bank map drops 14 operations in 7 of the 100,800 swept cases, all at 0.25 cell per frame, pitch 1.4 to 1.414 and scan angles near 46 and 314 degrees (queue model document, section Bank map).
 
 Windows
 -------

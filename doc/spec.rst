@@ -194,7 +194,7 @@ Spot ``4g + k`` lives in SRAM ``k``, group ``g``. Its sample of frame ``n`` is h
 Banks
 ~~~~~
 
-A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. The map below (``M234`` in the queue model) drops nothing in the model's whole sweep at ``SPOTS`` = 10, with or without combining, and of all drop-free maps it leaves the most queue entries free in the worst case (6 of 16 used without combining)::
+A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. The map below (``M234`` in the queue model) was chosen at ``SPOTS`` = 10, where it drops nothing in the model's whole sweep, with or without combining, and of all drop-free maps leaves the most queue entries free in the worst case (6 of 16 used without combining). At ``SPOTS`` = 16 it drops nothing with combining and uses up to 8 entries; without combining it drops in 7 of 100,800 cases (section Supported scan geometry). The map stays, since it decides which operations a full queue drops, which the ports show::
 
    bank[2] = wx[2] ^ wy[1]
    bank[1] = wx[1] ^ wy[0] ^ wy[1]
@@ -252,13 +252,13 @@ In slot 3 the lane also forms ``x = head_x * 2^14 + C - V`` and ``y = head_y * 2
 * A register write at edge 2. The slave takes one write at a time, so at most one offset register of one spot changes there. The register file keeps, for each half cycle, a flag for each spot's ``SPOT_OFFSET_U`` and ``SPOT_OFFSET_V`` that took a write at the half edge that began it. In slot 2 the rotation fix-up multiplies the written register's new value by ``sin - cos`` or ``sin + cos`` and loads that product and a one-hot lane select at edge 3. In slot 3 the selected lane uses it in place of ``U`` or ``V``. A write at edge 0 comes before slot 0 and needs nothing, and dark and gain are read in slots 2 and 3, after edge 2.
 * A half reset that asserts at edge 1, 2 or 3, or while the core reset holds the dividers. The spot registers then hold their reset values at the quarter edge (offsets 0, dark 0, gain 1.0), for which every rotation product is 0, the position is the head's, and the gained value equals the sample. Two registers in the fix-up record it for all lanes. The seen register is cleared at edge 1 and set at any later edge at which the synchronized half reset was active in the cycle before, so it covers slots 1 and 2 and every cycle of a hold. ``G``, a core register, takes the seen register or the reset level in slot 3. The lane's quarter registers take the seen register or the mark register instead: the mark register is cleared by the half reset itself, like the spot registers, and set at each core edge, so it is low in slot 3 after an assertion at edge 3, and still high at an edge at which the half reset asserts. When the flag is set, the lane takes the head's position and the sample itself as gained value. A half reset lasts at least 16 core cycles, so one that is released inside the quarter cycle was active in slot 0, ``U`` and ``V`` were formed from reset values, and a write at edge 2 after the release is fixed as above.
 
-Resets of the new registers. The slot copies take no reset and follow the divider, whose registered clear gives them a known state in simulation. The product registers, ``D``, ``G``, ``H``, the seen register, and the fix-up's product and lane select take the quarter reset, never the core or the half reset: the core reset stops the quarter clock at the end of slot 3, and the values held then, including a fix-up product and a half reset seen during the hold, are the ones that the first quarter edge after the release takes (first review of the lane schedule, finding 1). Only the mark register takes the half reset, as described above.
+Resets of the new registers. The slot copies take no reset and follow the divider, whose registered clear gives them a known state in simulation. The product registers, ``D``, ``G``, ``H``, the seen register, and the fix-up's product and lane select take the quarter reset, never the core or the half reset: the core reset stops the quarter clock at the end of slot 3, and the values held then, including a fix-up product and a half reset seen during the hold, are the ones that the first quarter edge after the release takes (review of the lane schedule, finding L1). Only the mark register takes the half reset, as described above.
 
 The products of a quarter cycle are ready by its end, so the lane's latency is unchanged at 7 quarter cycles from the quarter edge that takes a sample to the one that loads its operation, and the drain wait of 44 core cycles stands.
 
 Every path through the multiplier is one core cycle: quarter to core from edge 0 to edge 1, half to core from edge 2 to edge 3, core to core within the lane, and core to quarter from edge 3 to edge 4. Static timing takes exactly those edge pairs by default, so no path is cut and none is a multicycle path. Paths that the schedule never uses, such as from ``gain`` through the multiplier into ``U``, are timed at the same 8 ns. Two assertions in the RTL hold the schedule to the clocks in functional mode: at every quarter edge each lane's slot copy shows slot 3, and at every half edge the fix-up's copy shows slot 1 or 3.
 
-Cell budget. The requirements plan 16 spots in about 105,000 cells. Outside the lanes the block took 43,400 cells at 10 spots and about 47,000 at 16 (run ``synthesis-2b``), and the fix-up adds about 1,300, which leaves about 56,700 cells, or 3,550 a lane, for 16 lanes. The earlier lane took 5,600 to 6,700 cells: inside lane 0 at 10 spots, its three rotation products with the position adders and the window compare took 4,614 cells and the gain product 1,185. A 17 x 17 multiplier with its operand multiplexers took about 1,250 cells at 8 ns in a trial synthesis. With about 150 product and slot registers and about 180 cells for the fix-up's substitution and the half-reset selects (first review of the lane schedule, finding 2), a lane was expected near 4,300 cells, over the budget. Synthesis then gave about 3,500 cells a lane, since the multiplier, the position adders and the baseline leave less to the layout estimate than the earlier products did (run ``synthesis-3``), and 16 lanes fit.
+Cell budget. The requirements plan 16 spots in about 105,000 cells. Outside the lanes the block took 43,400 cells at 10 spots and about 47,000 at 16 (run ``synthesis-2b``), and the fix-up adds about 1,300, which leaves about 56,700 cells, or 3,550 a lane, for 16 lanes. The earlier lane took 5,600 to 6,700 cells: inside lane 0 at 10 spots, its three rotation products with the position adders and the window compare took 4,614 cells and the gain product 1,185. A 17 x 17 multiplier with its operand multiplexers took about 1,250 cells at 8 ns in a trial synthesis. With about 150 product and slot registers and about 180 cells for the fix-up's substitution and the half-reset selects (review of the lane schedule, finding L2), a lane was expected near 4,300 cells, over the budget. Synthesis gave 3,440 cells a lane at ``SPOTS`` = 16 and 102,323 cells in all (run ``synthesis-3``): inside lane 0, the multiplier with its operand selects, the product registers and the gain saturation took 1,824 cells and the position adders with the window compare 701, where the earlier lane's three rotation products with their adders had taken 4,614. Sixteen lanes fit the plan.
 
 Serializer, crossbar and queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,9 +296,9 @@ After a core reset the engines write zero to every word (512 cycles). The clear 
 Supported scan geometry
 -----------------------
 
-The bank queues drop no operation for spot pitch 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle, with a largest queue occupancy of 5 of the 16 entries, and 6 when noise defeats combining from 0.25 cell per frame up (queue model document, ``SPOTS`` = 10). Combining in the lanes is what carries the slow end, where spots dwell in one cell for many frames.
+With combining in the lanes, the bank queues of the block's map ``M234`` drop no operation for spot pitch 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle, with a largest queue occupancy of 8 of the 16 entries at ``SPOTS`` = 16 (queue model document, section Results). Without combining, as when noise moves a spot back and forth across a cell edge, ``M234`` drops 14 operations, counted in ``QUEUE_DROPS``, in 7 of the 100,800 swept cases, all at 0.25 cell per frame, pitch 1.4 and 1.414, and scan angles 46.2 to 46.5 and 314.2 to 314.8 degrees from the head start (0.31, 0.62) cells, where a queue reaches all 16 entries (queue model document, section Bank map). ``M274``, which ranks first of the maps at sixteen spots, would drop nothing in any swept case with or without combining, but the block keeps ``M234`` because every value at its ports must stay as in the earlier release (queue model document, section Bank map). Combining therefore carries the slow end, where spots dwell in one cell for many frames, and these cases at 0.25 cell per frame.
 
-Windows are another matter. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, so a window must last that long. The head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window (28 to 63 cells at ``SPOTS`` = 10, by angle and pitch) and ``m`` the motion per frame. The fastest sweep that the map can follow is therefore about ``d / 139`` cells per frame, 0.20 to 0.46 by geometry, and every buffer empties within the window period at 0.1 cell per frame or less at every angle. Above that limit a close is held until the readout ends, and samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle.
+Windows limit the sweep rate. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, while the head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window (21.35 to 63.7 cells at ``SPOTS`` = 16, by angle and pitch) and ``m`` the motion per frame. The fastest sweep that the block can follow is therefore about ``d / 139``, 0.154 to 0.458 cell per frame, and every buffer empties within the window period at 0.1 cell per frame or less at every angle and pitch (queue model document, section Window period and sweep rate). Above that limit a close is held until the readout ends, and samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost: 5.1% of all samples at 0.25 cell per frame and 66.6% at 1.0. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle.
 
 Floorplan
 ---------
