@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, and the resized block once more, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Results of the first two reviews were first shown in ``signoff-3`` and ``route-2`` (16 spots). Every test and run named below passes again in the release run ``signoff-5``, with layout figures from ``route-4``.
+The plan was reviewed twice before the RTL, and the resized block once more, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Results of the first two reviews were first shown in ``signoff-3`` and ``route-2`` (16 spots). The lane rework at 16 spots (release 2.0) got a review of its own, the last table. Every test and run named below passes again in the release run ``signoff-7``, with layout figures from ``route-5``, except where a row says otherwise.
 
 First review
 ------------
@@ -171,7 +171,7 @@ The third review took the first signed-off layout (16 spots, 136,340 cells, 6.93
      - medium
      - the queue model reruns at ``SPOTS`` = 10 and the map with the most worst-case margin, M234, replaces M143; the readout takes its half-bank select from the package instead of a copy of the old map
      - queue model full sweep, bench (every run compares the map), ``route-4``
-     - M234 uses at most 6 of 16 entries (M143 8) and drops nothing
+     - at 10 spots M234 uses at most 6 of 16 entries (M143 8) and drops nothing. At 16 spots it drops nothing with combining (8 of 16 entries) but drops 14 operations in 7 of 100,800 cases without it; this stays open (``queue_drops_uncombined`` in the pending list), since the map decides values at the ports
    * - S4
      - The specification allows at most six core cycles from queue head to bank write without contention, and no test measures it
      - medium
@@ -189,7 +189,7 @@ The third review took the first signed-off layout (16 spots, 136,340 cells, 6.93
      - high
      - die from 62% utilization and 3:2, 3078 x 2052 um, channels and grid recomputed by the same scripts
      - ``route-3``, ``route-4``, utilization check, clock report at both corners
-     - 61.7%, 6.32 mm2; insertion, skew and every crossing pair inside their limits
+     - 61.7%, 6.32 mm2 at 10 spots (``route-4``); at 16 spots the die is 3086.25 x 2057.5 um, the largest 3:2 rectangle within 6.35 mm2, at 63.7% (``route-5``); insertion, skew and every crossing pair inside their limits
 
 Review of the lane schedule
 ---------------------------
@@ -210,11 +210,11 @@ The lane rework (one multiplier a lane on the core clock, specification section 
      - The plan named the quarter reset only for the product registers. With the fix-up's product and lane select on the core reset, an offset write at edge 2 followed by a core reset active after edge 2 leaves the fix-up cleared, and the first quarter edge after the release places the sample with the old offset (a spot at angle 0 lands at ``wy = -1`` instead of 0). A half-reset record on the core or half reset is blind to a half reset that comes and goes inside a core reset hold, and slot copies on the core reset name slot 3 while the dividers still run slots 0 to 2
      - medium
      - the specification states every new register's reset: slot copies none (they follow the divider), products, ``D``, ``G``, ``H``, the seen register and the fix-up on the quarter reset, only the mark register on the half reset
-     - ``make release-diff`` (both designs side by side on random traffic with resets at every phase and a half reset inside a core reset hold)
-     - see below
+     - ``make release-diff`` (both designs side by side on random traffic with resets at every phase and a half reset inside a core reset hold), ``make release-diff-bad``
+     - passes: 6 seeds of 40,000 core cycles at 16 spots (and at 10 and 13 once), with thousands of offset writes at the half edge inside a quarter cycle, half resets at every core edge of a quarter cycle and inside core reset holds, and core resets right after an offset write; the fix-up's lane selects or half-reset flags tied to zero, and the mutant that survives the locked bench, each fail it
    * - L2
      - The lane estimate of about 4,100 cells left out the fix-up's substitution multiplexers and the half-reset selects, about 180 cells a lane
      - low
      - the estimate in the specification counts them; ``SPOTS`` is taken from the synthesized count, not from the estimate
      - ``synthesis-3``
-     - see below
+     - 3,440 cells a lane and 102,323 in all at 16 spots, under the estimate

@@ -49,15 +49,15 @@ The chip balances its other ``core_clk`` sinks against the block's insertion del
      - Least (ns)
      - Most (ns)
    * - slow
-     - 2.43
-     - 2.31
-     - 2.53
+     - 2.44
+     - 2.30
+     - 2.56
    * - fast
-     - 1.09
+     - 1.10
      - 1.04
      - 1.14
 
-These figures are from the clock report of the release layout (run ``clock-report-1``, layout ``route-4``). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there (0.18 ns at the slow corner, in the release models) belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
+These figures are from the clock report of the release layout (run ``clock-report-2``, layout ``route-5``). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there (0.18 ns at the slow corner, in the release models) belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -153,7 +153,7 @@ Scan
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Every register is a scan flop, and each chain stays within one clock domain, so no chain needs a lockup latch. With ``test_mode`` high the root mux selects ``scan_clk``, both dividers are bypassed so that ``scan_clk`` clocks every register, the resets are held inactive and the SRAMs are never written. ``scan_en`` high shifts the chains. Shift is timed at 25 MHz (``scan_clk`` at 40 ns) with its own constraints and timing models.
 
-The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In the release layout (``route-4``) the longest chain holds 1,032 registers (quarter clock), which takes 41 us to shift at 25 MHz. In functional use ``test_mode`` and ``scan_en`` are tied low.
+The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In the release layout (``route-5``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. In functional use ``test_mode`` and ``scan_en`` are tied low.
 
 Supported motion
 ----------------

@@ -1,85 +1,108 @@
 Clock report and crossing pairs
 ===============================
 
-Run ``clock-report-1``: ``make clock-report`` inside the clean ``make signoff`` of run ``signoff-5``, on the final layout of ``route-4``, with the layout tool's extraction. Each of four timing sessions loads one corner and one mode, as the sign-off does, because with both corners loaded a generated clock takes latencies from both. Arrivals are counted from the clock port and are the mean of the early and the late arrival.
+Run ``clock-report-2``: ``make clock-report`` on the final layout of
+``route-5`` (16 spots), with the layout tool's extraction. Each of four
+timing sessions loads one corner and one mode, as the sign-off does, because
+with both corners loaded a generated clock takes latencies from both.
+Arrivals are counted from the clock port and are the mean of the early and
+the late arrival. The clean ``make signoff`` of the release (run
+``signoff-7``) builds the same layout and ran the same report with the same
+figures. Release 1.0's report was run ``clock-report-1`` on ``route-4``.
 
 Insertion and skew
 ------------------
 
-The limits are 3.0 ns of insertion for ``core_clk`` (and ``scan_clk`` in shift mode), 3.5 ns for the divided clocks with their divider, and 0.6 ns of skew within each clock. Macro clock pins count as sinks. Every figure passes.
+The limits are 3.0 ns of insertion for ``core_clk`` (and ``scan_clk`` in
+shift mode), 3.5 ns for the divided clocks with their divider, and 0.6 ns of
+skew within each clock. Macro clock pins count as sinks. Every figure passes.
 
 .. code-block:: text
 
    clock        corner   sinks      min     mean      max     skew    limit  verdict
-   core_clk     slow     10554    2.314    2.425    2.534    0.220    3.000  pass
-   half_clk     slow       824    2.374    2.527    2.626    0.252    3.500  pass
-   quarter_clk  slow      3096    2.357    2.449    2.547    0.190    3.500  pass
-   core_clk     fast     10554    1.039    1.089    1.138    0.100    3.000  pass
-   half_clk     fast       824    1.019    1.083    1.120    0.101    3.500  pass
-   quarter_clk  fast      3096    0.998    1.043    1.071    0.073    3.500  pass
-   scan_clk     slow     14474    2.285    2.420    2.537    0.252    3.000  pass
-   scan_clk     fast     14474    0.983    1.075    1.140    0.157    3.000  pass
+   core_clk     slow     13292    2.296    2.444    2.556    0.260    3.000  pass
+   half_clk     slow      1288    2.342    2.604    2.677    0.335    3.500  pass
+   quarter_clk  slow      4344    2.472    2.558    2.655    0.183    3.500  pass
+   core_clk     fast     13292    1.039    1.098    1.144    0.104    3.000  pass
+   half_clk     fast      1288    0.990    1.106    1.139    0.149    3.500  pass
+   quarter_clk  fast      4344    1.089    1.119    1.163    0.074    3.500  pass
+   scan_clk     slow     18924    2.282    2.454    2.617    0.335    3.000  pass
+   scan_clk     fast     18924    0.972    1.095    1.145    0.173    3.000  pass
+
+The lanes' product registers, gained and held registers and slot copies are
+core sinks, so the core tree has 2,700 sinks more than at 10 spots and the
+quarter tree 1,200 more.
 
 Crossing pairs
 --------------
 
-The requirements ask for core against divided clock arrival at every crossing register pair. The report takes each timing path between ``core_clk`` and a divided clock, walks the capture's fan-in back to its launch registers, and writes one row per pair to ``crossing_pairs.csv`` (in the hand-off) with both registers, their clocks and their arrivals at both corners. A clock gate counts as a capture, since its enable is checked at its clock pin. The report fails on a pair over 0.7 ns at either corner, on a pair seen at one corner only, and on a crossing register without a partner (``make clock-report-faults`` shows all three kinds of failure, the last on a copy of the database with one capture register made a latch).
+The report takes each timing path between ``core_clk`` and a divided clock,
+walks the capture's fan-in back to its launch registers, and writes one row
+per pair to ``crossing_pairs.csv`` (in the hand-off) with both registers,
+their clocks and their arrivals at both corners. A clock gate counts as a
+capture, since its enable is checked at its clock pin. The report fails on a
+pair over 0.7 ns at either corner, on a pair seen at one corner only, and on
+a crossing register without a partner.
 
-There are 6,066 pairs and no register without a partner. The difference is the launch register's arrival less the capture register's.
+There are 193,088 pairs, against 6,066 at 10 spots: every spot register now
+reaches every product register of its lane and the fix-up within a core
+cycle, and the geometry unit's cosine and angle registers reach all sixteen
+lanes' product registers. No register is without a partner.
 
 .. code-block:: text
 
    Pairs by difference (ns)
 
    from         to           corner  pairs     min     max      <-0.70 -0.70..-0.30 -0.30..-0.10 -0.10..0.10  0.10..0.30  0.30..0.70       >0.70
-   core_clk     half_clk     slow     1023  -0.190   0.072           0           0         398         625           0           0           0
-   core_clk     half_clk     fast     1023  -0.065   0.095           0           0           0        1023           0           0           0
-   half_clk     core_clk     slow      591  -0.020   0.523           0           0           0         354         235           2           0
-   half_clk     core_clk     fast      591  -0.033   0.169           0           0           0         589           2           0           0
-   core_clk     quarter_clk  slow     4002  -0.111   0.121           0           0           8        3992           2           0           0
-   core_clk     quarter_clk  fast     4002  -0.017   0.096           0           0           0        4002           0           0           0
-   quarter_clk  core_clk     slow      450  -0.084   0.116           0           0           0         446           4           0           0
-   quarter_clk  core_clk     fast      450  -0.087  -0.001           0           0           0         450           0           0           0
+   core_clk     half_clk     slow     1487  -0.356   0.024           0          22        1365         100           0           0           0
+   core_clk     half_clk     fast     1487  -0.083   0.074           0           0           0        1487           0           0           0
+   half_clk     core_clk     slow    92085  -0.171   0.554           0           0          60       11163       76068        4794           0
+   half_clk     core_clk     fast    92085  -0.143   0.154           0           0          64       92019           2           0           0
+   core_clk     quarter_clk  slow    24156  -0.290  -0.040           0           0       18915        5241           0           0           0
+   core_clk     quarter_clk  fast    24156  -0.090   0.016           0           0           0       24156           0           0           0
+   quarter_clk  core_clk     slow    75360  -0.022   0.314           0           0           0        1771       73174         415           0
+   quarter_clk  core_clk     fast    75360  -0.026   0.090           0           0           0       75360           0           0           0
 
-   Worst 20 pairs, by the larger difference of the corners (ns, limit 0.70)
+Crossing captures at clock gates
+--------------------------------
 
-   launch                                                   capture                                                  clocks                    slow    fast
-   u_axi_regs.close_toggle$_DFFE_PP0P_                      u_readout.u_capture_gate.u_cell                          half_clk>core_clk        0.523   0.169
-   u_axi_regs.close_toggle$_DFFE_PP0P_                      u_readout.u_held_gate.u_cell                             half_clk>core_clk        0.522   0.169
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[7].offset_v_q[0]$_DFFE_PP0P_           core_clk>half_clk       -0.190  -0.065
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[7].offset_v_q[1]$_DFFE_PP0P_           core_clk>half_clk       -0.190  -0.065
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[7].offset_v_q[4]$_DFFE_PP0P_           core_clk>half_clk       -0.190  -0.065
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[7].offset_v_q[2]$_DFFE_PP0P_           core_clk>half_clk       -0.190  -0.065
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[7].offset_v_q[3]$_DFFE_PP0P_           core_clk>half_clk       -0.190  -0.065
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[7].offset_v_q[8]$_DFFE_PP0P_           core_clk>half_clk       -0.190  -0.065
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[7].offset_v_q[9]$_DFFE_PP0P_           core_clk>half_clk       -0.190  -0.065
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[7].offset_v_q[5]$_DFFE_PP0P_           core_clk>half_clk       -0.190  -0.065
-   u_axi_regs.g_spot[1].delay_q[2]$_DFF_PP0_                u_deinterleaver.bypass_q[9]$_DFFE_PP0P_                  half_clk>core_clk        0.183   0.068
-   u_axi_regs.g_spot[1].delay_q[5]$_DFF_PP0_                u_deinterleaver.bypass_q[9]$_DFFE_PP0P_                  half_clk>core_clk        0.183   0.068
-   u_axi_regs.g_spot[1].delay_q[1]$_DFF_PP0_                u_deinterleaver.bypass_q[9]$_DFFE_PP0P_                  half_clk>core_clk        0.183   0.068
-   u_axi_regs.g_spot[1].delay_q[4]$_DFF_PP0_                u_deinterleaver.bypass_q[9]$_DFFE_PP0P_                  half_clk>core_clk        0.183   0.068
-   u_axi_regs.g_spot[1].delay_q[6]$_DFF_PP0_                u_deinterleaver.bypass_q[9]$_DFFE_PP0P_                  half_clk>core_clk        0.183   0.068
-   u_axi_regs.g_spot[1].delay_q[7]$_DFF_PP0_                u_deinterleaver.bypass_q[9]$_DFFE_PP0P_                  half_clk>core_clk        0.183   0.068
-   u_axi_regs.g_spot[1].delay_q[0]$_DFF_PP0_                u_deinterleaver.bypass_q[9]$_DFFE_PP0P_                  half_clk>core_clk        0.183   0.068
-   u_axi_regs.g_spot[1].delay_q[3]$_DFF_PP0_                u_deinterleaver.bypass_q[9]$_DFFE_PP0P_                  half_clk>core_clk        0.183   0.068
-   u_axi_regs.g_spot[2].delay_q[6]$_DFF_PP0_                g_delay[2].u_delay_ram.u_macro/A_CLK                     half_clk>core_clk        0.180   0.063
-   u_clock_reset.u_half_sync.stage2_q$_DFF_P_               u_axi_regs.g_spot[3].delay_q[0]$_DFF_PP0_                core_clk>half_clk       -0.180  -0.060
+The readout's clock gates ``u_capture_gate`` and ``u_held_gate`` take their
+enable from ``close_toggle`` on the half clock. A gate's clock pin stands
+above its subtree, so it takes the clock earlier than the registers at the
+leaves, and this pair came to 0.699 ns in ``route-3`` and 0.52 ns in
+``route-4``, against the limit of 0.7 ns. The clock-tree script now bounds
+it in any floorplan: after the trees are built, each register that feeds a
+clock gate of another clock moves up its own tree, one buffer at a time,
+until its arrival is within 0.5 ns of the gate's clock pin at the slow
+corner with estimated wires (``crossing_gate_margin``; the tree script
+writes ``cts/crossing_gates.rpt``). A tighter margin pulled ``close_toggle``
+two levels up and broke the half clock's skew limit (``route-5``, trial 3).
+Here it moved one level: as built the pair was 0.644 ns, after the move
+0.423 ns, and on the final layout the report gives:
 
-   Crossing registers without a partner: 0
+.. code-block:: text
 
-The two worst pairs end on the readout's clock gates ``u_capture_gate`` and ``u_held_gate``, whose enable comes from ``close_toggle`` on the half clock. A gate stands higher in the core tree than the registers below it, so its clock arrives earlier than theirs, here by about 0.3 ns. In ``route-3`` the same pair came to 0.699 ns, 1 ps inside the limit, so this is the pair to watch in a later layout. The worst pair of two registers differs by 0.19 ns at the slow corner.
+   Crossing captures at clock gates (launch, gate, difference in ns):
+     u_axi_regs.close_toggle$_DFFE_PP0P_   u_readout.u_capture_gate.u_cell   half_clk>core_clk   0.499 (slow)   0.151 (fast)
+     u_axi_regs.close_toggle$_DFFE_PP0P_   u_readout.u_held_gate.u_cell      half_clk>core_clk   0.554 (slow)   0.154 (fast)
+
+These remain the worst pairs of the block, 0.15 ns inside the limit. The
+next worst are the spot offset registers against the fix-up's product
+register (0.337 ns) and the readout's status against the register file's
+read data (-0.356 ns).
 
 Failing inputs
 --------------
 
-``make clock-report-faults`` ran on the same layout in a scratch folder (1 minute). Each fault must fail with its own line, and each did:
+``make clock-report-faults`` ran on the same layout in a scratch folder
+(1 minute). Each fault must fail with its own line, and each did:
 
 .. code-block:: text
 
-   core_clk     slow     10554    2.314    2.425    2.534    0.220    1.000  FAIL insertion over 1.0
+   core_clk     slow     13292    2.296    2.444    2.556    0.260    1.000  FAIL insertion over 1.0
    clock-report-bad: the report failed with a 1 ns insertion limit
-   FAIL 2253 pair differences over 0.05 ns
+   FAIL 239530 pair differences over 0.05 ns
    clock-report-bad: the report failed with a 0.05 ns crossing limit
-   latch_crossing_capture: g_lane[1].u_lane.sample_q[2]$_DFF_PP0_ is now a latch
-   FAIL unpaired g_lane[1].u_lane.sample_q[2]$_DFF_PP0__latch/D (quarter_clk, slow): captures core_clk in sg13g2_dlhrq_1, which is no register of quarter_clk
+   latch_crossing_capture: g_lane[1].u_lane.accept_q$_DFF_PP0_ is now a latch
+   FAIL unpaired g_lane[1].u_lane.accept_q$_DFF_PP0__latch/D (quarter_clk, slow): captures core_clk in sg13g2_dlhrq_1, which is no register of quarter_clk
    clock-report-bad: the report failed with a latch

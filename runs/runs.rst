@@ -156,5 +156,45 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.019
      - ``release-1.0.rst``
+   * - ``synthesis-3``
+     - ``076151d``
+     - synthesis at ``SPOTS`` = 15 and 16, lanes with one multiplier each
+     -
+     -
+     -
+     -
+     -
+     - 1.736
+     - ``synthesis-3.rst``
+   * - ``route-5``
+     - ``c90d6cb``, ``03bbe86``
+     - GDS, nine trials at 16 spots, utilization from 65.4% to 63.7%
+     - +0.148
+     - 0
+     - +0.134
+     - 53 and 67 edges, each with free tracks
+     - 0
+     - 2.211
+     - ``route-5.rst``
+   * - ``clock-report-2``
+     - ``03bbe86``
+     - insertion, skew and 193,088 crossing pairs on ``route-5``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-report.rst``
+   * - ``signoff-6``
+     - ``55d8574``
+     - sign-off in the work tree: parasitics, power and IR failed on the bracketed names of the macro tie nets (fixed in ``03bbe86``), record on release 1.0's figures; the rest passed
+     - +0.300
+     - 0
+     - +0.114
+     -
+     - 0
+     - 2.211
+     - ``route-5.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
