@@ -121,10 +121,20 @@ A queue head is taken as one of the sixteen entries of its queue. The
 readout strip holds the line readout (99,635 um2 and 21,765 um2 of scan
 flops, grown to 142,645 um2) along the 1303 um of the bank block, which at
 65% needs 168 um and is taken as 170 um. Rows snap the places to 3.78 um,
-so the channels come out at 203.6 um and 143.1 um. The areas are those of
-run ``synthesis-2b``. The delay-line channel is narrower than in the 16-spot
-design, because the deinterleaver shrinks with ``SPOTS``, while the bank
-channels and the readout strip hold the same logic as before.
+so the channels come out at 203.6 um and 143.1 um. The areas above are
+those of run ``synthesis-2b`` (10 spots).
+
+At 16 spots (run ``synthesis-3``) the merge engines, queue heads and readout
+are the same size, so the bank channels and the readout strip stand. The
+deinterleaver grows with ``SPOTS``: half of it is 43,569 um2 with 8,728 um2
+of scan flops, which the same rule puts at 168 um for the delay-line
+channel. The channel stayed at 140 um. The layout of run ``route-5`` routes
+with no global-route edge short of free tracks and no router marker, and
+its worst paths do not pass the channel; the global route trial with the
+placement's heavier reserve shows the channel's east mouth as one of two
+hot spots, where the deinterleaver's cells spill east of the macros towards
+the lanes (``runs/route-5.rst``). A wider channel would move both delay-line
+pairs 28 um apart and was not tried.
 
 Pins
 ----
@@ -190,7 +200,7 @@ non-default rule. The builder reaches the banks and the readout in the
 northeast within the insertion limit, so the core tree needs no separate
 trunk.
 
-The final layout of run ``route-4`` gives these arrivals from the clock
+The final layout of run ``route-5`` gives these arrivals from the clock
 port, each the mean of the early and the late arrival, with extracted wires
 and one corner loaded at a time (``make clock-report``). The limits are
 3.0 ns of insertion for the core clock and 3.5 ns for the divided clocks,
@@ -207,59 +217,84 @@ divider included, and 0.6 ns of skew within a clock.
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 2.31
-     - 2.43
-     - 2.53
-     - 0.22
+     - 2.30
+     - 2.44
+     - 2.56
+     - 0.26
    * - ``half_clk``
      - slow
-     - 2.37
-     - 2.53
-     - 2.63
-     - 0.25
+     - 2.34
+     - 2.60
+     - 2.68
+     - 0.34
    * - ``quarter_clk``
      - slow
-     - 2.36
-     - 2.45
-     - 2.55
-     - 0.19
+     - 2.47
+     - 2.56
+     - 2.66
+     - 0.18
    * - ``scan_clk`` (shift)
      - slow
-     - 2.29
-     - 2.42
-     - 2.54
-     - 0.25
+     - 2.28
+     - 2.45
+     - 2.62
+     - 0.34
    * - ``core_clk``
      - fast
      - 1.04
-     - 1.09
+     - 1.10
      - 1.14
      - 0.10
    * - ``half_clk``
      - fast
-     - 1.02
-     - 1.08
-     - 1.12
-     - 0.10
+     - 0.99
+     - 1.11
+     - 1.14
+     - 0.15
    * - ``quarter_clk``
      - fast
-     - 1.00
-     - 1.04
-     - 1.07
+     - 1.09
+     - 1.12
+     - 1.16
      - 0.07
    * - ``scan_clk`` (shift)
      - fast
-     - 0.98
-     - 1.08
-     - 1.14
-     - 0.16
+     - 0.97
+     - 1.10
+     - 1.15
+     - 0.17
 
-Of the 6,066 register pairs that cross between ``core_clk`` and a divided
-clock (clock gates counted as captures), the worst differ by 0.52 ns at the
-slow corner and 0.17 ns at the fast one, against the limit of 0.7 ns. Both
-worst pairs end on the readout's two clock gates, whose clock pins sit
-higher in the core tree than the registers. The swath banks' clock pins
-arrive at 2.32 to 2.41 ns at the slow corner, within 0.1 ns of the core mean.
+Of the 193,088 register pairs that cross between ``core_clk`` and a
+divided clock (clock gates counted as captures), the worst differ by
+0.55 ns at the slow corner and 0.15 ns at the fast one, against the limit of
+0.7 ns. Both worst pairs end on the readout's two clock gates, whose clock
+pins sit higher in the core tree than the registers. The tree script bounds
+that kind of pair in any floorplan: after the trees are built, each register
+that feeds a clock gate of another clock moves up its own tree, one buffer
+at a time, until its arrival is within 0.5 ns of the gate's clock pin at the
+slow corner with estimated wires (``crossing_gate_margin``). Here
+``close_toggle`` moved one level, and the pair went from 0.64 ns as built to
+0.55 ns on the final layout. The leaves of every tree are ``sg13g2_buf_4``,
+each driving at most eight sinks nearby.
+
+Lanes and geometry
+------------------
+
+The data flows from the delay lines in the west through the lanes to the
+serializer and crossbar, and from there to the banks in the northeast. The
+placer puts the sixteen lanes in the band between the delay-line column and
+the bank block (about x = 700 to 1,450 um), the serializer and crossbar
+southeast of them under the banks, the register file along the delay-line
+column, and the geometry unit in the southwest by the encoder pins. Each
+lane's core registers (products, gained and held registers, slot copy) and
+its quarter registers stand together, and both trees reach them with leaves
+in the same band, so the 24,156 core-to-quarter and 75,360 quarter-to-core
+pairs differ by at most 0.29 and 0.31 ns at the slow corner. The geometry
+unit hands cosine and the angle terms to every lane within a core cycle,
+0.4 to 1.7 mm away; an inclusive region that put it in the middle of the
+lanes lost 0.12 ns of setup and added 39,000 um2 of repair, because the
+worst paths start at the spot registers, and was taken back
+(``runs/route-5.rst``, trial 9).
 
 The two divider registers are clocked from the root in shift mode too, about
 2.2 ns before the registers that follow them in their scan chains. Hold
