@@ -86,9 +86,9 @@ Before and after
    * - Power on the workload (typical)
      - 99.9 mW, 57.1 mW of it in the macros
      - 132.2 mW, 63.5 mW of it in the macros
-   * - Static IR drop, VDD
-     - 0.064% (0.76 mV)
-     - 0.070% (0.84 mV)
+   * - Static IR drop, VDD and VSS
+     - 0.064% (0.76 mV) and 0.044%
+     - 0.070% (0.84 mV) and 0.055% (0.66 mV)
    * - Lines and branches covered
      - 100%, 99.6%
      - 100%, 99.6%

@@ -26,7 +26,7 @@ Figures from the release commit, as built from a clean checkout by `make signoff
 | Divided clock insertion (divider included) | <= 3.5 ns | 2.68 half, 2.66 quarter slow; 1.14, 1.16 fast | route-5, clock-report-2 |
 | Skew within a domain | <= 0.6 ns | 0.26 core, 0.34 half, 0.18 quarter, 0.34 scan (slow); 0.17 at most (fast) | route-5, clock-report-2 |
 | Core versus divided arrival at every crossing pair (193,088) | <= 0.7 ns | 0.55 ns slow, 0.15 ns fast (readout clock gates against `close_toggle`) | route-5, clock-report-2 |
-| Static IR drop per rail | <= 3% | 0.070% VDD (0.84 mV), fed at every TopMetal1 strap | signoff-7 |
+| Static IR drop per rail | <= 3% | 0.070% VDD (0.84 mV), 0.055% VSS (0.66 mV), fed at every TopMetal1 strap | signoff-7 |
 | Utilization (cells without fill, plus macros, over the core) | 62 +- 2% | 63.7% | route-5 |
 | Outline | 3:2 rectangle, <= 6.35 mm2 | 3086.25 x 2057.5 um, 6.350 mm2 | route-5 |
 | Cells | about 105,000 | 102,323 synthesized at `SPOTS` = 16, 125,235 on the layout | synthesis-3, signoff-7 |
