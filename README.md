@@ -60,7 +60,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the whole flow at full size to a routed layout, the routed-layout, floorplan and early constraint checks, the equivalence of the routed netlist with the RTL, the queue model's quick run and the own simulation checks, among them the comparison with release 1.0.
+It runs the bench, coverage and mutants through the sign-off command, the whole flow at full size to a routed layout, the routed-layout, floorplan and early constraint checks, the equivalence of the routed netlist with the RTL, the queue model's quick run and the own simulation checks, among them the comparison with release 1.0. It took 15 minutes on a clean clone of `efff79e` with an empty `HOME` on this machine (15 cores).
 
     make layout        # synthesis to GDS, build/flow/final
     make handoff       # hand-off views and MANIFEST in build/handoff
