@@ -159,7 +159,7 @@ The third review took the first signed-off layout (16 spots, 136,340 cells, 6.93
      - high
      - synthesis at ``SPOTS`` = 10, 11 and 12, and the value nearest 105,000 cells (10) made the default; 16 stays as a variant built by ``make SPOTS=16`` and in the bench
      - ``synthesis-2``, bench figure ``samples_per_spot_per_quarter`` at 8, 10, 13 and 16 (``make sim-spots``)
-     - 110,210 cells; 1.00 sample per spot per quarter cycle at every variant
+     - 110,210 cells at 10 spots (release 1.0); 1.00 sample per spot per quarter cycle at every variant. The lane rework of release 2.0 brought 16 spots to 102,323 cells (``synthesis-3``), and 16 is now the default
    * - S2
      - Lanes above ``SPOTS`` were still instantiated with tied inputs, and synthesis kept their 232 registers each
      - medium

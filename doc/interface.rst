@@ -3,7 +3,7 @@ Nzara-DIL interface
 
 Nzara-DIL takes the interleaved samples of up to sixteen laser spots, delays each spot so that all spots line up, corrects every sample, places it in a cell of a 64 x 32 cell window of the wafer map and keeps a peak and a sum per cell. Closed windows leave as lines on a 128-bit stream. This document gives what is seen at the ports and registers, in enough detail to build a checking model from it. The internal structure is in the specification.
 
-``SPOTS`` is the block's only parameter (8 to 16 accepted, 10 in this implementation, 16 built as a variant). A frame is the set of one sample per spot. It takes ``SLOTS = ceil(SPOTS/4)`` beats of the sample port.
+``SPOTS`` is the block's only parameter (8 to 16 accepted, 16 in this implementation; the earlier release 1.0 had 10). A frame is the set of one sample per spot. It takes ``SLOTS = ceil(SPOTS/4)`` beats of the sample port.
 
 Ports
 -----
