@@ -118,6 +118,23 @@ Three mutants survive the locked bench, within the bars:
   reset: both equivalent at the ports, as argued in the record of release
   1.0, and unchanged by the lane rework.
 
+Release bars
+------------
+
+``signoff run signoff/nzara_dil.toml --release`` ran on the same build after
+the recording run, with its own output folder (27 minutes). It ran every
+check again, held the figures to the new ``runs/signoff.csv``, and passed:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS nzara_dil: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It did not stop on the two rows of ``signoff/pending``. Both,
+``window_follow_rate`` and ``queue_drops_uncombined``, are figures of the
+project's own queue model (keys without a colon), which no check of the
+sign-off command measures. They stay open.
+
 Not checked, and why
 --------------------
 

@@ -196,5 +196,15 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.211
      - ``route-5.rst``
+   * - ``signoff-7``
+     - ``479d8e0``
+     - release 2.0, sign-off from a clean checkout, SIGNOFF PASS; release bars SIGNOFF PASS
+     - +0.300
+     - 0
+     - +0.114
+     -
+     - 0
+     - 2.211
+     - ``release-2.0.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
