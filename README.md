@@ -6,7 +6,7 @@ Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acqui
 
 ## Release 2.0
 
-Release 2.0 is commit `479d8e0`. A clean `make signoff SIGNOFF_FLAGS=--record` of that commit (run `signoff-7`, `runs/release-2.0.rst`) gave SIGNOFF PASS with every own check passing, and `signoff run --release` on the same build gave SIGNOFF PASS with 30 checks. The commits after it change documents and run records, and the source of release 1.0's RTL for `make release-diff` (a committed patch instead of the history, so that a shallow checkout runs it). The commits after it change only documents and run records.
+Release 2.0 is commit `479d8e0`. A clean `make signoff SIGNOFF_FLAGS=--record` of that commit (run `signoff-7`, `runs/release-2.0.rst`) gave SIGNOFF PASS with every own check passing, and `signoff run --release` on the same build gave SIGNOFF PASS with 30 checks. The commits after it change documents and run records, and the source of release 1.0's RTL for `make release-diff` (a committed patch instead of the history, so that a shallow checkout runs it).
 
 Release 1.0 (10 spots, 110,210 cells, 6.316 mm2) is commit `a921a65`: `make signoff` and `make handoff` in a clean checkout of that commit rebuild it (`runs/release-1.0.rst`).
 
@@ -16,7 +16,7 @@ Figures from the release commit, as built from a clean checkout by `make signoff
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-7 |
+| Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars SIGNOFF PASS, 30 checks | signoff-7 |
 | Throughput on the sustained workload | >= 16 samples per quarter cycle (`SPOTS`) | 16 | signoff-7, bench `workload` |
 | Throughput per spot on the sustained workload | >= 1.0 sample per spot per quarter cycle | 1.00 (also at `SPOTS` = 8, 10 and 13) | signoff-7, bench `workload`; `make sim-spots` |
 | Every output at every core edge equal to release 1.0's | no difference | none in 6 seeds of 40,000 core cycles of random traffic, writes and resets | `make release-diff` |
