@@ -227,7 +227,7 @@ Not checked
 These were not checked for the block, each for the reason given.
 
 - Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
-- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on release 1.0's layout with no marker (run ``drc-extra-1``), and run ``drc-extra-2`` takes them on release 2.0's.
+- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on release 1.0's layout with no marker (run ``drc-extra-1``), and on release 2.0's, also with no marker (run ``drc-extra-2``).
 - Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
 - The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
 - The static drop was taken with an ideal supply at every TopMetal1 strap, so it shows the block's own share only. Dynamic drop and electromigration in the chip's grid were not looked at.

@@ -139,7 +139,8 @@ Not checked, and why
 --------------------
 
 - The kit's extra DRC rules are off in this run, as in every whole run over
-  10,000 cells; they ran once on this layout in run ``drc-extra-2``.
+  10,000 cells; they ran once on this layout in run ``drc-extra-2``, 862
+  rules with no marker.
 - Metal and active density were not checked, since the block carries no
   fill and the chip fills the die.
 - The static drop is taken with ideal supplies at every TopMetal1 strap, so

@@ -206,5 +206,15 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.211
      - ``release-2.0.rst``
+   * - ``drc-extra-2``
+     - ``479d8e0``
+     - the kit's extra DRC rules on ``route-5``, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc-extra-2.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.

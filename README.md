@@ -32,7 +32,7 @@ Figures from the release commit, as built from a clean checkout by `make signoff
 | Cells | about 105,000 | 102,323 synthesized at `SPOTS` = 16, 125,235 on the layout | synthesis-3, signoff-7 |
 | Queue head to bank write without contention | <= 6 core cycles | 4 at most, every operation of all 12 runs | `make head-latency` |
 | Router markers, open nets, antenna faults, DRC, LVS | 0 | 0 | route-5, signoff-7 |
-| The kit's extra DRC rules, once | 0 | not yet run on this layout (0 markers on release 1.0's, drc-extra-1) | drc-extra-2 |
+| The kit's extra DRC rules, once | 0 | 0 markers, 862 rules | drc-extra-2 |
 | Bank queue drops, pitch 1.0 to 1.5, motion 0 to 1 cell per frame | 0 | 0 with combining (at most 8 of 16 entries); 14 in 7 of 100,800 cases without it (open) | queue model full sweep |
 
 `SPOTS` = 16 is the value whose synthesized netlist comes nearest the specified 105,000 cells (`runs/synthesis-3.rst`); 15 gives 97,808. `design.json` passes `NZARA_SPOTS=16` to the design and to the bench, and the bench runs at 8, 10, 13 and 16 (`make sim-spots`).
