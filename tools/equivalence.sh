@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist with the RTL, scan outputs left out
-# usage: tools/equivalence.sh NETLIST STAGES OUT_DIR
+# usage: tools/equivalence.sh NETLIST STAGES OUT_DIR [RTL_FILE_LIST]
 set -euo pipefail
 netlist=$1
 stages=$2
 out=$3
+rtl_files=${4:-rtl/files.f}
 top=nzara_dil
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 slow_cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -16,7 +17,7 @@ mkdir -p "$out/in"
 out=$(realpath "$out")
 
 gatesyn ref --top $top --lib $slow_cells --lib $slow_ram --remove-port scan_out \
-  --findings "$out/in/findings.txt" -o "$out/in/reference.v" $(cat rtl/files.f) > "$out/reference.log" 2>&1
+  --findings "$out/in/findings.txt" -o "$out/in/reference.v" $(cat "$rtl_files") > "$out/reference.log" 2>&1
 python3 scripts/drop_output_port.py "$netlist" --top $top --port scan_out -o "$out/in/netlist.v"
 cp -r "$(realpath "$stages")" "$out/in/stages"
 
