@@ -284,7 +284,7 @@ Cells and banks
 
 A cell word is 32 bits: ``peak`` in bits 31:24 and ``sum`` in bits 23:0. An operation updates its cell with ``peak = max(peak, op.peak)`` and ``sum = min(sum + op.sum, 2^24 - 1)``. A cell can be hit on consecutive core cycles, and every hit is counted.
 
-Each of the eight swath banks holds 256 cells of each of the two buffers. The bank of cell ``(wx, wy)`` is ``wx[2:0]`` XOR a fixed 3 x 3 bit matrix times ``wy[2:0]`` (the bank map is given in the specification, section Banks). Four cells with consecutive ``wx`` from a multiple of four lie in four different banks. An operation that finds its bank's queue full is dropped and counted in ``QUEUE_DROPS``. With the supported scan geometry (specification, section Supported scan geometry) no operation is dropped while combining in the lanes is effective, but when noise defeats combining the bank map drops 14 operations in 7 of the 100,800 swept cases, all at 0.25 cell per frame, pitch 1.4 to 1.414 and scan angles near 46 and 314 degrees (queue model document, section Bank map).
+Each of the eight swath banks holds 256 cells of each of the two buffers. The bank of cell ``(wx, wy)`` is ``wx[2:0]`` XOR a fixed 3 x 3 bit matrix times ``wy[2:0]``. From release 2.1 this is the map ``M274``, and releases 1.0 and 2.0 used ``M234`` (specification, section Banks). Four cells with consecutive ``wx`` from a multiple of four lie in four different banks. An operation that finds its bank's queue full is dropped and counted in ``QUEUE_DROPS``. With the supported scan geometry no operation is dropped, also under encoder jitter of the kind that the queue model sweeps: a head displacement common to all spots, drawn afresh in every frame and uniform up to 0.5 cell on each axis, at motions up to 0.25 cell per frame (queue model document, section Encoder jitter). A jitter that alternates between two head positions in every frame is outside what the block supports. Placed so that many spots cross one cell edge together, it can make either map drop, and so can constructed overloads of a bank. The specification gives cases of both in which ``M274`` drops (section Supported scan geometry).
 
 Windows
 -------
@@ -296,7 +296,27 @@ Close command
 
 Writing 1 to ``COMMAND.CLOSE`` closes the open window. Let ``w`` be the half edge at which that write takes effect (the edge at which ``axi_bvalid`` rises). At core edge ``w + 1`` the command captures ``NEXT_ORIGIN_X`` and ``NEXT_ORIGIN_Y``. If no readout is in progress and none is waiting, the switch happens at the first quarter edge ``q`` at least three core edges after ``w``. Every frame handed to the lanes at ``q`` or later carries the other buffer's tag and the captured origin, and every earlier frame carries the old ones. The closed buffer is read out once every operation of its tag has been merged.
 
-A close that arrives while the other buffer is still being read out, waiting to be read, or between an earlier close and its switch, is held pending. ``STATUS.CLOSE_PENDING`` is then high and ``CLOSES_HELD`` counts it. The open window keeps accumulating. A second close while one is pending is counted too and replaces the pending one's captured origin. The pending switch happens at the first quarter edge at least three core edges after the readout's last beat is accepted at the swath port.
+A close is held pending when it takes effect while the other buffer waits to be read (``STATUS.DRAINING`` high) or is being read out (``STATUS.READOUT`` high), while another close is pending (``STATUS.CLOSE_PENDING`` high), or between an earlier close and its switch. That last wait lasts from ``w`` until one core edge before the switch, at most five core cycles, and ``STATUS`` does not show it: a read of ``STATUS`` accepted at ``w + 2`` or ``w + 4`` can show the old ``BUFFER`` with ``READOUT``, ``CLOSE_PENDING`` and ``DRAINING`` low. ``CLOSES_HELD`` counts every held close, and ``STATUS.CLOSE_PENDING`` stays high until the readout of the closed buffer ends. The open window keeps accumulating. A second close while one is pending is counted too and replaces the pending one's captured origin. The pending switch happens at the first quarter edge at least three core edges after the readout's last beat is accepted at the swath port.
+
+Let ``E`` be the core edge that accepts the readout's last beat. The readout ends at ``E + 1``, where ``STATUS.READOUT`` falls, and the block decides on a close at ``w + 1``. A close near the end of a readout, with no other close pending, therefore comes out as follows (``E`` is a half edge only in the second row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Close
+     - Held and counted in ``CLOSES_HELD``
+     - ``STATUS.CLOSE_PENDING``
+   * - ``w = E - 1``
+     - yes
+     - high for the one core cycle from ``E`` to ``E + 1``, so only a read accepted at ``w + 2`` shows it
+   * - ``w = E``
+     - yes
+     - stays low, since the readout ends at the edge that holds the close
+   * - ``w = E + 1``
+     - no
+     - stays low
+
+In all three cases the switch falls on the first quarter edge at least three core edges after ``w``, as for a close that is not held.
 
 Readout
 ~~~~~~~
@@ -432,7 +452,7 @@ Where requests meet
    * - A close during readout
      - held pending and counted, the open window keeps accumulating, the switch follows the end of readout
    * - A close during the clear after core reset
-     - switches as usual. The closed buffer is read out after the clear
+     - switches as usual. The closed buffer is read out after the clear, and ``STATUS.DRAINING`` stays high until then
    * - AXI write and read of one register at one edge
      - the read returns the old value
    * - A configuration write during traffic
@@ -447,3 +467,34 @@ Where requests meet
      - no window is closed by it. A close whose write took effect before the reset stands
    * - A reset during a transfer
      - see Resets. A beat in flight on the swath port when the core reset asserts is lost. An AXI transfer is never accepted twice
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 changes only the bank map, from ``M234`` to ``M274`` (specification, section Banks). Cells in rows with ``wy[2]`` = 1 (``wy mod 8`` from 4 to 7) now lie in the bank whose bit 1 is inverted, and the other cells stay where they were. Release 2.0 was equal to release 1.0 at every port in every core cycle for the same inputs and ``SPOTS``. Release 2.1 is not, and it differs from release 1.0 in the same ways as from release 2.0.
+
+The operations of the open window now queue in other banks. The readout reads a bank only in a cycle in which that bank's queue is empty, so its reads meet those operations in other cycles, and the drain waits for the closed window's operations in other queues. For the same inputs in every core cycle the ports differ as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Difference from release 2.0
+   * - Readout beats
+     - transferred in other core cycles, so ``swath_valid`` rises and falls in other cycles, with ``swath_last`` and ``swath_window_end`` on their beats. A readout can take longer as well as shorter, and it stalls for as long as one of its banks gets an operation in every core cycle
+   * - End of a drain or a readout
+     - in another cycle, so ``STATUS.DRAINING``, ``STATUS.READOUT`` and ``WINDOWS_DONE`` change in other cycles
+   * - A close that meets a drain or a readout
+     - it can be held in one release and not in the other. A held close switches at the first quarter edge at least three core edges after the readout's last beat is accepted, which can now be another quarter edge, earlier or later and by several quarter edges. In a run of the testbench that compares the two releases, with closes during readout (``make eco-diff-held``, ``SPOTS`` = 16, 150,000 core cycles, seed 1), 36 of the 74 held closes switched at another quarter edge, by 1 to 6 quarter edges and by 70 in all. ``STATUS.BUFFER`` then changes in another cycle, and the frames handed to the lanes in between go to the other window, or are counted in ``OUTSIDE_SAMPLES`` where they fall outside the window that is open. A pending close can also be replaced by a second close in one release only, so the number of windows, their origins and ``WINDOWS_DONE`` can differ. ``CLOSES_HELD``, the cycle in which ``STATUS.CLOSE_PENDING`` falls and the later switches can change with it
+   * - A core reset during a drain or a readout
+     - a different number of the window's beats have left when the reset asserts
+   * - A full queue in either release
+     - ``QUEUE_DROPS`` differs, and so do the cells whose operations were dropped
+
+Everything else is equal under the following conditions, which must be met in each release on its own, because the same drain or readout can end earlier or later with ``M274`` than with ``M234``:
+
+#. Neither release drops an operation.
+#. Every close takes effect while ``STATUS`` reads 0 in ``CLEARING``, ``READOUT``, ``CLOSE_PENDING`` and ``DRAINING`` (``STATUS`` AND 0x17 is 0), and while no earlier close waits for its switch. ``STATUS`` does not show that wait (section Close command), so the host must keep track of its own closes, for example by comparing ``WINDOWS_DONE`` with the number of closes it has written since the core reset. That testbench (``make eco-diff``) counts its own closes for that reason.
+#. No core reset asserts during a drain or a readout.
+
+Then every switch falls on the same quarter edge and every window holds the same frames. Every cell value and the beat order of every window are equal, and so is every register read, except a read of ``STATUS.READOUT``, ``STATUS.DRAINING`` or ``WINDOWS_DONE`` whose half edge falls between the cycles at which the two releases end the same drain or readout. Only those cycles and the cycles in which beats are transferred and ``swath_valid`` rises or falls are free. The clear after core reset does not depend on the bank map, so ``STATUS.CLEARING`` and ``CLEAR_DROPS`` are unchanged in every case. Note that a host that times its closes or ``swath_ready`` from the readout will itself drive these inputs in other cycles.

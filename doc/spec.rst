@@ -194,11 +194,15 @@ Spot ``4g + k`` lives in SRAM ``k``, group ``g``. Its sample of frame ``n`` is h
 Banks
 ~~~~~
 
-A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. The map below (``M234`` in the queue model) was chosen at ``SPOTS`` = 10, where it drops nothing in the model's whole sweep, with or without combining, and of all drop-free maps leaves the most queue entries free in the worst case (6 of 16 used without combining). At ``SPOTS`` = 16 it drops nothing with combining and uses up to 8 entries; without combining it drops in 7 of 100,800 cases (section Supported scan geometry). The map stays, since it decides which operations a full queue drops, which the ports show::
+A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]}`` of bank ``wx[2:0] XOR M wy[2:0]``. The matrix ``M`` is full rank, so that a column of cells (one ``wx``, consecutive ``wy``) also spreads over all eight banks. From release 2.1 the block uses the map ``M274`` of the queue model::
 
    bank[2] = wx[2] ^ wy[1]
-   bank[1] = wx[1] ^ wy[0] ^ wy[1]
+   bank[1] = wx[1] ^ wy[0] ^ wy[1] ^ wy[2]
    bank[0] = wx[0] ^ wy[2]
+
+Releases 1.0 and 2.0 used ``M234``, which lacks the ``wy[2]`` term in ``bank[1]``. ``M234`` was chosen at ``SPOTS`` = 10, where it drops nothing in the model's whole sweep, with or without combining, and of all drop-free maps leaves the most queue entries free in the worst case (6 of 16 used without combining). At ``SPOTS`` = 16 ``M274`` ranks first of the maps in the queue model (queue model document, section Bank map), and under the random encoder jitter that the model sweeps it drops nothing where ``M234`` fills a queue and drops (section Supported scan geometry).
+
+Release 2.1 is a functional ECO on the routed database of release 2.0. In the RTL only the package function ``bank_of`` changes. The crossbar uses it for the bank of each stream's operation, and the readout for the bank that holds each of a beat's four cells. The four cells of a beat still share ``bank[2]``, so a beat uses one half of the banks. The map decides which operations a full queue drops and in which cycles the readout finds its banks free, so the ports show it (interface document, section Changes from release 2.0).
 
 The model, its sweep, the ranking of the drop-free maps and the results are in the queue model document.
 
@@ -296,9 +300,48 @@ After a core reset the engines write zero to every word (512 cycles). The clear 
 Supported scan geometry
 -----------------------
 
-With combining in the lanes, the bank queues of the block's map ``M234`` drop no operation for spot pitch 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle, with a largest queue occupancy of 8 of the 16 entries at ``SPOTS`` = 16 (queue model document, section Results). Without combining, as when noise moves a spot back and forth across a cell edge, ``M234`` drops 14 operations, counted in ``QUEUE_DROPS``, in 7 of the 100,800 swept cases, all at 0.25 cell per frame, pitch 1.4 and 1.414, and scan angles 46.2 to 46.5 and 314.2 to 314.8 degrees from the head start (0.31, 0.62) cells, where a queue reaches all 16 entries (queue model document, section Bank map). ``M274``, which ranks first of the maps at sixteen spots, would drop nothing in any swept case with or without combining, but the block keeps ``M234`` because every value at its ports must stay as in the earlier release (queue model document, section Bank map). Combining therefore carries the slow end, where spots dwell in one cell for many frames, and these cases at 0.25 cell per frame.
+With combining in the lanes, the bank queues of the map ``M274`` drop no operation for spot pitch 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle, with a largest queue occupancy of 8 of the 16 entries at ``SPOTS`` = 16 (queue model document, section Bank map). Combining carries the slow end, where spots dwell in one cell for many frames.
 
-Windows limit the sweep rate. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, while the head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window (21.35 to 63.7 cells at ``SPOTS`` = 16, by angle and pitch) and ``m`` the motion per frame. The fastest sweep that the block can follow is therefore about ``d / 139``, 0.154 to 0.458 cell per frame, and every buffer empties within the window period at 0.1 cell per frame or less at every angle and pitch (queue model document, section Window period and sweep rate). Above that limit a close is held until the readout ends, and samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost: 5.1% of all samples at 0.25 cell per frame and 66.6% at 1.0. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle.
+The same geometry is supported under encoder jitter as the queue model sweeps it: a displacement of the head, common to all spots, drawn afresh in every frame and uniform in ``[-A, +A]`` cells on each axis. Jitter moves every spot back and forth, so a spot near a cell edge alternates between two cells and sends an operation in every frame, which combining cannot merge. The jitter run ``python3 model/queue_model.py --jitter-only --spots 16 --maps M234 M274 --jitter 0.25 0.35 0.5 --seeds 1 2 3 4 5 --motions 0 0.05 0.1 0.25 --angle-step 0.1 --processes 6`` covers the whole turn in 0.1 degree steps at the seven pitches, with five seeds and the motions 0, 0.05, 0.1 and 0.25 cell per frame, which makes 504,000 cases for each map and amplitude (queue model document, section Encoder jitter). Over all four motions it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Amplitude ``A`` (cells)
+     - ``M274`` largest occupancy
+     - ``M274`` drops
+     - ``M234`` largest occupancy
+     - ``M234`` drops (cases)
+   * - 0.25
+     - 11
+     - 0
+     - 16
+     - 0
+   * - 0.35
+     - 13
+     - 0
+     - 16
+     - 11 (4)
+   * - 0.5
+     - 15
+     - 0
+     - 16
+     - 25 (7)
+
+``M234``, the map of releases 1.0 and 2.0, fills a queue at every amplitude and drops from 0.35 cell. That is the reason for the change of map in release 2.1. Jitter also lengthens the readout, since the banks are busy in more cycles, so closes can be held at 0.1 cell per frame or less. At 0.5 cell the same run counts 1,188 held closes of ``M274`` at rest, where the model closes a window every 1,024 core cycles, and 93 at 0.1 cell per frame, in 126,000 cases each.
+
+The claim covers this random jitter only. A jitter that alternates between two head positions in every frame is outside what the block supports. If the two positions are placed so that many spots cross one cell edge together, each of those spots sends an operation in every frame, always to one of the same two cells, and a bank that gets more than four of them a frame overflows. Either map can be made to drop in this way. As an example, take ``SPOTS`` = 16 at pitch 1.5 with the head at rest, ``SPOT_OFFSET_U`` = -2867 + 384 ``s`` for spot ``s``, ``SPOT_OFFSET_V`` = -62 for every spot, the origin (203, -220), and encoder words that alternate at every quarter edge between angle 0xE238B4F3 with radius 76800 and angle 0xE2372F77 with radius 76816. The head moves by 0.08 cell, and by the arithmetic of the interface document (section Position and cell) every spot changes row in every frame. ``M274`` puts five spots into bank 7 in each of the two positions, so bank 7 gets five operations a frame (10 per 8 core cycles) where its merge engine serves four. Its queue fills, and from then on it drops about one operation a frame [[ALTERNATING: drops of M274 and M234 in 1,000 frames of this case, with the command of the model run]]. ``M234`` gives no bank more than seven operations in two frames and drops nothing. The drops are counted in ``QUEUE_DROPS``.
+
+The model's runs without combining, in which every sample is an operation, are only an upper bound on the load with combining switched off, and do not model noise. ``M274`` drops nothing there either and uses up to 13 entries, where ``M234`` drops 14 operations in 7 of the 100,800 swept cases, all at 0.25 cell per frame (queue model document, section Bank map).
+
+Outside the supported geometry either map can drop, also without jitter. A merge engine serves one operation per core cycle and a frame takes four core cycles, so a bank that gets more than four operations in every frame fills its 16 entries within a few frames and from then on drops the excess. Two constructed cases show it, again by the arithmetic of the interface document:
+
+* All 16 spots at zero offset, the scan angle 0 and the radius alternating by 8 cells (2,048) in every frame. The spots share one cell, which moves between two cells of one row 8 cells apart, and those lie in the same bank under any map of this form. That bank gets 16 operations a frame and drops 12 of them, about 12,000 in 1,000 frames with either map.
+* Eight spots at one offset, with the others outside the window, whose cell alternates between (8, 0) and (11, 4) in every frame. ``M274`` puts both cells into bank 0, which gets 8 operations a frame and drops 4, about 4,000 in 1,000 frames. ``M234`` puts (11, 4) into bank 2, so banks 0 and 2 each get 8 operations in every second frame, no more than they serve, and nothing is dropped.
+
+Every such drop is counted in ``QUEUE_DROPS``.
+
+Windows limit the sweep rate with either map, because the limit comes from the port. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, while the head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window and ``m`` the motion per frame. The fastest sweep that the block can follow is therefore about ``d / 139`` cells per frame. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle. The following figures come from the model's full run, which checks ``M234`` (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``, queue model document, section Window period and sweep rate). In that run ``d`` is 21.35 to 63.7 cells at ``SPOTS`` = 16, by angle and pitch, so the limit lies between 0.154 and 0.458 cell per frame, and no close is held at 0.1 cell per frame or less at any angle and pitch. At those motions the same run gives a longest readout of 552 core cycles for ``M234`` and 547 for ``M274`` (queue model document, section Results). Above the limit a close is held until the readout ends, and the samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost. With ``M234`` that run loses 5.1% of all samples at 0.25 cell per frame and 66.6% at 1.0.
 
 Floorplan
 ---------
