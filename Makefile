@@ -12,7 +12,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: help flow synth floorplan scan_swap pdn place picture route-trial \
+.PHONY: handoff-views help flow synth floorplan scan_swap pdn place picture route-trial \
         cts route eco finish layout handoff clock-report utilization check-gds \
         clock-report-bad clock-report-into clock-report-faults utilization-bad check-gds-bad layout-report \
         check-floorplan check-floorplan-bad tool-versions
@@ -140,10 +140,13 @@ handoff_check = status=0; \
   [ $$status -eq 0 ] && echo "handoff: $(words $(HANDOFF_VIEWS)) views and the MANIFEST in $(1)"; \
   exit $$status
 
-handoff: finish clock-report
+# The views of the layout in FLOW; the ECO's come from its own folder
+SCAN_CHAINS = $(FLOW)/place/scan_chains.txt
+
+handoff-views:
 	@test -s $(REPORTS)/crossing_pairs.csv || { echo "handoff: $(REPORTS)/crossing_pairs.csv is missing"; exit 1; }
 	$(call stage,views,flow/views.tcl flow/settings.tcl scripts/pin_map.py constraints/func.sdc constraints/shift.sdc \
-	  $(FLOW)/final/final.odb $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).gds $(FLOW)/place/scan_chains.txt \
+	  $(FLOW)/final/final.odb $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).gds $(SCAN_CHAINS) \
 	  $(REPORTS)/crossing_pairs.csv,\
 	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
 	  for corner in slow fast; do \
@@ -155,7 +158,7 @@ handoff: finish clock-report
 	  python3 scripts/pin_map.py $(FLOW)/final/$(TOP).def --csv $(HANDOFF)/$(TOP).pins.csv --summary $(HANDOFF)/$(TOP).pins.txt && \
 	  cp $(FLOW)/final/$(TOP).gds $(HANDOFF)/ && \
 	  cp constraints/func.sdc $(HANDOFF)/$(TOP).func.sdc && cp constraints/shift.sdc $(HANDOFF)/$(TOP).shift.sdc && \
-	  cp $(FLOW)/place/scan_chains.txt $(HANDOFF)/$(TOP).scan_chains.txt && \
+	  cp $(SCAN_CHAINS) $(HANDOFF)/$(TOP).scan_chains.txt && \
 	  cp $(REPORTS)/crossing_pairs.csv $(HANDOFF)/)
 	@printf '%-26s %-10s %-6s %s\n' \
 	  file corner mode contents \
@@ -177,6 +180,9 @@ handoff: finish clock-report
 	  crossing_pairs.csv 'slow fast' func 'register pairs between core_clk and a divided clock, with their arrivals' \
 	  > $(HANDOFF)/MANIFEST
 	@$(call handoff_check,$(HANDOFF))
+
+# Release 2.1's hand-off comes from the ECO's layout (eco/eco.mk)
+handoff: eco-handoff
 
 # The check must fail on a copy of the hand-off with one timing model emptied
 handoff-bad: handoff
@@ -295,9 +301,14 @@ layout-report: finish
 	done >> $(REPORTS)/layout.txt
 	@cat $(REPORTS)/layout.txt
 
+# $(call utilization_check,FLOW_FOLDER)
+define utilization_check
+	@mkdir -p $(1)/reports
+	env DEF=$(1)/final/$(TOP).def REPORT=$(1)/reports/utilization.txt $(LAYOUT) scripts/utilization.tcl
+endef
+
 utilization: finish
-	@mkdir -p $(REPORTS)
-	env DEF=$(FLOW)/final/$(TOP).def REPORT=$(REPORTS)/utilization.txt $(LAYOUT) scripts/utilization.tcl
+	$(call utilization_check,$(FLOW))
 
 # The check must fail against a target of 50%
 utilization-bad: finish
@@ -309,10 +320,15 @@ utilization-bad: finish
 	grep 'utilization' $$scratch/utilization.txt; \
 	echo "utilization-bad: the check failed against 50%"; rm -rf $$scratch
 
+# $(call gds_check,FLOW_FOLDER)
+define gds_check
+	@mkdir -p $(1)/reports
+	@$(KLAYOUT_PYTHON) scripts/check_gds.py $(1)/final/$(TOP).gds --strap-width $(STRAP_WIDTH) \
+	  > $(1)/reports/check_gds.txt; status=$$?; cat $(1)/reports/check_gds.txt; exit $$status
+endef
+
 check-gds: finish
-	@mkdir -p $(REPORTS)
-	@$(KLAYOUT_PYTHON) scripts/check_gds.py $(FLOW)/final/$(TOP).gds --strap-width $(STRAP_WIDTH) \
-	  > $(REPORTS)/check_gds.txt; status=$$?; cat $(REPORTS)/check_gds.txt; exit $$status
+	$(call gds_check,$(FLOW))
 
 # The check must fail on a copy of the GDS with one TopMetal2 box added
 check-gds-bad: finish
@@ -350,3 +366,5 @@ tool-versions:
 include tools/sim.mk
 include tests/tests.mk
 include ci.mk
+include eco/eco.mk
+include tests/eco_diff.mk

@@ -61,20 +61,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", default="build/flow")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--eco", action="store_true",
+                        help="a bank map ECO's folder, whose checks are in final/eco.rpt")
     args = parser.parse_args()
     flow = Path(args.flow)
     listed = pending_keys(Path(args.pending))
 
-    checks = (flow / "route" / "checks.rpt").read_text() if (flow / "route" / "checks.rpt").exists() else None
-    if checks is None:
-        sys.exit(f"check_route: no {flow / 'route' / 'checks.rpt'}")
+    report = flow / "final" / "eco.rpt" if args.eco else flow / "route" / "checks.rpt"
+    if not report.exists():
+        sys.exit(f"check_route: no {report}")
+    checks = report.read_text()
     misses = []
     figures = {
-        "route_markers": number_after(checks, "router markers", "checks.rpt"),
-        "route_unrouted": number_after(checks, "unrouted nets", "checks.rpt"),
-        "route_antenna": number_after(checks, "antenna violations", "checks.rpt"),
-        "eco_markers": eco_markers(flow / "eco", "func") + eco_markers(flow / "eco", "shift"),
+        "route_markers": number_after(checks, "router markers", report.name),
+        "route_unrouted": number_after(checks, "unrouted nets", report.name),
+        "route_antenna": number_after(checks, "antenna violations", report.name),
     }
+    if not args.eco:
+        figures["eco_markers"] = eco_markers(flow / "eco", "func") + eco_markers(flow / "eco", "shift")
     for key, value in figures.items():
         print(f"{key:24s} {value}")
         if value > 0:

@@ -1,11 +1,5 @@
 # Nzara-DIL sign-off configuration shared by the regular run and the full DRC run
-design = "design.json"
 patience = 3
-
-# The layout to judge; a run on a kept copy names it with -D layout=FOLDER
-[vars]
-layout = "build/flow/final"
-synthesis = "build/flow/synth"
 
 [files]
 synth = "$synthesis/nzara_dil.v"

@@ -1,5 +1,11 @@
 # Nzara-DIL sign-off configuration, the implementation's part
 include = ["signoff/nzara_dil.limits.toml", "signoff/nzara_dil.common.toml"]
+design = "design.json"
+
+# The layout to judge; a run on a kept copy names it with -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+synthesis = "build/flow/synth"
 
 # The kit's extra DRC rules run on one core for over an hour at this size.
 # A release over 10,000 cells leaves them out too; signoff/nzara_dil_drc.toml
