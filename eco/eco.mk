@@ -85,7 +85,8 @@ eco-equivalence: eco-layout
 # The bench's two new runs on faulty inputs: jitter_drop on release 2.0's RTL,
 # where the encoder jitter overflows a bank queue, and fixup_half_edge on the
 # ECO copy with bit 3 of the fix-up's written offset stuck at 1 (the mutant
-# that survives the locked bench). Each must fail with its line.
+# that survives the locked bench). Each must fail with its line; the bench
+# exits 0 either way, so its verdict line decides.
 ECO_BAD_DIR := $(TEST_DIR)/eco_bad
 
 # $(call eco_bench_fault,NAME,RTL_FOLDER,SED_FILE,TESTS,FAILURE_PATTERN)
@@ -103,7 +104,7 @@ define eco_bench_fault
 	$(call expect_failure,eco-bench-bad $(1),$(ECO_BAD_DIR)/$(1)/run.log,\
 	  cd $(ECO_BAD_DIR)/$(1)/copy && \
 	  $(call verilate,tb/nzara_dil_tb.f,$(KIT_PRIMITIVES),nzara_dil_tb,NZARA_SPOTS=16,$(abspath $(ECO_BAD_DIR)/$(1)/obj)) && \
-	  $(abspath $(ECO_BAD_DIR)/$(1)/obj)/nzara_dil_tb +test=$(4) +seed=11,\
+	  { $(abspath $(ECO_BAD_DIR)/$(1)/obj)/nzara_dil_tb +test=$(4) +seed=11; grep -qx 'BENCH PASS' $(abspath $(ECO_BAD_DIR)/$(1)/run.log); },\
 	  $(5))
 	@rm -rf $(ECO_BAD_DIR)/$(1)/copy $(ECO_BAD_DIR)/$(1)/obj
 endef

@@ -1,7 +1,54 @@
 diff -Naur a/tb/nzara_dil_tb.sv b/tb/nzara_dil_tb.sv
 --- a/tb/nzara_dil_tb.sv
 +++ b/tb/nzara_dil_tb.sv
-@@ -2441,6 +2441,141 @@
+@@ -201,6 +201,7 @@
+   int queue_bank [16];
+   int queue_level [2][8];
+   longint queue_drops_model [2];
++  longint bank_operations [8] = '{default: 0};
+ 
+   // Operations not yet certain to reach a bank
+   window_map fifo_window [$];
+@@ -452,6 +453,7 @@
+     if (queue_bank[spot] >= 0)
+       fail($sformatf("bench: spot %0d sends two operations in one quarter cycle", spot));
+     queue_bank[spot] = bank_of(pend_x[spot], pend_y[spot]);
++    bank_operations[queue_bank[spot]]++;
+     if (trace_ops)
+       $display("op cycle %0d window %0d spot %0d cell (%0d, %0d) peak %0d sum %0d samples %0d", cycle, target.number,
+                spot, pend_x[spot], pend_y[spot], pend_peak[spot], pend_sum[spot], pend_samples[spot]);
+@@ -1235,15 +1237,25 @@
+     return head_radius + head_radius_rate * index + (((index / swing_quarters) % 2) ? head_radius_swing : 0.0);
+   endfunction
+ 
++  // With encoder_pair set, two fixed words are sent in turn instead
++  bit encoder_pair = 0;
++  bit [31:0] pair_angle [2] = '{0, 0};
++  bit [23:0] pair_radius [2] = '{0, 0};
++
+   always @(negedge core_clk) begin
+     real turns;
+     longint word;
+     if (edge_quarter && encoder_on) begin
+-      turns = trajectory_angle(trajectory_index) / 360.0;
+-      turns = turns - $floor(turns);
+-      word = longint'(turns * 4294967296.0);
+-      enc_angle = 32'(word);
+-      enc_radius = 24'(longint'(trajectory_radius(trajectory_index) * 256.0));
++      if (encoder_pair) begin
++        enc_angle = pair_angle[trajectory_index % 2];
++        enc_radius = pair_radius[trajectory_index % 2];
++      end else begin
++        turns = trajectory_angle(trajectory_index) / 360.0;
++        turns = turns - $floor(turns);
++        word = longint'(turns * 4294967296.0);
++        enc_angle = 32'(word);
++        enc_radius = 24'(longint'(trajectory_radius(trajectory_index) * 256.0));
++      end
+       enc_valid = 1;
+       trajectory_index++;
+     end
+@@ -2441,6 +2453,233 @@
      end
    endtask
  
@@ -140,10 +187,102 @@ diff -Naur a/tb/nzara_dil_tb.sv b/tb/nzara_dil_tb.sv
 +    settle_and_check(0);
 +  endtask
 +
++  // Overload outside the supported geometry: the encoder sends two fixed
++  // words in turn, so every spot that changes cell between the two head
++  // positions sends an operation in every frame. The bench's bank queues
++  // predict the drops, and the map is read out with drops allowed.
++  task automatic overload_case(string name, int frames, bit [31:0] angle_a, int radius_a, bit [31:0] angle_b,
++                               int radius_b, int x, int y);
++    longint drops_before;
++    longint drops_after;
++    longint drops;
++    longint model_before [2];
++    longint predicted [2];
++    longint frames_before;
++    longint banks_before [8];
++    string loads;
++    int operations;
++    int invisible;
++    encoder_pair = 1;
++    pair_angle = '{angle_a, angle_b};
++    pair_radius = '{24'(radius_a), 24'(radius_b)};
++    encoder_on = 1;
++    wait_cycles(8);
++    drop_tolerant = 1;
++    close_window(x, y);
++    wait_switched();
++    read_counter(ADDR_QUEUE_DROPS, drops_before);
++    model_before = queue_drops_model;
++    frames_before = m_frames;
++    banks_before = bank_operations;
++    missing_cells = 0;
++    missing_ops_max = 0;
++    start_traffic();
++    wait_cycles(4 * frames);
++    stop_traffic();
++    wait_cycles(200);
++    operations = open_window[open_tag].total_ops;
++    invisible = open_window[open_tag].invisible_ops;
++    read_counter(ADDR_QUEUE_DROPS, drops_after);
++    drops = drops_after - drops_before;
++    predicted[0] = queue_drops_model[0] - model_before[0];
++    predicted[1] = queue_drops_model[1] - model_before[1];
++    loads = "";
++    for (int bank = 0; bank < 8; bank++)
++      loads = {loads, $sformatf(" %0d", bank_operations[bank] - banks_before[bank])};
++    $display("overload %s: %0d frames, %0d operations, by bank%s", name, m_frames - frames_before, operations, loads);
++    $display("overload %s: QUEUE_DROPS %0d, the bank queues drop %0d or %0d", name, drops, predicted[0],
++             predicted[1]);
++    if (operations < SPOTS / 2 * (frames - 4))
++      fail($sformatf("bench: overload %s sent fewer than %0d operations a frame", name, SPOTS / 2));
++    if (invisible != 0)
++      fail($sformatf("bench: overload %s sent %0d operations of zero intensity", name, invisible));
++    if (predicted[0] == 0 && predicted[1] == 0)
++      fail($sformatf("bench: overload %s drops nothing under the bench's map", name));
++    if (drops != predicted[0] && drops != predicted[1])
++      fail($sformatf("QUEUE_DROPS %0d in overload %s, the bank queues drop %0d or %0d", drops, name, predicted[0],
++                     predicted[1]));
++
++    close_window(x, y);
++    wait_readouts();
++    drop_tolerant = 0;
++    $display("overload %s: %0d cells short (at most %0d operations)", name, missing_cells, missing_ops_max);
++    if (drops < missing_cells || drops > missing_ops_max)
++      fail($sformatf("QUEUE_DROPS %0d in overload %s does not account for what is missing from the map", drops,
++                     name));
++    encoder_pair = 0;
++  endtask
++
++  task automatic run_overload();
++    int frames;
++    if (!$value$plusargs("overload_frames=%d", frames))
++      frames = 250;
++    power_up();
++    wait_clear_done();
++    axi_write(ADDR_CONFIG, 15);
++    sample_style = 1;
++    sample_level = 3000;
++    ready_mode = 0;
++
++    // Pitch 1.5 across the scan at about 318.1 degrees. The head moves by
++    // 0.08 cell between the two words and every spot changes row, five of
++    // them into bank 7 of M274 in each position.
++    for (int s = 0; s < SPOTS; s++)
++      set_spot(s, 0, 0, 'h1000, -2867 + 384 * s, -62);
++    overload_case("jitter", frames, 32'hE238B4F3, 76800, 32'hE2372F77, 76816, 203, -220);
++
++    // Eight spots on one offset, centred in cell (8, 0) at angle 0 and in
++    // cell (11, 4) at about 2.2 degrees, the rest below the window
++    for (int s = 0; s < SPOTS; s++)
++      set_spot(s, 0, 0, 'h1000, 0, (s < 8) ? 128 : -100 * 256);
++    overload_case("two_cells", frames, 32'h00000000, 25728, 32'h01925000, 26522, 92, 0);
++    settle_and_check(-1);
++  endtask
++
    // AXI transfers in test mode, where every scan_clk edge is a half edge. A
    // handshake at the coming edge is judged at the negedge before it, from
    // the registered outputs and the inputs driven there.
-@@ -2620,10 +2755,8 @@
+@@ -2620,10 +2859,8 @@
      $finish;
    endfunction
  
@@ -156,13 +295,14 @@ diff -Naur a/tb/nzara_dil_tb.sv b/tb/nzara_dil_tb.sv
        "workload": run_workload();
        "scan": run_scan_set(0);
        "scan_slow": run_scan_set(1);
-@@ -2636,8 +2769,50 @@
+@@ -2636,8 +2873,52 @@
        "limits": run_limits();
        "delay_abort": run_delay_abort();
        "test_mode": run_test_mode();
 -      default: fail($sformatf("unknown test %s", test_name));
 +      "jitter_drop": run_jitter_drop();
 +      "fixup_half_edge": run_fixup_half_edge();
++      "overload": run_overload();
 +      default: fail($sformatf("unknown test %s", name));
      endcase
 +  endtask
@@ -184,6 +324,7 @@ diff -Naur a/tb/nzara_dil_tb.sv b/tb/nzara_dil_tb.sv
 +    head_radius_rate = 0.0;
 +    head_radius_swing = 0.0;
 +    swing_quarters = 1;
++    encoder_pair = 0;
 +    ready_mode = 0;
 +    ready_percent = 80;
 +    axi_stalls = 0;
