@@ -38,6 +38,20 @@ SLOWEST_MOTION = 0.05
 LIMIT_ANGLES = (0.0, 15.0, 30.0, 45.0, 60.0, 75.0, 90.0)
 EXTRA_STARTS = ((0.05, 0.05), (0.5, 0.5), (0.83, 0.17))
 
+# Encoder jitter sweep
+JITTER_AMPLITUDES = (0.25, 0.35, 0.5)
+JITTER_SEEDS = (1, 2, 3)
+JITTER_MOTIONS = (0.05, 0.1)
+QUICK_JITTER_AMPLITUDE = 0.5
+
+# Cases of the 0.1 degree jitter sweep in which M234 drops, repeated by the
+# quick run: angle, pitch, motion, amplitude, seed
+JITTER_CASES = (
+    (225.3, 1.414, 0.0, 0.5, 4),
+    (315.5, 1.414, 0.05, 0.35, 3),
+    (44.3, 1.4, 0.05, 0.5, 2),
+)
+
 # Every case runs until the head has moved three window widths, and at least
 # 768 frames so that the fast cases see several readouts.
 TRAVEL_CELLS = 3 * WINDOW_WIDTH
@@ -51,9 +65,11 @@ STATIONARY_CLOSE_FRAMES = 256
 # Bank map rows for bank2, bank1 and bank0, each a mask of y bits (bit 0 is y0)
 # The first matrix is singular. It stays here to show readout starvation.
 FIRST_MATRIX = (0b001, 0b000, 0b011)
-CHOSEN_MATRIX = (0b010, 0b011, 0b100)
+CHOSEN_MATRIX = (0b010, 0b111, 0b100)
 
-# The sixteen-spot design used M143, so the fine sweep keeps it for comparison
+# Release 2.0 used M234 and the first sixteen-spot design M143, so the fine
+# sweep keeps both for comparison
+RELEASE_2_0_MATRIX = (0b010, 0b011, 0b100)
 EARLIER_MATRIX = (0b001, 0b100, 0b011)
 
 EPSILON = 1e-9
@@ -125,14 +141,43 @@ def beat_masks(tables):
 
 # Cycle simulation
 
-def window_origin(cells, step, size):
+def window_origin(cells, step, size, margin=0):
     low = cells.min(0)
     high = cells.max(0)
     centred = low - (size - (high - low + 1)) // 2
-    return np.where(step > EPSILON, low, np.where(step < -EPSILON, high - size + 1, centred))
+    return np.where(step > EPSILON, low - margin, np.where(step < -EPSILON, high - size + 1 + margin, centred))
 
 
-def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, start=HEAD_START, spots=SPOTS):
+# Jitter draws
+
+MASK64 = (1 << 64) - 1
+
+
+def mix64(value):
+    value = (value ^ (value >> np.uint64(30))) * np.uint64(0xBF58476D1CE4E5B9)
+    value = (value ^ (value >> np.uint64(27))) * np.uint64(0x94D049BB133111EB)
+    return value ^ (value >> np.uint64(31))
+
+
+def case_keys(seed, angle, pitch, motion):
+    """One 64-bit key per case, so that a case sees the same jitter in any batch and with any map."""
+    fields = (np.asarray(seed), np.round(np.asarray(angle) * 10), np.round(np.asarray(pitch) * 1000),
+              np.round(np.asarray(motion) * 1000))
+    key = np.zeros(np.broadcast(*fields).shape, dtype=np.uint64)
+    for field in fields:
+        key = mix64(key ^ np.asarray(field).astype(np.int64).astype(np.uint64)) + np.uint64(0x9E3779B97F4A7C15)
+    return key
+
+
+def jitter_draw(keys, frame, axis):
+    """Uniform draw in [-1, 1) for one frame and axis of every case."""
+    counter = np.uint64((2 * frame + axis + 1) * 0x9E3779B97F4A7C15 & MASK64)
+    bits = mix64(keys + counter) >> np.uint64(11)
+    return bits.astype(np.float64) * 2.0 ** -52 - 1.0
+
+
+def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, start=HEAD_START, spots=SPOTS,
+             amplitude=None, seed=None, trace=None):
     """Run a batch of cases side by side and return per-case counters."""
     count = len(angle)
     cells_per_window = WINDOW_WIDTH * WINDOW_HEIGHT
@@ -150,6 +195,17 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
     step_x = -motion * np.sin(theta)
     step_y = motion * np.cos(theta)
     stationary = motion == 0
+
+    # Encoder jitter moves every spot of a case by one draw per frame and axis.
+    # The host places windows from the nominal track and keeps a margin of
+    # whole cells, so that jitter alone never closes a window.
+    jittered = amplitude is not None and np.any(amplitude > 0)
+    if jittered:
+        amplitude = np.broadcast_to(np.asarray(amplitude, dtype=np.float64), (count,))
+        keys = case_keys(np.broadcast_to(seed, (count,)), angle, pitch, motion)
+        margin = np.ceil(amplitude - EPSILON).astype(np.int32)
+    else:
+        margin = np.zeros(count, dtype=np.int32)
 
     # Window state
     origin_x = np.zeros(count, dtype=np.int32)
@@ -191,18 +247,34 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
     }
 
     for frame in range(frames):
-        cell_x = np.floor(spot_x + frame * step_x).astype(np.int32)
-        cell_y = np.floor(spot_y + frame * step_y).astype(np.int32)
+        track_x = spot_x + frame * step_x
+        track_y = spot_y + frame * step_y
+        nominal_x = np.floor(track_x).astype(np.int32)
+        nominal_y = np.floor(track_y).astype(np.int32)
+        if jittered:
+            shift_x = amplitude * jitter_draw(keys, frame, 0)
+            shift_y = amplitude * jitter_draw(keys, frame, 1)
+            cell_x = np.floor(track_x + shift_x).astype(np.int32)
+            cell_y = np.floor(track_y + shift_y).astype(np.int32)
+        else:
+            cell_x = nominal_x
+            cell_y = nominal_y
 
         # Window control
         if frame == 0:
-            origin_x = window_origin(cell_x, step_x, WINDOW_WIDTH)
-            origin_y = window_origin(cell_y, step_y, WINDOW_HEIGHT)
+            origin_x = window_origin(nominal_x, step_x, WINDOW_WIDTH, margin)
+            origin_y = window_origin(nominal_y, step_y, WINDOW_HEIGHT, margin)
         window_x = cell_x - origin_x
         window_y = cell_y - origin_y
         inside = (window_x.view(np.uint32) < WINDOW_WIDTH) & (window_y.view(np.uint32) < WINDOW_HEIGHT)
         if frame > 0:
-            leaving = np.where(stationary, frame % STATIONARY_CLOSE_FRAMES == 0, ~inside.all(0))
+            if jittered:
+                kept_x = (nominal_x - origin_x - margin).view(np.uint32) < WINDOW_WIDTH - 2 * margin
+                kept_y = (nominal_y - origin_y - margin).view(np.uint32) < WINDOW_HEIGHT - 2 * margin
+                moving_out = ~(kept_x & kept_y).all(0)
+            else:
+                moving_out = ~inside.all(0)
+            leaving = np.where(stationary, frame % STATIONARY_CLOSE_FRAMES == 0, moving_out)
             request = leaving & ~pending
             busy = draining | reading
             held = request & busy
@@ -213,8 +285,8 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
             if switch.any():
                 moved = np.nonzero(switch)[0]
                 tag[moved] += 1
-                origin_x[moved] = window_origin(cell_x[:, moved], step_x[moved], WINDOW_WIDTH)
-                origin_y[moved] = window_origin(cell_y[:, moved], step_y[moved], WINDOW_HEIGHT)
+                origin_x[moved] = window_origin(nominal_x[:, moved], step_x[moved], WINDOW_WIDTH, margin[moved])
+                origin_y[moved] = window_origin(nominal_y[:, moved], step_y[moved], WINDOW_HEIGHT, margin[moved])
                 window_x = cell_x - origin_x
                 window_y = cell_y - origin_y
                 inside = (window_x.view(np.uint32) < WINDOW_WIDTH) & (window_y.view(np.uint32) < WINDOW_HEIGHT)
@@ -241,6 +313,20 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
         closing = (emit & (lane_key < tag_base)).any(0)
         code[:spots] = np.left_shift(emit.astype(np.int32), 3 * bank)
         arrivals_packed = code.reshape(CYCLES_PER_FRAME, STREAMS, count).sum(1)
+        if trace is not None:
+            for spot in range(spots):
+                sent = int(lane_key[spot, 0]) if emit[spot, 0] else -1
+                trace["samples"].append({
+                    "frame": frame, "spot": spot,
+                    "jitter_x": round(float(shift_x[0]), 6) if jittered else 0.0,
+                    "jitter_y": round(float(shift_y[0]), 6) if jittered else 0.0,
+                    "cell_x": int(cell_x[spot, 0]), "cell_y": int(cell_y[spot, 0]),
+                    "origin_x": int(origin_x[0]), "origin_y": int(origin_y[0]),
+                    "sent_tag": sent // cells_per_window if sent >= 0 else "",
+                    "sent_x": sent % WINDOW_WIDTH if sent >= 0 else "",
+                    "sent_y": sent % cells_per_window // WINDOW_WIDTH if sent >= 0 else "",
+                    "sent_bank": int(bank[spot, 0]) if sent >= 0 else "",
+                    "sent_cycle": frame * CYCLES_PER_FRAME + spot // STREAMS if sent >= 0 else ""})
         lane_key = key
 
         for phase in range(CYCLES_PER_FRAME):
@@ -258,6 +344,12 @@ def simulate(tables, map_index, angle, pitch, motion, frames, combine=True, star
             arrivals = ((arrivals_packed[phase] >> field_shift) & 7).astype(np.int16)
             accepted = np.minimum(arrivals, QUEUE_DEPTH - start)
             result["drops"] += (arrivals - accepted).sum(0)
+            if trace is not None:
+                lost = arrivals[:, 0] - accepted[:, 0]
+                trace["cycles"].append({"cycle": cycle, "frame": frame,
+                                        "levels": " ".join(str(int(level)) for level in start[:, 0]),
+                                        "writes": " ".join(str(int(value)) for value in arrivals[:, 0]),
+                                        "drops": " ".join(str(int(value)) for value in lost)})
             np.maximum(result["peak_queue"], (start + accepted).max(0), out=result["peak_queue"])
             queue = start - served + accepted
             old_entries += accepted * closing
@@ -319,9 +411,9 @@ MAP_TABLES = None
 def build_maps():
     global MAP_NAMES, MAP_TABLES
     matrices = invertible_matrices()
-    MAP_NAMES = [matrix_label(rows) for rows in matrices] + [matrix_label(FIRST_MATRIX), "linear3"]
+    MAP_NAMES = [matrix_label(rows) for rows in matrices] + [matrix_label(FIRST_MATRIX), "linear3", "linear7"]
     tables = [xor_map_table(rows) for rows in matrices]
-    tables += [xor_map_table(FIRST_MATRIX), linear_map_table(3)]
+    tables += [xor_map_table(FIRST_MATRIX), linear_map_table(3), linear_map_table(7)]
     MAP_TABLES = np.stack(tables)
 
 
@@ -330,39 +422,43 @@ def map_number(name):
 
 
 def map_equation(name):
-    if name == "linear3":
-        return "bank = (x + 3y) mod 8"
+    if name.startswith("linear"):
+        return "bank = (x + %sy) mod 8" % name[len("linear"):]
     return matrix_text(tuple(int(digit) for digit in name[1:]))
 
 
 def run_task(task):
-    numbers, angle, pitch, motion, combine, start, spots = task
+    numbers, angle, pitch, motion, combine, start, spots, amplitude, seed = task
     used, local = np.unique(numbers, return_inverse=True)
     motions = np.full(len(angle), motion)
-    result = simulate(MAP_TABLES[used], local, angle, pitch, motions, frames_for(motion), combine, start, spots)
+    result = simulate(MAP_TABLES[used], local, angle, pitch, motions, frames_for(motion), combine, start, spots,
+                      amplitude, seed)
     return task, result
 
 
-def make_tasks(names, angles, pitches, motions, combine, start, spots, chunk):
+def make_tasks(names, angles, pitches, motions, combine, start, spots, chunk, amplitudes, seeds):
     numbers = [map_number(name) for name in names]
-    grid_map, grid_pitch, grid_angle = np.meshgrid(numbers, pitches, angles, indexing="ij")
-    flat_map = grid_map.ravel()
-    flat_pitch = grid_pitch.ravel()
-    flat_angle = grid_angle.ravel()
+    grid = np.meshgrid(numbers, amplitudes, seeds, pitches, angles, indexing="ij")
+    flat_map, flat_amplitude, flat_seed, flat_pitch, flat_angle = (values.ravel() for values in grid)
+    flat_map = flat_map.astype(np.int64)
+    flat_seed = flat_seed.astype(np.int64)
+    jittered = any(amplitude > 0 for amplitude in amplitudes)
     tasks = []
     for motion in motions:
         # Slow cases run longer, so they go in smaller batches
         size = max(4096, chunk * frames_for(1.0) // frames_for(motion))
         for first in range(0, len(flat_angle), size):
             part = slice(first, first + size)
-            tasks.append((flat_map[part], flat_angle[part], flat_pitch[part], motion, combine, start, spots))
+            tasks.append((flat_map[part], flat_angle[part], flat_pitch[part], motion, combine, start, spots,
+                          flat_amplitude[part] if jittered else None, flat_seed[part] if jittered else None))
     tasks.sort(key=lambda task: -len(task[1]) * frames_for(task[3]))
     return tasks
 
 
-def run_sweep(names, angles, pitches, motions, combine, processes, spots, start=HEAD_START, chunk=16384):
+def run_sweep(names, angles, pitches, motions, combine, processes, spots, start=HEAD_START, chunk=16384,
+              amplitudes=(0.0,), seeds=(0,)):
     """Simulate every map, pitch, angle and motion and return one array per column."""
-    tasks = make_tasks(names, angles, pitches, motions, combine, start, spots, chunk)
+    tasks = make_tasks(names, angles, pitches, motions, combine, start, spots, chunk, amplitudes, seeds)
 
     # The calling process takes a share of the work itself, so that no more
     # than the given number of processes exist at any time.
@@ -381,8 +477,12 @@ def run_sweep(names, angles, pitches, motions, combine, processes, spots, start=
     parts = []
     for task, result in finished:
         numbers, angle, pitch, motion = task[:4]
+        amplitude, seed = task[7:9]
         part = {"map": numbers, "angle": np.round(angle, 1), "pitch": pitch,
                 "motion": np.full(len(angle), motion)}
+        if amplitude is not None:
+            part["amplitude"] = amplitude
+            part["seed"] = seed
         part.update(result)
         parts.append(part)
     return {key: np.concatenate([part[key] for part in parts]) for key in parts[0]}
@@ -474,6 +574,105 @@ def failure_runs(chosen, spots):
     return rows, starved and dropped
 
 
+# Encoder jitter
+
+def jitter_failure_run(spots):
+    # (x + 7y) mod 8 puts every cell of a 45 degree diagonal into one bank, so
+    # jitter that defeats combining must overload it at any spot count.
+    case = ("linear7", 45.0, 1.414, 0.05, QUICK_JITTER_AMPLITUDE, JITTER_SEEDS[0])
+    result, _ = trace_case(*case, spots=spots, record=False)
+    row = dict(zip(("map", "angle", "pitch", "motion", "amplitude", "seed"), case))
+    row.update({key: int(result[key][0]) for key in ("ops", "drops", "peak_queue")})
+    return row, row["drops"] > 0
+
+
+def trace_case(name, angle, pitch, motion, amplitude, seed, spots=SPOTS, start=HEAD_START, record=True):
+    trace = {"samples": [], "cycles": []} if record else None
+    number = np.array([map_number(name)])
+    result = simulate(MAP_TABLES[number], np.zeros(1, dtype=np.int64), np.array([angle]), np.array([pitch]),
+                      np.array([motion]), frames_for(motion), True, start, spots,
+                      np.array([amplitude]), np.array([seed]), trace)
+    return result, trace
+
+
+def describe_drops(trace, lookback=2):
+    """First drop of a traced case with the operations that reached its bank just before."""
+    dropping = [row for row in trace["cycles"] if any(int(value) for value in row["drops"].split())]
+    if not dropping:
+        return []
+    first = dropping[0]
+    bank = next(index for index, value in enumerate(first["drops"].split()) if int(value))
+    lines = ["drops in %d cycles, frames %s" % (len(dropping), " ".join(str(row["frame"]) for row in dropping)),
+             "first drop: cycle %d (frame %d), bank %d, levels at the start of the cycle %s"
+             % (first["cycle"], first["frame"], bank, first["levels"])]
+    for frame in range(first["frame"] - lookback, first["frame"] + 1):
+        samples = [row for row in trace["samples"] if row["frame"] == frame]
+        if not samples:
+            continue
+        sent = ["s%d (%d, %d) c%d" % (row["spot"], row["sent_x"], row["sent_y"], row["sent_cycle"])
+                for row in samples if row["sent_bank"] == bank]
+        lines.append("frame %d, jitter (%+.3f, %+.3f), origin (%d, %d), to bank %d: %s"
+                     % (frame, samples[0]["jitter_x"], samples[0]["jitter_y"], samples[0]["origin_x"],
+                        samples[0]["origin_y"], bank, ", ".join(sent) or "none"))
+    return lines
+
+
+def summarize_jitter(table, keys=("map", "amplitude", "motion")):
+    columns = np.stack([table[key].astype(float) for key in keys], 1)
+    groups, inverse = np.unique(columns, axis=0, return_inverse=True)
+    inverse = inverse.ravel()
+    rows = []
+    for number, group in enumerate(groups):
+        part = select(table, inverse == number)
+        row = {key: MAP_NAMES[int(value)] if key == "map" else round(value, 3) for key, value in zip(keys, group)}
+        seeds = np.unique(part["seed"])
+        worst = np.lexsort((-part["peak_queue"], -part["drops"]))[0]
+        row.update({
+            "seeds": " ".join(str(int(seed)) for seed in seeds),
+            "cases": len(part["drops"]),
+            "ops": int(part["ops"].sum()),
+            "drops": int(part["drops"].sum()),
+            "cases_with_drops": int((part["drops"] > 0).sum()),
+            "peak_queue": int(part["peak_queue"].max()),
+            "peak_by_seed": "/".join(str(int(part["peak_queue"][part["seed"] == seed].max())) for seed in seeds),
+            "cases_full": int((part["peak_queue"] >= QUEUE_DEPTH).sum()),
+            "worst_angle": float(part["angle"][worst]),
+            "worst_pitch": float(part["pitch"][worst]),
+            "worst_seed": int(part["seed"][worst]),
+            "worst_drops": int(part["drops"][worst]),
+            "pending_closes": int(part["pending_closes"].sum()),
+            "outside": int(part["outside"].sum()),
+        })
+        rows.append(row)
+    return rows
+
+
+def jitter_sweep(names, angles, amplitudes, seeds, motions, processes, spots):
+    return run_sweep(names, angles, PITCHES, motions, True, processes, spots, amplitudes=amplitudes, seeds=seeds)
+
+
+def show_worst_jitter_case(rows, spots, scratch=None):
+    """Trace the case with the most drops of each map that drops."""
+    for name in sorted({row["map"] for row in rows if row["drops"]}):
+        worst = max((row for row in rows if row["map"] == name),
+                    key=lambda row: (row["worst_drops"], row["peak_queue"]))
+        case = (name, worst["worst_angle"], worst["worst_pitch"], worst["motion"], worst["amplitude"],
+                worst["worst_seed"])
+        result, trace = trace_case(*case, spots=spots)
+        print("Worst case of %s: angle %.1f, pitch %.3f, motion %.2f, amplitude %.2f, seed %d, head start %s, "
+              "%d frames, %d drops, peak %d" % (case + (HEAD_START, frames_for(case[3]), int(result["drops"][0]),
+                                                        int(result["peak_queue"][0]))))
+        for line in describe_drops(trace):
+            print("  " + line)
+        if scratch:
+            title = "the jitter sweep, case of %s at angle %s, pitch %s, motion %s, amplitude %s, seed %s" % case
+            write_csv(os.path.join(scratch, "jitter_trace_%s.csv" % name), trace["samples"],
+                      list(trace["samples"][0]), title)
+            write_csv(os.path.join(scratch, "jitter_cycles_%s.csv" % name), trace["cycles"],
+                      list(trace["cycles"][0]), title)
+        print()
+
+
 # Ranking
 
 def rank_rows(combined, uncombined):
@@ -536,6 +735,10 @@ FAILURE_COLUMNS = ["map", "angle", "pitch", "motion", "combining", "frames", "op
                    "pending_closes", "outside", "readouts", "longest_readout", "unfinished_readout", "peak_queue"]
 LIMIT_COLUMNS = ["pitch", "angle", "worst", "travel_cells", "fastest_motion",
                  "fastest_swept_without_pending"]
+JITTER_COLUMNS = ["map", "amplitude", "motion", "seeds", "cases", "ops", "drops", "cases_with_drops", "peak_queue",
+                  "peak_by_seed", "cases_full", "worst_angle", "worst_pitch", "worst_seed", "worst_drops",
+                  "pending_closes", "outside"]
+JITTER_FAILURE_COLUMNS = ["map", "angle", "pitch", "motion", "amplitude", "seed", "ops", "drops", "peak_queue"]
 CASE_COLUMNS = ["angle", "pitch", "motion", "ops", "drops", "pending_closes", "longest_readout",
                 "peak_queue", "outside", "closes", "shortest_period"]
 
@@ -552,13 +755,24 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Bank queue model of the swath banks")
     parser.add_argument("--quick", action="store_true", help="5 degree sweep of one map and the failure runs")
-    parser.add_argument("--map", help="map checked, a matrix label or linear3 (default: %s in quick mode, "
+    parser.add_argument("--map", help="map checked, a matrix label, linear3 or linear7 (default: %s in quick mode, "
                         "the best of the sweep otherwise)" % matrix_label(CHOSEN_MATRIX))
     parser.add_argument("--spots", type=int, default=SPOTS,
                         help="spots in the line (default %(default)s, the block's spot count)")
     parser.add_argument("--processes", type=int, default=4, help="processes, the calling one included (at most %d)"
                         % MAX_PROCESSES)
     parser.add_argument("--shortlist", type=int, default=10, help="maps taken to the 0.1 degree sweep")
+    parser.add_argument("--jitter-only", action="store_true",
+                        help="encoder jitter sweep of the maps given by --maps, with combining")
+    parser.add_argument("--maps", nargs="+", help="maps of the jitter sweep (default: those of shortlist.csv)")
+    parser.add_argument("--jitter", nargs="+", type=float, default=list(JITTER_AMPLITUDES),
+                        help="jitter amplitudes in cells on each axis (default %(default)s)")
+    parser.add_argument("--seeds", nargs="+", type=int, default=list(JITTER_SEEDS),
+                        help="jitter seeds (default %(default)s)")
+    parser.add_argument("--motions", nargs="+", type=float, default=list(JITTER_MOTIONS),
+                        help="motions of the jitter sweep in cells per frame (default %(default)s)")
+    parser.add_argument("--angle-step", type=float, default=0.1, help="angle step of the jitter sweep in degrees")
+    parser.add_argument("--output", default="jitter", help="name of the jitter sweep's CSV file")
     parser.add_argument("--results", default=os.path.join(root, "model", "results"))
     parser.add_argument("--scratch", default=os.path.join(root, "build", "queue_model"))
     args = parser.parse_args()
@@ -569,9 +783,45 @@ def main():
     build_maps()
     if args.map is not None and args.map not in MAP_NAMES:
         parser.error("unknown map %s" % args.map)
+    if any(not 0 < amplitude <= 1 for amplitude in args.jitter):
+        parser.error("--jitter amplitudes must be above 0 and at most 1 cell")
     began = time.time()
 
-    if args.quick:
+    if args.jitter_only:
+        names = args.maps
+        if not names:
+            with open(os.path.join(args.results, "shortlist.csv")) as handle:
+                names = [row["map"] for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
+        unknown = [name for name in names if name not in MAP_NAMES]
+        if unknown:
+            parser.error("unknown map %s" % " ".join(unknown))
+        checked_map = args.map or matrix_label(CHOSEN_MATRIX)
+        command = "python3 model/queue_model.py --jitter-only --spots %d --maps %s --jitter %s --seeds %s " \
+                  "--motions %s --angle-step %g" % (
+                      args.spots, " ".join(names), " ".join("%g" % value for value in args.jitter),
+                      " ".join(str(seed) for seed in args.seeds), " ".join("%g" % value for value in args.motions),
+                      args.angle_step)
+        if args.output != "jitter":
+            command += " --output %s" % args.output
+        jitter_row, failures_seen = jitter_failure_run(args.spots)
+        print("Jitter run that must fail")
+        print_table([jitter_row], JITTER_FAILURE_COLUMNS)
+        print()
+        angles = np.round(np.arange(0.0, 360.0 - EPSILON, args.angle_step), 1)
+        table = jitter_sweep(names, angles, args.jitter, args.seeds, args.motions, args.processes, args.spots)
+        save_table(os.path.join(args.scratch, "%s.npz" % args.output), table)
+        rows = summarize_jitter(table)
+        elapsed = time.time() - began
+        write_csv(os.path.join(args.results, "%s.csv" % args.output), rows, JITTER_COLUMNS,
+                  "%s --processes %d (%.0f s)" % (command, args.processes, elapsed))
+        print("Encoder jitter, %g degree steps, %d pitches (%.0f s)" % (args.angle_step, len(PITCHES), elapsed))
+        print_table(rows, JITTER_COLUMNS)
+        print()
+        show_worst_jitter_case(rows, args.spots, args.scratch)
+        drops = sum(row["drops"] for row in rows if row["map"] == checked_map)
+        if checked_map not in names:
+            print("note: the checked map %s is not in the sweep" % checked_map)
+    elif args.quick:
         checked_map = args.map or matrix_label(CHOSEN_MATRIX)
         _, failures_seen = show_failures(checked_map, args.spots)
         checked, uncombined = sweep_both([checked_map], np.arange(0.0, 360.0, 5.0), args.processes, args.spots)
@@ -584,6 +834,30 @@ def main():
         print_table(plain, MOTION_COLUMNS)
         print()
         drops = sum(row["drops"] for row in by_motion + plain)
+
+        # Encoder jitter
+        jitter_row, jitter_seen = jitter_failure_run(args.spots)
+        failures_seen = failures_seen and jitter_seen
+        print("Jitter run that must fail")
+        print_table([jitter_row], JITTER_FAILURE_COLUMNS)
+        print()
+        table = jitter_sweep([checked_map], np.arange(0.0, 360.0, 5.0), [QUICK_JITTER_AMPLITUDE], JITTER_SEEDS,
+                             JITTER_MOTIONS, args.processes, args.spots)
+        rows = summarize_jitter(table)
+        for case in JITTER_CASES:
+            result, _ = trace_case(checked_map, *case, spots=args.spots, record=False)
+            rows.append({"map": checked_map, "amplitude": case[3], "motion": case[2], "seeds": case[4],
+                         "cases": 1, "ops": int(result["ops"][0]), "drops": int(result["drops"][0]),
+                         "cases_with_drops": int(result["drops"][0] > 0), "peak_queue": int(result["peak_queue"][0]),
+                         "peak_by_seed": int(result["peak_queue"][0]),
+                         "cases_full": int(result["peak_queue"][0] >= QUEUE_DEPTH), "worst_angle": case[0],
+                         "worst_pitch": case[1], "worst_seed": case[4], "worst_drops": int(result["drops"][0]),
+                         "pending_closes": int(result["pending_closes"][0]), "outside": int(result["outside"][0])})
+        print("Encoder jitter, 5 degree sweep and the worst cases of the 0.1 degree sweep (%.0f s)"
+              % (time.time() - began))
+        print_table(rows, JITTER_COLUMNS)
+        print()
+        drops += sum(row["drops"] for row in rows)
     else:
         # Options that change the results go into the CSV headers
         command = "python3 model/queue_model.py --spots %d" % args.spots
@@ -605,7 +879,8 @@ def main():
 
         # Fine sweep of the shortlist
         shortlist = [row["map"] for row in coarse_rows[:args.shortlist]]
-        for extra in (matrix_label(CHOSEN_MATRIX), matrix_label(EARLIER_MATRIX), args.map):
+        for extra in (matrix_label(CHOSEN_MATRIX), matrix_label(RELEASE_2_0_MATRIX), matrix_label(EARLIER_MATRIX),
+                      args.map):
             if extra and extra not in shortlist:
                 shortlist.append(extra)
         fine_angles = np.round(np.arange(0, 3600) * 0.1, 1)
