@@ -330,14 +330,14 @@ The same geometry is supported under encoder jitter as the queue model sweeps it
 
 ``M234``, the map of releases 1.0 and 2.0, fills a queue at every amplitude and drops from 0.35 cell. That is the reason for the change of map in release 2.1. Jitter also lengthens the readout, since the banks are busy in more cycles, so closes can be held at 0.1 cell per frame or less. At 0.5 cell the same run counts 1,188 held closes of ``M274`` at rest, where the model closes a window every 1,024 core cycles, and 93 at 0.1 cell per frame, in 126,000 cases each.
 
-The claim covers this random jitter only. A jitter that alternates between two head positions in every frame is outside what the block supports. If the two positions are placed so that many spots cross one cell edge together, each of those spots sends an operation in every frame, always to one of the same two cells, and a bank that gets more than four of them a frame overflows. Either map can be made to drop in this way. As an example, take ``SPOTS`` = 16 at pitch 1.5 with the head at rest, ``SPOT_OFFSET_U`` = -2867 + 384 ``s`` for spot ``s``, ``SPOT_OFFSET_V`` = -62 for every spot, the origin (203, -220), and encoder words that alternate at every quarter edge between angle 0xE238B4F3 with radius 76800 and angle 0xE2372F77 with radius 76816. The head moves by 0.08 cell, and by the arithmetic of the interface document (section Position and cell) every spot changes row in every frame. ``M274`` puts five spots into bank 7 in each of the two positions, so bank 7 gets five operations a frame (10 per 8 core cycles) where its merge engine serves four. Its queue fills, and from then on it drops about one operation a frame [[ALTERNATING: drops of M274 and M234 in 1,000 frames of this case, with the command of the model run]]. ``M234`` gives no bank more than seven operations in two frames and drops nothing. The drops are counted in ``QUEUE_DROPS``.
+The claim covers this random jitter only. A jitter that alternates between two head positions in every frame is outside what the block supports. If the two positions are placed so that many spots cross one cell edge together, each of those spots sends an operation in every frame, always to one of the same two cells, and a bank that gets more than four of them a frame overflows. Either map can be made to drop in this way. As an example, take ``SPOTS`` = 16 at pitch 1.5 with the head at rest, ``SPOT_OFFSET_U`` = -2867 + 384 ``s`` for spot ``s``, ``SPOT_OFFSET_V`` = -62 for every spot, the origin (203, -220), and encoder words that alternate at every quarter edge between angle 0xE238B4F3 with radius 76800 and angle 0xE2372F77 with radius 76816. The head moves by 0.08 cell, and by the arithmetic of the interface document (section Position and cell) every spot changes row in every frame. ``M274`` puts five spots into bank 7 in each of the two positions, so bank 7 gets five operations a frame (10 per 8 core cycles) where its merge engine serves four. Its queue fills, and from then on it drops about one operation a frame. The bench's ``overload`` run drives this case through the encoder inputs for 250 frames and counts 237 drops in ``QUEUE_DROPS``, as its own model of the queues predicts, and release 2.0's RTL drops none in the same run (the ECO's bench). ``M234`` gives no bank more than seven operations in two frames and drops nothing. The drops are counted in ``QUEUE_DROPS``.
 
 The model's runs without combining, in which every sample is an operation, are only an upper bound on the load with combining switched off, and do not model noise. ``M274`` drops nothing there either and uses up to 13 entries, where ``M234`` drops 14 operations in 7 of the 100,800 swept cases, all at 0.25 cell per frame (queue model document, section Bank map).
 
 Outside the supported geometry either map can drop, also without jitter. A merge engine serves one operation per core cycle and a frame takes four core cycles, so a bank that gets more than four operations in every frame fills its 16 entries within a few frames and from then on drops the excess. Two constructed cases show it, again by the arithmetic of the interface document:
 
 * All 16 spots at zero offset, the scan angle 0 and the radius alternating by 8 cells (2,048) in every frame. The spots share one cell, which moves between two cells of one row 8 cells apart, and those lie in the same bank under any map of this form. That bank gets 16 operations a frame and drops 12 of them, about 12,000 in 1,000 frames with either map.
-* Eight spots at one offset, with the others outside the window, whose cell alternates between (8, 0) and (11, 4) in every frame. ``M274`` puts both cells into bank 0, which gets 8 operations a frame and drops 4, about 4,000 in 1,000 frames. ``M234`` puts (11, 4) into bank 2, so banks 0 and 2 each get 8 operations in every second frame, no more than they serve, and nothing is dropped.
+* Eight spots at one offset, with the others outside the window, whose cell alternates between (8, 0) and (11, 4) in every frame. ``M274`` puts both cells into bank 0, which gets 8 operations a frame and drops 4, about 4,000 in 1,000 frames. ``M234`` puts (11, 4) into bank 2, so banks 0 and 2 each get 8 operations in every second frame, no more than they serve, and nothing is dropped. The bench's ``overload`` run drives this case for 250 frames and counts 988 drops with ``M274`` and none with release 2.0's RTL.
 
 Every such drop is counted in ``QUEUE_DROPS``.
 
