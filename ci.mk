@@ -62,7 +62,7 @@ eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/eco_bench
 
 # Own simulation checks on the ECO's routed netlist; its scan chains are release 2.0's
-ECO_TESTS := $(MAKE) scan-shift scan-shift-bad four-state divider-phase \
+ECO_TESTS = $(MAKE) scan-shift scan-shift-bad four-state divider-phase \
   TEST_CHECKPOINT=$(ECO_DIR)/final/final.odb TEST_DIR=$(BUILD)/tests_eco
 
 # The ECO against release 2.0, and the bench's new runs on faulty inputs
