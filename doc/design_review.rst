@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, and the resized block once more, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Results of the first two reviews were first shown in ``signoff-3`` and ``route-2`` (16 spots). The lane rework at 16 spots (release 2.0) got a review of its own, the last table. Every test and run named below passes again in the release run ``signoff-7``, with layout figures from ``route-5``, except where a row says otherwise.
+The plan was reviewed twice before the RTL, and the resized block once more, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Results of the first two reviews were first shown in ``signoff-3`` and ``route-2`` (16 spots). The lane rework at 16 spots (release 2.0) got a review of its own, and so did the bank map ECO of release 2.1, the last two tables. Every test and run named below passes again in the release run of release 2.1, ``signoff-8``, with layout figures from ``route-5`` and its ECO ``eco-1``, except where a row says otherwise; the bench runs of the last table are those of the ECO's bench.
 
 First review
 ------------
@@ -218,3 +218,97 @@ The lane rework (one multiplier a lane on the core clock, specification section 
      - the estimate in the specification counts them; ``SPOTS`` is taken from the synthesized count, not from the estimate
      - ``synthesis-3``
      - 3,440 cells a lane and 102,323 in all at 16 spots, under the estimate
+
+Review of the bank map ECO
+--------------------------
+
+Release 2.1 changes the bank map from ``M234`` to ``M274`` by an ECO on release 2.0's routed database (specification, section Banks, and interface document, section Changes from release 2.0). The plan of the ECO was first reviewed with these findings (E1 to E5), and the changed documents then went to a fresh reader who had only the requirements and those documents and who worked cases through them (K rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - Contents and beat order are not kept wherever release 2.0 drops nothing: a close that meets a readout is held in one release and not the other, or switches at another quarter edge, so a frame moves to the other window or into ``OUTSIDE_SAMPLES``. Constructed overloads drop under either map
+     - high
+     - the interface document states the exact condition of equality (every close at an idle readout in both releases, no drop under either map), what is free then (the cycles of the beats and of the drain's end), and what a held close may change
+     - ``make eco-diff`` (equality under that condition), ``make eco-diff-held`` (closes during readout, differences checked against the allowed kinds), ``make eco-diff-bad``
+     - passes: 4 seeds of 150,000 core cycles, 570 windows and 46,283 register reads equal, the last beat in another cycle in up to 90 windows a seed by up to 37 core cycles; in the held run 36 of 74 held closes switched at another quarter edge, by up to 6, and every difference was of an allowed kind
+   * - E2
+     - ``make release-diff`` cannot judge the ECO: on a patched copy it stops at the RTL checksum, with renewed sums it compares ``M274`` with itself, and against release 1.0 it fails by design
+     - medium
+     - a comparison of its own, the ECO copy beside release 2.0's RTL, compared by transactions with cycles free; ``make release-diff`` stays as it is on the frozen RTL
+     - ``make eco-diff``, ``make eco-diff-bad`` (crossbar left on ``M234`` while the readout takes ``M274``), ``make release-diff``
+     - passes: the faulty copy fails both the exact comparison and the held run's allowance; ``make release-diff`` passes on the frozen RTL
+   * - E3
+     - The queue model's run without combining does not model noise: every lane sends one operation a frame for its nominal cell, which the lanes cannot produce, because a valid sample in the pending cell always merges
+     - medium
+     - the queue model gets encoder jitter (a head displacement common to all spots, fresh each frame), and the pending item and the documents are restated from its runs; the run without combining is described as an upper bound only
+     - queue model jitter runs (queue model document, section Encoder jitter); bench run ``jitter_drop`` (encoder jitter through the encoder inputs), which fails on release 2.0's RTL
+     - up to 0.5 cell of jitter ``M274`` drops nothing and uses at most 15 entries, where ``M234`` fills a queue and drops 36 operations in 11 cases from 0.35 cell; ``jitter_drop`` passes on the ECO and fails on release 2.0's RTL with 117 drops
+   * - E4
+     - The map is also in the bench package's own copy, the model's chosen map, CI's model run, the documents and the pending item
+     - low
+     - the ECO's test patch changes the bench's copy and the cases built on it; the model's chosen map is ``M274``; CI runs the model's quick run with ``--map M274``; documents and pending item restated
+     - the ECO's bench (twelve runs on the patched copy), ``make queue-model``
+     - passes: the ECO's bench passes all twelve entries on the patched copy, and the model's quick run with ``--map M274`` exits 0 (with ``--map M234`` it exits 1)
+   * - E5
+     - New cells need new base layers, since release 2.0 has no spare cells, so the ECO cannot be metal-only
+     - low
+     - an all-layer ECO that keeps every start cell in place: the ECO's sign-off configuration freezes ports, pins, pin order, outline, clock tree and placement, not the base layers; the run record says what a metal-only version would need
+     - the ECO's sign-off run (``[frozen]`` table and goals), ``runs/eco-1.rst``
+     - passes: ports, pins, pin order, outline, clock tree and placement unchanged, 5 cells added, none removed, moved or resized, 22 nets rerouted
+   * - K1
+     - The interface claimed no drop under encoder jitter without a bound. A head that alternates every frame between two positions 0.08 cell apart, at rest with pitch 1.5 and the spots placed so that every spot crosses a row edge in every frame (``SPOT_OFFSET_U`` = -2867 + 384s, ``SPOT_OFFSET_V`` = -62, origin (203, -220), encoder words 0xE238B4F3/76800 and 0xE2372F77/76816 by turns), puts five operations a frame into bank 7 under ``M274`` (985 drops in 1,000 frames by the reader's count) and drops nothing under ``M234``
+     - high
+     - the documents bound the claim to the random jitter that the queue model sweeps, and state that a jitter that alternates between two head positions every frame, placed so that many spots cross one cell edge together, is outside the supported geometry and can make either map drop, counted in ``QUEUE_DROPS``
+     - bench run ``overload``, case ``jitter`` (the reader's words through the encoder inputs, 250 frames), in the ECO's bench
+     - passes: 237 drops counted under ``M274``, equal to the bench's own prediction, and none on release 2.0's RTL; 987 in 1,000 frames
+   * - K2
+     - The queue model document still called ``M234`` the RTL's map, kept it for equality with the earlier release, and said that the runs without combining cover noise
+     - medium
+     - the queue model document names ``M274`` as the block's map from release 2.1 and ``M234`` as release 2.0's, and describes the run without combining as an upper bound only
+     - queue model document, ``make queue-model`` (quick run with ``--map M274``)
+     - document rewritten; the quick run checks ``M274``
+   * - K3
+     - The equality condition read "``STATUS.READOUT`` and ``STATUS.DRAINING`` low". A close during the clear after a core reset waits for the clear, and a second close that reads only those bits is held
+     - medium
+     - the condition is ``STATUS`` AND 0x17 = 0 (``CLEARING``, ``READOUT``, ``CLOSE_PENDING`` and ``DRAINING`` low) and no earlier close waiting for its switch, which ``STATUS`` does not show, so a host counts its own closes as the comparison bench does; the interface also states that ``DRAINING`` stays high until the clear ends
+     - ``make eco-diff`` (closes only under that condition)
+     - passes; the comparison applies no core reset after power-up, so a close during a later clear is not run
+   * - K4
+     - Neither document said whether a close is held when it takes effect at the edge that accepts the readout's last beat, one edge earlier or one later
+     - low
+     - the interface states the outcome at each of the three edges, read from the RTL: held and counted at the edge before and at the edge itself, not held at the edge after, and the switch at the first quarter edge at least three core edges after the close in all three
+     - none run; the locked bench's ``held_close`` run holds closes during readout but not at these edges
+     - documented, no directed test
+   * - K5
+     - The held-close row left out that ``STATUS.BUFFER`` changes in another cycle, and that a close can be replaced while pending in one release only, so the number of windows, their origins and ``WINDOWS_DONE`` can differ
+     - low
+     - both added to the interface's list of differences
+     - ``make eco-diff-held``
+     - differences listed; the held run saw moved switches but no close replaced in one release only
+   * - K6
+     - A core reset during a drain or a readout was not excluded from the equality condition, although a different number of beats has left when it asserts
+     - low
+     - the condition excludes it
+     - ``make eco-diff`` (no core reset after power-up)
+     - condition stated; a reset during readout is left out of the comparison by design
+   * - K7
+     - The specification's example of an overload that makes ``M274`` drop (spots eight cells apart) does not drop: spots that move one cell a frame alternate banks
+     - low
+     - replaced by cases that drop: all spots at zero offset with the radius alternating by 8 cells every frame (either map), and eight spots alternating between cells (8, 0) and (11, 4), both in bank 0 under ``M274`` and in banks 0 and 2 under ``M234``
+     - bench run ``overload``, case ``two_cells`` (250 frames), in the ECO's bench
+     - passes: 988 drops under ``M274``, as predicted, none on release 2.0's RTL; the case of 16 spots at one cell was not run
+   * - K8
+     - The sweep-rate and loss figures (5.1%, 66.6%, ``d / 139``) are those of ``M234``
+     - low
+     - the specification names the map of the run that gave them and says that the limit comes from the port, whatever the map
+     - queue model full run with ``--map M234`` (queue model document, section Window period and sweep rate)
+     - figures stand for ``M234``; no full run with ``M274`` was made for them

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
+Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 2.1 is release 2.0's layout with the bank map ECO (run ``eco-1``): five new logic cells in former fill sites and 22 rerouted nets, with pins, outline, clock tree and placement unchanged, so the figures below that come from release 2.0's layout ``route-5`` hold for it as well. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
 
 Pins
 ----
@@ -134,13 +134,13 @@ The supplies are ``VDD`` and ``VSS``. The block's grid has Metal1 rails along th
      - Run
    * - Static drop, the block's own share, fed at every TopMetal1 strap
      - 0.070% (0.84 mV) on VDD, 0.055% (0.66 mV) on VSS
-     - ``signoff-7``
+     - ``signoff-8`` (release 2.1)
    * - Static drop allowed for the chip as a whole, per rail
      - 3%
      - requirement
    * - Power on the sustained workload, typical corner
-     - 132.2 mW, 63.5 mW of it in the SRAMs
-     - ``signoff-7``
+     - 132.4 mW, 63.6 mW of it in the SRAMs
+     - ``signoff-8`` (release 2.1)
 
 The chip's grid down to the straps must keep its own drop within what is left of the 3%.
 
@@ -158,12 +158,14 @@ The hand-off lists each chain's clock domain, length and end registers (``nzara_
 Supported motion
 ----------------
 
-With combining in the lanes, the bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle. When noise defeats combining, they drop in 7 of 100,800 swept cases, at 0.25 cell per frame, pitch 1.4 to 1.414 and angles near 46 and 314 degrees (specification, section Supported scan geometry). Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (21 to 64 cells by angle and pitch at ``SPOTS`` = 16), so the limit lies between 0.15 and 0.46 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 16). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle. These two are the open items of the specification.
+With combining in the lanes, the bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle. The same holds under encoder jitter that displaces the head by up to 0.5 cell on each axis at random in every frame, with at most 15 of the 16 queue entries in use (specification, section Supported scan geometry). That is why release 2.1 uses the bank map ``M274``, since release 2.0's ``M234`` filled a queue and dropped under such jitter. A jitter that alternates between two head positions in every frame, placed so that many spots cross one cell edge together, is outside the supported geometry and can make either map drop, counted in ``QUEUE_DROPS``.
+
+Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (21 to 64 cells by angle and pitch at ``SPOTS`` = 16), so the limit lies between 0.15 and 0.46 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 16 with ``M234``; the limit comes from the port, whatever the map). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle. This is the open item of the specification.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final layout, after the clock report. Each timing model and each parasitics file is written in a layout session with only its own corner loaded, since with both corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip. The models are written from the mode's constraints without their ``set_driving_cell`` lines, because a driving cell on the clock pin would count into every arc. The target then checks that every file is there, is not empty and stands in ``MANIFEST``, which lists each file with its corner and mode.
+``make handoff`` writes the views into ``build/handoff`` from the ECO's final layout, after the clock report of that layout. Each timing model and each parasitics file is written in a layout session with only its own corner loaded, since with both corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip. The models are written from the mode's constraints without their ``set_driving_cell`` lines, because a driving cell on the clock pin would count into every arc. The target then checks that every file is there, is not empty and stands in ``MANIFEST``, which lists each file with its corner and mode.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +229,7 @@ Not checked
 These were not checked for the block, each for the reason given.
 
 - Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
-- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on release 1.0's layout with no marker (run ``drc-extra-1``), and on release 2.0's, also with no marker (run ``drc-extra-2``).
+- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on release 1.0's layout with no marker (run ``drc-extra-1``), on release 2.0's (run ``drc-extra-2``) and on release 2.1's (run ``drc-extra-3``), also with no marker.
 - Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
 - The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
 - The static drop was taken with an ideal supply at every TopMetal1 strap, so it shows the block's own share only. Dynamic drop and electromigration in the chip's grid were not looked at.

@@ -216,5 +216,35 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      -
      - ``drc-extra-2.rst``
+   * - ``eco-1``
+     - ``5ffbe43``
+     - bank map ECO on release 2.0's routed database, GDS; 5 cells added, none moved
+     - +0.148
+     - 0
+     - +0.134
+     -
+     - 0
+     - 2.211
+     - ``eco-1.rst``
+   * - ``signoff-8``
+     - ``5ffbe43``
+     - release 2.1, sign-off of release 2.0's layout and of the ECO from a clean checkout, SIGNOFF PASS for both; release bars of the ECO SIGNOFF PASS
+     - +0.300
+     - 0
+     - +0.114
+     -
+     - 0
+     - 2.211
+     - ``release-2.1.rst``
+   * - ``drc-extra-3``
+     - ``5ffbe43``
+     - the kit's extra DRC rules on ``eco-1``, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc-extra-3.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
