@@ -64,7 +64,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the whole flow at full size to a routed layout with its checks, the equivalence of the routed netlist with the RTL, the queue model's quick run with `M274`, the ECO on that layout with its routing check, its equivalence with the patched RTL, its bench and the comparison with release 2.0, and the own simulation checks, among them the comparison with release 1.0. It took 29 minutes on a clean clone of `75c18e8` with an empty `HOME` on this machine (15 cores), which was running the release build and a DRC run at the same time.
+It runs the bench, coverage and mutants through the sign-off command, the whole flow at full size to a routed layout with its checks, the equivalence of the routed netlist with the RTL, the queue model's quick run with `M274`, the ECO on that layout with its routing check, its equivalence with the patched RTL, its bench and the comparison with release 2.0, and the own simulation checks, among them the comparison with release 1.0. It took 28 minutes on a clean clone of `1939dea` with an empty `HOME` on this machine (15 cores).
 
     make layout        # release 2.0's database, synthesis to GDS, build/flow/final
     make eco-layout    # release 2.1: the bank map ECO on it, build/eco/final
