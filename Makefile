@@ -12,7 +12,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: handoff-views help flow synth floorplan scan_swap pdn place picture route-trial \
+.PHONY: help flow synth floorplan scan_swap pdn place picture route-trial \
         cts route eco finish layout handoff clock-report utilization check-gds \
         clock-report-bad clock-report-into clock-report-faults utilization-bad check-gds-bad layout-report \
         check-floorplan check-floorplan-bad tool-versions
@@ -140,10 +140,10 @@ handoff_check = status=0; \
   [ $$status -eq 0 ] && echo "handoff: $(words $(HANDOFF_VIEWS)) views and the MANIFEST in $(1)"; \
   exit $$status
 
-# The views of the layout in FLOW; the ECO's come from its own folder
+# The views of the layout in FLOW
 SCAN_CHAINS = $(FLOW)/place/scan_chains.txt
 
-handoff-views:
+handoff: finish clock-report
 	@test -s $(REPORTS)/crossing_pairs.csv || { echo "handoff: $(REPORTS)/crossing_pairs.csv is missing"; exit 1; }
 	$(call stage,views,flow/views.tcl flow/settings.tcl scripts/pin_map.py constraints/func.sdc constraints/shift.sdc \
 	  $(FLOW)/final/final.odb $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).gds $(SCAN_CHAINS) \
@@ -180,9 +180,6 @@ handoff-views:
 	  crossing_pairs.csv 'slow fast' func 'register pairs between core_clk and a divided clock, with their arrivals' \
 	  > $(HANDOFF)/MANIFEST
 	@$(call handoff_check,$(HANDOFF))
-
-# Release 2.1's hand-off comes from the ECO's layout (eco/eco.mk)
-handoff: eco-handoff
 
 # The check must fail on a copy of the hand-off with one timing model emptied
 handoff-bad: handoff
@@ -366,5 +363,3 @@ tool-versions:
 include tools/sim.mk
 include tests/tests.mk
 include ci.mk
-include eco/eco.mk
-include tests/eco_diff.mk

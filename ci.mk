@@ -6,7 +6,7 @@ SIGNOFF_JOBS := 8
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS :=
 
-.PHONY: ci bench eco-bench early equivalence equivalence-bad check-route check-route-bad queue-model signoff
+.PHONY: ci bench early equivalence equivalence-bad check-route check-route-bad queue-model signoff
 
 # Testbench, coverage and mutants on the RTL
 BENCH_CHECKS := lock,design,bench,coverage,mutants
@@ -51,35 +51,18 @@ equivalence-bad: equivalence
 	fi
 
 queue-model:
-	python3 model/queue_model.py --quick --spots 16 --map M274
+	python3 model/queue_model.py --quick --spots 16
 
 # Own simulation checks on the routed netlist
 CI_TESTS := $(MAKE) tests TEST_CHECKPOINT=$(FLOW)/final/final.odb
 
-# The ECO's bench on its patched copy
-ECO_SIGNOFF_CONFIG := signoff/nzara_dil_eco.toml
-eco-bench: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/eco_bench
-
-# Own simulation checks on the ECO's routed netlist; its scan chains are release 2.0's
-ECO_TESTS = $(MAKE) scan-shift scan-shift-bad four-state divider-phase \
-  TEST_CHECKPOINT=$(ECO_DIR)/final/final.odb TEST_DIR=$(BUILD)/tests_eco
-
-# The ECO against release 2.0, and the bench's new runs on faulty inputs
-ECO_COMPARISONS := eco-diff eco-diff-held eco-diff-bad eco-bench-bad
-
 ci: bench
 	$(MAKE) layout check-route check-route-bad check-floorplan check-floorplan-bad early equivalence queue-model
-	$(MAKE) eco-layout eco-check-route eco-check-route-bad eco-equivalence eco-bench $(ECO_COMPARISONS)
 	$(CI_TESTS)
 
 # Everything from a clean checkout to GDS, the sign-off command and the
 # project's own checks of the final layout. Runs outside CI (about an hour).
-signoff: layout eco-layout
-	$(MAKE) clock-report utilization check-gds check-route
-	$(MAKE) eco-clock-report eco-utilization eco-check-gds eco-check-route eco-equivalence handoff
+signoff: layout
+	$(MAKE) clock-report utilization check-gds check-route equivalence handoff
 	$(CI_TESTS)
-	$(ECO_TESTS)
-	$(MAKE) $(ECO_COMPARISONS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco

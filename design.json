@@ -71,7 +71,7 @@
       "+test=resets +seed=8",
       "+test=collisions +seed=9",
       "+test=limits +seed=10",
-      "+test=delay_abort +seed=11",
+      "+test=delay_abort,jitter_drop,fixup_half_edge,overload +seed=11",
       "+test=test_mode +seed=12"
     ],
     "defines": [

@@ -33,7 +33,7 @@ package nzara_pkg;
   function automatic logic [2:0] bank_of(input logic [5:0] cell_x, input logic [4:0] cell_y);
     logic [2:0] bank;
     bank[2] = cell_x[2] ^ cell_y[1];
-    bank[1] = cell_x[1] ^ cell_y[0] ^ cell_y[1];
+    bank[1] = cell_x[1] ^ cell_y[0] ^ cell_y[1] ^ cell_y[2];
     bank[0] = cell_x[0] ^ cell_y[2];
     return bank;
   endfunction

@@ -91,7 +91,7 @@ package nzara_tb_pkg;
     cell_y = int'(y >>> 8);
   endfunction
 
-  // Bank of a cell, as the specification's bank map gives it
+  // Bank of a cell, as the specification's bank map gives it (M274)
   function automatic int bank_of(input int cell_x, input int cell_y);
     bit [5:0] x;
     bit [4:0] y;
@@ -99,7 +99,7 @@ package nzara_tb_pkg;
     x = 6'(cell_x);
     y = 5'(cell_y);
     bank[2] = x[2] ^ y[1];
-    bank[1] = x[1] ^ y[0] ^ y[1];
+    bank[1] = x[1] ^ y[0] ^ y[1] ^ y[2];
     bank[0] = x[0] ^ y[2];
     return int'(bank);
   endfunction

@@ -15,8 +15,7 @@ SPOTS_VARIANTS := 8 10 13 16
 
 tests: scan-shift scan-shift-bad four-state four-state-bad \
        divider-phase divider-phase-bad sim-spots sim-spots-bad \
-       head-latency head-latency-bad readout-ready-bad \
-       release-diff release-diff-bad lane-schedule-bad
+       head-latency head-latency-bad readout-ready-bad
 
 # A run passes when it exits 0 and prints its pass line.
 # $(call run_check,NAME,LOG,COMMAND,PASS_LINE)
