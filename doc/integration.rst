@@ -165,7 +165,7 @@ Following the head with windows is the narrower limit. A closed buffer leaves wi
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the ECO's final layout, after the clock report of that layout. Each timing model and each parasitics file is written in a layout session with only its own corner loaded, since with both corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip. The models are written from the mode's constraints without their ``set_driving_cell`` lines, because a driving cell on the clock pin would count into every arc. The target then checks that every file is there, is not empty and stands in ``MANIFEST``, which lists each file with its corner and mode.
+``make handoff`` writes the views into ``build/handoff`` from the final layout, after the clock report of that layout. Each timing model and each parasitics file is written in a layout session with only its own corner loaded, since with both corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip. The models are written from the mode's constraints without their ``set_driving_cell`` lines, because a driving cell on the clock pin would count into every arc. The target then checks that every file is there, is not empty and stands in ``MANIFEST``, which lists each file with its corner and mode.
 
 .. list-table::
    :header-rows: 1
@@ -218,10 +218,21 @@ Hand-off views
      - slow, fast, func
      - the clock report (``make clock-report``)
      -
+   * - ``nzara_dil.spares.csv``
+     -
+     - ``scripts/spare_list.py`` from the final DEF
+     - nothing: every spare cell, tie cell and revision pair
 
 The netlist with supply pins is the one for LVS and for flat timing with the parasitics. The one without is for simulation and equivalence checks.
 
 Scan shift has timing models of its own. The chip times ``scan_in`` and ``scan_out`` against ``scan_clk`` at 25 MHz, and the functional models have no ``scan_clk`` arc. The chip's shift timing loads the shift models and holds ``test_mode`` and ``scan_en`` high, as the block's own shift constraints do. Capture (``test_mode`` high, ``scan_en`` low) has neither constraints nor models. Its paths are the functional ones, timed at 8 ns in the functional mode, and at 40 ns they keep a wide margin for setup.
+
+Spare cells and revision
+------------------------
+
+The block holds groups of spare gates for metal-only fixes (specification, section Revision and metal fixes). ``nzara_dil.spares.csv`` lists every spare cell with its instance name, cell, group, unit region, place and orientation in um, and the tie cell that holds its inputs low. The same file lists the eight revision pairs of ``REVISION.METAL``, the bit that each pair gives, which of its two cells drives the bit and where both lie. Spare instances are named ``spare_<region>_<n>_<cell>`` and their tie nets ``spare_<region>_<n>_tie_<k>``, so a fix can find them by name in the netlist as well.
+
+A metal-only fix at the chip is made as an ECO on the block: it disconnects a spare's inputs from the tie net, wires them and its output to the logic, rewires the ``METAL`` bits of ``REVISION`` to the value that the fix's release notes give, and leaves every cell in place. The block's views must then be written again from that layout. ``REVISION`` reads 0x03000000 as released.
 
 Not checked
 -----------

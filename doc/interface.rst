@@ -406,6 +406,11 @@ The register file sits on the half clock behind the AXI4-Lite port. Addresses ar
      - RO
      - 0
      - unexpected beats, aborted and overtaken frames (core)
+   * - 0x03C
+     - ``REVISION``
+     - RO
+     - 0x03000000
+     - ``METAL`` in bits 7:0, ``MINOR`` in bits 23:16, ``MAJOR`` in bits 31:24 (section Revision)
    * - 0x100 + 0x20 s
      - ``SPOT_DELAY``
      - RW
@@ -431,6 +436,15 @@ The register file sits on the half clock behind the AXI4-Lite port. Addresses ar
      - RW
      - 0
      - bits 15:0, signed, 8 fraction bits
+
+Revision
+~~~~~~~~
+
+``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 0 for release 3.0. ``METAL`` counts the metal-only revisions of that base, and is 0 as released. Bits 15:8 read 0. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
+
+Each bit of ``METAL`` comes from its own pair of tie cells in the layout, one tie-high and one tie-low cell side by side, and the bit is wired to one of the two. A metal-only fix rewires the bits that it changes, so ``METAL`` changes with it while ``MAJOR`` and ``MINOR`` stay. Only the eight ``METAL`` bits can change this way. The release notes of each metal revision give its ``METAL`` value and what it fixes.
+
+Software should read ``ID`` first and then ``REVISION``, compare the whole of ``REVISION`` with the values that it knows, and apply a workaround only for the revision that needs it. A ``METAL`` value that it does not know belongs to a newer metal revision of the same base, which the software should treat as the newest revision of that base that it knows.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -467,6 +481,11 @@ Where requests meet
      - no window is closed by it. A close whose write took effect before the reset stands
    * - A reset during a transfer
      - see Resets. A beat in flight on the swath port when the core reset asserts is lost. An AXI transfer is never accepted twice
+
+Changes from release 2.1
+------------------------
+
+Release 3.0 adds the read-only register ``REVISION`` at 0x03C (section Revision), where release 2.1 read 0. Nothing else changes at the ports. For the same inputs in every core cycle, every output equals release 2.1's in every core cycle, except ``axi_rdata`` for a read of 0x03C. The bank map stays ``M274``.
 
 Changes from release 2.0
 ------------------------

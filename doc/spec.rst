@@ -62,7 +62,11 @@ Units
    * - Registers
      - ``axi_regs``
      - half
-     - AXI4-Lite slave, configuration, status and counter reads
+     - AXI4-Lite slave, configuration, status and counter reads, ``REVISION``
+   * - Revision field
+     - 8 x ``revision_tie``
+     - none
+     - one tie-high and one tie-low cell per bit of ``REVISION.METAL``, the bit wired to one of them
 
 Rates
 -----
@@ -342,6 +346,53 @@ Outside the supported geometry either map can drop, also without jitter. A merge
 Every such drop is counted in ``QUEUE_DROPS``.
 
 Windows limit the sweep rate with either map, because the limit comes from the port. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, while the head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window and ``m`` the motion per frame. The fastest sweep that the block can follow is therefore about ``d / 139`` cells per frame. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle. The following figures come from the model's full run, which checks ``M234`` (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``, queue model document, section Window period and sweep rate). In that run ``d`` is 21.35 to 63.7 cells at ``SPOTS`` = 16, by angle and pitch, so the limit lies between 0.154 and 0.458 cell per frame, and no close is held at 0.1 cell per frame or less at any angle and pitch. At those motions the same run gives a longest readout of 552 core cycles for ``M234`` and 547 for ``M274`` (queue model document, section Results). Above the limit a close is held until the readout ends, and the samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost. With ``M234`` that run loses 5.1% of all samples at 0.25 cell per frame and 66.6% at 1.0.
+
+Revision and metal fixes
+------------------------
+
+Release 3.0 is the first base layout made for metal-only fixes. It holds spare cells, and a read-only register ``REVISION`` (interface document, section Revision) whose ``METAL`` field software can read after such a fix.
+
+``REVISION`` reads ``MAJOR`` = 3 and ``MINOR`` = 0 from the RTL's constants, and ``METAL`` from eight ``revision_tie`` modules. Each holds a tie-high cell and a tie-low cell and wires its bit to the cell that gives the built value, 0 in every bit as released. Synthesis keeps both cells of every pair, the unloaded one too, and the layout places each pair side by side next to the register file's read path and fixes them. A metal-only fix moves a bit to the other cell of its pair by rewiring Metal1 and above, so ``METAL`` changes with the fix.
+
+Spare cells sit in groups over the standard-cell area, so that a fix can take a gate within a short wire of the logic it mends. The bank map ECO of release 2.1 needed XOR and XNOR gates; a group also holds the gates that other one-gate fixes take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 2
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+   * - ``sg13g2_a21oi_1`` (AND-OR)
+     - 1
+     - 3
+   * - ``sg13g2_o21ai_1`` (OR-AND)
+     - 1
+     - 3
+   * - ``sg13g2_tielo``
+     - 3
+     - none
+
+Every spare input is tied low and every spare output is left open, so a fix only reconnects pins and needs no new cell. The kit's fanout limit of 8, which the sign-off applies to every net, allows 8 inputs on one tie cell, so the 19 inputs of a group take three tie-low cells (8, 8 and 3 inputs) rather than one. The layout keeps these tie nets out of repair, which would otherwise give each input a tie cell of its own. A group holds 12 cells of 112.5 um2, 21.8 um2 of it in the tie cells. The group has no register: a spare register would need a clock, a place in or out of the scan chains and a name in the equivalence check, and a fix that needs state can take one from the register file's unused bits only by a new base. Spare cells stay out of the scan chains, since they hold no state.
+
+The groups are spread over the unit regions in proportion to each region's logic, with at least one in each region. Their count is set so that the layout stays inside the utilization band of 62 +- 2% (floorplan document, section Spare cells), and their names, kinds and places are in the spare list of the hand-off views.
 
 Floorplan
 ---------
