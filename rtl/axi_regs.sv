@@ -54,6 +54,17 @@ module axi_regs #(
 
   localparam logic [31:0] BLOCK_ID = 32'h4E5A_4431;
 
+  // Release 3.0, metal revision 0
+  localparam logic [15:0] REVISION_BASE = 16'h0300;
+  localparam logic [7:0]  REVISION_METAL = 8'h00;
+
+  // Metal field
+  logic [7:0] revision_metal;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_metal
+    revision_tie #(.VALUE(REVISION_METAL[bit_index])) u_tie (.value(revision_metal[bit_index]));
+  end
+
   // Write channel
   logic        aw_accept;
   logic        w_accept;
@@ -409,6 +420,7 @@ module axi_regs #(
         4'hC: read_value = windows_done;
         4'hD: read_value = frames;
         4'hE: read_value = frame_errors;
+        4'hF: read_value = {REVISION_BASE, 8'h00, revision_metal};
         default: read_value = '0;
       endcase
     end

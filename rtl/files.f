@@ -3,6 +3,7 @@ rtl/clock_mux.sv
 rtl/clock_delay.sv
 rtl/clock_gate.sv
 rtl/sync_cell.sv
+rtl/revision_tie.sv
 rtl/sram_2p_512x32.sv
 rtl/event_counter.sv
 rtl/clock_reset.sv
