@@ -54,6 +54,14 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# The revision field's tie pairs stay, the unloaded cell of each pair too
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *]
+puts "revision tie cells kept: [llength $ties]"
+if {[llength $ties] != 16} {
+  error "expected 16 revision tie cells, found [llength $ties]"
+}
+set_dont_touch $ties
+
 synthesize -stages $out/stages
 
 write_netlist -flat $out/$top.v
