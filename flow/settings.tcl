@@ -124,7 +124,10 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_buffer_pattern sg13g2_buf_*
 set crossing_gate_margin 0.5
 set cts_ndr half
-set hold_margin 0.1
+# Half of the 0.1 ns that releases up to 2.1 kept: scan paths of the
+# functional mode take most hold cells, and the 0.1 margin cost 0.18 point
+# of utilization that the spare cells need.
+set hold_margin 0.05
 # Area recovery after setup repair: cells on paths with slack to spare are
 # sized down and buffers taken out, keeping this much setup slack in hand
 set recover_power_percent 100
@@ -140,10 +143,10 @@ set shift_hold_margin 0.05
 # leave three edges over by one track each.
 set route_layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
-# The ECO keeps the tree's hold margin in the functional mode, where it
-# guards the macro inputs, and pads shift paths only up to 0.03 ns, as the
-# full margin there would take thousands of cells on the chains.
-set eco_hold_margins {func 0.1 shift 0.03}
+# The ECO keeps the tree's hold margin in the functional mode, and pads
+# shift paths only up to 0.03 ns, as the full margin there would take
+# thousands of cells on the chains.
+set eco_hold_margins {func 0.05 shift 0.03}
 set antenna_margin 30
 set detailed_bottom_layer Metal1
 
