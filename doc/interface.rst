@@ -316,7 +316,7 @@ Let ``E`` be the core edge that accepts the readout's last beat. The readout end
      - no
      - stays low
 
-In all three cases the switch falls on the first quarter edge at least three core edges after ``w``, as for a close that is not held.
+In all three cases the switch falls on the first quarter edge at least three core edges after ``w``, as for a close that is not held. In a simulation without delays, the read at ``w + 2`` in the first row comes at the edge where ``CLOSE_PENDING`` falls and shows it low, and in the third row a read of ``STATUS`` accepted at ``w`` shows ``READOUT`` already low (section AXI4-Lite behaviour).
 
 Readout
 ~~~~~~~
@@ -452,6 +452,8 @@ AXI4-Lite behaviour
 The slave handles one write and one read at a time. Write address and data may come in either order or together. A write takes effect at the half edge at which the later of the two is accepted, and ``axi_bvalid`` is high from that edge until ``axi_bready`` is seen. ``axi_awready`` and ``axi_wready`` are low from the acceptance of their channel until the response is accepted. A read is answered with the register's value just before the half edge at which ``axi_araddr`` is accepted, and ``axi_rvalid`` is high from that edge until ``axi_rready`` is seen. ``axi_arready`` is low until then.
 
 When a write and a read of the same register are accepted at the same half edge, the read returns the old value.
+
+Registers that the core or quarter domain updates (``STATUS`` and the counters) differ between the silicon and a simulation without delays at one kind of edge. When such a register changes at the core edge that is also the half edge accepting the read, the layout returns the value from before that edge, as stated above. A simulation without delays, of the RTL or of a netlist, returns the new value, because the divided clocks come from divider registers and rise there one step after the core edge. Software cannot tell the two apart, since a read does not choose its edge to the core cycle. A testbench that reads such a register exactly at the edge of a change must expect the new value in simulation.
 
 Where requests meet
 -------------------
