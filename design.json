@@ -65,7 +65,7 @@
       "+test=workload +seed=1",
       "+test=scan +seed=2",
       "+test=scan_slow +seed=3",
-      "+test=held_close +seed=4",
+      "+test=held_close,close_edges +seed=4",
       "+test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=half_reset +seed=6",
       "+test=quarter_reset +seed=7",

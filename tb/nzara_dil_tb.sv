@@ -126,6 +126,16 @@ module nzara_dil_tb;
   longint core_release_edge = 0;
   longint core_fall_edge = 0;
   longint half_enter_edge = -10;
+  bit core_entered = 0;
+  bit half_entered = 0;
+  bit quarter_entered = 0;
+
+  // Releases not yet followed by reads of ID and REVISION
+  localparam int IDENTITY_WAIT_LIMIT = 64;
+  longint identity_due_edge = -1;
+  string identity_due_resets = "";
+  int identity_checks = 0;
+  longint identity_wait_longest = 0;
 
   // Edge information for the drivers, valid from the negedge after an edge
   bit edge_half = 0;
@@ -227,6 +237,8 @@ module nzara_dil_tb;
   int pending_origin_y = 0;
   longint clear_end = 0;
   longint last_switch_edge = 0;
+  longint last_close_edge = 0;
+  longint readout_end_edge = 0;
   int switches = 0;
   int readout_beats = 0;
   longint readout_start_edge = 0;
@@ -342,6 +354,7 @@ module nzara_dil_tb;
     end
     case (address)
       ADDR_ID: return ID_VALUE;
+      ADDR_REVISION: return REVISION_VALUE;
       ADDR_CONFIG: return 32'(cfg_shift[0]);
       ADDR_COMMAND: return 0;
       ADDR_NEXT_ORIGIN_X: return {16'd0, 16'(next_origin_x)};
@@ -428,6 +441,7 @@ module nzara_dil_tb;
 
   // Window control
   function automatic void close_command();
+    last_close_edge = cycle;
     if (busy || close_pending) begin
       m_closes_held++;
       close_pending = 1;
@@ -778,6 +792,7 @@ module nzara_dil_tb;
       windows_compared++;
       m_windows_done++;
       busy = 0;
+      readout_end_edge = cycle;
       if (cycle - last_switch_edge > longest_switch_to_end)
         longest_switch_to_end = cycle - last_switch_edge;
       if (close_pending) begin
@@ -997,6 +1012,18 @@ module nzara_dil_tb;
     swath_held_beat = beat;
   endfunction
 
+  // Domains that leave reset at one edge share one pair of reads
+  function automatic void note_release(string domain);
+    if (identity_due_edge >= 0 && identity_due_edge != cycle)
+      fail($sformatf("bench: no ID and REVISION read after the %s reset released at core edge %0d",
+                     identity_due_resets, identity_due_edge));
+    if (identity_due_edge == cycle)
+      identity_due_resets = {identity_due_resets, "/", domain};
+    else
+      identity_due_resets = domain;
+    identity_due_edge = cycle;
+  endfunction
+
   // Everything the block takes at a core edge, in the order it acts
   function automatic void model_edge();
     bit half_edge;
@@ -1101,6 +1128,7 @@ module nzara_dil_tb;
     // Domains entering and leaving reset act after the edge
     if (core_enter) begin
       core_in_reset = 1;
+      core_entered = 1;
       core_fall_edge = cycle;
       core_reset_model();
     end
@@ -1108,24 +1136,37 @@ module nzara_dil_tb;
       core_in_reset = 0;
       core_release_edge = cycle;
       clear_end = cycle + CLEAR_CYCLES;
+      if (core_entered)
+        note_release("core");
+      core_entered = 0;
     end
     if (core_low >= 16)
       core_judged = 1;
     if (half_enter) begin
       half_in_reset = 1;
+      half_entered = 1;
       half_enter_edge = cycle;
       half_reset_model();
     end
-    if (half_high == 2)
+    if (half_high == 2) begin
       half_in_reset = 0;
+      if (half_entered)
+        note_release("half");
+      half_entered = 0;
+    end
     if (half_low >= 2)
       half_judged = 1;
     if (quarter_enter) begin
       quarter_in_reset = 1;
+      quarter_entered = 1;
       quarter_reset_model();
     end
-    if (quarter_high == 2)
+    if (quarter_high == 2) begin
       quarter_in_reset = 0;
+      if (quarter_entered)
+        note_release("quarter");
+      quarter_entered = 0;
+    end
 
     if (cycle > timeout_cycles) begin
       fail("watchdog: the run did not finish");
@@ -1261,7 +1302,7 @@ module nzara_dil_tb;
     end
   end
 
-  // Swath sink: 0 always ready, 1 random, 2 held low
+  // Swath sink: 0 always ready, 1 random, 2 held low, 3 driven by the test
   int ready_mode = 0;
   int ready_percent = 80;
 
@@ -1269,7 +1310,8 @@ module nzara_dil_tb;
     case (ready_mode)
       0: swath_ready = 1;
       1: swath_ready = $urandom_range(0, 99) < ready_percent;
-      default: swath_ready = 0;
+      2: swath_ready = 0;
+      default: ;
     endcase
   end
 
@@ -1405,6 +1447,7 @@ module nzara_dil_tb;
     core_rst_n = 1;
     half_rst_n = 1;
     quarter_rst_n = 1;
+    check_identity();
   endtask
 
   task automatic start_traffic();
@@ -1566,6 +1609,37 @@ module nzara_dil_tb;
     half_rst_n = 1;
     quarter_rst_n = 1;
     wait_cycles(4);
+    check_identity();
+  endtask
+
+  // ID and REVISION at their built values, read as soon as every domain has
+  // left reset
+  task automatic check_identity();
+    bit [31:0] data;
+    string resets;
+    longint released;
+    while (core_in_reset || half_in_reset || quarter_in_reset)
+      @(negedge core_clk);
+    resets = identity_due_resets;
+    released = identity_due_edge;
+    if (released < 0)
+      fail("bench: ID and REVISION read with no reset released before");
+    axi_read(ADDR_ID, data);
+    if (released >= 0) begin
+      if (hs_ar_edge - released > identity_wait_longest)
+        identity_wait_longest = hs_ar_edge - released;
+      if (hs_ar_edge - released > IDENTITY_WAIT_LIMIT)
+        fail($sformatf("bench: ID read %0d core cycles after the %s reset released", hs_ar_edge - released,
+                       resets));
+    end
+    if (data !== ID_VALUE)
+      fail($sformatf("ID read 0x%08h expected 0x%08h after the %s reset", data, ID_VALUE, resets));
+    axi_read(ADDR_REVISION, data);
+    if (data !== REVISION_VALUE)
+      fail($sformatf("REVISION read 0x%08h expected 0x%08h after the %s reset", data, REVISION_VALUE, resets));
+    identity_checks++;
+    if (identity_due_edge == released)
+      identity_due_edge = -1;
   endtask
 
   task automatic wait_clear_done();
@@ -1784,6 +1858,210 @@ module nzara_dil_tb;
     settle_and_check(0);
   endtask
 
+  // Closes near the end of a readout (interface document, section Close
+  // command). The sink takes every beat but the window's last, which waits
+  // for the core edge E chosen for it, and the close takes effect at the half
+  // edge w = E + late. STATUS is read at w + 2, or with early_reads at w and
+  // w + 4, and w is a quarter edge when on_quarter is set.
+  function automatic string close_case(int late);
+    case (late)
+      -1: return "w = E - 1";
+      0: return "w = E";
+      default: return "w = E + 1";
+    endcase
+  endfunction
+
+  // STATUS after core edge k of a case, up to its switch. READOUT falls at
+  // E + 1, and the close at w = E - 1 shows CLOSE_PENDING from E to E + 1.
+  function automatic bit [31:0] close_edges_status(longint k, longint last_beat_edge, int late, bit tag);
+    return {27'd0, 1'b0, tag, late < 0 && k == last_beat_edge, k <= last_beat_edge, 1'b0};
+  endfunction
+
+  task automatic hold_last_beat();
+    longint start;
+    start = cycle;
+    forever begin
+      if (swath_valid === 1'b1 && swath_window_end === 1'b1) begin
+        swath_ready = 0;
+        break;
+      end
+      swath_ready = 1;
+      @(negedge core_clk);
+      if (cycle - start > 4000) begin
+        fail("bench: no last beat of a window within 4000 core cycles");
+        break;
+      end
+    end
+  endtask
+
+  task automatic close_at_readout_end(int late, bit early_reads, bit on_quarter, inout longint held_expected);
+    string name;
+    longint first;
+    longint w;
+    longint last_beat_edge;
+    longint switch_edge;
+    longint held_before;
+    int switches_before;
+    int reads_taken;
+    int index;
+    bit old_tag;
+    bit w_quarter;
+    bit [31:0] status [3];
+    bit [31:0] expected;
+    bit [31:0] old_value;
+    bit [31:0] data;
+    longint read_edge;
+    string read_name;
+    string coincident;
+    name = close_case(late);
+    hold_last_beat();
+    if (readout_beats != 511 || !busy || close_pending || switch_due)
+      fail($sformatf("bench: close_edges %s: the readout is not waiting at its last beat (%0d beats taken)", name,
+                     readout_beats));
+    do
+      half_slot();
+    while (edge_quarter == on_quarter);
+    first = cycle;
+    w = first + 2;
+    last_beat_edge = w - late;
+    old_tag = open_tag;
+    held_before = m_closes_held;
+    switches_before = switches;
+    reads_taken = 0;
+    w_quarter = 0;
+    status = '{default: 0};
+
+    // One step per core edge, from the negedge after the half edge before w
+    for (longint edge_now = first; edge_now <= w + 6; edge_now++) begin
+      if (cycle != edge_now)
+        fail($sformatf("bench: close_edges %s: step for core edge %0d taken at %0d", name, edge_now, cycle));
+      if (edge_now == first) begin
+        axi_awaddr = ADDR_COMMAND;
+        axi_wdata = 1;
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1;
+        axi_wvalid = 1;
+        axi_bready = 1;
+        axi_araddr = ADDR_STATUS;
+        axi_arvalid = early_reads;
+        axi_rready = 1;
+      end
+      if (edge_now == w) begin
+        if (!edge_half || !(hs_aw && hs_w) || last_close_edge != w)
+          fail($sformatf("bench: close_edges %s: the close did not take effect at core edge %0d", name, w));
+        w_quarter = edge_quarter;
+        if (w_quarter != on_quarter)
+          fail($sformatf("bench: close_edges %s: w at core edge %0d is %sa quarter edge", name, w,
+                         w_quarter ? "" : "not "));
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+      end
+      if (hs_ar) begin
+        axi_arvalid = 0;
+        reads_taken++;
+        if (early_reads ? (edge_now != w && edge_now != w + 4) : edge_now != w + 2)
+          fail($sformatf("bench: close_edges %s: STATUS read taken at core edge %0d, w is %0d", name, edge_now, w));
+      end
+      if (edge_now == (early_reads ? w + 2 : w))
+        axi_arvalid = 1;
+      if (hs_r) begin
+        index = int'(hs_ar_edge - w) / 2;
+        if (index >= 0 && index < 3)
+          status[index] = hs_rdata;
+      end
+      if (hs_b)
+        axi_bready = 0;
+      swath_ready = edge_now + 1 == last_beat_edge;
+      @(negedge core_clk);
+    end
+    axi_arvalid = 0;
+    axi_rready = 0;
+    axi_bready = 0;
+    if (reads_taken != (early_reads ? 2 : 1))
+      fail($sformatf("bench: close_edges %s: %0d reads of STATUS taken", name, reads_taken));
+
+    // Held or not, and counted
+    if (late <= 0)
+      held_expected++;
+    if (m_closes_held - held_before != (late <= 0 ? 1 : 0))
+      fail($sformatf("bench: close_edges %s: the model holds %0d closes, expected %0d", name,
+                     m_closes_held - held_before, late <= 0 ? 1 : 0));
+    if (readout_end_edge != last_beat_edge)
+      fail($sformatf("bench: close_edges %s: the last beat was taken at core edge %0d, not %0d", name,
+                     readout_end_edge, last_beat_edge));
+    axi_read(ADDR_CLOSES_HELD, data);
+    if (data !== 32'(held_expected))
+      fail($sformatf("close_edges %s: CLOSES_HELD reads %0d, expected %0d", name, data, held_expected));
+
+    // STATUS at w or w + 2. A read accepted at the core edge where STATUS
+    // changes returns the new value in a simulation without delays, while the
+    // layout returns the old one (interface document, section AXI4-Lite
+    // behaviour). Here that edge is E + 1, met by the read at w + 2 for
+    // w = E - 1 and by the read at w for w = E + 1.
+    read_edge = early_reads ? w : w + 2;
+    read_name = early_reads ? string'("w") : string'("w + 2");
+    expected = close_edges_status(read_edge, last_beat_edge, late, old_tag);
+    old_value = close_edges_status(read_edge - 1, last_beat_edge, late, old_tag);
+    if (status[early_reads ? 0 : 1] !== expected)
+      fail($sformatf("close_edges %s: STATUS read at %s is 0x%08h, expected 0x%08h", name, read_name,
+                     status[early_reads ? 0 : 1], expected));
+    if (expected != old_value)
+      coincident = $sformatf("the read at %s (E + %0d) expects the new value 0x%08h, not the layout's 0x%08h",
+                             read_name, read_edge - last_beat_edge, expected, old_value);
+    else
+      coincident = {"none at the read at ", read_name};
+    if (early_reads && (status[2] & 32'hFFFF_FFE7) != 0)
+      fail($sformatf("close_edges %s: STATUS read at w + 4 is 0x%08h, expected READOUT, CLOSE_PENDING and CLEARING low",
+                     name, status[2]));
+
+    // Switch at the first quarter edge at least three core edges after w. A
+    // switch at another quarter edge moves a frame into the other window,
+    // which the readout of either window shows.
+    switch_edge = w_quarter ? w + 4 : w + 6;
+    if (switches != switches_before + 1 || last_switch_edge != switch_edge)
+      fail($sformatf("bench: close_edges %s: the model switched %0d times, last at core edge %0d, expected once at %0d",
+                     name, switches - switches_before, last_switch_edge, switch_edge));
+    if (early_reads)
+      $display("close_edges %s: core edges w %0d, E %0d, switch %0d, CLOSES_HELD %0d, STATUS at w %h, at w + 4 %h",
+               name, w, last_beat_edge, last_switch_edge, data, status[0], status[2]);
+    else
+      $display("close_edges %s: core edges w %0d, E %0d, switch %0d, CLOSES_HELD %0d, STATUS at w + 2 %h", name, w,
+               last_beat_edge, last_switch_edge, data, status[1]);
+    if (early_reads && switch_edge == w + 4)
+      coincident = {coincident, ", and the read at w + 4 meets the switch, where BUFFER and DRAINING are not checked"};
+    $display("close_edges %s: STATUS at a coincident edge (simulation without delays): %s", name, coincident);
+  endtask
+
+  task automatic run_close_edges();
+    longint held_expected;
+    power_up();
+    wait_clear_done();
+    axi_write(ADDR_CONFIG, 15);
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, 0, 0, 'h1000, (s % 8) * 3 * 256 + 128, (s / 8) * 4 * 256 + 128);
+    head_angle_deg = 0.0;
+    head_angle_rate = 0.0;
+    head_radius = 20.0;
+    head_radius_rate = 0.0;
+    sample_style = 1;
+    sample_level = 3000;
+    encoder_on = 1;
+    ready_mode = 3;
+    swath_ready = 1;
+    held_expected = 0;
+    wait_cycles(8);
+    start_traffic();
+    wait_cycles(4 * 30);
+    close_window(0, 0);
+
+    // Each close ends the window whose readout the next one meets
+    for (int pass = 0; pass < 12; pass++)
+      close_at_readout_end(pass % 3 - 1, (pass / 3) % 2, pass < 6, held_expected);
+    ready_mode = 0;
+    wait_readouts();
+    settle_and_check(0);
+  endtask
+
   // R3: random start, close during the clear, core reset mid-window
   task automatic run_core_reset();
     bit [31:0] status;
@@ -1850,6 +2128,7 @@ module nzara_dil_tb;
       $display("note: read after the core reset accepted %0d edges after release", hs_ar_edge - core_release_edge + 2);
     if (data !== 32'h1)
       fail($sformatf("STATUS %h read at the first half edge after the core reset", data));
+    check_identity();
     axi_read(ADDR_STATUS, status);
     if (status[0] !== 1'b1)
       fail($sformatf("STATUS %h early in the clear", status));
@@ -1936,6 +2215,7 @@ module nzara_dil_tb;
     end
     if (data !== 32'h4)
       fail($sformatf("CONFIG %h after the half reset", data));
+    check_identity();
     wait_cycles(24);
     start_traffic();
     for (int s = 0; s < SPOTS; s++) begin
@@ -1979,6 +2259,7 @@ module nzara_dil_tb;
     quarter_rst_n = 0;
     wait_cycles(16);
     quarter_rst_n = 1;
+    check_identity();
     wait_cycles(40);
     start_traffic();
     wait_readouts();
@@ -2020,6 +2301,7 @@ module nzara_dil_tb;
       repeat (16)
         @(negedge core_clk);
       core_rst_n = 1;
+      check_identity();
       wait_cycles(30);
     end
     // Core reset in each core cycle of a write and of a read
@@ -2037,6 +2319,7 @@ module nzara_dil_tb;
           core_rst_n = 1;
         end
       join
+      check_identity();
       expect_register(ADDR_CONFIG, offset + 1, "CONFIG");
       fork
         axi_read(ADDR_ID, data);
@@ -2053,6 +2336,7 @@ module nzara_dil_tb;
       join
       if (data !== ID_VALUE)
         fail($sformatf("ID read across a core reset returned %h", data));
+      check_identity();
     end
     wait_clear_done();
     axi_write(ADDR_CONFIG, 9);
@@ -2083,8 +2367,10 @@ module nzara_dil_tb;
     expect_register(ADDR_ID, ID_VALUE, "ID");
     axi_write(ADDR_ID, 0);
     expect_register(ADDR_ID, ID_VALUE, "ID");
-    axi_write(12'h03C, 32'hFFFFFFFF);
-    expect_register(12'h03C, 0, "unused address");
+    axi_write(ADDR_REVISION, 32'hFFFFFFFF);
+    expect_register(ADDR_REVISION, REVISION_VALUE, "REVISION");
+    axi_write(12'h040, 32'hFFFFFFFF);
+    expect_register(12'h040, 0, "unused address");
     axi_write(12'h0FC, 32'hFFFFFFFF);
     expect_register(12'h0FC, 0, "unused address");
     axi_write(ADDR_COMMAND, 0);
@@ -2786,6 +3072,9 @@ module nzara_dil_tb;
     test_read(ADDR_ID, data);
     if (data !== ID_VALUE)
       fail($sformatf("test mode: ID reads %h", data));
+    test_read(ADDR_REVISION, data);
+    if (data !== REVISION_VALUE)
+      fail($sformatf("test mode: REVISION reads %h", data));
     test_read(ADDR_SPOT_BASE + 12'h4, data);
     if (data !== 32'h0321)
       fail($sformatf("test mode: SPOT_DARK reads %h, written 0321 before test mode", data));
@@ -2849,6 +3138,13 @@ module nzara_dil_tb;
         $display("MISMATCH bench: no operation timed from queue head to bank write");
       end
     end
+    if (identity_due_edge >= 0) begin
+      errors++;
+      $display("MISMATCH bench: no ID and REVISION read after the %s reset released at core edge %0d",
+               identity_due_resets, identity_due_edge);
+    end
+    $display("identity: ID and REVISION read after %0d resets, the first read at most %0d core cycles after a release",
+             identity_checks, identity_wait_longest);
     $display("model: frames completed %0d, handed over %0d, quarter edges %0d, outside %0d", frames_completed, m_frames, quarter_count, m_outside);
     $display("run %s seed %0d: %0d windows compared, %0d core cycles, %0d mismatches", test_name, seed,
              windows_compared, cycle, errors);
@@ -2865,6 +3161,7 @@ module nzara_dil_tb;
       "scan": run_scan_set(0);
       "scan_slow": run_scan_set(1);
       "held_close": run_held_close();
+      "close_edges": run_close_edges();
       "core_reset": run_core_reset();
       "half_reset": run_half_reset();
       "quarter_reset": run_quarter_reset();

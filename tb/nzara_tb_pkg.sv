@@ -22,9 +22,11 @@ package nzara_tb_pkg;
   localparam bit [11:0] ADDR_WINDOWS_DONE = 12'h030;
   localparam bit [11:0] ADDR_FRAMES = 12'h034;
   localparam bit [11:0] ADDR_FRAME_ERRORS = 12'h038;
+  localparam bit [11:0] ADDR_REVISION = 12'h03C;
   localparam bit [11:0] ADDR_SPOT_BASE = 12'h100;
   localparam int SPOT_STRIDE = 'h20;
   localparam bit [31:0] ID_VALUE = 32'h4E5A4431;
+  localparam bit [31:0] REVISION_VALUE = 32'h03000000;
 
   // Queue head to bank write without contention, in core cycles
   localparam int HEAD_LATENCY_BUDGET = 6;
