@@ -15,7 +15,8 @@ SPOTS_VARIANTS := 8 10 13 16
 
 tests: scan-shift scan-shift-bad four-state four-state-bad \
        divider-phase divider-phase-bad sim-spots sim-spots-bad \
-       head-latency head-latency-bad readout-ready-bad
+       head-latency head-latency-bad readout-ready-bad \
+       release21-diff release21-diff-bad lane-schedule-bad
 
 # A run passes when it exits 0 and prints its pass line.
 # $(call run_check,NAME,LOG,COMMAND,PASS_LINE)
@@ -312,68 +313,90 @@ readout-ready-bad:
 	fi
 
 # ---------------------------------------------------------------------------
-# Current design against release 1.0
+# Current design against release 2.1
 # ---------------------------------------------------------------------------
 
-# Release 1.0's RTL comes from its commit, with every module and the package
-# renamed, so that the bench elaborates both tops together, drives them with
-# the same inputs and compares every output port after every core edge. Each
-# seed is one run of RELEASE_DIFF_CYCLES core cycles. SPOTS=N (or
-# RELEASE_DIFF_SPOTS=N) chooses another spot count.
-RELEASE_COMMIT := a921a65
-RELEASE_PATCH := tests/cases/release-1.0-rtl.patch
-RELEASE_SUMS := tests/cases/release-1.0-rtl.sums
-RELEASE_PREFIX := r1_
-RELEASE_DIR := $(TEST_DIR)/release_diff
-RELEASE_DIFF_SPOTS = $(or $(SPOTS),16)
-RELEASE_DIFF_SEEDS := 1 2 3 4 5 6
+# Release 2.1's RTL is rtl/ of its commit with that commit's bank map patch.
+# It is rebuilt from a patch on the present rtl/, renamed module by module,
+# so that the bench elaborates both tops together, drives them with the same
+# inputs and compares every output port after every core edge. The seeds run
+# side by side, RELEASE21_DIFF_JOBS at a time, each on one simulator thread.
+# SPOTS=N (or RELEASE21_DIFF_SPOTS=N) chooses another spot count.
+RELEASE21_COMMIT := 5ffbe43
+RELEASE21_ECO_PATCH := eco/rtl.patch
+RELEASE21_PATCH := tests/cases/release-2.1-rtl.patch
+RELEASE21_SUMS := tests/cases/release-2.1-rtl.sums
+RELEASE21_PREFIX := r21_
+RELEASE21_DIR := $(TEST_DIR)/release21_diff
+RELEASE21_DIFF_SPOTS = $(or $(SPOTS),16)
+RELEASE21_DIFF_SEEDS := 1 2 3 4
 # Seeds whose writes go nearly all to the offset registers
-RELEASE_DIFF_STORM_SEEDS := 4 5 6
-RELEASE_DIFF_CYCLES := 40000
-RELEASE_DIFF_BAD_SEED := 1
-RELEASE_DIFF_PASS_LINE := ^RELEASE DIFF PASS [1-9][0-9]* cycles$$
-RELEASE_DIFF_FAIL_LINE := ^RELEASE DIFF FAIL
+RELEASE21_DIFF_STORM_SEEDS := 3 4
+RELEASE21_DIFF_JOBS := 4
+RELEASE21_DIFF_CYCLES := 250000
+RELEASE21_DIFF_MINIMUM := +min_revision_reads=200 +min_busy_resets=1
+RELEASE21_DIFF_PASS_LINE := ^RELEASE21 DIFF PASS [1-9][0-9]* cycles, [1-9][0-9]* reads \([1-9][0-9]* of REVISION\), resets core [1-9][0-9]* half [1-9][0-9]* quarter [1-9][0-9]*, [1-9][0-9]* windows, [1-9][0-9]* beats$$
+RELEASE21_DIFF_FAIL_LINE := ^RELEASE21 DIFF FAIL
 
-.PHONY: release-diff release-diff-bad lane-schedule-bad release-patch
+.PHONY: release21-patch release21-diff release21-diff-bad lane-schedule-bad
 
-# Release 1.0's files in DIR/source, renamed in DIR/release with their file
-# list, taken anew on every call so that a missing commit always fails
-# $(call release_copy,NAME,DIR)
-define release_copy
+release21-diff release21-diff-bad lane-schedule-bad: SIM_THREADS := 1
+
+# Release 2.1's files in DIR/source, renamed in DIR/release with their file
+# list, taken anew on every call
+# $(call release21_copy,NAME,DIR)
+define release21_copy
 	@rm -rf $(2)/source $(2)/release
 	@mkdir -p $(2)/source
-	@sha256sum --quiet -c $(RELEASE_SUMS) > $(2)/sums.log 2>&1 \
-	  || { echo "$(1): rtl/ differs from the RTL that $(RELEASE_PATCH) was made from (make release-patch)"; \
+	@awk '{ print $$2 }' $(RELEASE21_SUMS) | sort > $(2)/sums.files
+	@{ sha256sum --quiet -c $(RELEASE21_SUMS) && ls -1 rtl/* | sort | diff $(2)/sums.files -; } > $(2)/sums.log 2>&1 \
+	  || { echo "$(1): rtl/ differs from the RTL that $(RELEASE21_PATCH) was made from (make release21-patch)"; \
 	       cat $(2)/sums.log; exit 1; }
 	@cp -r rtl $(2)/source/
-	@cd $(2)/source && git apply $(CURDIR)/$(RELEASE_PATCH) \
-	  || { echo "$(1): $(RELEASE_PATCH) does not apply to rtl/"; exit 1; }
-	@python3 scripts/prefix_modules.py --prefix $(RELEASE_PREFIX) --root $(2)/source --out $(2)/release \
+	@cd $(2)/source && git apply $(abspath $(RELEASE21_PATCH)) \
+	  || { echo "$(1): $(RELEASE21_PATCH) does not apply to rtl/"; exit 1; }
+	@python3 scripts/prefix_modules.py --prefix $(RELEASE21_PREFIX) --root $(2)/source --out $(2)/release \
 	  $$(cat $(2)/source/rtl/files.f) > $(2)/rename.log 2>&1 \
 	  || { echo "$(1): renaming failed"; cat $(2)/rename.log; exit 1; }
-	@echo "$(1): release 1.0 (commit $(RELEASE_COMMIT)) from rtl/ and $(RELEASE_PATCH), $$(wc -l < $(2)/release/files.f) files renamed with $(RELEASE_PREFIX)"
+	@echo "$(1): release 2.1 (commit $(RELEASE21_COMMIT) with its $(RELEASE21_ECO_PATCH)) from rtl/ and $(RELEASE21_PATCH), $$(wc -l < $(2)/release/files.f) files renamed with $(RELEASE21_PREFIX)"
 endef
 
-# The patch that turns the present RTL into release 1.0's, with the sums of
+# The patch that turns the present RTL into release 2.1's, with the sums of
 # the files that it applies to, so that the comparison needs no history.
-# Written from the release commit, and checked: the patched copy must equal
-# every file of that commit's file list.
-release-patch:
-	@git cat-file -e '$(RELEASE_COMMIT)^{commit}' 2>/dev/null \
-	  || { echo "release-patch: release 1.0 (commit $(RELEASE_COMMIT)) is not in this checkout"; exit 1; }
-	@git diff --quiet HEAD -- rtl/ || { echo "release-patch: rtl/ has changes that are not committed"; exit 1; }
-	@{ echo "Generated by make release-patch: the RTL of commit $(RELEASE_COMMIT) (release 1.0),"; \
-	   echo "as a patch on rtl/ of commit $$(git rev-parse --short HEAD)."; \
-	   git diff --no-color --no-ext-diff HEAD $(RELEASE_COMMIT) -- rtl/; } > $(RELEASE_PATCH)
-	@sha256sum rtl/* > $(RELEASE_SUMS)
-	@scratch=$$(mktemp -d); cp -r rtl $$scratch/; \
-	( cd $$scratch && git apply $(CURDIR)/$(RELEASE_PATCH) ) || { echo "release-patch: the patch does not apply"; rm -rf $$scratch; exit 1; }; \
-	for file in $$(git show $(RELEASE_COMMIT):rtl/files.f) rtl/files.f; do \
-	  git show $(RELEASE_COMMIT):$$file | cmp -s - $$scratch/$$file \
-	    || { echo "release-patch: $$file differs from commit $(RELEASE_COMMIT)"; rm -rf $$scratch; exit 1; }; \
+# Written from the release commit's rtl/ and bank map patch, and checked: the
+# patched copy must equal that RTL file by file.
+release21-patch:
+	@git cat-file -e '$(RELEASE21_COMMIT)^{commit}' 2>/dev/null \
+	  || { echo "release21-patch: release 2.1 (commit $(RELEASE21_COMMIT)) is not in this checkout"; exit 1; }
+	@test -z "$$(git status --porcelain -- rtl/)" \
+	  || { echo "release21-patch: rtl/ has changes that are not committed"; exit 1; }
+	@scratch=$$(mktemp -d); \
+	fail() { echo "release21-patch: $$1"; rm -rf $$scratch; exit 1; }; \
+	mkdir -p $$scratch/release $$scratch/present $$scratch/check; \
+	git archive $(RELEASE21_COMMIT) rtl | tar -x -C $$scratch/release || fail "rtl/ of $(RELEASE21_COMMIT) not read"; \
+	git show $(RELEASE21_COMMIT):$(RELEASE21_ECO_PATCH) > $$scratch/eco.patch || fail "no $(RELEASE21_ECO_PATCH) in $(RELEASE21_COMMIT)"; \
+	( cd $$scratch/release && git apply $$scratch/eco.patch ) || fail "$(RELEASE21_ECO_PATCH) does not apply to rtl/ of $(RELEASE21_COMMIT)"; \
+	cp -r rtl $$scratch/present/; \
+	( cd $$scratch && git diff --no-index --no-color --no-ext-diff --no-renames --no-prefix present/rtl release/rtl > diff.out; \
+	  test $$? -eq 1 ) || fail "no difference, or the diff failed"; \
+	{ echo "Generated by make release21-patch: release 2.1's RTL (rtl/ of commit $(RELEASE21_COMMIT) with that"; \
+	  echo "commit's $(RELEASE21_ECO_PATCH) applied), as a patch on rtl/ of commit $$(git log -1 --format=%h -- rtl/)."; \
+	  sed -e 's#^diff --git [a-z]*/rtl/\([^ ]*\) [a-z]*/rtl/\([^ ]*\)$$#diff --git a/rtl/\1 b/rtl/\2#' \
+	      -e 's#^--- present/rtl/#--- a/rtl/#' -e 's#^+++ release/rtl/#+++ b/rtl/#' $$scratch/diff.out; \
+	} > $(RELEASE21_PATCH); \
+	sha256sum rtl/* > $(RELEASE21_SUMS); \
+	cp -r rtl $$scratch/check/; \
+	( cd $$scratch/check && git apply $(abspath $(RELEASE21_PATCH)) ) || fail "the patch does not apply"; \
+	files=0; \
+	for file in $$(cd $$scratch/release && ls rtl/*); do \
+	  cmp -s $$scratch/release/$$file $$scratch/check/$$file || fail "$$file of the patched copy differs from release 2.1"; \
+	  files=$$((files + 1)); \
+	done; \
+	for file in $$(cd $$scratch/check && ls rtl/*); do \
+	  test -f $$scratch/release/$$file || fail "$$file of the patched copy is not in release 2.1"; \
 	done; \
 	rm -rf $$scratch; \
-	echo "release-patch: $(RELEASE_PATCH) gives the RTL of commit $(RELEASE_COMMIT)"
+	echo "release21-patch: $(RELEASE21_PATCH) gives release 2.1's RTL, $$files files equal; sums of the $$(wc -l < $(RELEASE21_SUMS)) files of rtl/ in $(RELEASE21_SUMS)"
 
 # A file list that sets the spot count of both designs
 # $(call spots_list,DIR,SPOTS)
@@ -383,88 +406,146 @@ define spots_list
 endef
 
 # One run of the bench: the current design from SOURCE_ROOT/rtl/files.f,
-# release 1.0 and the spot count from DIR (release_copy, spots_list)
-# $(call release_diff_command,SOURCE_ROOT,DIR,SEED,CYCLES)
-release_diff_command = cd $(1) && \
-  share=40; case " $(RELEASE_DIFF_STORM_SEEDS) " in *" $(3) "*) share=95;; esac; \
+# release 2.1 and the spot count from DIR (release21_copy, spots_list)
+# $(call release21_command,SOURCE_ROOT,DIR,SEED,CYCLES,PLUSARGS)
+release21_command = cd $(1) && \
+  share=40; case " $(RELEASE21_DIFF_STORM_SEEDS) " in *" $(3) "*) share=95;; esac; \
   $(call simulate,$(abspath $(2))/spots.f rtl/files.f $(abspath $(2))/release/files.f $(CURDIR)/$(GATE_MODELS),\
-  $(CURDIR)/tests/release_diff_tb.sv,release_diff_tb,+seed=$(3) +cycles=$(4) +offset_share=$$share)
+  $(CURDIR)/tests/release21_diff_tb.sv,release21_diff_tb,+seed=$(3) +cycles=$(4) +offset_share=$$share $(5))
 
-release-diff:
-	$(call release_copy,release-diff,$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS))
-	$(call spots_list,$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS),$(RELEASE_DIFF_SPOTS))
-	@dir=$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS); \
-	runs=0; \
-	for seed in $(RELEASE_DIFF_SEEDS); do \
+# Every seed of RELEASE21_DIFF_SEEDS in LOG_DIR/seed_N.log, up to
+# RELEASE21_DIFF_JOBS at a time, with the exit status and seconds of each
+# in LOG_DIR/seed_N.status
+# $(call release21_seeds,SOURCE_ROOT,DIR,LOG_DIR,CYCLES,PLUSARGS)
+define release21_seeds
+	running=0; \
+	for seed in $(RELEASE21_DIFF_SEEDS); do \
+	  ( start=$$(date +%s); \
+	    ( $(call release21_command,$(1),$(2),$$seed,$(4),$(5)) ) > $(3)/seed_$$seed.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > $(3)/seed_$$seed.status ) & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(RELEASE21_DIFF_JOBS) ]; then wait; running=0; fi; \
+	done; \
+	wait
+endef
+
+release21-diff:
+	$(call release21_copy,release21-diff,$(RELEASE21_DIR)/spots_$(RELEASE21_DIFF_SPOTS))
+	$(call spots_list,$(RELEASE21_DIR)/spots_$(RELEASE21_DIFF_SPOTS),$(RELEASE21_DIFF_SPOTS))
+	@dir=$(RELEASE21_DIR)/spots_$(RELEASE21_DIFF_SPOTS); \
+	rm -f $$dir/seed_*.log $$dir/seed_*.status; \
+	echo "release21-diff: seeds $(RELEASE21_DIFF_SEEDS) of $(RELEASE21_DIFF_CYCLES) core cycles at SPOTS $(RELEASE21_DIFF_SPOTS), logs in $$dir"; \
+	start=$$(date +%s); \
+	$(call release21_seeds,$(CURDIR),$(RELEASE21_DIR)/spots_$(RELEASE21_DIFF_SPOTS),$$dir,$(RELEASE21_DIFF_CYCLES),$(RELEASE21_DIFF_MINIMUM)); \
+	failed=0; runs=0; \
+	for seed in $(RELEASE21_DIFF_SEEDS); do \
 	  log=$$dir/seed_$$seed.log; \
-	  start=$$(date +%s); \
-	  ( $(call release_diff_command,$(CURDIR),$(RELEASE_DIR)/spots_$(RELEASE_DIFF_SPOTS),$$seed,$(RELEASE_DIFF_CYCLES)) ) \
-	    > $$log 2>&1; \
-	  status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "release-diff SPOTS $(RELEASE_DIFF_SPOTS) seed $$seed: exit $$status, $$(grep -E '$(RELEASE_DIFF_PASS_LINE)|$(RELEASE_DIFF_FAIL_LINE)' $$log | tail -1), $$seconds s"; \
-	  sed -n -e 's/^HAZARD /  /p' -e 's/^\(reset entries: .*\)/  \1/p' -e 's/^\(swath: .*\)/  \1/p' $$log; \
-	  if [ $$status -ne 0 ] || ! grep -qE '$(RELEASE_DIFF_PASS_LINE)' $$log || grep -qE '$(RELEASE_DIFF_FAIL_LINE)' $$log; then \
+	  read status seconds < $$dir/seed_$$seed.status || { status=missing; seconds=0; }; \
+	  echo "release21-diff SPOTS $(RELEASE21_DIFF_SPOTS) seed $$seed: exit $$status, $$(grep -E '$(RELEASE21_DIFF_PASS_LINE)|$(RELEASE21_DIFF_FAIL_LINE)' $$log | tail -1), $$seconds s"; \
+	  sed -n -e 's/^\(reset entries alone .*\)/  \1/p' -e 's/^HAZARD /  /p' $$log; \
+	  if [ "$$status" != 0 ] || ! grep -qE '$(RELEASE21_DIFF_PASS_LINE)' $$log || grep -qE '$(RELEASE21_DIFF_FAIL_LINE)' $$log; then \
 	    grep -E '^(MISMATCH|STIMULUS|ERROR)' $$log | head -20; \
-	    echo "release-diff: failed, log in $$log"; \
-	    exit 1; \
+	    echo "release21-diff: seed $$seed failed, log in $$log"; \
+	    failed=1; \
 	  fi; \
 	  runs=$$((runs + 1)); \
 	done; \
-	test $$runs -gt 0 || { echo "release-diff: no seed ran"; exit 1; }; \
-	echo "release-diff: passed at SPOTS $(RELEASE_DIFF_SPOTS), $$runs seeds of $(RELEASE_DIFF_CYCLES) core cycles"
+	test $$failed -eq 0 || exit 1; \
+	test $$runs -gt 0 || { echo "release21-diff: no seed ran"; exit 1; }; \
+	for seed in $(RELEASE21_DIFF_SEEDS); do grep -E '$(RELEASE21_DIFF_PASS_LINE)' $$dir/seed_$$seed.log; done \
+	  | awk -v seconds=$$(( $$(date +%s) - start )) -v runs=$$runs \
+	    '{ gsub(/[(),]/, ""); cycles += $$4; reads += $$6; revision += $$8; core += $$13; half += $$15; quarter += $$17; windows += $$18; beats += $$20 } \
+	     END { printf "release21-diff: passed at SPOTS $(RELEASE21_DIFF_SPOTS), %d seeds, %d core cycles, %d reads compared (%d of REVISION), resets core %d half %d quarter %d, %d windows, %d beats, %d s\n", \
+	           runs, cycles, reads, revision, core, half, quarter, windows, beats, seconds }'; \
+	cat $$dir/seed_*.log | grep '^reset entries alone' | awk \
+	  '{ gsub(/[(),:]/, ""); for (i = 1; i <= NF - 4; i++) if ($$i == "core" || $$i == "half" || $$i == "quarter") \
+	       for (j = 1; j <= 4; j++) sum[$$i, j] += $$(i + j) } \
+	   END { printf "release21-diff: resets of one domain alone (in traffic, in a drain, in a readout): core %d (%d, %d, %d), half %d (%d, %d, %d), quarter %d (%d, %d, %d)\n", \
+	         sum["core", 1], sum["core", 2], sum["core", 3], sum["core", 4], sum["half", 1], sum["half", 2], sum["half", 3], sum["half", 4], \
+	         sum["quarter", 1], sum["quarter", 2], sum["quarter", 3], sum["quarter", 4] }'
 
-# RTL copies broken in a way that only the lane schedule's hazards reveal:
-# the rotation fix-up's lane selects tied to zero, so that an offset write at
-# the half edge inside a quarter cycle leaves a stale product, and the fix-up's
-# half reset flags tied to zero, so that a half reset after edge 0 leaves
-# stale products and gain, and the mutant that survives the locked bench
-# (bit 3 of the fix-up's written offset stuck at 1). Each must fail the
-# bench at SPOTS 10 in one of the seeds that release-diff runs.
-# $(call release_diff_mutant,NAME,FILE)
-define release_diff_mutant
-	@rm -rf $(RELEASE_DIR)/bad/$(1)
-	@mkdir -p $(RELEASE_DIR)/bad/$(1)/copy
-	@cp -r rtl $(RELEASE_DIR)/bad/$(1)/copy/
-	@sed -i -f tests/cases/release_diff_$(1).sed $(RELEASE_DIR)/bad/$(1)/copy/rtl/$(2)
-	@! cmp -s rtl/$(2) $(RELEASE_DIR)/bad/$(1)/copy/rtl/$(2) \
-	  || { echo "release-diff-bad: the lines for $(1) were not found"; exit 1; }
-	$(call expect_failure,release-diff-bad $(1),$(RELEASE_DIR)/bad/$(1)/run.log,\
-	  for seed in $(RELEASE_DIFF_SEEDS); do \
-	    ( $(call release_diff_command,$(RELEASE_DIR)/bad/$(1)/copy,$(RELEASE_DIR)/bad,$$seed,$(RELEASE_DIFF_CYCLES)) ) || exit 1; \
-	  done,\
-	  ^MISMATCH cycle [0-9]+: )
-	@grep -E '$(RELEASE_DIFF_FAIL_LINE)' $(RELEASE_DIR)/bad/$(1)/run.log
-	@rm -rf $(RELEASE_DIR)/bad/$(1)/copy
+# RTL copies that differ from release 2.1 at the ports outside REVISION, and
+# two whose REVISION differs from its own: each must fail the comparison with
+# its mismatch line in one of the seeds of release21-diff. A failing seed
+# stops soon after its first mismatch.
+#   bank_m234       bank map back to M234, one line of the package
+#   fixup_bit3      the mutant that survives the locked bench: bit 3 of the
+#                   rotation fix-up's written offset stuck at 1
+#   no_half_reset   the fix-up's half reset flags tied to zero, seen only
+#                   after a half reset that asserts after edge 0
+#   core_reset_toggle  the readout's close toggle primed during the core
+#                   reset, so that a core reset after an odd number of closes
+#                   closes a window by itself; never seen at power-up
+#   revision_at_038 REVISION read at 0x038 and FRAME_ERRORS at 0x03C
+#   revision_metal  REVISION's METAL field 1
+RELEASE21_BAD_LINE := ^MISMATCH cycle [0-9]+: 
+RELEASE21_BAD_REVISION_LINE := ^MISMATCH cycle [0-9]+: axi_rdata
+
+# $(call release21_mutant,NAME,FILE,SED_ARGUMENTS,FAILURE_PATTERN)
+define release21_mutant
+	@rm -rf $(RELEASE21_DIR)/bad/$(1)
+	@mkdir -p $(RELEASE21_DIR)/bad/$(1)/copy
+	@cp -r rtl $(RELEASE21_DIR)/bad/$(1)/copy/
+	@sed -i $(3) $(RELEASE21_DIR)/bad/$(1)/copy/rtl/$(2)
+	@! cmp -s rtl/$(2) $(RELEASE21_DIR)/bad/$(1)/copy/rtl/$(2) \
+	  || { echo "release21-diff-bad: the lines for $(1) were not found"; exit 1; }
+	$(call expect_failure,release21-diff-bad $(1),$(RELEASE21_DIR)/bad/$(1)/run.log,\
+	  $(call release21_seeds,$(RELEASE21_DIR)/bad/$(1)/copy,$(RELEASE21_DIR)/bad,$(RELEASE21_DIR)/bad/$(1),$(RELEASE21_DIFF_CYCLES),+stop_on_mismatch); \
+	  failed=0; \
+	  for seed in $(RELEASE21_DIFF_SEEDS); do \
+	    echo "seed $$seed"; \
+	    cat $(RELEASE21_DIR)/bad/$(1)/seed_$$seed.log; \
+	    read status seconds < $(RELEASE21_DIR)/bad/$(1)/seed_$$seed.status; \
+	    test "$$status" = 0 || failed=1; \
+	  done; \
+	  exit $$failed,\
+	  $(4))
+	@for seed in $(RELEASE21_DIFF_SEEDS); do \
+	  echo "  seed $$seed: $$(grep -E '$(RELEASE21_DIFF_PASS_LINE)|$(RELEASE21_DIFF_FAIL_LINE)' $(RELEASE21_DIR)/bad/$(1)/seed_$$seed.log | tail -1)"; \
+	  sed -n 's/^\(first mismatch at .*\)/    \1/p' $(RELEASE21_DIR)/bad/$(1)/seed_$$seed.log; \
+	done
+	@rm -rf $(RELEASE21_DIR)/bad/$(1)/copy
 endef
 
-release-diff-bad:
-	$(call release_copy,release-diff-bad,$(RELEASE_DIR)/bad)
-	$(call spots_list,$(RELEASE_DIR)/bad,10)
-	$(call release_diff_mutant,no_fixup,nzara_dil.sv)
-	$(call release_diff_mutant,no_half_reset,rotation_fixup.sv)
-	$(call release_diff_mutant,fixup_bit3,rotation_fixup.sv)
+release21-diff-bad:
+	$(call release21_copy,release21-diff-bad,$(RELEASE21_DIR)/bad)
+	$(call spots_list,$(RELEASE21_DIR)/bad,$(RELEASE21_DIFF_SPOTS))
+	$(call release21_mutant,bank_m234,nzara_pkg.sv,\
+	  -e 's/^    bank\[1\] = cell_x\[1\] ^ cell_y\[0\] ^ cell_y\[1\] ^ cell_y\[2\];$$/    bank[1] = cell_x[1] ^ cell_y[0] ^ cell_y[1];/',\
+	  $(RELEASE21_BAD_LINE))
+	$(call release21_mutant,fixup_bit3,rotation_fixup.sv,-f tests/cases/release_diff_fixup_bit3.sed,$(RELEASE21_BAD_LINE))
+	$(call release21_mutant,no_half_reset,rotation_fixup.sv,-f tests/cases/release_diff_no_half_reset.sed,$(RELEASE21_BAD_LINE))
+	$(call release21_mutant,core_reset_toggle,line_readout.sv,\
+	  -e 's/^      toggle_primed <= 1.b0;$$/      toggle_primed <= 1;/',\
+	  $(RELEASE21_BAD_LINE))
+	$(call release21_mutant,revision_at_038,axi_regs.sv,\
+	  -e 's/^\(        4.h\)E\(: read_value = frame_errors;\)$$/\1F\2/' -e 's/^\(        4.h\)F\(: read_value = {REVISION_BASE\)/\1E\2/',\
+	  $(RELEASE21_BAD_REVISION_LINE))
+	$(call release21_mutant,revision_metal,axi_regs.sv,\
+	  -e 's/^\(  localparam logic \[7:0\]  REVISION_METAL = \)8.h00;$$/\11;/',\
+	  $(RELEASE21_BAD_REVISION_LINE))
 
 # RTL copies whose slot copies take a wrong divider phase: the two divider
 # bits swapped, which the fix-up's assertion sees at every half edge inside a
 # quarter cycle, and the present divider state instead of the next one, one
 # core cycle late, which the lanes' assertion sees at every quarter edge too.
 # The named assertions must report and the run must fail.
+LANE_SCHEDULE_SEED := 1
 LANE_SCHEDULE_CYCLES := 2000
 LANE_FIXUP_MESSAGE := rotation_fixup: half edge inside a slot pair
 LANE_SLOT_MESSAGE := spot_lane: quarter edge outside slot 3
 
 # $(call lane_schedule_mutant,NAME,MESSAGES)
 define lane_schedule_mutant
-	@rm -rf $(RELEASE_DIR)/lane_schedule_bad/$(1)
-	@mkdir -p $(RELEASE_DIR)/lane_schedule_bad/$(1)/copy
-	@cp -r rtl $(RELEASE_DIR)/lane_schedule_bad/$(1)/copy/
-	@sed -i -f tests/cases/lane_schedule_$(1).sed $(RELEASE_DIR)/lane_schedule_bad/$(1)/copy/rtl/clock_reset.sv
-	@! cmp -s rtl/clock_reset.sv $(RELEASE_DIR)/lane_schedule_bad/$(1)/copy/rtl/clock_reset.sv \
+	@rm -rf $(RELEASE21_DIR)/lane_schedule_bad/$(1)
+	@mkdir -p $(RELEASE21_DIR)/lane_schedule_bad/$(1)/copy
+	@cp -r rtl $(RELEASE21_DIR)/lane_schedule_bad/$(1)/copy/
+	@sed -i -f tests/cases/lane_schedule_$(1).sed $(RELEASE21_DIR)/lane_schedule_bad/$(1)/copy/rtl/clock_reset.sv
+	@! cmp -s rtl/clock_reset.sv $(RELEASE21_DIR)/lane_schedule_bad/$(1)/copy/rtl/clock_reset.sv \
 	  || { echo "lane-schedule-bad: the line for $(1) was not found"; exit 1; }
-	@dir=$(RELEASE_DIR)/lane_schedule_bad/$(1); \
+	@dir=$(RELEASE21_DIR)/lane_schedule_bad/$(1); \
 	echo "lane-schedule-bad $(1): running on a faulty input, log in $$dir/run.log"; \
-	( $(call release_diff_command,$$dir/copy,$(RELEASE_DIR)/lane_schedule_bad,$(RELEASE_DIFF_BAD_SEED),$(LANE_SCHEDULE_CYCLES)) ) \
+	( $(call release21_command,$$dir/copy,$(RELEASE21_DIR)/lane_schedule_bad,$(LANE_SCHEDULE_SEED),$(LANE_SCHEDULE_CYCLES)) ) \
 	  > $$dir/run.log 2>&1; \
 	status=$$?; \
 	rm -rf $$dir/copy; \
@@ -483,7 +564,7 @@ define lane_schedule_mutant
 endef
 
 lane-schedule-bad:
-	$(call release_copy,lane-schedule-bad,$(RELEASE_DIR)/lane_schedule_bad)
-	$(call spots_list,$(RELEASE_DIR)/lane_schedule_bad,10)
+	$(call release21_copy,lane-schedule-bad,$(RELEASE21_DIR)/lane_schedule_bad)
+	$(call spots_list,$(RELEASE21_DIR)/lane_schedule_bad,10)
 	$(call lane_schedule_mutant,swapped,'$(LANE_FIXUP_MESSAGE)')
 	$(call lane_schedule_mutant,late,'$(LANE_FIXUP_MESSAGE)' '$(LANE_SLOT_MESSAGE)')

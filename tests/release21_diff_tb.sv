@@ -4,23 +4,20 @@
 `define NZARA_SPOTS 10
 `endif
 
-// Differential bench: the current design against a renamed copy of release 1.0
+// Current design beside release 2.1, renamed, on the same inputs
 //
-// Both tops take the same inputs, and every output port of the two is
-// compared after every rising core edge, at the falling edge that follows.
-// The stimulus follows the interface document: samples on the core clock,
-// encoder words only after quarter edges, AXI4-Lite only after half edges.
-// It is weighted towards the cases that the lane schedule handles apart:
-// offset writes at the half edge inside a quarter cycle while samples are in
-// the lanes, half resets that assert at each core edge of a quarter cycle or
-// while the core reset holds the dividers, and a core reset that stops the
-// dividers in the quarter cycle of such a write. The release copy's outputs
-// steer the handshakes.
+// Every output port of the two tops is compared after every rising core
+// edge. They may differ only in axi_rdata while it holds the answer to a read
+// of REVISION (0x03C), which must be 0x03000000 in the current design and 0
+// in release 2.1. Inputs follow the interface document's timing and the
+// release copy's outputs steer the handshakes.
 //
-// Plusargs: +seed=N (default 1), +cycles=N core cycles, power-up included,
-// +offset_share=P percent of the writes that go to offset registers (40)
-// (default 40000).
-module release_diff_tb;
+// Plusargs: +seed=N (1), +cycles=N core cycles, power-up included (40000),
+// +offset_share=P percent of the random writes on offset registers (40),
+// +min_revision_reads=N (20), +min_busy_resets=N resets of each domain alone
+// in a drain and in a readout (1), +stop_on_mismatch ends the run soon after
+// the first mismatch.
+module release21_diff_tb;
 
   localparam int SPOTS = `NZARA_SPOTS;
   localparam int SLOTS = (SPOTS + 3) / 4;
@@ -34,6 +31,7 @@ module release_diff_tb;
   localparam logic [11:0] ADDR_COMMAND = 12'h00C;
   localparam logic [11:0] ADDR_NEXT_ORIGIN_X = 12'h010;
   localparam logic [11:0] ADDR_NEXT_ORIGIN_Y = 12'h014;
+  localparam logic [11:0] ADDR_REVISION = 12'h03C;
   localparam logic [11:0] ADDR_SPOT_BASE = 12'h100;
   localparam int SPOT_STRIDE = 'h20;
   localparam int FIELD_DELAY = 0;
@@ -42,20 +40,23 @@ module release_diff_tb;
   localparam int FIELD_OFFSET_U = 3;
   localparam int FIELD_OFFSET_V = 4;
 
+  // REVISION of the current design; release 2.1 reads 0 there
+  localparam logic [31:0] REVISION_VALUE = 32'h0300_0000;
+
   // Kinds of write, for the counts
   localparam int KIND_DELAY = 0;
   localparam int KIND_DARK = 1;
   localparam int KIND_GAIN = 2;
   localparam int KIND_OFFSET_U = 3;
   localparam int KIND_OFFSET_V = 4;
-
-  // Share of offset writes among the random writes, in percent
-  int offset_share = 40;
   localparam int KIND_CONFIG = 5;
   localparam int KIND_ORIGIN = 6;
   localparam int KIND_CLOSE = 7;
   localparam int KIND_OTHER = 8;
   localparam int KINDS = 9;
+
+  // Share of offset writes among the random writes, in percent
+  int offset_share = 40;
 
   // Inputs, shared by both designs
   logic         core_clk = 1'b0;
@@ -159,7 +160,7 @@ module release_diff_tb;
     .scan_out        (n_scan_out)
   );
 
-  r1_nzara_dil #(.SPOTS(SPOTS)) release_dut (
+  r21_nzara_dil #(.SPOTS(SPOTS)) release_dut (
     .core_clk        (core_clk),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
@@ -229,11 +230,23 @@ module release_diff_tb;
   logic [127:0] port_mismatch_release [PORTS];
   int reported = 0;
 
+  // Last reset entry of each domain, and those before the first mismatch
+  longint last_entry [3] = '{-1, -1, -1};
+  longint entry_before_mismatch [3] = '{-1, -1, -1};
+
+  function automatic void count_mismatch();
+    mismatches++;
+    if (first_mismatch_cycle < 0) begin
+      first_mismatch_cycle = cycle;
+      entry_before_mismatch = last_entry;
+    end
+  endfunction
+
   function automatic bit check_port(int index, string name, logic [127:0] current, logic [127:0] released, int width);
     bit repeated;
     if (current === released)
       return 1'b0;
-    mismatches++;
+    count_mismatch();
     repeated = port_mismatch_cycle[index] == cycle - 1 && port_mismatch_current[index] === current
                && port_mismatch_release[index] === released;
     port_mismatch_cycle[index] = cycle;
@@ -246,6 +259,21 @@ module release_diff_tb;
     return 1'b1;
   endfunction
 
+  // axi_rdata holds a REVISION answer from the half edge that accepts a read
+  // of 0x03C. Only that pair of values is let through, and only until
+  // another read is accepted or the two copies differ in any other way.
+  bit revision_held = 1'b0;
+  longint revision_cycles = 0;
+
+  function automatic bit check_read_data();
+    if (revision_held && n_axi_rdata === REVISION_VALUE && r_axi_rdata === 32'h0) begin
+      revision_cycles++;
+      return 1'b0;
+    end
+    revision_held = 1'b0;
+    return check_port(7, "axi_rdata", 128'(n_axi_rdata), 128'(r_axi_rdata), 32);
+  endfunction
+
   function automatic void compare_outputs();
     bit differ;
     differ = 1'b0;
@@ -256,7 +284,7 @@ module release_diff_tb;
     differ |= check_port(4, "axi_bresp", 128'(n_axi_bresp), 128'(r_axi_bresp), 2);
     differ |= check_port(5, "axi_bvalid", 128'(n_axi_bvalid), 128'(r_axi_bvalid), 1);
     differ |= check_port(6, "axi_arready", 128'(n_axi_arready), 128'(r_axi_arready), 1);
-    differ |= check_port(7, "axi_rdata", 128'(n_axi_rdata), 128'(r_axi_rdata), 32);
+    differ |= check_read_data();
     differ |= check_port(8, "axi_rresp", 128'(n_axi_rresp), 128'(r_axi_rresp), 2);
     differ |= check_port(9, "axi_rvalid", 128'(n_axi_rvalid), 128'(r_axi_rvalid), 1);
     differ |= check_port(10, "swath_data", n_swath_data, r_swath_data, 128);
@@ -265,11 +293,8 @@ module release_diff_tb;
     differ |= check_port(13, "swath_window_end", 128'(n_swath_window_end), 128'(r_swath_window_end), 1);
     differ |= check_port(14, "scan_out", 128'(n_scan_out), 128'(r_scan_out), 16);
     compared_cycles++;
-    if (differ) begin
+    if (differ)
       mismatch_cycles++;
-      if (first_mismatch_cycle < 0)
-        first_mismatch_cycle = cycle;
-    end
   endfunction
 
   function automatic void stimulus_error(string text);
@@ -301,16 +326,21 @@ module release_diff_tb;
   bit half_port_at_edge = 1'b0;
   bit quarter_port_at_edge = 1'b0;
 
-  // Counts of domain entries into reset
-  int core_entries = 0;
-  int half_entries = 0;
-  int quarter_entries = 0;
+  // Readout status of the release copy before the edge
+  logic [4:0] status_at_edge = '0;
+
+  // Counts of domain entries into reset, by domain (core, half, quarter)
+  localparam int CORE = 0;
+  localparam int HALF = 1;
+  localparam int QUARTER = 2;
+  int entries [3] = '{default: 0};
+  int entries_alone [3] = '{default: 0};
+  int alone_in_traffic [3] = '{default: 0};
+  int alone_in_drain [3] = '{default: 0};
+  int alone_in_readout [3] = '{default: 0};
   int half_entry_phase [5] = '{default: 0};
   int half_entries_in_core_reset = 0;
   int half_entries_in_hold = 0;
-  int half_entries_alone = 0;
-  int core_entries_alone = 0;
-  int quarter_entries_alone = 0;
   int overlapped_entries = 0;
   int core_holds_after_fix_write = 0;
   int half_at_edge_3_after_fix_write = 0;
@@ -350,6 +380,11 @@ module release_diff_tb;
   int     r_ar_wait = 0;
   int     r_r_wait = 0;
   longint r_start = 0;
+  logic [11:0] r_address = '0;
+
+  // Read data of the coming edge in both copies
+  logic [31:0] n_rdata_at_edge = '0;
+  logic [31:0] r_rdata_at_edge = '0;
 
   // Handshakes of the coming edge, taken at the falling edge before it
   bit hs_aw = 1'b0;
@@ -367,6 +402,7 @@ module release_diff_tb;
   int reads_done = 0;
   int reads_spot = 0;
   int reads_above_spots = 0;
+  int reads_revision = 0;
   int writes_aborted = 0;
   int reads_aborted = 0;
 
@@ -500,9 +536,26 @@ module release_diff_tb;
         reads_above_spots++;
       return ADDR_SPOT_BASE + 12'(SPOT_STRIDE * spot + 4 * $urandom_range(0, 7));
     end
-    if (r < 90)
+    if (r < 85)
       return 12'(4 * $urandom_range(0, 15));
+    if (r < 93)
+      return ADDR_REVISION;
     return 12'($urandom) & 12'hFFC;
+  endfunction
+
+  // A read of REVISION: the current design answers REVISION_VALUE and the
+  // release 0, both judged on the data taken at the handshake
+  function automatic void check_revision_read();
+    if (n_rdata_at_edge === REVISION_VALUE && r_rdata_at_edge === 32'h0) begin
+      reads_revision++;
+      return;
+    end
+    count_mismatch();
+    if (reported < REPORT_LIMIT) begin
+      reported++;
+      $display("MISMATCH cycle %0d: axi_rdata of a read of 0x%03h current 32'h%0h release 32'h%0h, expected 32'h%0h and 32'h0",
+               cycle, ADDR_REVISION, n_rdata_at_edge, r_rdata_at_edge, REVISION_VALUE);
+    end
   endfunction
 
   function automatic int random_wait();
@@ -650,6 +703,8 @@ module release_diff_tb;
         axi_rready = 1'b0;
         r_active = 1'b0;
         reads_done++;
+        if (r_address == ADDR_REVISION)
+          check_revision_read();
         r_idle = ($urandom_range(0, 99) < 40) ? 0 : $urandom_range(1, 6);
         return;
       end
@@ -668,7 +723,8 @@ module release_diff_tb;
     r_ar_done = 1'b0;
     r_ar_wait = random_wait();
     r_r_wait = random_wait();
-    axi_araddr = random_read_address();
+    r_address = random_read_address();
+    axi_araddr = r_address;
     axi_arvalid = r_ar_wait == 0;
     axi_rready = r_r_wait == 0;
   endtask
@@ -854,9 +910,19 @@ module release_diff_tb;
   localparam int SC_CORE_AFTER_WRITE = 5;
   localparam int SC_HALF_AFTER_WRITE = 6;
   localparam int SC_QUARTER_HALF = 7;
-  localparam int SCENARIOS = 8;
+  localparam int SC_BUSY = 8;
+  localparam int SCENARIOS = 9;
+
+  // Readout states in which a domain is reset alone
+  localparam int BUSY_DRAIN = 0;
+  localparam int BUSY_READOUT = 1;
 
   int scenario_count [SCENARIOS] = '{default: 0};
+  int busy_count [3][2] = '{default: 0};
+  int busy_domain = 0;
+  int busy_kind = 0;
+  int busy_delay = 0;
+  bit first_scenario = 1'b1;
   int reset_wait = 600;
   int reset_start [3] = '{-1, -1, -1};
   int reset_length [3] = '{0, 0, 0};
@@ -882,22 +948,27 @@ module release_diff_tb;
     int r;
     int length;
     r = $urandom_range(0, 99);
-    if (r < 10)
+    if (first_scenario)
       kind = SC_CORE;
-    else if (r < 35)
+    else if (r < 7)
+      kind = SC_CORE;
+    else if (r < 24)
       kind = SC_HALF;
-    else if (r < 45)
+    else if (r < 31)
       kind = SC_QUARTER;
-    else if (r < 60)
+    else if (r < 41)
       kind = SC_HALF_IN_CORE;
-    else if (r < 68)
+    else if (r < 46)
       kind = SC_ALL;
-    else if (r < 80)
+    else if (r < 54)
       kind = SC_CORE_AFTER_WRITE;
-    else if (r < 92)
+    else if (r < 62)
       kind = SC_HALF_AFTER_WRITE;
-    else
+    else if (r < 67)
       kind = SC_QUARTER_HALF;
+    else
+      kind = SC_BUSY;
+    first_scenario = 1'b0;
     scenario_count[kind]++;
     scenario_active = 1'b1;
     case (kind)
@@ -928,6 +999,16 @@ module release_diff_tb;
         armed = SC_HALF_AFTER_WRITE;
         armed_left = 3000;
       end
+      SC_BUSY: begin
+        // One domain alone, a random time into the next drain or readout.
+        // A drain lasts at least DRAIN_CYCLES + 1 core cycles.
+        armed = SC_BUSY;
+        armed_left = 20000;
+        busy_domain = $urandom_range(0, 2);
+        busy_kind = $urandom_range(0, 1);
+        busy_delay = busy_kind == BUSY_DRAIN ? $urandom_range(0, 40) : $urandom_range(0, 400);
+        busy_count[busy_domain][busy_kind]++;
+      end
       default: begin
         schedule(2, 0, $urandom_range(16, 60));
         schedule(1, $urandom_range(0, 30), reset_cycles());
@@ -935,6 +1016,10 @@ module release_diff_tb;
           schedule(0, $urandom_range(0, 30), reset_cycles());
       end
     endcase
+  endfunction
+
+  function automatic bit readout_busy(int kind, logic [4:0] status);
+    return (kind == BUSY_DRAIN ? status[4] : status[1]) === 1'b1;
   endfunction
 
   // Phase of the coming rising edge, while the dividers run, from the phase
@@ -977,6 +1062,12 @@ module release_diff_tb;
           if (!core_in_reset && coming_phase() == 2 && offset_write_lands_next()) begin
             schedule(1, 0, reset_cycles());
             half_at_edge_3_after_fix_write++;
+            armed = -1;
+          end
+        end
+        SC_BUSY: begin
+          if (!core_in_reset && readout_busy(busy_kind, release_dut.u_readout.status) && busy_delay-- <= 0) begin
+            schedule(busy_domain, 0, reset_cycles());
             armed = -1;
           end
         end
@@ -1034,6 +1125,17 @@ module release_diff_tb;
     end
   endtask
 
+  // A domain that enters reset while the others run
+  function automatic void count_alone(int domain);
+    entries_alone[domain]++;
+    if (w_active || r_active || cycle - last_frame_cycle <= 32)
+      alone_in_traffic[domain]++;
+    if (readout_busy(BUSY_DRAIN, status_at_edge))
+      alone_in_drain[domain]++;
+    if (readout_busy(BUSY_READOUT, status_at_edge))
+      alone_in_readout[domain]++;
+  endfunction
+
   // Domain state after the rising edge just passed
   function automatic void follow_resets();
     bit core_entry;
@@ -1046,14 +1148,16 @@ module release_diff_tb;
     half_entry = !half_in_reset && !half_sync[1];
     quarter_entry = !quarter_in_reset && !quarter_sync[1];
     if (core_entry) begin
-      core_entries++;
+      entries[CORE]++;
+      last_entry[CORE] = cycle;
       if (half_in_reset || half_entry || quarter_in_reset || quarter_entry)
         overlapped_entries++;
       else if (half_port_at_edge && quarter_port_at_edge)
-        core_entries_alone++;
+        count_alone(CORE);
     end
     if (half_entry) begin
-      half_entries++;
+      entries[HALF]++;
+      last_entry[HALF] = cycle;
       half_entry_phase[edge_phase > 4 ? 4 : edge_phase]++;
       if (core_in_reset || core_entry)
         half_entries_in_core_reset++;
@@ -1061,13 +1165,14 @@ module release_diff_tb;
         half_entries_in_hold++;
       if (!core_in_reset && !core_entry && !quarter_in_reset && !quarter_entry && core_port_at_edge
           && quarter_port_at_edge)
-        half_entries_alone++;
+        count_alone(HALF);
       clear_shadow();
     end
     if (quarter_entry) begin
-      quarter_entries++;
+      entries[QUARTER]++;
+      last_entry[QUARTER] = cycle;
       if (!core_in_reset && !core_entry && !half_in_reset && !half_entry && core_port_at_edge && half_port_at_edge)
-        quarter_entries_alone++;
+        count_alone(QUARTER);
     end
     core_in_reset = !core_sync[1];
     half_in_reset = !half_sync[1];
@@ -1080,10 +1185,16 @@ module release_diff_tb;
 
   int seed = 1;
   longint run_cycles = 40000;
+  int min_revision_reads = 20;
+  int min_busy_resets = 1;
+  bit stop_on_mismatch = 1'b0;
+  int shortfalls = 0;
 
   // One step at each falling edge: compare the outputs of the rising edge
   // just passed, account for that edge, then drive the inputs for the next
   task automatic step();
+    if (hs_ar)
+      revision_held = r_address == ADDR_REVISION;
     compare_outputs();
     // The rising edge just passed
     edge_half = next_half;
@@ -1119,9 +1230,12 @@ module release_diff_tb;
     hs_b = next_half && axi_bready && r_axi_bvalid === 1'b1;
     hs_ar = next_half && axi_arvalid && r_axi_arready === 1'b1;
     hs_r = next_half && axi_rready && r_axi_rvalid === 1'b1;
+    n_rdata_at_edge = n_axi_rdata;
+    r_rdata_at_edge = r_axi_rdata;
     beat_at_edge = swath_ready && r_swath_valid === 1'b1;
     beat_data_at_edge = r_swath_data;
     window_end_at_edge = r_swath_window_end === 1'b1;
+    status_at_edge = release_dut.u_readout.status;
     core_port_at_edge = core_rst_n;
     half_port_at_edge = half_rst_n;
     quarter_port_at_edge = quarter_rst_n;
@@ -1145,15 +1259,22 @@ module release_diff_tb;
              writes_above_spots, writes_partial, writes_aborted);
     $display("HAZARD offset writes at the mid-quarter half edge with samples in flight: %0d (%0d changed the value)",
              offset_writes_mid_in_flight, offset_writes_mid_changed);
-    $display("reads: %0d answered (%0d of spot registers, %0d of spots at or above SPOTS), %0d abandoned to a half reset",
-             reads_done, reads_spot, reads_above_spots, reads_aborted);
+    $display("reads: %0d answered (%0d of spot registers, %0d of spots at or above SPOTS, %0d of REVISION as expected), %0d abandoned to a half reset",
+             reads_done, reads_spot, reads_above_spots, reads_revision, reads_aborted);
+    $display("REVISION: axi_rdata held the answer in %0d cycles", revision_cycles);
     $display("reset scenarios: core %0d, half %0d, quarter %0d, half in core %0d, all three %0d, core after offset write %0d, half after offset write %0d, quarter and half %0d",
              scenario_count[SC_CORE], scenario_count[SC_HALF], scenario_count[SC_QUARTER],
              scenario_count[SC_HALF_IN_CORE], scenario_count[SC_ALL], scenario_count[SC_CORE_AFTER_WRITE],
              scenario_count[SC_HALF_AFTER_WRITE], scenario_count[SC_QUARTER_HALF]);
-    $display("reset entries: core %0d (alone %0d), half %0d (alone %0d), quarter %0d (alone %0d), core entries overlapping another reset %0d, shortest reset %0d core cycles",
-             core_entries, core_entries_alone, half_entries, half_entries_alone, quarter_entries, quarter_entries_alone,
-             overlapped_entries, shortest_reset);
+    $display("reset scenarios in a drain / readout: core %0d/%0d, half %0d/%0d, quarter %0d/%0d",
+             busy_count[CORE][BUSY_DRAIN], busy_count[CORE][BUSY_READOUT], busy_count[HALF][BUSY_DRAIN],
+             busy_count[HALF][BUSY_READOUT], busy_count[QUARTER][BUSY_DRAIN], busy_count[QUARTER][BUSY_READOUT]);
+    $display("reset entries: core %0d, half %0d, quarter %0d, core entries overlapping another reset %0d, shortest reset %0d core cycles",
+             entries[CORE], entries[HALF], entries[QUARTER], overlapped_entries, shortest_reset);
+    $display("reset entries alone (in traffic, in a drain, in a readout): core %0d (%0d, %0d, %0d), half %0d (%0d, %0d, %0d), quarter %0d (%0d, %0d, %0d)",
+             entries_alone[CORE], alone_in_traffic[CORE], alone_in_drain[CORE], alone_in_readout[CORE],
+             entries_alone[HALF], alone_in_traffic[HALF], alone_in_drain[HALF], alone_in_readout[HALF],
+             entries_alone[QUARTER], alone_in_traffic[QUARTER], alone_in_drain[QUARTER], alone_in_readout[QUARTER]);
     $display("HAZARD half reset entries by core edge of the quarter cycle: edge 0 %0d, edge 1 %0d, edge 2 %0d, edge 3 %0d, while the dividers hold %0d; during a core reset %0d",
              half_entry_phase[0], half_entry_phase[1], half_entry_phase[2], half_entry_phase[3],
              half_entry_phase[4], half_entries_in_core_reset);
@@ -1161,24 +1282,61 @@ module release_diff_tb;
              core_holds_after_fix_write, half_at_edge_3_after_fix_write);
     $display("swath: %0d beats, %0d with nonzero data (%0d nonzero cells), %0d windows", swath_beats,
              swath_beats_nonzero, swath_cells_nonzero, windows_out);
-    $display("compared %0d cycles, %0d port mismatches in %0d cycles%s", compared_cycles, mismatches, mismatch_cycles,
-             first_mismatch_cycle >= 0 ? $sformatf(", first at cycle %0d", first_mismatch_cycle) : "");
+    $display("compared %0d cycles, %0d port mismatches in %0d cycles", compared_cycles, mismatches, mismatch_cycles);
+    if (first_mismatch_cycle >= 0)
+      $display("first mismatch at cycle %0d, last reset entries before it: core %s, half %s, quarter %s",
+               first_mismatch_cycle, entry_text(entry_before_mismatch[CORE]), entry_text(entry_before_mismatch[HALF]),
+               entry_text(entry_before_mismatch[QUARTER]));
+
+    // What the run must have shown
+    shortfalls = 0;
+    if (compared_cycles == 0)
+      shortfall("no comparison ran");
+    if (swath_beats_nonzero == 0)
+      shortfall("no swath beat with nonzero data");
+    if (offset_writes_mid_in_flight == 0)
+      shortfall("no offset write landed at the mid-quarter half edge with samples in flight");
+    if (reads_revision < min_revision_reads)
+      shortfall($sformatf("%0d reads of REVISION as expected, fewer than %0d", reads_revision, min_revision_reads));
+    for (int d = 0; d < 3; d++) begin
+      if (alone_in_traffic[d] == 0)
+        shortfall($sformatf("no %s reset alone in traffic", domain_name(d)));
+      if (alone_in_drain[d] < min_busy_resets)
+        shortfall($sformatf("%0d %s resets alone in a drain, fewer than %0d", alone_in_drain[d], domain_name(d),
+                            min_busy_resets));
+      if (alone_in_readout[d] < min_busy_resets)
+        shortfall($sformatf("%0d %s resets alone in a readout, fewer than %0d", alone_in_readout[d],
+                            domain_name(d), min_busy_resets));
+    end
     if (stimulus_errors > 0)
       $error("%0d stimulus errors", stimulus_errors);
-    if (compared_cycles == 0)
-      $error("no comparison ran");
-    if (swath_beats_nonzero == 0)
-      $error("no swath beat with nonzero data: the stimulus proves little");
-    if (offset_writes_mid_in_flight == 0)
-      $error("no offset write landed at the mid-quarter half edge with samples in flight");
-    if (mismatches == 0 && stimulus_errors == 0 && compared_cycles > 0 && swath_beats_nonzero > 0
-        && offset_writes_mid_in_flight > 0)
-      $display("RELEASE DIFF PASS %0d cycles", compared_cycles);
+    if (mismatches == 0 && stimulus_errors == 0 && shortfalls == 0)
+      $display("RELEASE21 DIFF PASS %0d cycles, %0d reads (%0d of REVISION), resets core %0d half %0d quarter %0d, %0d windows, %0d beats",
+               compared_cycles, reads_done, reads_revision, entries[CORE], entries[HALF], entries[QUARTER],
+               windows_out, swath_beats);
     else begin
       if (mismatches > 0)
         $error("%0d port mismatches", mismatches);
-      $display("RELEASE DIFF FAIL %0d cycles, %0d mismatches", compared_cycles, mismatches);
+      $display("RELEASE21 DIFF FAIL %0d cycles, %0d mismatches", compared_cycles, mismatches);
     end
+  endfunction
+
+  function automatic void shortfall(string text);
+    shortfalls++;
+    $error("SHORTFALL %s", text);
+  endfunction
+
+  // Power-up is not an entry, as every domain starts in reset
+  function automatic string entry_text(longint entry_cycle);
+    return entry_cycle < 0 ? "none after power-up" : $sformatf("at cycle %0d", entry_cycle);
+  endfunction
+
+  function automatic string domain_name(int domain);
+    case (domain)
+      CORE: return "core";
+      HALF: return "half";
+      default: return "quarter";
+    endcase
   endfunction
 
   initial begin
@@ -1188,6 +1346,11 @@ module release_diff_tb;
       offset_share = 40;
     if (!$value$plusargs("cycles=%d", run_cycles))
       run_cycles = 40000;
+    if (!$value$plusargs("min_revision_reads=%d", min_revision_reads))
+      min_revision_reads = 20;
+    if (!$value$plusargs("min_busy_resets=%d", min_busy_resets))
+      min_busy_resets = 1;
+    stop_on_mismatch = $test$plusargs("stop_on_mismatch");
     void'($urandom(seed));
     clear_shadow();
     half_target = $urandom_range(0, 3);
@@ -1200,6 +1363,8 @@ module release_diff_tb;
     for (cycle = 1; cycle <= run_cycles; cycle++) begin
       @(negedge core_clk);
       step();
+      if (stop_on_mismatch && first_mismatch_cycle >= 0 && cycle >= first_mismatch_cycle + 100)
+        break;
     end
     report();
     $finish;
