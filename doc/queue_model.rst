@@ -1,7 +1,7 @@
 Bank queue model
 ================
 
-The bank queue model is a cycle-level model of the path from the spot lanes through the serializer, the crossbar and the bank queues to the merge engines, together with the line readout that shares the banks. We use it to rank the bank maps and to check the queue depth of 16. It is ``model/queue_model.py`` (Python 3 with NumPy) and simulates many cases side by side. A queue is kept as a count of entries, because a merge engine serves one queue head per core cycle whatever the head holds. The spot count is an option of the script (``--spots``, 16 by default), and every figure in this document is for sixteen spots, the block's spot count. Each figure names the run that made it. The full run is ``python3 model/queue_model.py --spots 16 --map M234 --processes 4``, the jitter runs start with ``python3 model/queue_model.py --jitter-only`` (section Encoder jitter), and the quick run is ``python3 model/queue_model.py --quick --spots 16`` (section Running the model). The block uses the bank map ``M274`` from release 2.1. Release 2.0 used ``M234``, which drops under encoder jitter.
+The bank queue model is a cycle-level model of the path from the spot lanes through the serializer, the crossbar and the bank queues to the merge engines, together with the line readout that shares the banks. We use it to rank the bank maps and to check the queue depth of 16. It is ``model/queue_model.py`` (Python 3 with NumPy) and simulates many cases side by side. A queue is kept as a count of entries, because a merge engine serves one queue head per core cycle whatever the head holds. The spot count is an option of the script (``--spots``, 16 by default), and every figure in this document is for sixteen spots, the block's spot count. Each figure names the run that made it. The full run is ``python3 model/queue_model.py --spots 16 --processes 4``, the jitter runs start with ``python3 model/queue_model.py --jitter-only`` (section Encoder jitter), and the quick run is ``python3 model/queue_model.py --quick --spots 16`` (section Running the model). The block uses the bank map ``M274`` from release 2.1, and the full and quick runs check that map. Release 2.0 used ``M234``, which drops under encoder jitter.
 
 Model
 -----
@@ -44,7 +44,7 @@ Every matrix is swept over the whole turn at pitch 1.0, 1.1, 1.2, 1.3, 1.4, 1.41
 #. the number of XOR terms, since each is a gate on the bank select of every crossbar stream
 #. the longest readout at 0.1 cell per frame or less
 
-A sweep in 1 degree steps over all 168 matrices gives a shortlist of ten, which a sweep in 0.1 degree steps then ranks together with ``M274``, release 2.0's map ``M234`` and ``M143``, the map of the first sixteen-spot design. In the full run (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``), 166 of the 168 matrices drop nothing with combining in the 1 degree sweep, and 70 also drop nothing without it. The two that drop with combining are ``M421`` and ``M621``.
+A sweep in 1 degree steps over all 168 matrices gives a shortlist of ten, which a sweep in 0.1 degree steps then ranks together with ``M274``, release 2.0's map ``M234`` and ``M143``, the map of the first sixteen-spot design. In the full run (``python3 model/queue_model.py --spots 16 --processes 4``), 166 of the 168 matrices drop nothing with combining in the 1 degree sweep, and 70 also drop nothing without it. The two that drop with combining are ``M421`` and ``M621``.
 
 Release 2.0 kept the map of the earlier release::
 
@@ -97,7 +97,7 @@ Release 2.0 kept ``M234`` all the same, because every value at the block's ports
 Results
 -------
 
-The figures of this section and the next come from the same full run, ``python3 model/queue_model.py --spots 16 --map M234 --processes 4``. That run checks release 2.0's map, so the tables are for ``M234``. Each row of the table below covers the whole turn in 0.1 degree steps at all seven pitches, which is 25,200 cases, for ``M234`` with combining. It drops nothing in any case. ``model/results/chosen.csv`` gives the same by pitch, with the samples outside the window.
+The figures of this section and the next come from the same full run, ``python3 model/queue_model.py --spots 16 --processes 4``, which checks the block's map, ``M274``. Each row of the table below covers the whole turn in 0.1 degree steps at all seven pitches, which is 25,200 cases, for ``M274`` with combining. It drops nothing in any case. ``model/results/chosen.csv`` gives the same by pitch, with the samples outside the window.
 
 .. list-table::
    :header-rows: 1
@@ -116,68 +116,63 @@ The figures of this section and the next come from the same full run, ``python3 
      - 0
      - 6
      - 0
-     - 529
+     - 525
    * - 0.1
      - 0
      - 6
      - 0
-     - 552
+     - 547
    * - 0.25
      - 0
-     - 7
-     - 18,565
-     - 585
+     - 6
+     - 18,571
+     - 577
    * - 0.5
      - 0
      - 7
      - 25,200
-     - 587
+     - 594
    * - 0.75
      - 0
      - 8
      - 25,200
-     - 584
+     - 589
    * - 1.0
      - 0
      - 8
      - 25,200
-     - 592
+     - 597
 
-Without combining the same run prints the following for ``M234``, again 25,200 cases a row. The drops are the seven cases listed in section Bank map.
+Without combining the same run prints the following for ``M274``, again 25,200 cases a row. It drops nothing here either. ``M234`` drops in seven cases at 0.25 cell per frame, which section Bank map lists.
 
 .. list-table::
    :header-rows: 1
 
    * - Motion (cells per frame)
      - Drops
-     - Cases with drops
      - Largest occupancy
      - Cases with a held close
      - Longest readout (core cycles)
    * - 0.25
-     - 14
-     - 7
-     - 16
-     - 22,778
-     - 1,194
+     - 0
+     - 13
+     - 22,649
+     - 1,201
    * - 0.5
      - 0
-     - 0
      - 10
      - 25,200
-     - 761
+     - 765
    * - 0.75
      - 0
-     - 0
-     - 10
+     - 11
      - 25,200
-     - 669
+     - 670
    * - 1.0
      - 0
-     - 0
-     - 8
+     - 9
      - 25,200
-     - 599
+     - 603
 
 The shortlist after the 0.1 degree sweep is below in rank order (``model/results/shortlist.csv``). Every map in it drops nothing with combining. Occupancy is the largest over all cases. The last column is the longest readout at 0.1 cell per frame or less.
 
@@ -263,14 +258,14 @@ The shortlist after the 0.1 degree sweep is below in rank order (``model/results
      - 4
      - 552
 
-The largest occupancy of ``M234`` and ``M274`` is 8 entries with combining and without jitter, so the queue depth of 16 leaves a margin of 8 entries on an exact track. Without combining ``M234`` uses the whole queue at 0.25 cell per frame in the cases of section Bank map, and drops. From 0.5 cell per frame up the largest occupancy without combining is 10 entries. Because the full test uses the start-of-cycle level, a queue as deep as the largest occupancy would have behaved exactly the same in the runs without drops. ``M234`` was also swept with combining in 1 degree steps from three other head starts, (0.05, 0.05), (0.5, 0.5) and (0.83, 0.17) cells, with no drop and a largest occupancy of 8.
+The largest occupancy of ``M274`` and ``M234`` is 8 entries with combining and without jitter, so the queue depth of 16 leaves a margin of 8 entries on an exact track. Without combining ``M274`` reaches 13 entries at 0.25 cell per frame and at most 11 from 0.5 cell per frame up, while ``M234`` uses the whole queue at 0.25 cell per frame in the cases of section Bank map, and drops. Because the full test uses the start-of-cycle level, a queue as deep as the largest occupancy would have behaved exactly the same in the runs without drops. The full run also sweeps ``M274`` with combining in 1 degree steps from three other head starts, (0.05, 0.05), (0.5, 0.5) and (0.83, 0.17) cells, with no drop and a largest occupancy of 8 from each. The earlier full run with ``--map M234`` (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``) gave the same for ``M234``.
 
 Window period and sweep rate
 ----------------------------
 
-The port carries one beat of four cells per core cycle, which is 16 cells per quarter cycle whatever the spot count. A buffer of 2,048 cells therefore needs at least 512 core cycles (128 quarter cycles) to leave. With the drain wait of 44 cycles, the shortest window period is 556 core cycles (139 quarter cycles). Under load the readout takes only the bank cycles that the queues leave free. With combining the model shows readouts of up to 552 core cycles at 0.1 cell per frame or less and up to 592 core cycles from 0.25 to 1.0 cell per frame.
+The port carries one beat of four cells per core cycle, which is 16 cells per quarter cycle whatever the spot count. A buffer of 2,048 cells therefore needs at least 512 core cycles (128 quarter cycles) to leave. With the drain wait of 44 cycles, the shortest window period is 556 core cycles (139 quarter cycles). Under load the readout takes only the bank cycles that the queues leave free. With combining the full run gives ``M274`` readouts of up to 547 core cycles at 0.1 cell per frame or less and up to 597 core cycles from 0.25 to 1.0 cell per frame.
 
-A window lasts while the head travels a distance ``d`` across it, which is ``4d / m`` core cycles at a motion of ``m`` cells per frame. The line of spots spans about ``15 * pitch * |cos t| + 1`` cells in x and ``15 * pitch * |sin t| + 1`` cells in y, so ``d`` is roughly the smaller of ``(64 - span x) / |sin t|`` and ``(32 - span y) / |cos t|``. The window period must cover the readout, so the fastest sweep the map can follow is ``m = 4d / 556``, about ``d / 139`` cells per frame. The model measures ``d`` from the shortest window period at 0.05 cell per frame. The table lists the angles of ``model/results/sweep_limit.csv`` at 0, 45, 60 and 90 degrees and the worst angle of each pitch, and the file lists more angles.
+A window lasts while the head travels a distance ``d`` across it, which is ``4d / m`` core cycles at a motion of ``m`` cells per frame. The line of spots spans about ``15 * pitch * |cos t| + 1`` cells in x and ``15 * pitch * |sin t| + 1`` cells in y, so ``d`` is roughly the smaller of ``(64 - span x) / |sin t|`` and ``(32 - span y) / |cos t|``. The window period must cover the readout, so the fastest sweep the map can follow is ``m = 4d / 556``, about ``d / 139`` cells per frame. The full run (``python3 model/queue_model.py --spots 16 --processes 4``) measures ``d`` for ``M274`` from the shortest window period at 0.05 cell per frame. The table lists the angles of ``model/results/sweep_limit.csv`` at 0, 45, 60 and 90 degrees and the worst angle of each pitch, and the file lists more angles.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +321,7 @@ A window lasts while the head travels a distance ``d`` across it, which is ``4d 
      - 0.154
      - 0.1
 
-Over every swept angle and all seven pitches, the per-case file of the same run (``chosen_cases.csv`` in its scratch folder) gives ``d`` from 21.35 cells (pitch 1.5, 134.6 degrees) to 63.7 cells (270 degrees, every pitch). So the host can follow the head at up to about ``d / 139`` cells per frame, 0.154 to 0.458 by angle and pitch. Without jitter every buffer empties within the window period up to 0.1 cell per frame at every angle and pitch, and no case from 0 to 0.1 cell per frame holds a close. Jitter of 0.5 cell holds a few closes at 0.1 cell per frame (section Encoder jitter). Above ``d / 139`` cells per frame closes are held, and the samples that fall outside the open window meanwhile are lost. With combining that is 5.1% of all samples at 0.25 cell per frame (15,756,683 of 309,657,600) and 66.6% at 1.0 (206,230,075 of 309,657,600), from the outside counts in ``model/results/chosen.csv`` and 16 samples a frame for 768 frames in each of the 25,200 cases.
+Over every swept angle and all seven pitches, the per-case file of the same run (``chosen_cases.csv`` in its scratch folder) gives ``d`` from 21.35 cells (pitch 1.5, 134.6 degrees) to 63.7 cells (270 degrees, every pitch). So the host can follow the head at up to about ``d / 139`` cells per frame, 0.154 to 0.458 by angle and pitch. Without jitter every buffer empties within the window period up to 0.1 cell per frame at every angle and pitch, and no case from 0 to 0.1 cell per frame holds a close. Jitter of 0.5 cell holds a few closes at 0.1 cell per frame (section Encoder jitter). Above ``d / 139`` cells per frame closes are held, and the samples that fall outside the open window meanwhile are lost. With combining that is 5.1% of all samples at 0.25 cell per frame (15,790,875 of 309,657,600) and 66.7% at 1.0 (206,621,745 of 309,657,600) for ``M274``, from the outside counts in ``model/results/chosen.csv`` and 16 samples a frame for 768 frames in each of the 25,200 cases. The earlier full run with ``--map M234`` (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``) gave 5.1% and 66.6% for ``M234``.
 
 The bank map and the queue depth cannot change this limit. The whole window leaves through the port, and a window ``w`` cells wide along the line of spots and ``h`` cells deep along the motion takes at least ``w * h / 4`` core cycles to leave, while the head crosses it in ``4h / m``. The port alone therefore limits the motion to about ``16 / w`` cells per frame, where ``w`` is 64 cells at 0 degrees and 32 cells at 90 degrees. Only a window closer to the span of the line itself, at most 23.5 cells at pitch 1.5, would raise the limit, and the window size is fixed by the bank address.
 
@@ -544,7 +539,7 @@ The rows of ``M274`` and ``M234`` are seeds 1 to 3 at 0.05 and 0.1 cell per fram
 Runs that must fail
 -------------------
 
-Both full and quick runs repeat the two known failures, so that the model is seen to fail on a bad map. The first matrix is the singular ``{x2^y0, x1, x0^y0^y1}``. The linear map is ``(x + 3y) mod 8``. The figures below are from the quick run ``python3 model/queue_model.py --quick --spots 16``, which checks ``M274``. The full run's ``model/results/failures.csv`` holds the same rows for the singular and linear maps, and rows for ``M234`` in place of ``M274``, since that run was made with ``--map M234``.
+Both full and quick runs repeat the two known failures, so that the model is seen to fail on a bad map. The first matrix is the singular ``{x2^y0, x1, x0^y0^y1}``. The linear map is ``(x + 3y) mod 8``. The figures below are from the quick run ``python3 model/queue_model.py --quick --spots 16``, which checks ``M274``. The full run, ``python3 model/queue_model.py --spots 16 --processes 4``, writes the same rows to ``model/results/failures.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +630,7 @@ At 90 degrees and pitch 1.3, six of the sixteen spots fall in rows with the same
 
 The linear map puts the spots of a 45 degree line into two banks, because a (1, 1) step moves its bank by 4, so each of the two gets eight operations a frame, twice what its merge engine serves. At 0.05 cell per frame without combining it drops 10,196 of 27,649 operations. The script checks that the singular matrix's readout takes more than 1,024 cycles at 0.25 cell per frame and that no readout finishes at rest, and that the linear map drops. The same runs also fail at ten spots (``python3 model/queue_model.py --quick --spots 10``).
 
-``M274`` drops nothing in these runs, but without combining its readouts take longer than the unloaded 512 core cycles: 896 at 90 degrees and 0.25 cell per frame, and at 45 degrees and 0.05 cell per frame 2,921 core cycles with the readout still running at the end, two closes held and 2,355 samples outside the window. ``M234`` takes 1,119 core cycles there (``failures.csv``). With the head at rest a readout takes longer than the 1,024 core cycles between the model's closes, so two closes are held and a readout is still running at the end of the case.
+``M274`` drops nothing in these runs, but without combining its readouts take longer than the unloaded 512 core cycles: 896 at 90 degrees and 0.25 cell per frame, and at 45 degrees and 0.05 cell per frame 2,921 core cycles with the readout still running at the end, two closes held and 2,355 samples outside the window. ``M234`` takes 1,119 core cycles there, in the ``failures.csv`` of the earlier full run with ``--map M234`` (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``). With the head at rest a readout takes longer than the 1,024 core cycles between the model's closes, so two closes are held and a readout is still running at the end of the case.
 
 The quick run and the jitter run also run the linear map ``(x + 7y) mod 8`` (``linear7``) under jitter, which must drop. That map puts every cell of a 45 degree diagonal into one bank. At 45 degrees, pitch 1.414, 0.05 cell per frame, amplitude 0.5 cell and seed 1, with combining, it drops 6,290 of 32,061 operations and fills a queue. At ten spots (``python3 model/queue_model.py --quick --spots 10``) it drops 523 operations. The jitter part of the quick run is seen to fail on a map that drops under jitter as well. ``python3 model/queue_model.py --quick --spots 16 --map M234`` exits with 1 after 16 seconds. Its 5 degree sweeps with and without combining find no drop, but under jitter ``M234`` drops 2 operations in the 5 degree sweep (225 degrees, pitch 1.4, 0.1 cell per frame, seed 1) and 8, 4 and 4 in the three cases of section Encoder jitter.
 
@@ -645,13 +640,13 @@ Running the model
 .. code-block:: sh
 
    python3 model/queue_model.py --quick --spots 16
-   python3 model/queue_model.py --spots 16 --map M234 --processes 4
+   python3 model/queue_model.py --spots 16 --processes 4
    python3 model/queue_model.py --jitter-only --spots 16 --maps M234 M274 --jitter 0.25 0.35 0.5 \
        --seeds 1 2 3 4 5 --motions 0 0.05 0.1 0.25 --processes 6
 
-The quick run took 15 to 17 seconds and exits with 0. It repeats the runs that must fail and sweeps the block's map, ``M274``, in 5 degree steps over all pitches and motions, with combining and, from 0.25 cell per frame up, without it. It finds no drop, with a largest occupancy of 8 entries with combining and 12 without. Its jitter part sweeps the same map in 5 degree steps at 0.05 and 0.1 cell per frame with jitter of 0.5 cell and seeds 1 to 3, where ``M274`` reaches 13 entries, and repeats the three cases of section Encoder jitter in which ``M234`` drops (``JITTER_CASES`` in the script). ``--quick`` without ``--spots`` is the same run.
+The quick run took 14 to 17 seconds and exits with 0. It repeats the runs that must fail and sweeps the block's map, ``M274``, in 5 degree steps over all pitches and motions, with combining and, from 0.25 cell per frame up, without it. It finds no drop, with a largest occupancy of 8 entries with combining and 12 without. Its jitter part sweeps the same map in 5 degree steps at 0.05 and 0.1 cell per frame with jitter of 0.5 cell and seeds 1 to 3, where ``M274`` reaches 13 entries, and repeats the three cases of section Encoder jitter in which ``M234`` drops (``JITTER_CASES`` in the script). ``--quick`` without ``--spots`` is the same run.
 
-The full run took 1,456 seconds on four processes, on a machine that was running other jobs. It sweeps all 168 matrices, the shortlist and the extra head starts, and writes the CSV files below, each headed by the command that made it with the options that change its results. ``--map M234`` makes ``M234`` the checked map. The sweep of every matrix and the ranking are the same without it, since the shortlist always takes ``M274``, ``M234`` and ``M143``. The run exits with 1, because ``M234`` drops 14 operations without combining. That exit status is the expected result for release 2.0's map. Without ``--map`` the full run checks the map that ranks first, ``M274``, and ``python3 model/queue_model.py --spots 16 --processes 4`` exits with 0 (1,452 seconds on four processes). The full run has no jitter part.
+The full run took 1,092 seconds on four processes, on a machine that was running other jobs, and exits with 0. An earlier run of the same command took 1,452 seconds. It sweeps all 168 matrices, the shortlist and the extra head starts, and writes the CSV files below, each headed by the command that made it with the options that change its results. Without ``--map`` it checks the map that ranks first, ``M274``. ``--map M234`` makes ``M234`` the checked map instead. The sweep of every matrix and the ranking are the same with it, since the shortlist always takes ``M274``, ``M234`` and ``M143``, but ``python3 model/queue_model.py --spots 16 --map M234 --processes 4`` exits with 1 (1,456 seconds on four processes), because ``M234`` drops 14 operations without combining. That exit status is the expected result for release 2.0's map. The full run has no jitter part.
 
 The jitter run (``--jitter-only``) sweeps only the maps given by ``--maps``, or those of ``shortlist.csv`` without it, with combining over the whole turn in steps of ``--angle-step`` degrees (0.1 by default) at the seven pitches. ``--jitter`` gives the amplitudes in cells (0.25, 0.35 and 0.5 by default, at most 1), ``--seeds`` the seeds (1, 2 and 3 by default) and ``--motions`` the motions (0.05 and 0.1 by default). It writes ``jitter.csv``, or the name given by ``--output``, headed by its command and time, and traces the case with the most drops of every map that drops. It exits with 1 when the checked map (``--map``, ``M274`` by default) drops or ``linear7`` does not drop under jitter. The run of section Encoder jitter took 592 seconds on six processes and exits with 0, because the checked map, ``M274``, drops nothing. A second run of it gave the same file. With ``--map M234`` the jitter run checks ``M234`` instead, and ``python3 model/queue_model.py --jitter-only --spots 16 --maps M234 --map M234 --jitter 0.5 --seeds 4 --motions 0 --processes 6``, run with ``--results`` and ``--scratch`` in a scratch folder so that it does not replace ``jitter.csv``, exits with 1 after 10 seconds, with 9 drops in 2 cases. The shortlist run took 1,414 seconds on six processes and exits with 0, and an earlier run that gave the same file took 1,250 seconds. These times are from a machine that was running other jobs, and a jitter run takes about 15 seconds on six processes for each map, amplitude and seed at 0.05 and 0.1 cell per frame.
 
@@ -667,7 +662,7 @@ The jitter run (``--jitter-only``) sweeps only the maps given by ``--maps``, or 
    * - ``shortlist.csv``
      - the shortlist from the 0.1 degree sweep, in rank order
    * - ``chosen.csv``
-     - the checked map (``M234`` in the full run) by pitch and motion
+     - the checked map (``M274`` in the full run) by pitch and motion
    * - ``sweep_limit.csv``
      - travel per window and the fastest motion, by angle and pitch
    * - ``failures.csv``
