@@ -77,7 +77,7 @@ pdn: scan_swap
 	  $(FLOW_ENV) $(LAYOUT) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,flow/place.tcl flow/scan_stitch.tcl flow/macro_ties.tcl $(COMMON) $(FLOW)/pdn/pdn.odb,\
+	$(call stage,place,flow/place.tcl flow/scan_stitch.tcl flow/macro_ties.tcl flow/spare_cells.tcl $(COMMON) $(FLOW)/pdn/pdn.odb,\
 	  $(FLOW_ENV) $(LAYOUT) flow/place.tcl)
 
 picture: place
@@ -342,6 +342,11 @@ check-gds-bad: finish
 check-floorplan: place
 	env DEF=$(FLOW)/place/$(TOP).def SDC=$(SDC) $(LAYOUT) scripts/check_floorplan.tcl
 
+.PHONY: check-floorplan-final check-floorplan-spares-bad
+
+check-floorplan-final: finish
+	env DEF=$(FLOW)/final/$(TOP).def SDC=$(SDC) $(LAYOUT) scripts/check_floorplan.tcl
+
 # The check must fail on a copy of the placed design with one delay-line
 # macro flipped, so that its pins face away from its channel.
 check-floorplan-bad: check-floorplan
@@ -356,6 +361,34 @@ check-floorplan-bad: check-floorplan
 	else \
 	  echo "check-floorplan-bad: the check did not fail on the flipped macro"; rm -rf $$scratch; exit 1; \
 	fi
+
+# The check must fail on three broken copies of the placed design: a spare
+# output wired to a tie net, one revision pair pulled 20 um apart, and one
+# spare group without its mux.
+# $(call floorplan_fault,NAME,COPY,PATTERN)
+define floorplan_fault
+	env DEF=$(2) SDC=$(SDC) $(LAYOUT) scripts/check_floorplan.tcl > $(2).log 2>&1; \
+	status=$$?; \
+	grep '^FAIL' $(2).log; \
+	if [ $$status -eq 0 ] || ! grep -q '$(3)' $(2).log; then \
+	  echo "check-floorplan-spares-bad: the check did not fail on $(1)"; rm -rf $$scratch; exit 1; \
+	fi; \
+	echo "check-floorplan-spares-bad: the check failed on $(1)"
+endef
+
+check-floorplan-spares-bad: check-floorplan
+	@scratch=$$(mktemp -d); \
+	sed 's/^    - spare_clock_0_tie_0 (/    - spare_clock_0_tie_0 ( spare_clock_0_xor2 X ) (/' \
+	  $(FLOW)/place/$(TOP).def > $$scratch/output.def; \
+	$(call floorplan_fault,a spare output on a net,$$scratch/output.def,^FAIL: spare output spare_clock_0_xor2 X); \
+	awk '$$2 == "u_axi_regs.g_metal\\[3\\].u_tie.u_high" && $$5 == "FIXED" { $$7 += 20000 } { print }' \
+	  $(FLOW)/place/$(TOP).def > $$scratch/pair.def; \
+	$(call floorplan_fault,a revision pair pulled apart,$$scratch/pair.def,^FAIL: revision bit 3: .*not side by side); \
+	awk '$$1 == "COMPONENTS" { $$2 -= 1 } $$2 == "spare_clock_0_mux2" { next } \
+	  { gsub(/ \( spare_clock_0_mux2 [A-Z0-9]+ \)/, ""); print }' \
+	  $(FLOW)/place/$(TOP).def > $$scratch/missing.def; \
+	$(call floorplan_fault,a group without its mux,$$scratch/missing.def,^FAIL: spare_clock_0 has no spare_clock_0_mux2); \
+	rm -rf $$scratch
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -29,6 +29,10 @@ tie_macro_pins $tie_group_size
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Spare groups and revision pairs, fixed before the timing-driven placement
+source [file dirname [info script]]/spare_cells.tcl
+place_spare_cells $spare_group_count $spare_groups_by_region $flow_dir/place/spares.rpt
+
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -92,6 +92,19 @@ set place_density 0.65
 set setup_derate_early 0.95
 set setup_derate_late 1.05
 
+# Spare cells
+# Groups over the unit regions in proportion to their cell area, at least
+# one each. The placement computes the split itself and stops where it
+# differs from this one.
+set spare_group_count 73
+set spare_groups_by_region {
+  delay01 2 delay23 2
+  lane0 2 lane1 2 lane2 2 lane3 2 lane4 2 lane5 2 lane6 2 lane7 2
+  lane8 2 lane9 2 lane10 2 lane11 2 lane12 2 lane13 2 lane14 2 lane15 2
+  geometry 4 crossbar 16 bank02 2 bank13 2 bank46 2 bank57 2
+  readout 4 registers 4 clock 1
+}
+
 # Corners
 # The slow corner is read first, so that it stays the session's default.
 set corners {slow fast}

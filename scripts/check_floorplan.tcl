@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed design (DEF), against the flow settings
+# Floorplan, scan, spare and revision check of a placed or final design (DEF), against the flow settings
 source [file dirname [info script]]/../flow/settings.tcl
 
 set def_file $::env(DEF)
@@ -203,14 +203,15 @@ set section ""
 set supply_pin 0
 set channel [open $def_file r]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^(SPECIALNETS|NETS|PINS|VIAS|BLOCKAGES|COMPONENTS)\s} $line -> section]} {
+  if {[regexp {^(SPECIALNETS|NETS|PINS|VIAS|BLOCKAGES|COMPONENTS|NONDEFAULTRULES)\s} $line -> section]} {
     continue
   }
   if {[regexp {^END (\w+)} $line]} {
     set section ""
     continue
   }
-  if {[regexp {^TRACKS} $line]} {
+  # Track grids and the clock tree's rule name every layer, TopMetal2 too, and draw nothing
+  if {[regexp {^TRACKS} $line] || $section eq "NONDEFAULTRULES"} {
     continue
   }
   if {[regexp {\m(TopMetal2|TopVia2)\M} $line]} {
@@ -426,6 +427,173 @@ foreach inst [$block getInsts] {
 if {$off_enable > 0} {
   fail "$off_enable scan enables do not come from $scan_enable_port"
 }
+
+# Spare groups
+# Instances are spare_<region>_<n>_<member>, and tie nets are named after
+# their tie cells.
+puts "spares:"
+set spare_members {
+  inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+  xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1
+  o21ai sg13g2_o21ai_1 tie_0 sg13g2_tielo tie_1 sg13g2_tielo tie_2 sg13g2_tielo
+}
+set fixed_status {FIRM LOCKED}
+set groups {}
+set spare_cells 0
+set tie_nets 0
+set tied_inputs 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_cells
+  if {![regexp {^spare_([a-z]+[0-9]*)_([0-9]+)_(.+)$} $name -> region index member]
+      || ![dict exists $spare_members $member]} {
+    fail "spare cell $name has no group name and member of a group"
+    continue
+  }
+  set group spare_${region}_$index
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $spare_members $member]} {
+    fail "$name is $master, expected [dict get $spare_members $member]"
+  }
+  if {[dict exists $groups $group $member]} {
+    fail "$name is met twice"
+  }
+  dict set groups $group $member $inst
+  if {[$inst getPlacementStatus] ni $fixed_status} {
+    fail "$name is [$inst getPlacementStatus], not FIXED"
+  }
+
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match tie_* $member]} {
+      if {$net eq "NULL" || [$net getName] ne $name} {
+        fail "$name drives [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its tie net $name"
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        fail "spare output $name $pin is connected to [$net getName]"
+      }
+    } elseif {$net eq "NULL" || ![regexp "^${group}_tie_\[0-2\]\$" [$net getName]]} {
+      fail "spare input $name $pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie net of $group"
+    } else {
+      incr tied_inputs
+    }
+  }
+}
+
+# Each tie net: its own tie-low cell and at most 8 spare inputs of its group
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^(spare_[a-z]+[0-9]*_[0-9]+)_tie_[0-2]$} $name -> group]} {
+    continue
+  }
+  incr tie_nets
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[$inst getName] ne $name || $pin ne "L_LO"} {
+        fail "tie net $name is driven by [$inst getName] $pin"
+      }
+    } elseif {![string match ${group}_* [$inst getName]]} {
+      fail "tie net $name reaches [$inst getName] $pin outside its group"
+    } else {
+      incr loads
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    fail "tie net $name reaches a port"
+  }
+  if {$loads > 8} {
+    fail "tie net $name holds $loads inputs, over 8"
+  }
+}
+
+set by_region {}
+dict for {group members} $groups {
+  regexp {^spare_(.+)_[0-9]+$} $group -> region
+  dict incr by_region $region
+  foreach member [dict keys $spare_members] {
+    if {![dict exists $members $member]} {
+      fail "$group has no ${group}_$member"
+    }
+  }
+}
+foreach region [lsort -unique [concat [dict keys $by_region] [dict keys $spare_groups_by_region]]] {
+  set found [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : 0}]
+  set expected [expr {[dict exists $spare_groups_by_region $region] ? [dict get $spare_groups_by_region $region] : 0}]
+  if {$found != $expected} {
+    fail "region $region holds $found spare groups, expected $expected"
+  }
+}
+if {[dict size $groups] != $spare_group_count} {
+  fail "[dict size $groups] spare groups, expected $spare_group_count"
+}
+note "[dict size $groups] groups in [dict size $by_region] regions"
+
+# Revision pairs
+# One cell of each pair drives its bit of the revision field, the other
+# waits unloaded beside it for a metal-only fix.
+puts "revision:"
+set pairs 0
+for {set bit 0} {$bit < 8} {incr bit} {
+  set cells {}
+  set driving {}
+  foreach kind {low high} master {sg13g2_tielo sg13g2_tiehi} {
+    set name "u_axi_regs.g_metal\\\[$bit\\\].u_tie.u_$kind"
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "revision bit $bit has no $kind cell"
+      continue
+    }
+    lappend cells $inst
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "revision bit $bit $kind cell is [[$inst getMaster] getName], expected $master"
+    }
+    if {[$inst getPlacementStatus] ni $fixed_status} {
+      fail "revision bit $bit $kind cell is [$inst getPlacementStatus], not FIXED"
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        foreach load [$net getITerms] {
+          incr loads [$load isInputSignal]
+        }
+        incr loads [llength [$net getBTerms]]
+      }
+    }
+    if {$loads > 0} {
+      lappend driving $kind
+    }
+  }
+  if {[llength $cells] != 2} {
+    continue
+  }
+  if {[llength $driving] != 1} {
+    fail "revision bit $bit is driven by [llength $driving] cells of its pair, expected one"
+  }
+  lassign [lmap inst $cells {$inst getBBox}] low high
+  set gap [expr {max([$high xMin] - [$low xMax], [$low xMin] - [$high xMax])}]
+  set width [expr {min([$low dx], [$high dx])}]
+  set side [expr {[$low yMin] == [$high yMin] && [[lindex $cells 0] getOrient] eq [[lindex $cells 1] getOrient]}]
+  if {!$side || $gap < 0 || $gap > $width} {
+    fail [format "revision bit %d: its cells stand %.2f um apart in x and %.2f um in y, not side by side" \
+      $bit [um $gap] [um [expr {[$high yMin] - [$low yMin]}]]]
+  }
+  note [format "bit %d  %-4s drives  low at %8.2f %8.2f  high at %8.2f %8.2f" $bit [join $driving /] \
+    [um [$low xMin]] [um [$low yMin]] [um [$high xMin]] [um [$high yMin]]]
+  incr pairs
+}
+puts "spares and revision: [dict size $groups] groups ($spare_cells cells, $tie_nets tie nets, $tied_inputs inputs tied) in [dict size $by_region] regions, $pairs revision pairs"
 
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
