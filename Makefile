@@ -123,7 +123,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef \
   $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib \
   $(TOP)_slow.spef $(TOP)_fast.spef $(TOP).v $(TOP).physical.v $(TOP).func.sdc $(TOP).shift.sdc \
-  $(TOP).pins.csv $(TOP).pins.txt $(TOP).scan_chains.txt crossing_pairs.csv
+  $(TOP).pins.csv $(TOP).pins.txt $(TOP).scan_chains.txt crossing_pairs.csv $(TOP).spares.csv
 
 .PHONY: handoff-bad pin-map-bad
 
@@ -146,7 +146,7 @@ SCAN_CHAINS = $(FLOW)/place/scan_chains.txt
 handoff: finish clock-report
 	@test -s $(REPORTS)/crossing_pairs.csv || { echo "handoff: $(REPORTS)/crossing_pairs.csv is missing"; exit 1; }
 	$(call stage,views,flow/views.tcl flow/settings.tcl scripts/pin_map.py constraints/func.sdc constraints/shift.sdc \
-	  $(FLOW)/final/final.odb $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).gds $(SCAN_CHAINS) \
+	  scripts/spare_list.py $(FLOW)/final/final.odb $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).gds $(SCAN_CHAINS) \
 	  $(REPORTS)/crossing_pairs.csv,\
 	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
 	  for corner in slow fast; do \
@@ -156,6 +156,7 @@ handoff: finish clock-report
 	    done; \
 	  done && \
 	  python3 scripts/pin_map.py $(FLOW)/final/$(TOP).def --csv $(HANDOFF)/$(TOP).pins.csv --summary $(HANDOFF)/$(TOP).pins.txt && \
+	  python3 scripts/spare_list.py $(FLOW)/final/$(TOP).def --csv $(HANDOFF)/$(TOP).spares.csv && \
 	  cp $(FLOW)/final/$(TOP).gds $(HANDOFF)/ && \
 	  cp constraints/func.sdc $(HANDOFF)/$(TOP).func.sdc && cp constraints/shift.sdc $(HANDOFF)/$(TOP).shift.sdc && \
 	  cp $(SCAN_CHAINS) $(HANDOFF)/$(TOP).scan_chains.txt && \
@@ -178,6 +179,7 @@ handoff: finish clock-report
 	  $(TOP).pins.txt - - 'port groups by side, supply straps' \
 	  $(TOP).scan_chains.txt - shift 'scan chains: clock domain, length, first and last register' \
 	  crossing_pairs.csv 'slow fast' func 'register pairs between core_clk and a divided clock, with their arrivals' \
+	  $(TOP).spares.csv - - 'spare cells and revision tie pairs: names, cells, groups, regions, places' \
 	  > $(HANDOFF)/MANIFEST
 	@$(call handoff_check,$(HANDOFF))
 
@@ -395,4 +397,5 @@ tool-versions:
 
 include tools/sim.mk
 include tests/tests.mk
+include tests/bench.mk
 include ci.mk
