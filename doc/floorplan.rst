@@ -301,3 +301,65 @@ The two divider registers are clocked from the root in shift mode too, about
 repair pads the paths that leave them, and they meet hold in shift mode like
 every other path. The clock report lists the two registers apart from the
 sinks of the trees.
+
+Spare cells
+-----------
+
+Release 3.0 adds groups of spare gates and the tie pairs of
+``REVISION.METAL`` (specification, section Revision and metal fixes). Their
+count is set by the utilization band, since the die and the core stay as
+they are. The release 3.0 netlist without spares came out at 63.83% with the
+hold margin of 0.1 ns that earlier releases used (run ``route-6``, trial 1).
+Most hold cells of the functional mode sit on scan data inputs, and a margin
+of 0.05 ns took the layout to 63.65% with fast hold still at +0.100 ns at
+the end of the flow (trial 2). That leaves about 0.15 point, or 9,500 um2,
+below the 63.8% that keeps a margin for repair inside the band of 62 +- 2%.
+
+A group takes 112.5 um2, so the band leaves room for about 80 groups. We
+use 73, which gives each of the 27 unit regions at least one and every lane
+two, and adds 8,212 um2 (0.13 point). The groups are split over the regions
+in proportion to each region's standard-cell area after the first global
+placement, by largest remainder, with at least one a region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells found by
+     - Groups
+   * - Delay-line channels, lower and upper
+     - ``u_deinterleaver`` cells between each pair of delay-line macros
+     - 2 and 2
+   * - Lanes 0 to 15
+     - ``g_lane[i].u_lane``
+     - 2 each, 32
+   * - Geometry unit
+     - ``u_geometry``
+     - 4
+   * - Serializer and crossbar
+     - ``u_serializer``, ``u_crossbar``
+     - 16
+   * - Bank channels S0/S2, S1/S3, S4/S6, S5/S7
+     - the two merge engines of the channel
+     - 2 each, 8
+   * - Readout strip
+     - ``u_readout``
+     - 4
+   * - Register file
+     - ``u_axi_regs``
+     - 4
+   * - Clock and reset corner
+     - ``u_clock_reset``
+     - 1
+
+Within a region the groups stand at the middles of slices of equal cell
+count along the region's longer side, so they spread over the region's
+logic rather than sitting at its centre. Each group is two abutting rows of
+cells, placed and fixed after the first global placement and before the
+timing-driven one, so the logic is placed around it. The eight tie pairs of
+``REVISION.METAL`` are placed beside the register file's read path, each
+pair abutting in one row, and fixed at the same step. Spares, their tie
+nets and the tie pairs are marked so that no repair, buffer removal or tie
+repair touches them, and the floorplan check counts them by region on the
+placed and the final layout (``make check-floorplan``,
+``make check-floorplan-final``).

@@ -158,9 +158,9 @@ The hand-off lists each chain's clock domain, length and end registers (``nzara_
 Supported motion
 ----------------
 
-With combining in the lanes, the bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle. The same holds under encoder jitter that displaces the head by up to 0.5 cell on each axis at random in every frame, with at most 15 of the 16 queue entries in use (specification, section Supported scan geometry). That is why release 2.1 uses the bank map ``M274``, since release 2.0's ``M234`` filled a queue and dropped under such jitter. A jitter that alternates between two head positions in every frame, placed so that many spots cross one cell edge together, is outside the supported geometry and can make either map drop, counted in ``QUEUE_DROPS``.
+With combining in the lanes, the bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle. The same holds under encoder jitter that displaces the head by up to 0.5 cell on each axis at random in every frame, with at most 15 of the 16 queue entries in use (specification, section Supported scan geometry). That is why the block uses the bank map ``M274`` from release 2.1 on, since release 2.0's ``M234`` filled a queue and dropped under such jitter. A jitter that alternates between two head positions in every frame, placed so that many spots cross one cell edge together, is outside the supported geometry and can make either map drop, counted in ``QUEUE_DROPS``.
 
-Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (21 to 64 cells by angle and pitch at ``SPOTS`` = 16), so the limit lies between 0.15 and 0.46 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 16 with ``M234``; the limit comes from the port, whatever the map). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle. This is the open item of the specification.
+Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (21 to 64 cells by angle and pitch at ``SPOTS`` = 16), so the limit lies between 0.15 and 0.46 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 16 with ``M274``; the limit comes from the port, whatever the map). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle. This is the open item of the specification.
 
 Hand-off views
 --------------
@@ -230,9 +230,11 @@ Scan shift has timing models of its own. The chip times ``scan_in`` and ``scan_o
 Spare cells and revision
 ------------------------
 
-The block holds groups of spare gates for metal-only fixes (specification, section Revision and metal fixes). ``nzara_dil.spares.csv`` lists every spare cell with its instance name, cell, group, unit region, place and orientation in um, and the tie cell that holds its inputs low. The same file lists the eight revision pairs of ``REVISION.METAL``, the bit that each pair gives, which of its two cells drives the bit and where both lie. Spare instances are named ``spare_<region>_<n>_<cell>`` and their tie nets ``spare_<region>_<n>_tie_<k>``, so a fix can find them by name in the netlist as well.
+The block holds groups of spare gates for metal-only fixes (specification, section Revision and metal fixes). ``nzara_dil.spares.csv`` lists every spare cell with its instance name, cell, group, unit region, place and orientation in um, and the tie cell that holds its inputs low. The same file lists the eight revision pairs of ``REVISION.METAL``, the bit that each pair gives, which of its two cells drives the bit and where both lie. Spare instances are named ``spare_<region>_<n>_<cell>`` (``inv_0``, ``inv_1``, ``nand2``, ``nor2``, ``xor2``, ``xnor2``, ``mux2``, ``a21oi``, ``o21ai``), and the three tie cells of a group and their nets ``spare_<region>_<n>_tie_<k>``, so a fix can find them by name in the netlist as well.
 
-A metal-only fix at the chip is made as an ECO on the block: it disconnects a spare's inputs from the tie net, wires them and its output to the logic, rewires the ``METAL`` bits of ``REVISION`` to the value that the fix's release notes give, and leaves every cell in place. The block's views must then be written again from that layout. ``REVISION`` reads 0x03000000 as released.
+A metal-only fix is made as an ECO on the block's released layout, with its RTL and testbench patches, its own synthesis for the equivalence check and its own sign-off configuration that keeps the base layers. It disconnects a spare's inputs from the tie net, wires them and its output to the logic, moves the ``METAL`` bits of ``REVISION`` to the next count, and leaves every cell in place. The RTL patch sets the same ``METAL`` value, so that the equivalence check and the testbench expect it. The block's views must then be written again from that layout. Fill belongs to the chip, and a chip that fills again after a metal-only fix must keep its active fill as it was. ``REVISION`` reads 0x03000000 as released.
+
+Fixes that fit are gate-level changes near a group: an inverted or swapped term, an added XOR into a map or a compare, a MUX that selects another source, or an AND-OR term. A lane has two groups (four XOR-type gates, two MUX2, two of each AND-OR-invert and OR-AND-invert cell and four inverters), and each bank channel two groups for its two merge engines, so a fix that needs more gates in one merge engine than its channel holds, such as a change to the whole 9-bit forwarding compare, does not fit. A fix that needs a new register does not fit either, because the groups hold none. The groups carry no antenna diode, so a long new wire is kept within the antenna rule by changing layers on the way.
 
 Not checked
 -----------

@@ -440,11 +440,11 @@ The register file sits on the half clock behind the AXI4-Lite port. Addresses ar
 Revision
 ~~~~~~~~
 
-``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 0 for release 3.0. ``METAL`` counts the metal-only revisions of that base, and is 0 as released. Bits 15:8 read 0. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
+``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 0 for release 3.0. ``METAL`` counts the metal-only revisions of that base, 0 as released and 1 after the first metal-only fix. Bits 15:8 read 0. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
 
 Each bit of ``METAL`` comes from its own pair of tie cells in the layout, one tie-high and one tie-low cell side by side, and the bit is wired to one of the two. A metal-only fix rewires the bits that it changes, so ``METAL`` changes with it while ``MAJOR`` and ``MINOR`` stay. Only the eight ``METAL`` bits can change this way. The release notes of each metal revision give its ``METAL`` value and what it fixes.
 
-Software should read ``ID`` first and then ``REVISION``, compare the whole of ``REVISION`` with the values that it knows, and apply a workaround only for the revision that needs it. A ``METAL`` value that it does not know belongs to a newer metal revision of the same base, which the software should treat as the newest revision of that base that it knows.
+Software should read ``ID`` first and then ``REVISION``, compare the whole of ``REVISION`` with the values that it knows, and apply a workaround only for the revision that needs it. A ``METAL`` value that it does not know belongs to a newer metal revision of the same base, which the software should treat as the newest revision of that base that it knows, so every workaround must be harmless on a block in which its fault is fixed. An unknown ``MAJOR`` or ``MINOR`` is a later base, which software should treat as the newest base it knows. ``REVISION`` cannot tell releases 1.0, 2.0 and 2.1 apart, since all three read 0 there and share ``ID``. A write to 0x03C is answered OKAY and changes nothing, as for every read-only register.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -453,7 +453,9 @@ The slave handles one write and one read at a time. Write address and data may c
 
 When a write and a read of the same register are accepted at the same half edge, the read returns the old value.
 
-Registers that the core or quarter domain updates (``STATUS`` and the counters) differ between the silicon and a simulation without delays at one kind of edge. When such a register changes at the core edge that is also the half edge accepting the read, the layout returns the value from before that edge, as stated above. A simulation without delays, of the RTL or of a netlist, returns the new value, because the divided clocks come from divider registers and rise there one step after the core edge. Software cannot tell the two apart, since a read does not choose its edge to the core cycle. A testbench that reads such a register exactly at the edge of a change must expect the new value in simulation.
+Registers that the core domain updates (``STATUS`` and every counter except ``OUTSIDE_SAMPLES``) differ between the silicon and a simulation without delays at one kind of edge. When such a register changes at the core edge that is also the half edge accepting the read, the layout returns the value from before that edge, as stated above. A simulation without delays, of the RTL or of a netlist whose clock trees are plain buffers, returns the new value, because the divided clocks come from divider registers and rise there one step after the core edge. At that one edge the two differ by one core cycle, and a host must not depend on which it gets. ``OUTSIDE_SAMPLES``, which the quarter domain updates, returns the old value in both, since the quarter and half clocks rise in the same step. A testbench that reads a core register exactly at the edge of a change must expect the new value in simulation.
+
+The release of a reset differs in the same way. When a half or quarter domain leaves reset at a core edge that is also one of its own edges, the layout keeps its registers in reset at that edge and they first take data at the next edge of their clock, while a simulation without delays lets them take data at that edge already. So the AXI ready outputs and the first encoder word can come one divided cycle earlier in simulation than in the layout after such a release.
 
 Where requests meet
 -------------------
@@ -487,7 +489,7 @@ Where requests meet
 Changes from release 2.1
 ------------------------
 
-Release 3.0 adds the read-only register ``REVISION`` at 0x03C (section Revision), where release 2.1 read 0. Nothing else changes at the ports. For the same inputs in every core cycle, every output equals release 2.1's in every core cycle, except ``axi_rdata`` for a read of 0x03C. The bank map stays ``M274``.
+Release 3.0 adds the read-only register ``REVISION`` at 0x03C (section Revision), where release 2.1 read 0. Nothing else changes at the ports. In the functional mode, for the same inputs in every core cycle, every output equals release 2.1's in every core cycle, except ``axi_rdata`` for a read of 0x03C. ``make release21-diff`` compares the two RTL releases in that way. Scan shift is not compared, since the new layout has its own chain order. The bank map stays ``M274``.
 
 Changes from release 2.0
 ------------------------

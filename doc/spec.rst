@@ -148,7 +148,7 @@ The three functional clocks come from one root and their edges coincide, so ever
    * - core
      - half
      - counters, status
-     - read as held data at the half edge that accepts a read
+     - read at the half edge that accepts a read. A value that changes at that same edge is the one exception to the rule below: the layout returns the old value and a simulation without delays the new one (interface document, section AXI4-Lite behaviour)
    * - quarter
      - half
      - outside counter
@@ -206,7 +206,7 @@ A cell word is ``{peak[7:0], sum[23:0]}`` at address ``{buffer, wy[4:0], wx[5:3]
 
 Releases 1.0 and 2.0 used ``M234``, which lacks the ``wy[2]`` term in ``bank[1]``. ``M234`` was chosen at ``SPOTS`` = 10, where it drops nothing in the model's whole sweep, with or without combining, and of all drop-free maps leaves the most queue entries free in the worst case (6 of 16 used without combining). At ``SPOTS`` = 16 ``M274`` ranks first of the maps in the queue model (queue model document, section Bank map), and under the random encoder jitter that the model sweeps it drops nothing where ``M234`` fills a queue and drops (section Supported scan geometry).
 
-Release 2.1 is a functional ECO on the routed database of release 2.0. In the RTL only the package function ``bank_of`` changes. The crossbar uses it for the bank of each stream's operation, and the readout for the bank that holds each of a beat's four cells. The four cells of a beat still share ``bank[2]``, so a beat uses one half of the banks. The map decides which operations a full queue drops and in which cycles the readout finds its banks free, so the ports show it (interface document, section Changes from release 2.0).
+Release 2.1 brought ``M274`` in as a functional ECO on the routed database of release 2.0, and release 3.0 has it in the RTL and a layout of its own. Against release 2.0 only the package function ``bank_of`` changes. The crossbar uses it for the bank of each stream's operation, and the readout for the bank that holds each of a beat's four cells. The four cells of a beat still share ``bank[2]``, so a beat uses one half of the banks. The map decides which operations a full queue drops and in which cycles the readout finds its banks free, so the ports show it (interface document, section Changes from release 2.0).
 
 The model, its sweep, the ranking of the drop-free maps and the results are in the queue model document.
 
@@ -251,7 +251,7 @@ The lane's registers on the quarter clock are those of the earlier design, with 
      - saturated into core register ``G`` (16 bits) at edge 4, and into ``H`` at edge 1 of the next quarter cycle
      - after edge 2
 
-``G`` and ``H`` stand in for the earlier design's first wait register, and the second wait register (quarter clock) takes ``H`` one quarter cycle later, as before. The pair keeps a rule that the whole block follows: a register on one clock never takes a value from the other clock that changes at the very edge it samples. A quarter register therefore reads core registers that change only at edges 1 to 3, and core registers read quarter registers only at edges 1 to 3 or, like ``G`` reading the sample, as the value held before the edge. ``G`` takes its value at every edge that ends slot 3, also through a hold.
+``G`` and ``H`` stand in for the earlier design's first wait register, and the second wait register (quarter clock) takes ``H`` one quarter cycle later, as before. The pair keeps a rule that the whole block follows, except the register file's reads of core counters and ``STATUS``: a register on one clock never takes a value from the other clock that changes at the very edge it samples. A quarter register therefore reads core registers that change only at edges 1 to 3, and core registers read quarter registers only at edges 1 to 3 or, like ``G`` reading the sample, as the value held before the edge. ``G`` takes its value at every edge that ends slot 3, also through a hold.
 
 In slot 3 the lane also forms ``x = head_x * 2^14 + C - V`` and ``y = head_y * 2^14 + C + U`` (40 bits), and loads its cell, window and accept registers at edge 4, as before. ``C - V = u cos - v sin`` and ``C + U = u sin + v cos`` exactly, with the earlier design's widths, so every value is the earlier design's. The sum ``sin + cos`` and the difference ``sin - cos`` are formed once, in the geometry unit, as quarter registers beside ``cos`` and ``sin``, with the same 16-bit width as before.
 
@@ -345,7 +345,7 @@ Outside the supported geometry either map can drop, also without jitter. A merge
 
 Every such drop is counted in ``QUEUE_DROPS``.
 
-Windows limit the sweep rate with either map, because the limit comes from the port. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, while the head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window and ``m`` the motion per frame. The fastest sweep that the block can follow is therefore about ``d / 139`` cells per frame. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle. The following figures come from the model's full run, which checks ``M234`` (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``, queue model document, section Window period and sweep rate). In that run ``d`` is 21.35 to 63.7 cells at ``SPOTS`` = 16, by angle and pitch, so the limit lies between 0.154 and 0.458 cell per frame, and no close is held at 0.1 cell per frame or less at any angle and pitch. At those motions the same run gives a longest readout of 552 core cycles for ``M234`` and 547 for ``M274`` (queue model document, section Results). Above the limit a close is held until the readout ends, and the samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost. With ``M234`` that run loses 5.1% of all samples at 0.25 cell per frame and 66.6% at 1.0.
+Windows limit the sweep rate with either map, because the limit comes from the port. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, while the head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window and ``m`` the motion per frame. The fastest sweep that the block can follow is therefore about ``d / 139`` cells per frame. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle. The following figures come from the model's full run, which checks ``M274`` (``python3 model/queue_model.py --spots 16 --processes 4``, queue model document, section Window period and sweep rate). In that run ``d`` is 21.35 to 63.7 cells at ``SPOTS`` = 16, by angle and pitch, so the limit lies between 0.154 and 0.458 cell per frame, and no close is held at 0.1 cell per frame or less at any angle and pitch. At those motions the longest readout is 547 core cycles (queue model document, section Results). Above the limit a close is held until the readout ends, and the samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of all samples at 0.25 cell per frame and 66.7% at 1.0. The earlier run with ``M234`` gave the same limit and 66.6% at 1.0.
 
 Revision and metal fixes
 ------------------------
@@ -364,7 +364,7 @@ Spare cells sit in groups over the standard-cell area, so that a fix can take a 
      - Inputs
    * - ``sg13g2_inv_1``
      - 2
-     - 2
+     - 1 each
    * - ``sg13g2_nand2_1``
      - 1
      - 2
@@ -380,17 +380,17 @@ Spare cells sit in groups over the standard-cell area, so that a fix can take a 
    * - ``sg13g2_mux2_1``
      - 1
      - 3
-   * - ``sg13g2_a21oi_1`` (AND-OR)
+   * - ``sg13g2_a21oi_1`` (AND-OR-invert)
      - 1
      - 3
-   * - ``sg13g2_o21ai_1`` (OR-AND)
+   * - ``sg13g2_o21ai_1`` (OR-AND-invert)
      - 1
      - 3
    * - ``sg13g2_tielo``
      - 3
      - none
 
-Every spare input is tied low and every spare output is left open, so a fix only reconnects pins and needs no new cell. The kit's fanout limit of 8, which the sign-off applies to every net, allows 8 inputs on one tie cell, so the 19 inputs of a group take three tie-low cells (8, 8 and 3 inputs) rather than one. The layout keeps these tie nets out of repair, which would otherwise give each input a tie cell of its own. A group holds 12 cells of 112.5 um2, 21.8 um2 of it in the tie cells. The group has no register: a spare register would need a clock, a place in or out of the scan chains and a name in the equivalence check, and a fix that needs state can take one from the register file's unused bits only by a new base. Spare cells stay out of the scan chains, since they hold no state.
+Every spare input is tied low and every spare output is left open, so a fix only reconnects pins and needs no new cell. The kit's fanout limit of 8, which the sign-off applies to every net, allows 8 inputs on one tie cell, so the 19 inputs of a group take three tie-low cells (8, 8 and 3 inputs) rather than one. The layout keeps these tie nets out of repair, which would otherwise give each input a tie cell of its own. A group holds 12 cells of 112.5 um2, 21.8 um2 of it in the tie cells. The group has no register, because a spare register would need a clock leaf, a reset tie, a place in or out of the scan chains and a name in the equivalence check. A fix that needs a new state element therefore needs a new base. Spare cells stay out of the scan chains, since they hold no state.
 
 The groups are spread over the unit regions in proportion to each region's logic, with at least one in each region. Their count is set so that the layout stays inside the utilization band of 62 +- 2% (floorplan document, section Spare cells), and their names, kinds and places are in the spare list of the hand-off views.
 
