@@ -380,7 +380,7 @@ endef
 
 check-floorplan-spares-bad: check-floorplan
 	@scratch=$$(mktemp -d); \
-	sed 's/^    - spare_clock_0_tie_0 (/    - spare_clock_0_tie_0 ( spare_clock_0_xor2 X ) (/' \
+	sed 's/^    - spare_clock_0_low_0 (/    - spare_clock_0_low_0 ( spare_clock_0_xor2 X ) (/' \
 	  $(FLOW)/place/$(TOP).def > $$scratch/output.def; \
 	$(call floorplan_fault,a spare output on a net,$$scratch/output.def,^FAIL: spare output spare_clock_0_xor2 X); \
 	awk '$$2 == "u_axi_regs.g_metal\\[3\\].u_tie.u_high" && $$5 == "FIXED" { $$7 += 20000 } { print }' \

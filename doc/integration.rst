@@ -230,7 +230,7 @@ Scan shift has timing models of its own. The chip times ``scan_in`` and ``scan_o
 Spare cells and revision
 ------------------------
 
-The block holds groups of spare gates for metal-only fixes (specification, section Revision and metal fixes). ``nzara_dil.spares.csv`` lists every spare cell with its instance name, cell, group, unit region, place and orientation in um, and the tie cell that holds its inputs low. The same file lists the eight revision pairs of ``REVISION.METAL``, the bit that each pair gives, which of its two cells drives the bit and where both lie. Spare instances are named ``spare_<region>_<n>_<cell>`` (``inv_0``, ``inv_1``, ``nand2``, ``nor2``, ``xor2``, ``xnor2``, ``mux2``, ``a21oi``, ``o21ai``), and the three tie cells of a group and their nets ``spare_<region>_<n>_tie_<k>``, so a fix can find them by name in the netlist as well.
+The block holds groups of spare gates for metal-only fixes (specification, section Revision and metal fixes). ``nzara_dil.spares.csv`` lists every spare cell with its instance name, cell, group, unit region, place and orientation in um, and the tie cell that holds its inputs low. The same file lists the eight revision pairs of ``REVISION.METAL``, the bit that each pair gives, which of its two cells drives the bit and where both lie. Spare instances are named ``spare_<region>_<n>_<cell>`` (``inv_0``, ``inv_1``, ``nand2``, ``nor2``, ``xor2``, ``xnor2``, ``mux2``, ``a21oi``, ``o21ai``), the three tie cells of a group ``spare_<region>_<n>_tie_<k>`` and their nets ``spare_<region>_<n>_low_<k>``, so a fix can find them by name in the netlist as well.
 
 A metal-only fix is made as an ECO on the block's released layout, with its RTL and testbench patches, its own synthesis for the equivalence check and its own sign-off configuration that keeps the base layers. It disconnects a spare's inputs from the tie net, wires them and its output to the logic, moves the ``METAL`` bits of ``REVISION`` to the next count, and leaves every cell in place. The RTL patch sets the same ``METAL`` value, so that the equivalence check and the testbench expect it. The block's views must then be written again from that layout. Fill belongs to the chip, and a chip that fills again after a metal-only fix must keep its active fill as it was. ``REVISION`` reads 0x03000000 as released.
 

@@ -507,7 +507,7 @@ proc spare_add_group {block prefix x y} {
   set rows [list $spare_lower_row $spare_upper_row]
   set nets {}
   for {set k 0} {$k < 3} {incr k} {
-    lappend nets [odb::dbNet_create $block ${prefix}_tie_$k]
+    lappend nets [odb::dbNet_create $block ${prefix}_low_$k]
   }
   set row_cells {}
   set width 0

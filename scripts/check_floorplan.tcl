@@ -473,14 +473,15 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
     if {[string match tie_* $member]} {
-      if {$net eq "NULL" || [$net getName] ne $name} {
-        fail "$name drives [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its tie net $name"
+      set tie_net [regsub {_tie_([0-2])$} $name {_low_\1}]
+      if {$net eq "NULL" || [$net getName] ne $tie_net} {
+        fail "$name drives [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its tie net $tie_net"
       }
     } elseif {[$iterm isOutputSignal]} {
       if {$net ne "NULL"} {
         fail "spare output $name $pin is connected to [$net getName]"
       }
-    } elseif {$net eq "NULL" || ![regexp "^${group}_tie_\[0-2\]\$" [$net getName]]} {
+    } elseif {$net eq "NULL" || ![regexp "^${group}_low_\[0-2\]\$" [$net getName]]} {
       fail "spare input $name $pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie net of $group"
     } else {
       incr tied_inputs
@@ -491,7 +492,7 @@ foreach inst [$block getInsts] {
 # Each tie net: its own tie-low cell and at most 8 spare inputs of its group
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![regexp {^(spare_[a-z]+[0-9]*_[0-9]+)_tie_[0-2]$} $name -> group]} {
+  if {![regexp {^(spare_[a-z]+[0-9]*_[0-9]+)_low_[0-2]$} $name -> group]} {
     continue
   }
   incr tie_nets
@@ -500,7 +501,7 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isOutputSignal]} {
-      if {[$inst getName] ne $name || $pin ne "L_LO"} {
+      if {[$inst getName] ne [regsub {_low_([0-2])$} $name {_tie_\1}] || $pin ne "L_LO"} {
         fail "tie net $name is driven by [$inst getName] $pin"
       }
     } elseif {![string match ${group}_* [$inst getName]]} {
