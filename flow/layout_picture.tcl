@@ -176,6 +176,34 @@ proc draw {} {
     }
   }
 
+  # Spare groups and revision pairs
+  set spare_boxes [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(spare_[a-z]+[0-9]*_[0-9]+)_} $name -> group]} {
+      set key $group
+    } elseif {[regexp {^u_axi_regs\.g_metal} $name]} {
+      set key revision
+    } else {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $spare_boxes $key]} {
+      lassign [dict get $spare_boxes $key] x0 y0 x1 y1
+      dict set spare_boxes $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set spare_boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict for {key box} $spare_boxes {
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $unit}]
+    set y [expr {($y0 + $y1) / 2.0 / $unit}]
+    add_label -position [list $x $y] -anchor center -color white -size 11 \
+      [expr {$key eq "revision" ? "R" : "x"}]
+  }
+
   # Legend below the die, two rows of four
   set die [$block getDieArea]
   set left [expr {[$die xMin] / double($unit)}]
@@ -187,11 +215,16 @@ proc draw {} {
   set column 0
   foreach entry $units {
     lassign $entry label colour
-    set x [expr {$left + $width * (0.02 + 0.25 * ($column % 4))}]
+    set x [expr {$left + $width * [lindex {0.02 0.18 0.42 0.60} [expr {$column % 4}]]}]
     set y [expr {$bottom - $strip * ($column < 4 ? 0.3 : 0.75)}]
     add_label -position [list $x $y] -anchor "left center" -color $colour -size 12 $label
     incr column
   }
+
+  add_label -position [list [expr {$left + $width * 0.78}] [expr {$bottom - $strip * 0.3}]] \
+    -anchor "left center" -color white -size 12 "x spare group"
+  add_label -position [list [expr {$left + $width * 0.78}] [expr {$bottom - $strip * 0.75}]] \
+    -anchor "left center" -color white -size 12 "R revision pairs"
 
   set margin [expr {$width * 0.01}]
   save_image -width $::env(WIDTH) \
