@@ -80,6 +80,7 @@ proc crossing_gate_pairs {gate_master scene} {
 }
 
 proc balance_crossing_gates {gate_master buffer_pattern margin scene report} {
+  set ::crossing_as_built {}
   set block [ord::get_db_block]
   set out [open $report w]
   puts $out "Crossing captures at clock gates, scene $scene, margin $margin ns"
@@ -93,6 +94,10 @@ proc balance_crossing_gates {gate_master buffer_pattern margin scene report} {
       puts $out "As built: [llength $pairs] pairs"
       foreach pair $pairs {
         puts $out [format "  %-52s %-44s %s>%s %7.3f" {*}$pair]
+        set launch [lindex $pair 0]
+        if {![dict exists $::crossing_as_built $launch]} {
+          dict set ::crossing_as_built $launch [lindex [crossing_arrival $launch $scene] 1]
+        }
       }
     }
     # The largest difference of each launching register
@@ -144,4 +149,80 @@ proc balance_crossing_gates {gate_master buffer_pattern margin scene report} {
   puts $out "pairs over the margin: $over"
   close $out
   return $over
+}
+
+# Mean arrival at the clock pins of a clock's registers
+proc crossing_mean_arrival {clock scene} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [crossing_arrival [get_full_name $pin] $scene]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + [lindex $arrival 1]}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+# Trim of a moved launching register
+# A whole buffer level can take a register further ahead of its own tree
+# than the port budgets allow, since it also launches at a port. While a
+# moved register arrives more than guard ns before the mean of its clock's
+# registers, we put one clock buffer in front of its clock pin, as long as
+# its pairs stay within limit.
+proc trim_crossing_launches {gate_master buffer_cell guard limit scene report} {
+  global crossing_as_built
+  set out [open $report a]
+  puts $out ""
+  puts $out "Trim of moved launching registers, guard $guard ns, pair limit $limit ns"
+  set index 0
+  foreach launch [dict keys $crossing_as_built] {
+    lassign [crossing_arrival $launch $scene] clock
+    set mean [crossing_mean_arrival $clock $scene]
+    for {set step 0} {$step < 3} {incr step} {
+      estimate_parasitics -placement
+      set now [lindex [crossing_arrival $launch $scene] 1]
+      set ahead [expr {$mean - $now}]
+      set worst -1e9
+      foreach pair [crossing_gate_pairs $gate_master $scene] {
+        if {[lindex $pair 0] eq $launch} {
+          set worst [expr {max($worst, [lindex $pair 4])}]
+        }
+      }
+      puts $out [format "  %-52s %.3f ns ahead of the mean, worst pair %.3f ns" $launch $ahead $worst]
+      if {$ahead <= $guard} {
+        break
+      }
+      set name [regsub {/CLK$} $launch {}]
+      set inst [[ord::get_db_block] findInst $name]
+      set iterm [$inst findITerm CLK]
+      set parent [$iterm getNet]
+      set box [$inst getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $launch] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name crossing_trim_$index -net_name crossing_trim_net_$index
+      estimate_parasitics -placement
+      set after -1e9
+      foreach pair [crossing_gate_pairs $gate_master $scene] {
+        if {[lindex $pair 0] eq $launch} {
+          set after [expr {max($after, [lindex $pair 4])}]
+        }
+      }
+      if {$after > $limit} {
+        puts $out [format "  %-52s a buffer would take its pair to %.3f ns, taken out" $launch $after]
+        set trim_net [$iterm getNet]
+        set trim [[$trim_net getFirstOutput] getInst]
+        $iterm disconnect
+        $iterm connect $parent
+        odb::dbInst_destroy $trim
+        odb::dbNet_destroy $trim_net
+        break
+      }
+      puts $out "  $launch: [[[[$iterm getNet] getFirstOutput] getInst] getName] ($buffer_cell) in front of its clock pin"
+      incr index
+    }
+  }
+  close $out
 }

@@ -132,6 +132,8 @@ set over [balance_crossing_gates $clock_gate_cell $clock_buffer_pattern $crossin
 if {$over > 0} {
   error "$over crossing captures at clock gates stay over $crossing_gate_margin ns, see crossing_gates.rpt"
 }
+trim_crossing_launches $clock_gate_cell $crossing_trim_cell $crossing_trim_guard $crossing_trim_limit slow \
+  $flow_dir/cts/crossing_gates.rpt
 
 # Repair on both corners
 repair_limits

@@ -136,6 +136,13 @@ set cts_leaf_cell sg13g2_buf_4
 set clock_gate_cell sg13g2_slgcp_1
 set clock_buffer_pattern sg13g2_buf_*
 set crossing_gate_margin 0.5
+# A moved register that launches at a port may run at most this far ahead
+# of its as-built arrival (port budgets allow 0.5 ns from the tree's mean),
+# trimmed with one clock buffer at a time while its pairs stay within the
+# limit, 0.08 ns inside the clock report's 0.7 ns
+set crossing_trim_cell sg13g2_buf_1
+set crossing_trim_guard 0.42
+set crossing_trim_limit 0.62
 set cts_ndr half
 # Half of the 0.1 ns that releases up to 2.1 kept: scan paths of the
 # functional mode take most hold cells, and the 0.1 margin cost 0.18 point
