@@ -326,6 +326,7 @@ RELEASE21_COMMIT := 5ffbe43
 RELEASE21_ECO_PATCH := eco/rtl.patch
 RELEASE21_PATCH := tests/cases/release-2.1-rtl.patch
 RELEASE21_SUMS := tests/cases/release-2.1-rtl.sums
+RELEASE21_RESULT_SUMS := tests/cases/release-2.1-rtl.result.sums
 RELEASE21_PREFIX := r21_
 RELEASE21_DIR := $(TEST_DIR)/release21_diff
 RELEASE21_DIFF_SPOTS = $(or $(SPOTS),16)
@@ -353,8 +354,13 @@ define release21_copy
 	  || { echo "$(1): rtl/ differs from the RTL that $(RELEASE21_PATCH) was made from (make release21-patch)"; \
 	       cat $(2)/sums.log; exit 1; }
 	@cp -r rtl $(2)/source/
-	@cd $(2)/source && git apply $(abspath $(RELEASE21_PATCH)) \
+	@cd $(2)/source && GIT_CEILING_DIRECTORIES=$(abspath $(2)) git apply $(abspath $(RELEASE21_PATCH)) \
 	  || { echo "$(1): $(RELEASE21_PATCH) does not apply to rtl/"; exit 1; }
+	@awk '{ print $$2 }' $(RELEASE21_RESULT_SUMS) | sort > $(2)/result.files
+	@cd $(2)/source && { sha256sum --quiet -c $(abspath $(RELEASE21_RESULT_SUMS)) \
+	    && ls -1 rtl/* | sort | diff $(abspath $(2))/result.files -; } \
+	  > $(abspath $(2))/result.log 2>&1 \
+	  || { echo "$(1): the patched copy is not release 2.1's RTL"; cat $(abspath $(2))/result.log; exit 1; }
 	@python3 scripts/prefix_modules.py --prefix $(RELEASE21_PREFIX) --root $(2)/source --out $(2)/release \
 	  $$(cat $(2)/source/rtl/files.f) > $(2)/rename.log 2>&1 \
 	  || { echo "$(1): renaming failed"; cat $(2)/rename.log; exit 1; }
@@ -395,8 +401,9 @@ release21-patch:
 	for file in $$(cd $$scratch/check && ls rtl/*); do \
 	  test -f $$scratch/release/$$file || fail "$$file of the patched copy is not in release 2.1"; \
 	done; \
+	( cd $$scratch/release && sha256sum rtl/* ) > $(RELEASE21_RESULT_SUMS); \
 	rm -rf $$scratch; \
-	echo "release21-patch: $(RELEASE21_PATCH) gives release 2.1's RTL, $$files files equal; sums of the $$(wc -l < $(RELEASE21_SUMS)) files of rtl/ in $(RELEASE21_SUMS)"
+	echo "release21-patch: $(RELEASE21_PATCH) gives release 2.1's RTL, $$files files equal; sums of the $$(wc -l < $(RELEASE21_SUMS)) files of rtl/ in $(RELEASE21_SUMS), of release 2.1's in $(RELEASE21_RESULT_SUMS)"
 
 # A file list that sets the spot count of both designs
 # $(call spots_list,DIR,SPOTS)
