@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, and the resized block once more, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Results of the first two reviews were first shown in ``signoff-3`` and ``route-2`` (16 spots). The lane rework at 16 spots (release 2.0) got a review of its own, and so did the bank map ECO of release 2.1, the last two tables. Every test and run named below passes again in the release run of release 2.1, ``signoff-8``, with layout figures from ``route-5`` and its ECO ``eco-1``, except where a row says otherwise; the bench runs of the last table are those of the ECO's bench.
+The plan was reviewed twice before the RTL, and the resized block once more, each time by readers who had only the requirements and the plan and who worked concrete cases through it. Each finding below names its failing case, the change it caused, and the test or run that covers it. Rows of the earlier tables that name ``make release-diff``, ``make eco-diff`` or the ECO's bench record the release in which they ran; those comparisons left the build with release 3.0 and run in a checkout of their own release. The bench runs are named after their ``+test`` argument. The status column says what the test or run showed, and in which run. Results of the first two reviews were first shown in ``signoff-3`` and ``route-2`` (16 spots). The lane rework at 16 spots (release 2.0), the bank map ECO of release 2.1 and release 3.0 each got a review of its own. Every test and run named in the last table passes in the release run of release 3.0, ``signoff-9``, with layout figures from ``route-6``, except where a row says otherwise.
 
 First review
 ------------
@@ -312,3 +312,151 @@ Release 2.1 changes the bank map from ``M234`` to ``M274`` by an ECO on release 
      - the specification names the map of the run that gave them and says that the limit comes from the port, whatever the map
      - queue model full run with ``--map M234`` (queue model document, section Window period and sweep rate)
      - figures stand for ``M234``; no full run with ``M274`` was made for them
+
+Review of release 3.0
+---------------------
+
+Release 3.0 folds the bank map into the RTL and adds ``REVISION`` and the spare cells (specification, section Revision and metal fixes, floorplan document, section Spare cells). The plan's review gave N1 to N4. The testbench's new directed run found T1 while the documents were being changed, and the changed documents then went to a fresh reader who had only the requirements and those documents and who worked cases through them (R rows). K4 and K8 of the table above, left open in release 2.1, are closed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N1
+     - The lock of ``rtl/`` and ``tb/`` at release 2.0's content would fail CI at the first landing of ``M274`` or of a new register, and the rebuild of release 1.0
+     - high
+     - the lock of ``rtl/`` and ``tb/`` is lifted; only the limits stay locked
+     - ``signoff lock`` on the first landing of the new RTL and at the release
+     - LOCK PASS on commit ``127ffa5`` and in ``signoff-9``. Clean rebuilds of releases 2.1, 2.0 and 1.0 from their commits were not run again here
+   * - N2
+     - Utilization has about 0.3 point of headroom, tie repair would give every spare input its own tie cell, and a new placement has moved repair by 0.6 point
+     - medium
+     - spare tie nets under dont-touch; the group count set from a release 3.0 layout built first without spares; area recovered first by a smaller hold margin; the band is not widened
+     - ``make utilization``, ``make check-floorplan-final`` (groups by region, tie nets of at most eight inputs)
+     - passes: 63.69% with 73 groups in every one of the 27 regions, 219 tie nets of at most 8 inputs (``route-6``, ``signoff-9``); without the smaller margin the spares took the layout to 64.12% (trial 3)
+   * - N3
+     - CI's comparison with release 1.0 cannot run on the new RTL
+     - medium
+     - the comparisons with releases 1.0 and 2.0 leave the build; a comparison with release 2.1's RTL from a committed patch with its own checksums, and its failing copies
+     - ``make release21-diff``, ``make release21-diff-bad``, in CI
+     - passes: 4 seeds of 250,000 core cycles, 75,492 reads (8,074 of ``REVISION``), 483 windows and 288,913 beats equal except ``REVISION``'s read data; all six faulty copies fail
+   * - N4
+     - A metal trial judged by ``[frozen]`` alone either fails or proves nothing
+     - low
+     - no metal trial in this release; the floorplan check checks every tie pair on the placed and final layouts
+     - ``make check-floorplan-final``, ``make check-floorplan-spares-bad``
+     - passes: eight pairs abutting, each bit on one cell and the other unloaded; the check fails on a pair pulled 20 um apart
+   * - T1
+     - The directed run ``close_edges`` read ``STATUS`` 0x08 where the close table stated 0x0E (close at ``E - 1``, read at ``w + 2``) and 0x00 for 0x02 (close at ``E + 1``, read at ``w``). In a simulation without delays the divided clocks rise a step after the core edge, so a half register takes a core value that changes at its own edge after the change, where the layout takes it before
+     - medium
+     - the interface document states both outcomes for core-updated registers at that one edge, and that a host must not depend on which it gets; the specification's crossing table and its rule on same-edge values name the exception. The RTL is not changed, because release 2.1 behaves the same and a core copy that changes only between half edges would cost more area than the band leaves
+     - bench run ``close_edges`` (12 closes at ``E - 1``, ``E`` and ``E + 1``) in the sign-off's bench and its netlist runs
+     - passes in the sign-off's bench and in its runs on the synthesis and final netlists (``signoff-9``); the two reads show the new value, as the interface now states
+   * - K4
+     - (release 2.1's review) no directed test of a close at the edge before, at and after the one that accepts the readout's last beat
+     - low
+     - bench run ``close_edges``: the sink holds the last beat until a chosen edge, and each close is checked for ``CLOSES_HELD``, ``STATUS`` and its switch
+     - bench run ``close_edges``; ``make bench-bad`` with the hold decision one edge early
+     - passes; the faulty copy fails with ``close_edges w = E: CLOSES_HELD reads 1, expected 2``
+   * - K8
+     - (release 2.1's review) the sweep-rate and loss figures were those of ``M234``
+     - low
+     - the model's full run with ``M274``; the specification and ``window_follow_rate`` restated from it
+     - ``python3 model/queue_model.py --spots 16 --processes 4`` (1,092 s, exit 0)
+     - done: limit 0.154 to 0.458 cell per frame, loss 5.1% at 0.25 and 66.7% at 1.0 cell per frame
+   * - K3, K6
+     - (release 2.1's review) the comparison applied no core reset after power-up, so a close during a later clear and a reset during a drain or readout were not run
+     - low
+     - the comparison with release 2.1 resets each domain alone in traffic, during drains and during readouts, and first of all the core after power-up
+     - ``make release21-diff``
+     - passes: 239 core, 229 half and 160 quarter resets alone, 53, 46 and 42 of them during a drain and 157, 169 and 108 during a readout
+   * - R1
+     - The integration notes still describe release 2.1's layout and take its figures from ``route-5`` and ``signoff-8``
+     - high
+     - every figure of the integration notes and the floorplan document comes from release 3.0's runs or is marked as an earlier release's
+     - ``make clock-report``, ``make handoff``, ``make utilization`` on the release layout
+     - done: the integration notes' opening, clock table, scan, power, drop and extra DRC figures, and the floorplan's clock table, come from release 3.0's runs
+   * - R2
+     - The interface gave two answers for a read at a coincident edge, the specification's crossing table said "read as held data" and its rule on same-edge values had no exception, and a chip's master on ``core_clk`` can read at a chosen edge
+     - high
+     - as T1, and the interface says that a host must not depend on which value it gets at that edge. A host on ``core_clk`` that reads cycle-exactly sees the layout's value
+     - bench run ``close_edges``; the sign-off's netlist runs of the same bench
+     - as T1
+   * - R3
+     - ``OUTSIDE_SAMPLES`` is updated by the quarter domain, whose clock rises in the same step as the half clock, so simulation returns the old value as the layout does
+     - medium
+     - the statement is limited to core-updated registers, and ``OUTSIDE_SAMPLES`` is named as returning the old value in both
+     - none run; stated from the clocking of the RTL
+     - documented, no directed test
+   * - R4
+     - A netlist simulation without delays may order two flops by the number of cells in their clock paths
+     - medium
+     - the statement is limited to netlists whose clock trees are plain buffers, which zero-delay cells make a single step. The sign-off's netlist runs of the bench take no delays
+     - the sign-off's netlist runs of ``close_edges`` (synthesis netlist and final netlist, four starts each)
+     - passes: every bench entry, ``close_edges`` too, on both netlists from four starts (gatesim, 24 of 24, ``signoff-9``)
+   * - R5
+     - A half or quarter domain that leaves reset at one of its own edges takes data one divided edge earlier in simulation than in the layout
+     - medium
+     - the interface states it. The RTL is not changed, since release 2.1 behaves the same and the comparison must stay equal
+     - none run; stated from the RTL's clocking
+     - documented, no directed test
+   * - R6
+     - If synthesis or repair folded the ``METAL`` bits' tie outputs into the read mux, a metal fix to the pairs would change nothing
+     - medium
+     - synthesis keeps both cells of every pair and stops when it does not find sixteen; the layout keeps pairs and nets under dont-touch; the floorplan check requires each bit's net to leave its pair for the read path
+     - ``make synth`` (16 cells kept), ``make check-floorplan-final``
+     - passes on the synthesis netlist and the final layout; no trial metal fix was run (N4)
+   * - R7
+     - The fix procedure left out that the RTL and testbench must take the new ``METAL`` value, that fill is the chip's, and that the groups have no antenna diode
+     - medium
+     - the integration notes describe a fix as an ECO with its patches, synthesis and sign-off configuration, ask the chip to keep its active fill, and say how new wires keep to the antenna rule
+     - none; documentation
+     - documented
+   * - R8
+     - A fix that needs state cannot be made by metal, and the specification's sentence on it was unclear
+     - medium
+     - no spare register, for the reasons the specification gives; the integration notes list which fixes fit
+     - none; documentation
+     - documented
+   * - R9
+     - A merge engine has one group's worth of gates, too few for a change to its whole forwarding compare
+     - low
+     - the integration notes state each unit's spare capacity; the split stays by area
+     - ``make check-floorplan-final`` (counts by region)
+     - documented
+   * - R10
+     - ``a21oi`` and ``o21ai`` are inverting; the table mixed per-cell and per-group inputs; the two inverters and three tie cells need distinct names; the bank regions need a query
+     - low
+     - labels and column corrected; the spare list and check name every cell uniquely; bank regions are the two merge engines of each facing macro pair
+     - ``make check-floorplan-final``, spare list in ``make handoff``
+     - done: instances ``spare_<region>_<n>_<cell>`` with ``inv_0`` and ``inv_1``, tie cells ``..._tie_<k>`` and nets ``..._low_<k>``; bank regions ``bank02``, ``bank13``, ``bank46``, ``bank57``
+   * - R11
+     - Software could not tell releases 1.0 to 2.1 apart, had no rule for an unknown ``MAJOR`` or ``MINOR``, and "count" and "value" were mixed for ``METAL``
+     - low
+     - the interface states the limits, the rule for unknown values, that workarounds must be harmless on fixed silicon, that ``METAL`` is a count, and that a write to 0x03C is answered OKAY and changes nothing
+     - bench run ``collisions`` (writes 0x03C and reads ``REVISION`` back)
+     - passes
+   * - R12
+     - Equality with release 2.1 was claimed for every output, also ``scan_out``, and named no run
+     - low
+     - the claim is limited to the functional mode and names ``make release21-diff``
+     - ``make release21-diff``
+     - passes
+   * - R13
+     - The hold figures of the trial with the 0.05 ns margin named one corner and mode only
+     - low
+     - the run record gives hold in both modes at both corners
+     - ``runs/route-6.rst``
+     - done: ``runs/route-6.rst`` gives functional and shift hold of every trial
+   * - R14
+     - The requirements give 62% utilization without a tolerance; spare cells serve no function in the released design
+     - low
+     - the band of 62 +- 2% is the specification's; the specification gives the reason for the spares
+     - none; documentation
+     - left as it is

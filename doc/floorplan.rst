@@ -46,7 +46,9 @@ a later run adds or saves moves the figure by one point, so the layout keeps
 its growth down: area recovery after setup repair, one tie cell for every
 eight adjacent constant pins of a macro instead of one a pin, and scan
 chains that keep to one clock gate's subtree, which together took the figure
-from 65.4% to 63.7% (run ``route-5``).
+from 65.4% to 63.7% (run ``route-5``). Release 3.0, with its spare cells
+and a smaller hold margin, comes out at 63.69% (run ``route-6``, section
+Spare cells).
 
 Macro places
 ------------
@@ -200,11 +202,11 @@ non-default rule. The builder reaches the banks and the readout in the
 northeast within the insertion limit, so the core tree needs no separate
 trunk.
 
-The final layout of run ``route-5`` gives these arrivals from the clock
-port, each the mean of the early and the late arrival, with extracted wires
-and one corner loaded at a time (``make clock-report``). The limits are
-3.0 ns of insertion for the core clock and 3.5 ns for the divided clocks,
-divider included, and 0.6 ns of skew within a clock.
+The final layout of release 3.0 (run ``route-6``) gives these arrivals from
+the clock port, each the mean of the early and the late arrival, with
+extracted wires and one corner loaded at a time (``make clock-report``). The
+limits are 3.0 ns of insertion for the core clock and 3.5 ns for the divided
+clocks, divider included, and 0.6 ns of skew within a clock.
 
 .. list-table::
    :header-rows: 1
@@ -217,65 +219,78 @@ divider included, and 0.6 ns of skew within a clock.
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 2.30
-     - 2.44
-     - 2.56
-     - 0.26
+     - 2.50
+     - 2.64
+     - 2.82
+     - 0.32
    * - ``half_clk``
      - slow
-     - 2.34
-     - 2.60
-     - 2.68
-     - 0.34
+     - 2.29
+     - 2.72
+     - 2.86
+     - 0.57
    * - ``quarter_clk``
      - slow
-     - 2.47
      - 2.56
-     - 2.66
-     - 0.18
+     - 2.65
+     - 2.79
+     - 0.22
    * - ``scan_clk`` (shift)
      - slow
-     - 2.28
-     - 2.45
-     - 2.62
-     - 0.34
+     - 2.24
+     - 2.63
+     - 2.82
+     - 0.58
    * - ``core_clk``
      - fast
-     - 1.04
-     - 1.10
-     - 1.14
-     - 0.10
+     - 1.11
+     - 1.18
+     - 1.25
+     - 0.14
    * - ``half_clk``
      - fast
      - 0.99
-     - 1.11
-     - 1.14
-     - 0.15
+     - 1.17
+     - 1.23
+     - 0.24
    * - ``quarter_clk``
      - fast
      - 1.09
-     - 1.12
-     - 1.16
-     - 0.07
+     - 1.13
+     - 1.18
+     - 0.10
    * - ``scan_clk`` (shift)
      - fast
      - 0.97
-     - 1.10
-     - 1.15
-     - 0.17
+     - 1.16
+     - 1.25
+     - 0.28
 
 Of the 193,088 register pairs that cross between ``core_clk`` and a
 divided clock (clock gates counted as captures), the worst differ by
-0.55 ns at the slow corner and 0.15 ns at the fast one, against the limit of
-0.7 ns. Both worst pairs end on the readout's two clock gates, whose clock
-pins sit higher in the core tree than the registers. The tree script bounds
-that kind of pair in any floorplan: after the trees are built, each register
-that feeds a clock gate of another clock moves up its own tree, one buffer
-at a time, until its arrival is within 0.5 ns of the gate's clock pin at the
-slow corner with estimated wires (``crossing_gate_margin``). Here
-``close_toggle`` moved one level, and the pair went from 0.64 ns as built to
-0.55 ns on the final layout. The leaves of every tree are ``sg13g2_buf_4``,
-each driving at most eight sinks nearby.
+0.48 ns at the slow corner and 0.25 ns at the fast one, against the limit of
+0.7 ns. The worst slow pairs end on the readout's two clock gates, whose
+clock pins sit higher in the core tree than the registers. The tree script
+bounds that kind of pair in any floorplan: after the trees are built, each
+register that feeds a clock gate of another clock moves up its own tree, one
+buffer at a time, until its arrival is within 0.5 ns of the gate's clock pin
+at the slow corner with estimated wires (``crossing_gate_margin``).
+
+A level is a coarse step. In release 3.0 ``close_toggle`` started 0.84 ns
+after the gates and needed three levels, which took it 0.56 ns ahead of the
+mean of the half tree at sign-off. That register also takes an AXI write,
+so it is a port register, and the sign-off holds those within 0.5 ns of
+their clock's mean. The script therefore trims a moved register with one
+clock buffer (``sg13g2_buf_1``) at a time while it runs more than 0.42 ns
+ahead of its clock's mean with estimated wires, as long as its pairs stay
+within 0.62 ns. One buffer was put in, and ``close_toggle`` ends 0.46 ns
+ahead of the mean at sign-off, with its pairs at 0.48 ns. It is also the
+half tree's earliest sink, which sets that tree's skew of 0.57 ns. In
+release 2.1 one level was enough (0.64 ns as built, 0.55 ns final). The
+leaves of every tree are ``sg13g2_buf_4``, each driving at most eight sinks
+nearby; ``sg13g2_buf_2`` leaves took 0.18 point of utilization off, but
+left 0.74 ns of skew in the half and scan trees (``runs/route-6.rst``,
+trial 5).
 
 Lanes and geometry
 ------------------
@@ -311,13 +326,15 @@ count is set by the utilization band, since the die and the core stay as
 they are. The release 3.0 netlist without spares came out at 63.83% with the
 hold margin of 0.1 ns that earlier releases used (run ``route-6``, trial 1).
 Most hold cells of the functional mode sit on scan data inputs, and a margin
-of 0.05 ns took the layout to 63.65% with fast hold still at +0.100 ns at
-the end of the flow (trial 2). That leaves about 0.15 point, or 9,500 um2,
-below the 63.8% that keeps a margin for repair inside the band of 62 +- 2%.
+of 0.05 ns took the layout to 63.65%, with fast hold at +0.100 ns in the
+functional mode and +0.046 ns in shift at the end of the flow (trial 2).
+That leaves about 0.15 point, or 9,500 um2, below the 63.8% that keeps a
+margin for repair inside the band of 62 +- 2%.
 
 A group takes 112.5 um2, so the band leaves room for about 80 groups. We
 use 73, which gives each of the 27 unit regions at least one and every lane
-two, and adds 8,212 um2 (0.13 point). The groups are split over the regions
+two, and adds 8,212 um2 (0.13 point). The release layout with them comes
+out at 63.69%. The groups are split over the regions
 in proportion to each region's standard-cell area after the first global
 placement, by largest remainder, with at least one a region:
 

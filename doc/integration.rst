@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 2.1 is release 2.0's layout with the bank map ECO (run ``eco-1``): five new logic cells in former fill sites and 22 rerouted nets, with pins, outline, clock tree and placement unchanged, so the figures below that come from release 2.0's layout ``route-5`` hold for it as well. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
+Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.0 is a new layout in release 2.1's outline, with the same ports on the same sides, the bank map in the RTL, spare cells and the ``REVISION`` register (run ``route-6``). The pin placer put 345 of the 404 pins at other places along their sides, so the chip takes them from this release's pin map and abstract. Every figure below comes from it unless it names an earlier run. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
 
 Pins
 ----
@@ -49,15 +49,15 @@ The chip balances its other ``core_clk`` sinks against the block's insertion del
      - Least (ns)
      - Most (ns)
    * - slow
-     - 2.44
-     - 2.30
-     - 2.56
+     - 2.64
+     - 2.50
+     - 2.82
    * - fast
-     - 1.10
-     - 1.04
-     - 1.14
+     - 1.18
+     - 1.11
+     - 1.25
 
-These figures are from the clock report of the release layout (run ``clock-report-2``, layout ``route-5``). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there (0.18 ns at the slow corner, in the release models) belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
+These figures are from the clock report of release 3.0's layout (run ``signoff-9``, layout ``route-6``). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there (0.18 ns at the slow corner, in the release models) belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -133,14 +133,14 @@ The supplies are ``VDD`` and ``VSS``. The block's grid has Metal1 rails along th
      - Value
      - Run
    * - Static drop, the block's own share, fed at every TopMetal1 strap
-     - 0.070% (0.84 mV) on VDD, 0.055% (0.66 mV) on VSS
-     - ``signoff-8`` (release 2.1)
+     - 0.081% (0.97 mV) on VDD, 0.045% (0.54 mV) on VSS
+     - ``signoff-9``
    * - Static drop allowed for the chip as a whole, per rail
      - 3%
      - requirement
    * - Power on the sustained workload, typical corner
-     - 132.4 mW, 63.6 mW of it in the SRAMs
-     - ``signoff-8`` (release 2.1)
+     - 131.3 mW, 63.6 mW of it in the SRAMs
+     - ``signoff-9``
 
 The chip's grid down to the straps must keep its own drop within what is left of the 3%.
 
@@ -153,7 +153,7 @@ Scan
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Every register is a scan flop, and each chain stays within one clock domain, so no chain needs a lockup latch. With ``test_mode`` high the root mux selects ``scan_clk``, both dividers are bypassed so that ``scan_clk`` clocks every register, the resets are held inactive and the SRAMs are never written. ``scan_en`` high shifts the chains. Shift is timed at 25 MHz (``scan_clk`` at 40 ns) with its own constraints and timing models.
 
-The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In the release layout (``route-5``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. In functional use ``test_mode`` and ``scan_en`` are tied low.
+The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In release 3.0's layout (``route-6``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. Spare cells hold no state and are in no chain. In functional use ``test_mode`` and ``scan_en`` are tied low.
 
 Supported motion
 ----------------
