@@ -242,9 +242,10 @@ Not checked
 These were not checked for the block, each for the reason given.
 
 - Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
-- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on release 1.0's layout with no marker (run ``drc-extra-1``), on release 2.0's (run ``drc-extra-2``) and on release 2.1's (run ``drc-extra-3``), also with no marker.
+- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on release 1.0's layout with no marker (run ``drc-extra-1``), on release 2.0's (run ``drc-extra-2``) and on release 2.1's (run ``drc-extra-3``), also with no marker, and on release 3.0's (run ``drc-extra-4``) with no marker either.
 - Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
 - The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
+- No metal-only fix was tried on the layout, so the spare groups and revision pairs were checked by the floorplan check only (counts, ties, open outputs, pairs side by side), not by rewiring one. The first metal-only fix is an ECO of its own.
 - The static drop was taken with an ideal supply at every TopMetal1 strap, so it shows the block's own share only. Dynamic drop and electromigration in the chip's grid were not looked at.
 - No views were written for the typical corner, which the sign-off timed too.
 - Antennas on nets that cross the block's edge were not checked, because the wire outside belongs to the chip. The abstract gives each pin's antenna areas for the chip's own check.

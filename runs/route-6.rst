@@ -39,7 +39,7 @@ band leaves room for, so the first trials had no spares.
      - 2.239
      - 64.12%, over the band
    * - 4
-     - 73 spare groups with trial 2's margin (commit ``08d75b7``, the release layout)
+     - 73 spare groups with trial 2's margin (commit ``08d75b7``); with the clock trim below, the release layout
      - +0.085
      - +0.055
      - +0.088
@@ -164,6 +164,11 @@ What moved and why:
 * The core tree's latest sink rose from 2.56 to 2.82 ns at the slow corner,
   still inside the 3.0 ns limit; the chip balances to the new mean of
   2.64 ns (integration notes, section Clocks).
+
+Routing of the release layout: at global route 21 gcell edges exceed the
+adjusted capacity by 24 tracks and 29 by 32 after repair, all with free
+tracks; antenna repair put in 429 jumpers on 418 nets and 6 diodes; the
+detailed router left no marker and no open net.
 
 Not checked here: the layout was not judged at global route before the
 trials ran to the end, since each full run took six to nine minutes.

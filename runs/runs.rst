@@ -246,5 +246,35 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      -
      - ``drc-extra-3.rst``
+   * - ``route-6``
+     - ``3c556e5``
+     - release 3.0: bank map ``M274`` and ``REVISION`` in the RTL, 73 spare groups, hold margin 0.05 ns, clock trim; GDS
+     - +0.052
+     - 0
+     - +0.053
+     - 21 and 29 edges, each with free tracks
+     - 0
+     - 2.212
+     - ``route-6.rst``
+   * - ``signoff-9``
+     - ``1d1476d``
+     - release 3.0 from a clean checkout, SIGNOFF PASS; release bars SIGNOFF PASS (``signoff-9r``)
+     - +0.151
+     - 0
+     - +0.055
+     -
+     - 0
+     - 2.212
+     - ``release-3.0.rst``
+   * - ``drc-extra-4``
+     - ``1d1476d``
+     - the kit's extra DRC rules on ``route-6``, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc-extra-4.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
