@@ -141,31 +141,137 @@ pairs 28 um apart and was not tried.
 Pins
 ----
 
-Pins are placed by script from these groups, and no pin stands on an edge
-stretch that a macro covers. Lane k of ``smp_data`` feeds delay-line SRAM k,
-so ``smp_data[31:0]``, ``smp_slot0`` and ``smp_valid`` enter by the channel
-of D0 and D1, ``smp_data[63:32]`` by the channel of D2 and D3, and the resets
-below D1.
+The pin map is designed from the data flow and is an input of the layout.
+Each group of ports takes one compact stretch of a side, and that stretch
+is found from fixed objects of the floorplan (the die, the macros and their
+halos, the delay-line channels, the delay-line column's east edge and the
+bank block's west edge), never from the cell placement. A change of the
+netlist therefore moves no pin. Every signal pin stands on the die edge, on
+Metal3 along the west and east sides and on Metal2 along the north and
+south sides, with the shape that the router expects there (0.72 um into the
+die and 0.2 um along the edge), centred on a routing track. No pin stands
+on an edge stretch that a macro or its halo covers. These stretches are the
+west edge beside each delay-line macro and the north edge over the bank
+block.
+
+Within a group the ports follow each other in the order of the table, and
+the bits of a bus in index order. Throughout the block the order runs away
+from the southwest corner, so a higher index or a later port lies further
+north on the west and east sides and further east on the north and south
+sides. All pins of a group stand at one pitch, a whole number of routing
+tracks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Ports
-   * - West
-     - ``smp_data[63:0]``, ``smp_slot0``, ``smp_valid``, ``core_rst_n``,
-       ``half_rst_n``, ``quarter_rst_n``
-   * - Southwest corner (south edge, first 80 um)
+   * - Group
+     - Side
+     - Ports in order
+     - Pitch
+     - Place
+   * - ``reset``
+     - west
+     - ``core_rst_n``, ``half_rst_n``, ``quarter_rst_n``
+     - 8 tracks (3.36 um)
+     - first pin on the first track at or above 80 um, below D1
+   * - ``samples_low``
+     - west
+     - ``smp_data[0]`` to ``smp_data[31]``, ``smp_slot0``, ``smp_valid``
+     - 8 tracks (3.36 um)
+     - centred in the channel between the halos of D1 and D0
+   * - ``samples_high``
+     - west
+     - ``smp_data[32]`` to ``smp_data[63]``
+     - 8 tracks (3.36 um)
+     - centred in the channel between the halos of D3 and D2
+   * - ``clock``
+     - south
      - ``core_clk``, ``scan_clk``
-   * - South
-     - ``enc_angle[31:0]``, ``enc_radius[23:0]``, ``enc_valid``,
-       ``quarter_phase``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
-       ``scan_out[15:0]``
-   * - North (west of the bank block)
-     - all ``axi_*`` ports, ``half_phase``
-   * - East
-     - ``swath_data[127:0]``, ``swath_valid``, ``swath_ready``,
+     - 8 tracks (3.84 um)
+     - centred in the first 80 um of the south edge
+   * - ``encoder_test``
+     - south
+     - ``enc_angle[0]`` to ``[31]``, ``enc_radius[0]`` to ``[23]``,
+       ``enc_valid``, ``quarter_phase``, ``test_mode``, ``scan_en``,
+       ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - 8 tracks (3.84 um)
+     - first pin on the first track one pitch east of 80 um
+   * - ``axi``
+     - north
+     - AW (``axi_awaddr[0]`` to ``[11]``, ``axi_awvalid``,
+       ``axi_awready``), W (``axi_wdata[0]`` to ``[31]``,
+       ``axi_wstrb[0]`` to ``[3]``, ``axi_wvalid``, ``axi_wready``),
+       B (``axi_bresp[0]``, ``[1]``, ``axi_bvalid``, ``axi_bready``),
+       AR (``axi_araddr[0]`` to ``[11]``, ``axi_arvalid``,
+       ``axi_arready``), R (``axi_rdata[0]`` to ``[31]``,
+       ``axi_rresp[0]``, ``[1]``, ``axi_rvalid``, ``axi_rready``),
+       then ``half_phase``
+     - 8 tracks (3.84 um)
+     - first pin on the first track at or east of the delay-line
+       column's east edge
+   * - ``swath``
+     - east
+     - ``swath_data[0]`` to ``[127]``, ``swath_valid``, ``swath_ready``,
        ``swath_last``, ``swath_window_end``
+     - 9 tracks (3.78 um)
+     - centred on the bank block's north-south extent
+
+Each group must lie inside its stretch of the side: the west edge below
+D1's halo for the resets, the two delay-line channels between the halos for
+the samples, the first 80 um of the south edge for the clocks and the rest
+of it for the encoder and test group, the north edge from the delay-line
+column's east edge to the bank block's halo for AXI, and the bank block's
+extent on the east edge for the swath port.
+
+Lane k of ``smp_data`` feeds delay-line SRAM k through one register of the
+deinterleaver, so the lower half of the sample word enters by the channel of
+D0 and D1 and the upper half by the channel of D2 and D3. The sample bus is
+therefore two groups, and the map writes the gap between the last pin of
+``samples_low`` and the first pin of ``samples_high``. The resets go to the
+synchronizers in the southwest corner beside the clock root, which is why
+they sit at the south end of the west side. The encoder bus draws the
+geometry unit towards the clock corner, from where its results fan out to
+the lanes. The test and scan pins follow, because they have no place of
+their own in the data flow. No register stands behind the AXI inputs. They
+go through the accept and decode logic straight into the address and data
+registers, ``close_toggle`` and the per-spot clock gates of the register
+file, so the AXI stretch sets the length of those paths. It is anchored to
+the delay-line column's east edge, which does not move with the placement,
+and the register file is drawn under it. The swath port stands beside the
+readout strip, whose registers drive it.
+
+The pitch follows what each pin row feeds. On Metal3 a register is one row
+high, which is 9 tracks (3.78 um). At that pitch each of the 132 swath pins
+faces the row of the output register behind it, and the group takes 495 um
+of the bank block's 1,315 um. The lower delay-line channel holds only
+119 um between the halos, too little for 34 pins at one row (125 um), so the
+sample groups use 8 tracks (3.36 um). That is still about one pin for each
+row of the deinterleaver's input registers, and the pins take one Metal3
+track in eight at the channel's mouth, where the global router already
+keeps half of the tracks free. On Metal2 the pins run into the die along
+the tracks that the router uses least, since it keeps 65% of every Metal2
+track free. At 8 tracks (3.84 um) a pin row takes one track in eight at the
+edge, and the 44 encoder registers, which are 16.8 um wide with scan, stand
+four or five deep behind their 215 um of pins. The AXI group takes 407 um
+at the same pitch, which keeps its decode logic within about 400 um of
+every input.
+
+The map is ``flow/pin_map.csv``. It lists each group with its side, layer,
+stretch, pitch and pin count, the gap between the two sample groups, and
+each pin with its group, layer, centre and size. ``flow/pin_map.tcl``
+computes it from the rules above and the placed macros and writes it into
+the build folder at the floorplan stage. The floorplan script then places
+every pin from the committed map with ``place_pin``, and the tool's pin
+placer is not run. Only ``make pin-map`` copies the map from the build folder
+over the committed one. The project's pin check (``make check-pins``) runs on
+the placed and the final layout and fails when the map written by the
+generator differs from the committed one, when either layout differs from
+the committed map in any pin's name, layer, place or size, or when the
+committed map breaks one of the rules above. A floorplan change that moves a
+channel by one row therefore stops the build until the map is renewed on
+purpose. From release 3.1 on, a change of the map is a commit of its own,
+with its reason and the number of pins that moved against the last release
+in the integration notes.
 
 Layers and grid
 ---------------

@@ -6,33 +6,55 @@ Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the 
 Pins
 ----
 
-Every signal pin stands on the die edge, on Metal3 along the west and east sides and on Metal2 along the north and south sides. No pin stands on an edge stretch that a macro covers. The supplies have no edge pins (see Power).
+Every signal pin stands on the die edge, on Metal3 along the west and east sides and on Metal2 along the north and south sides, as a 0.2 um wide shape that reaches 0.72 um into the die, centred on a routing track. No pin stands on an edge stretch that a macro covers. The supplies have no edge pins (see Power).
+
+From release 3.1 the pin map is designed and held. Each group of ports takes one stretch of a side, and within it the pins follow in the order below at one pitch, the bits of a bus in index order. The order runs away from the southwest corner: a higher index or a later port lies further north on the west and east sides and further east on the north and south sides. The stretches come from the die and the macro places, not from the cell placement, so a later layout in this outline keeps every pin where it is.
 
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Layer
-     - Ports
+   * - Group
+     - Side, layer
+     - Ports in order
+     - Pitch
      - Pins
-   * - West
-     - Metal3
-     - ``smp_data[31:0]``, ``smp_slot0`` and ``smp_valid`` by the channel of the delay-line pair D0 and D1, ``smp_data[63:32]`` by the channel of D2 and D3, and ``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` below D1
-     - 69
-   * - North
-     - Metal2
-     - every ``axi_*`` port and ``half_phase``, west of the bank block
+   * - ``reset``
+     - west, Metal3
+     - ``core_rst_n``, ``half_rst_n``, ``quarter_rst_n``, from 80 um above the south edge
+     - 3.36 um
+     - 3
+   * - ``samples_low``
+     - west, Metal3
+     - ``smp_data[0]`` to ``[31]``, ``smp_slot0``, ``smp_valid``, in the channel of the delay-line pair D0 and D1
+     - 3.36 um
+     - 34
+   * - ``samples_high``
+     - west, Metal3
+     - ``smp_data[32]`` to ``[63]``, in the channel of D2 and D3
+     - 3.36 um
+     - 32
+   * - ``clock``
+     - south, Metal2
+     - ``core_clk``, ``scan_clk``, within 80 um of the southwest corner
+     - 3.84 um
+     - 2
+   * - ``encoder_test``
+     - south, Metal2
+     - ``enc_angle[0]`` to ``[31]``, ``enc_radius[0]`` to ``[23]``, ``enc_valid``, ``quarter_phase``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - 3.84 um
+     - 92
+   * - ``axi``
+     - north, Metal2
+     - the AW, W, B, AR and R channels in that order, each bus in index order and then its handshake, then ``half_phase``, from the delay-line column's east edge
+     - 3.84 um
      - 107
-   * - East
-     - Metal3
-     - ``swath_data[127:0]``, ``swath_valid``, ``swath_ready``, ``swath_last`` and ``swath_window_end``, beside the readout strip
+   * - ``swath``
+     - east, Metal3
+     - ``swath_data[0]`` to ``[127]``, ``swath_valid``, ``swath_ready``, ``swath_last``, ``swath_window_end``, centred beside the bank block
+     - 3.78 um
      - 132
-   * - South
-     - Metal2
-     - ``core_clk`` and ``scan_clk`` within 80 um of the southwest corner, ``enc_angle``, ``enc_radius``, ``enc_valid``, ``quarter_phase``, ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
-     - 94
 
-The hand-off holds the position of every pin (``nzara_dil.pins.csv``) and each side's port groups with their spans (``nzara_dil.pins.txt``), both written from the final DEF by ``scripts/pin_map.py``. Positions follow the die, so they are taken from those files and not from this note.
+The committed map, ``flow/pin_map.csv``, gives every pin's group, layer, centre and size, each group's stretch, and the gap between the two sample groups. The hand-off holds the same positions as written from the final DEF (``nzara_dil.pins.csv``, with each side's groups and spans in ``nzara_dil.pins.txt``). A later change of the map will be a release of its own, and its notes will give the number of pins that moved.
 
 Clocks
 ------
