@@ -135,6 +135,57 @@ It did not stop on the two rows of ``signoff/pending``. Both,
 project's own queue model (keys without a colon), which no check of the
 sign-off command measures. They stay open.
 
+Comparison with release 1.0
+---------------------------
+
+In ``signoff-6`` and ``signoff-7`` the comparison took release 1.0's RTL
+from the history (``git show`` of ``a921a65``), so it compared two designs
+wherever the build folder was. Both logs name 18 renamed files, the count of
+release 1.0's RTL, and the copy that ``signoff-7`` kept with its build is
+the RTL of ``a921a65`` file for file.
+
+Commit ``e4235ca``, made after this release, takes release 1.0's RTL from a
+committed patch instead, applied with ``git apply`` to a copy of ``rtl/`` in
+the build folder. In a build folder inside the checkout git finds the
+checkout's repository above the copy and skips every file of the patch
+without an error, so the comparison runs the design against itself and
+passes. In a build folder linked to a folder outside the checkout git finds
+no repository and the patch applies. The log tells the two apart by the
+number of renamed files, 18 for release 1.0 and 19 for release 2.0, which
+adds ``rtl/rotation_fixup.sv``. The record of release 3.0 describes the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0's RTL from
+     - Build folder
+     - Renamed files in the log
+     - Compared
+   * - ``signoff-6``, work tree of ``55d8574``
+     - history
+     - no matter
+     - 18
+     - two designs
+   * - ``signoff-7``, fresh clone of ``479d8e0``
+     - history
+     - not stated in this record, no matter
+     - 18
+     - two designs
+   * - CI on a clean clone of ``efff79e`` (15 minutes)
+     - patch
+     - the clone's own, inside the checkout
+     - 19
+     - the design with itself
+
+Release 2.0's equality with release 1.0 at every output (6 seeds of 40,000
+core cycles) therefore rests on ``signoff-7``, and the CI run on
+``efff79e`` adds nothing to it. The faulty copies of ``release-diff-bad``
+failed in all three runs, which they also do against an unchanged copy of
+the design. The CI clone was not kept, so the count of 19 is the only
+record of where its build folder was. The runs of release 2.1 are listed in
+its own record.
+
 Not checked, and why
 --------------------
 

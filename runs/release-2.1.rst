@@ -112,6 +112,59 @@ Before and after
 Both configurations' figures went to ``runs/signoff.csv`` with ``--record``;
 release 2.0's rows came out as recorded in ``signoff-7``.
 
+Comparisons with releases 2.0 and 1.0
+-------------------------------------
+
+The comparison with release 2.0 (``make eco-diff`` and ``eco-diff-held``)
+takes the ECO's copy of ``rtl/`` from ``make eco-source``, which applies
+``eco/rtl.patch`` with ``patch``, not with ``git apply``. ``patch`` looks
+for no repository, and the comparison stops when the copy's
+``nzara_pkg.sv`` is the same as the one in ``rtl/``, so every run compared
+the ECO with release 2.0 wherever its build folder was. The held run shows
+it too, since its 36 moved switches (74 held closes) need two different bank
+maps. Its figures (570 windows and 46,283 register reads in 4 seeds of
+150,000 core cycles) are the same in every run below and stand.
+
+The comparison with release 1.0 (``make release-diff``, which
+``make tests`` runs) compares ``rtl/``, which in this release is still
+release 2.0's RTL, with release 1.0. It applies release 1.0's patch with ``git apply`` to
+a copy of ``rtl/`` in the build folder, and in a build folder inside the
+checkout git skips every file of the patch without an error (record of
+release 3.0), so the run compares the design with itself and passes. The
+log shows which RTL was renamed, 18 files for release 1.0 and 19 for
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Build folder
+     - ``release-diff``
+     - ``eco-diff``
+   * - ``signoff-8``, fresh clone of ``5ffbe43``
+     - linked to a folder outside the checkout
+     - two designs (18 files)
+     - two designs (36 moved)
+   * - CI on a clean clone of ``75c18e8`` (29 minutes)
+     - the clone's own, inside the checkout
+     - the design with itself (19 files)
+     - two designs (36 moved)
+   * - CI on a clean clone of ``1939dea`` (28 minutes)
+     - the clone's own, inside the checkout
+     - the design with itself (19 files)
+     - two designs (36 moved)
+
+This record said only that ``signoff-8`` started from an empty build
+folder. Its build was kept outside the clone, and the release 1.0 copy in
+it is the RTL of ``a921a65`` file for file, without ``rotation_fixup.sv``,
+which ``git apply`` gives only with no repository above the build folder.
+The CI clones were not kept, so for them the count of 19 is the only record
+of where the build folder was. Release 2.0's equality with release 1.0 was
+therefore run again with two designs in ``signoff-8``, and the two CI runs
+add nothing to it. A rebuild of ``5ffbe43`` compares two designs only with
+the build folder linked outside the checkout, and its log then names 18
+renamed files.
+
 Not checked, and why
 --------------------
 
