@@ -135,7 +135,7 @@ with no global-route edge short of free tracks and no router marker, and
 its worst paths do not pass the channel; the global route trial with the
 placement's heavier reserve shows the channel's east mouth as one of two
 hot spots, where the deinterleaver's cells spill east of the macros towards
-the lanes (``runs/route-5.rst``). A wider channel would move both delay-line
+the lanes (run ``route-5``). A wider channel would move both delay-line
 pairs 28 um apart and was not tried.
 
 Pins
@@ -149,17 +149,29 @@ bank block's west edge), never from the cell placement. A change of the
 netlist therefore moves no pin. Every signal pin stands on the die edge, on
 Metal3 along the west and east sides and on Metal2 along the north and
 south sides, with the shape that the router expects there (0.72 um into the
-die and 0.2 um along the edge), centred on a routing track. No pin stands
-on an edge stretch that a macro or its halo covers. These stretches are the
-west edge beside each delay-line macro and the north edge over the bank
-block.
+die and 0.2 um along the edge), centred on a routing track. The tracks start
+at the die's origin in its southwest corner, every 0.42 um in y on Metal3 and
+every 0.48 um in x on Metal2. No pin stands on an edge stretch that a macro
+or its halo covers. These stretches are the west edge beside each delay-line
+macro and the north edge over the bank block.
+
+The objects that set the stretches are fixed settings of this floorplan,
+held since release 2.0: the die, the macro places with their 12 um halos,
+the 140 um delay-line channels, the 200 um bank channels, the 24 um gap
+between pairs, the 400 um below the lower delay-line pair and the 170 um
+readout strip. The map depends on nothing else, so a new netlist gives the
+same map byte for byte. A change of any of these settings moves pins, and
+the pin check stops the build until the map is renewed.
 
 Within a group the ports follow each other in the order of the table, and
 the bits of a bus in index order. Throughout the block the order runs away
 from the southwest corner, so a higher index or a later port lies further
 north on the west and east sides and further east on the north and south
 sides. All pins of a group stand at one pitch, a whole number of routing
-tracks.
+tracks. Where a group is centred, its first pin goes on the track nearest
+to the stretch's centre less half the group's span, and a tie goes to the
+lower track. Distances along the south and west sides are counted from the
+die's origin. Macro edges are the macros' own boxes, without halos.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +185,7 @@ tracks.
      - west
      - ``core_rst_n``, ``half_rst_n``, ``quarter_rst_n``
      - 8 tracks (3.36 um)
-     - first pin on the first track at or above 80 um, below D1
+     - first pin on the first track at or above 80 um, below D1's halo
    * - ``samples_low``
      - west
      - ``smp_data[0]`` to ``smp_data[31]``, ``smp_slot0``, ``smp_valid``
@@ -214,7 +226,8 @@ tracks.
      - ``swath_data[0]`` to ``[127]``, ``swath_valid``, ``swath_ready``,
        ``swath_last``, ``swath_window_end``
      - 9 tracks (3.78 um)
-     - centred on the bank block's north-south extent
+     - centred on the bank block's north-south extent, from the bottom of
+       S0 and S1 to the top of S6 and S7
 
 Each group must lie inside its stretch of the side: the west edge below
 D1's halo for the resets, the two delay-line channels between the halos for
@@ -240,21 +253,25 @@ the delay-line column's east edge, which does not move with the placement,
 and the register file is drawn under it. The swath port stands beside the
 readout strip, whose registers drive it.
 
-The pitch follows what each pin row feeds. On Metal3 a register is one row
-high, which is 9 tracks (3.78 um). At that pitch each of the 132 swath pins
-faces the row of the output register behind it, and the group takes 495 um
-of the bank block's 1,315 um. The lower delay-line channel holds only
+The pitch follows what each pin row feeds. A standard-cell row is 3.78 um
+high, which is 9 Metal3 tracks. At that pitch each of the 132 swath pins
+faces one row of the readout's output registers, and the group takes 495 um
+of the bank block's 1,312 um. The lower delay-line channel holds only
 119 um between the halos, too little for 34 pins at one row (125 um), so the
 sample groups use 8 tracks (3.36 um). That is still about one pin for each
-row of the deinterleaver's input registers, and the pins take one Metal3
-track in eight at the channel's mouth, where the global router already
-keeps half of the tracks free. On Metal2 the pins run into the die along
-the tracks that the router uses least, since it keeps 65% of every Metal2
-track free. At 8 tracks (3.84 um) a pin row takes one track in eight at the
-edge, and the 44 encoder registers, which are 16.8 um wide with scan, stand
-four or five deep behind their 215 um of pins. The AXI group takes 407 um
-at the same pitch, which keeps its decode logic within about 400 um of
-every input.
+row of the deinterleaver's input registers, which take one register a pin,
+and each pin wire takes one Metal3 track in eight at the channel's mouth.
+
+On the north and south sides the pins are on Metal2 and their registers
+stand in rows that run along the edge. Behind the 57 encoder pins stand 44
+capture registers (``enc_angle[11:0]`` is not used), each 16.8 um wide with
+scan. At 8 tracks (3.84 um) the encoder pins span 215 um, and the registers
+fill about three and a half rows of that length, so each stands within a
+few rows of its pin. A pitch of 4 tracks would stack them seven rows deep,
+and 16 tracks would stretch the encoder pins over 430 um from the clock
+corner. The AXI inputs have no registers behind them, so their pitch is set
+by the reach of the decode logic. At 8 tracks the group spans 407 um, so
+the register file's decode can stand within about 400 um of every AXI pin.
 
 The map is ``flow/pin_map.csv``. It lists each group with its side, layer,
 stretch, pitch and pin count, the gap between the two sample groups, and
@@ -269,9 +286,11 @@ generator differs from the committed one, when either layout differs from
 the committed map in any pin's name, layer, place or size, or when the
 committed map breaks one of the rules above. A floorplan change that moves a
 channel by one row therefore stops the build until the map is renewed on
-purpose. From release 3.1 on, a change of the map is a commit of its own,
-with its reason and the number of pins that moved against the last release
-in the integration notes.
+purpose. From release 3.1 on, the map changes only in a commit that renews
+it with ``make pin-map``, together with the floorplan change that caused it
+if there is one. The commit gives the reason, and the integration notes give
+the number of pins that moved against the last release, whose places the
+hand-off's pin list holds.
 
 Layers and grid
 ---------------
@@ -395,7 +414,7 @@ half tree's earliest sink, which sets that tree's skew of 0.57 ns. In
 release 2.1 one level was enough (0.64 ns as built, 0.55 ns final). The
 leaves of every tree are ``sg13g2_buf_4``, each driving at most eight sinks
 nearby; ``sg13g2_buf_2`` leaves took 0.18 point of utilization off, but
-left 0.74 ns of skew in the half and scan trees (``runs/route-6.rst``,
+left 0.74 ns of skew in the half and scan trees (run ``route-6``,
 trial 5).
 
 Lanes and geometry
@@ -415,7 +434,7 @@ unit hands cosine and the angle terms to every lane within a core cycle,
 0.4 to 1.7 mm away; an inclusive region that put it in the middle of the
 lanes lost 0.12 ns of setup and added 39,000 um2 of repair, because the
 worst paths start at the spot registers, and was taken back
-(``runs/route-5.rst``, trial 9).
+(run ``route-5``, trial 9).
 
 The two divider registers are clocked from the root in shift mode too, about
 2.2 ns before the registers that follow them in their scan chains. Hold

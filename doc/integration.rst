@@ -6,9 +6,9 @@ Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the 
 Pins
 ----
 
-Every signal pin stands on the die edge, on Metal3 along the west and east sides and on Metal2 along the north and south sides, as a 0.2 um wide shape that reaches 0.72 um into the die, centred on a routing track. No pin stands on an edge stretch that a macro covers. The supplies have no edge pins (see Power).
+Every signal pin stands on the die edge, on Metal3 along the west and east sides and on Metal2 along the north and south sides, as a 0.2 um wide shape that reaches 0.72 um into the die, centred on a routing track. No pin stands on an edge stretch that a macro or its halo covers. The supplies have no edge pins (see Power).
 
-From release 3.1 the pin map is designed and held. Each group of ports takes one stretch of a side, and within it the pins follow in the order below at one pitch, the bits of a bus in index order. The order runs away from the southwest corner: a higher index or a later port lies further north on the west and east sides and further east on the north and south sides. The stretches come from the die and the macro places, not from the cell placement, so a later layout in this outline keeps every pin where it is.
+From release 3.1 the pin map is designed and held. Each group of ports takes one stretch of a side, and within it the pins follow in the order below at one pitch, the bits of a bus in index order. The order runs away from the southwest corner, so a higher index or a later port lies further north on the west and east sides and further east on the north and south sides. Within each AXI channel the address or data bus comes first, then the strobe or response bits, then valid and ready. The stretches come from the die, the macro places and the channel widths of the floorplan, which are fixed settings, and not from the cell placement. A later layout in this outline and floorplan therefore keeps every pin's name, layer, centre and size. The places below count along the side from the die's origin in its southwest corner, to the centre of the first and the last pin.
 
 .. list-table::
    :header-rows: 1
@@ -16,45 +16,55 @@ From release 3.1 the pin map is designed and held. Each group of ports takes one
    * - Group
      - Side, layer
      - Ports in order
-     - Pitch
+     - Pitch (um)
+     - First to last pin (um)
      - Pins
    * - ``reset``
      - west, Metal3
-     - ``core_rst_n``, ``half_rst_n``, ``quarter_rst_n``, from 80 um above the south edge
-     - 3.36 um
+     - ``core_rst_n``, ``half_rst_n``, ``quarter_rst_n``
+     - 3.36
+     - 80.22 to 86.94
      - 3
    * - ``samples_low``
      - west, Metal3
      - ``smp_data[0]`` to ``[31]``, ``smp_slot0``, ``smp_valid``, in the channel of the delay-line pair D0 and D1
-     - 3.36 um
+     - 3.36
+     - 636.72 to 747.60
      - 34
    * - ``samples_high``
      - west, Metal3
      - ``smp_data[32]`` to ``[63]``, in the channel of D2 and D3
-     - 3.36 um
+     - 3.36
+     - 1248.66 to 1352.82
      - 32
    * - ``clock``
      - south, Metal2
-     - ``core_clk``, ``scan_clk``, within 80 um of the southwest corner
-     - 3.84 um
+     - ``core_clk``, ``scan_clk``
+     - 3.84
+     - 37.92 to 41.76
      - 2
    * - ``encoder_test``
      - south, Metal2
      - ``enc_angle[0]`` to ``[31]``, ``enc_radius[0]`` to ``[23]``, ``enc_valid``, ``quarter_phase``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
-     - 3.84 um
+     - 3.84
+     - 84.00 to 433.44
      - 92
    * - ``axi``
      - north, Metal2
-     - the AW, W, B, AR and R channels in that order, each bus in index order and then its handshake, then ``half_phase``, from the delay-line column's east edge
-     - 3.84 um
+     - AW, W, B, AR and R channels in that order, then ``half_phase``
+     - 3.84
+     - 688.80 to 1095.84
      - 107
    * - ``swath``
      - east, Metal3
-     - ``swath_data[0]`` to ``[127]``, ``swath_valid``, ``swath_ready``, ``swath_last``, ``swath_window_end``, centred beside the bank block
-     - 3.78 um
+     - ``swath_data[0]`` to ``[127]``, ``swath_valid``, ``swath_ready``, ``swath_last``, ``swath_window_end``
+     - 3.78
+     - 1145.76 to 1640.94
      - 132
 
-The committed map, ``flow/pin_map.csv``, gives every pin's group, layer, centre and size, each group's stretch, and the gap between the two sample groups. The hand-off holds the same positions as written from the final DEF (``nzara_dil.pins.csv``, with each side's groups and spans in ``nzara_dil.pins.txt``). A later change of the map will be a release of its own, and its notes will give the number of pins that moved.
+The two sample groups stand 501.06 um apart, from ``smp_valid`` to ``smp_data[32]``, because each half of the word enters by the channel of its delay-line pair. The committed map, ``flow/pin_map.csv``, gives every pin's group, layer, centre and size, each group's stretch, and that gap. The hand-off holds the same places as written from the final DEF (``nzara_dil.pins.csv``, with each side's groups and spans in ``nzara_dil.pins.txt``). The TopMetal1 supply straps are not part of the pin map. They follow the power grid's settings, which are unchanged since release 2.0.
+
+From release 3.1 on, the map changes only in a commit that renews it, together with the floorplan change that caused it if there is one. That commit gives the reason, and these notes then give the number of pins that moved against the last release.
 
 Clocks
 ------
@@ -254,7 +264,7 @@ Spare cells and revision
 
 The block holds groups of spare gates for metal-only fixes (specification, section Revision and metal fixes). ``nzara_dil.spares.csv`` lists every spare cell with its instance name, cell, group, unit region, place and orientation in um, and the tie cell that holds its inputs low. The same file lists the eight revision pairs of ``REVISION.METAL``, the bit that each pair gives, which of its two cells drives the bit and where both lie. Spare instances are named ``spare_<region>_<n>_<cell>`` (``inv_0``, ``inv_1``, ``nand2``, ``nor2``, ``xor2``, ``xnor2``, ``mux2``, ``a21oi``, ``o21ai``), the three tie cells of a group ``spare_<region>_<n>_tie_<k>`` and their nets ``spare_<region>_<n>_low_<k>``, so a fix can find them by name in the netlist as well.
 
-A metal-only fix is made as an ECO on the block's released layout, with its RTL and testbench patches, its own synthesis for the equivalence check and its own sign-off configuration that keeps the base layers. It disconnects a spare's inputs from the tie net, wires them and its output to the logic, moves the ``METAL`` bits of ``REVISION`` to the next count, and leaves every cell in place. The RTL patch sets the same ``METAL`` value, so that the equivalence check and the testbench expect it. The block's views must then be written again from that layout. Fill belongs to the chip, and a chip that fills again after a metal-only fix must keep its active fill as it was. ``REVISION`` reads 0x03000000 as released.
+A metal-only fix is made as an ECO on the block's released layout, with its RTL and testbench patches, its own synthesis for the equivalence check and its own sign-off configuration that keeps the base layers. It disconnects a spare's inputs from the tie net, wires them and its output to the logic, moves the ``METAL`` bits of ``REVISION`` to the next count, and leaves every cell in place. The RTL patch sets the same ``METAL`` value, so that the equivalence check and the testbench expect it. The block's views must then be written again from that layout. Fill belongs to the chip, and a chip that fills again after a metal-only fix must keep its active fill as it was. ``REVISION`` reads 0x03010000 as released.
 
 Fixes that fit are gate-level changes near a group: an inverted or swapped term, an added XOR into a map or a compare, a MUX that selects another source, or an AND-OR term. A lane has two groups (four XOR-type gates, two MUX2, two of each AND-OR-invert and OR-AND-invert cell and four inverters), and each bank channel two groups for its two merge engines, so a fix that needs more gates in one merge engine than its channel holds, such as a change to the whole 9-bit forwarding compare, does not fit. A fix that needs a new register does not fit either, because the groups hold none. The groups carry no antenna diode, so a long new wire is kept within the antenna rule by changing layers on the way.
 
