@@ -65,8 +65,15 @@ synth:
 	  -o $(FLOW)/synth/cells_by_unit.txt)
 
 floorplan: synth
-	$(call stage,floorplan,flow/floorplan.tcl $(COMMON) $(FLOW)/synth/$(TOP).v,\
+	$(call stage,floorplan,flow/floorplan.tcl flow/pin_map.tcl flow/pin_map.csv $(COMMON) $(FLOW)/synth/$(TOP).v,\
 	  $(FLOW_ENV) NETLIST=$(FLOW)/synth/$(TOP).v $(LAYOUT) flow/floorplan.tcl)
+
+# The committed pin map is renewed only here, from the floorplan's map
+.PHONY: pin-map
+pin-map:
+	@test -f $(FLOW)/floorplan/pin_map.csv || { echo "pin-map: no generated map, run make floorplan"; exit 1; }
+	cp $(FLOW)/floorplan/pin_map.csv flow/pin_map.csv
+	@git diff --stat -- flow/pin_map.csv
 
 scan_swap: floorplan
 	$(call stage,scan_swap,flow/scan_swap.tcl $(COMMON) $(FLOW)/floorplan/floorplan.odb,\
@@ -108,13 +115,13 @@ GDS_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 LYT := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 
 finish: eco
-	$(call stage,finish,flow/finish.tcl flow/final_timing.tcl flow/gds.py flow/layout_picture.tcl $(LAYOUT_COMMON) $(SHIFT_SDC) $(FLOW)/eco/eco.odb,\
+	$(call stage,finish,flow/finish.tcl flow/pin_map.tcl flow/final_timing.tcl flow/gds.py flow/layout_picture.tcl $(LAYOUT_COMMON) $(SHIFT_SDC) $(FLOW)/eco/eco.odb,\
 	  $(FLOW_ENV) $(LAYOUT) flow/finish.tcl && \
 	  $(FLOW_ENV) MODE=func $(LAYOUT) flow/final_timing.tcl && \
 	  $(SHIFT_ENV) MODE=shift $(LAYOUT) flow/final_timing.tcl && \
 	  $(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW)/final/$(TOP).def --tech $(LYT) \
 	    --lef-list $(FLOW)/final/lef_files.txt $(addprefix --gds ,$(GDS_LAYOUTS)) --output $(FLOW)/final/$(TOP).gds && \
-	  env DEF=$(FLOW)/final/$(TOP).def IMAGE=$(FLOW)/final/layout.png WIDTH=800 $(PICTURE) flow/layout_picture.tcl)
+	  env DEF=$(FLOW)/final/$(TOP).def PIN_MAP=$(FLOW)/final/pin_map.csv IMAGE=$(FLOW)/final/layout.png WIDTH=800 $(PICTURE) flow/layout_picture.tcl)
 
 layout: finish
 

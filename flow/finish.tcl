@@ -35,3 +35,9 @@ close $lef_list
 write_def $flow_dir/final/$top.def
 write_verilog -remove_cells $fill_cells $flow_dir/final/$top.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $flow_dir/final/$top.power.v
+
+# Pin map as the final layout holds it
+source [file dirname [info script]]/pin_map.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+write_pin_map $flow_dir/final/pin_map.csv [layout_pin_map_records]

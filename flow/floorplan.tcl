@@ -95,40 +95,33 @@ if {$placed != 12} {
 # macro are of no harm.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins by side
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_name $port]
+# Pin map
+# The generator's map goes into the build folder. Pins are placed from the
+# committed map, so a floorplan change that moves the generated map is
+# caught by the pin check rather than carried into the layout.
+source [file dirname [info script]]/pin_map.tcl
+file mkdir $flow_dir/floorplan
+write_pin_map $flow_dir/floorplan/pin_map.csv [pin_map_records]
+
+set committed_map [file join [file dirname [info script]] pin_map.csv]
+if {![file exists $committed_map]} {
+  error "no committed pin map $committed_map: run make pin-map"
+}
+set map_pins [read_pin_map $committed_map]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
   }
-  return $names
-}
-
-proc sample_pins {spec} {
-  set names {}
-  lassign $spec bus first last
-  for {set bit $first} {$bit <= $last} {incr bit} {
-    lappend names "$bus\[$bit\]"
+  if {![dict exists $map_pins $name]} {
+    error "port $name has no place in the committed pin map"
   }
-  return [concat $names [lrange $spec 3 end]]
+  lassign [dict get $map_pins $name] layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict unset map_pins $name
 }
-
-set lower_channel "[expr {$y_d1 + $macro_height + $macro_halo}]-[expr {$y_d0 - $macro_halo}]"
-set upper_channel "[expr {$y_d3 + $macro_height + $macro_halo}]-[expr {$y_d2 - $macro_halo}]"
-set north_end [expr {$x_left - $macro_halo}]
-set_io_pin_constraint -pin_names [sample_pins $samples_lower] -region left:$lower_channel
-set_io_pin_constraint -pin_names [sample_pins $samples_upper] -region left:$upper_channel
-set_io_pin_constraint -pin_names [port_names $pins_reset] -region left:0-$y_d1
-set_io_pin_constraint -pin_names [port_names $pins_southwest] -region bottom:0-$pin_corner_length
-set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:$pin_corner_length-$die_width
-set_io_pin_constraint -pin_names [port_names $pins_north] -region top:0-$north_end
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
-
-set covered {}
-foreach y [list $y_d0 $y_d1 $y_d2 $y_d3] {
-  lappend covered -exclude left:[expr {$y - 1.0}]-[expr {$y + $macro_height + 1.0}]
+if {[dict size $map_pins] > 0} {
+  error "the committed pin map names ports that the netlist lacks: [dict keys $map_pins]"
 }
-lappend covered -exclude top:[expr {$x_left - 1.0}]-[expr {$x_right + $macro_width + 1.0}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$covered
 
 save_stage floorplan

@@ -204,6 +204,50 @@ proc draw {} {
       [expr {$key eq "revision" ? "R" : "x"}]
   }
 
+  # Pin groups of the layout's own map
+  # A mark at every pin, so that a group shows as a bar along its edge, and
+  # the group's name beside its middle
+  set die_x1 [expr {[[$block getDieArea] xMax] / double($unit)}]
+  set die_y1 [expr {[[$block getDieArea] yMax] / double($unit)}]
+  set inset 8.0
+  set spans [dict create]
+  set map [open $::env(PIN_MAP) r]
+  while {[gets $map line] >= 0} {
+    set fields [split $line ,]
+    if {[lindex $fields 0] ne "pin"} {
+      continue
+    }
+    lassign $fields - - group side - x y
+    switch $side {
+      west {set x $inset}
+      east {set x [expr {$die_x1 - $inset}]}
+      south {set y $inset}
+      north {set y [expr {$die_y1 - $inset}]}
+    }
+    add_label -position [list $x $y] -anchor center -color orange -size 9 "\u25a0"
+    dict lappend spans $group [list $side $x $y]
+  }
+  close $map
+  dict for {group marks} $spans {
+    lassign [lindex $marks 0] side x0 y0
+    lassign [lindex $marks end] - x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    # Names of the short groups in the southwest corner stand further in
+    set offset [expr {[llength $marks] < 4 ? 80.0 : 16.0}]
+    switch $side {
+      west {set anchor "left center"; set x [expr {$x + $offset}]}
+      east {set anchor "right center"; set x [expr {$x - $offset}]}
+      south {set anchor "bottom center"; set y [expr {$y + $offset}]}
+      north {set anchor "top center"; set y [expr {$y - $offset}]}
+    }
+    if {$side eq "south" && [llength $marks] < 4} {
+      set anchor "bottom left"
+      set x 0.0
+    }
+    add_label -position [list $x $y] -anchor $anchor -color orange -size 10 $group
+  }
+
   # Legend below the die, two rows of four
   set die [$block getDieArea]
   set left [expr {[$die xMin] / double($unit)}]

@@ -18,3 +18,8 @@ extra_rules = false
 [[goal]]
 figure = "bench_samples_per_quarter"
 min = 16
+
+# The committed pin map against the map written from the final layout
+[[rebuilt]]
+committed = "flow/pin_map.csv"
+built = "$layout/pin_map.csv"
