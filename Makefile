@@ -404,5 +404,6 @@ tool-versions:
 
 include tools/sim.mk
 include tests/tests.mk
+include tests/pins.mk
 include tests/bench.mk
 include ci.mk

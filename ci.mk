@@ -58,14 +58,15 @@ CI_TESTS := $(MAKE) tests TEST_CHECKPOINT=$(FLOW)/final/final.odb
 
 ci: bench
 	$(MAKE) layout check-route check-route-bad check-floorplan check-floorplan-bad check-floorplan-final \
-	  check-floorplan-spares-bad early equivalence queue-model
+	  check-floorplan-spares-bad check-pins check-pins-final check-pins-bad early equivalence queue-model
 	$(MAKE) bench-bad
 	$(CI_TESTS)
 
 # Everything from a clean checkout to GDS, the sign-off command and the
 # project's own checks of the final layout. Runs outside CI (about an hour).
 signoff: layout
-	$(MAKE) clock-report utilization check-gds check-route check-floorplan check-floorplan-final equivalence handoff
+	$(MAKE) clock-report utilization check-gds check-route check-floorplan check-floorplan-final \
+	  check-pins check-pins-final check-pins-bad equivalence handoff
 	$(MAKE) bench-bad
 	$(CI_TESTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
