@@ -316,6 +316,14 @@ endef
 utilization: finish
 	$(call utilization_check,$(FLOW))
 
+# Worst path of each interface and of each named cause, final layout
+.PHONY: path-groups
+path-groups: finish
+	@mkdir -p $(REPORTS)
+	$(FLOW_ENV) REPORT=$(REPORTS)/path_groups.txt $(LAYOUT) flow/path_groups.tcl > $(REPORTS)/path_groups.log 2>&1 \
+	  || { tail -5 $(REPORTS)/path_groups.log; exit 1; }
+	@cat $(REPORTS)/path_groups.txt
+
 # The check must fail against a target of 50%
 utilization-bad: finish
 	@scratch=$$(mktemp -d); \

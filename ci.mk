@@ -66,7 +66,7 @@ ci: bench
 # project's own checks of the final layout. Runs outside CI (about an hour).
 signoff: layout
 	$(MAKE) clock-report utilization check-gds check-route check-floorplan check-floorplan-final \
-	  check-pins check-pins-final check-pins-bad equivalence handoff
+	  check-pins check-pins-final check-pins-bad path-groups equivalence handoff
 	$(MAKE) bench-bad
 	$(CI_TESTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full

@@ -135,6 +135,31 @@ if {$over > 0} {
 trim_crossing_launches $clock_gate_cell $crossing_trim_cell $crossing_trim_guard $crossing_trim_limit slow \
   $flow_dir/cts/crossing_gates.rpt
 
+# Bank read clocks
+# A bank's read data takes 6.9 ns from A_CLK at the slow corner and goes
+# straight into its merge engine's capture registers, which the tree clocks
+# earlier than the macro. Moving A_CLK one buffer up gives that path the
+# leaf's delay. The write port and every input's hold stay on B_CLK's leaf.
+set read_clocks_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master || ![regexp {^g_bank} [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm $bank_read_clock_pin]
+  set parent [crossing_parent_net $iterm $clock_buffer_pattern]
+  if {$parent eq ""} {
+    error "[$inst getName] $bank_read_clock_pin has no buffer above it"
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  puts "bank read clock: [$inst getName]/$bank_read_clock_pin now on [$parent getName]"
+  incr read_clocks_moved
+}
+if {$read_clocks_moved != 8} {
+  error "moved $read_clocks_moved bank read clocks, expected 8"
+}
+estimate_parasitics -placement
+
 # Repair on both corners
 repair_limits
 repair_timing -setup

@@ -134,6 +134,7 @@ set cts_leaf_cell sg13g2_buf_4
 # wires), 0.2 ns inside the clock report's 0.7 ns limit. A tighter margin
 # pulls the register so far up its tree that its own clock's skew suffers.
 set clock_gate_cell sg13g2_slgcp_1
+set bank_read_clock_pin A_CLK
 set clock_buffer_pattern sg13g2_buf_*
 set crossing_gate_margin 0.5
 # A moved register that launches at a port may run at most this far ahead
@@ -141,7 +142,10 @@ set crossing_gate_margin 0.5
 # trimmed with one clock buffer at a time while its pairs stay within the
 # limit, 0.08 ns inside the clock report's 0.7 ns
 set crossing_trim_cell sg13g2_buf_1
-set crossing_trim_guard 0.42
+# The tree's estimate put close_toggle 0.125 ns nearer its clock's mean
+# than the sign-off's extracted clock did (route-7, trial 1), so the guard
+# is 0.12 ns below release 3.0's 0.42
+set crossing_trim_guard 0.30
 set crossing_trim_limit 0.62
 set cts_ndr half
 # Half of the 0.1 ns that releases up to 2.1 kept: scan paths of the
@@ -154,7 +158,9 @@ set recover_power_percent 100
 # Macro pins that share one tie cell
 set tie_group_size 8
 set recover_setup_margin 0.07
-set shift_hold_margin 0.05
+# Shift hold at the tree takes the ECO's 0.03 ns. With 0.05 the sign-off
+# read 0.093 ns of shift hold at the fast corner (route-7, trial 1).
+set shift_hold_margin 0.03
 
 # Routing
 # The placement's reserve on Metal2 to Metal5 left 1,247 gcell edges over
