@@ -45,16 +45,35 @@ proc net_shapes {} {
   return $shapes
 }
 
+# Slew and capacitance within 12% of the library's limits, and fanout over
+# its limit. The sign-off reads the slow corner's capacitance 1.12 times this
+# extraction's, and it failed a routed layout on a slew that the layout tool
+# read at 2.71 ns and the sign-off at 3.00 ns, against 2.51 ns.
+set limit_margin 12
+proc limit_violations {margin} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line -> limit value]
+        && $value > $limit * (1.0 - $margin / 100.0)} {
+      incr count
+    }
+  }
+  with_output_to_variable text {report_check_types -max_fanout -violators}
+  return [expr {$count + [regexp -all {\(VIOLATED\)} $text]}]
+}
+
 extract_for_timing $rc_rules
 lassign [worst_slacks] setup_before hold_before
 set markers [router_markers $flow_dir/eco/drc_before_$mode.rpt]
 set antennas [check_antennas]
+set limits [limit_violations $limit_margin]
 
 set log [open $flow_dir/eco/eco_$mode.rpt w]
-puts $log [format "before: setup %.3f ns, hold %.3f ns (margin %.2f), router markers %d, antenna violations %d" \
-  $setup_before $hold_before $margin $markers $antennas]
+puts $log [format "before: setup %.3f ns, hold %.3f ns (margin %.2f), router markers %d, antenna violations %d, limit violations %d" \
+  $setup_before $hold_before $margin $markers $antennas $limits]
 
-if {$setup_before >= 0 && $hold_before >= $margin && $markers == 0 && $antennas == 0} {
+if {$setup_before >= 0 && $hold_before >= $margin && $markers == 0 && $antennas == 0 && $limits == 0} {
   puts $log "nothing to mend, the routed design passes unchanged"
 } else {
   # Timing repair on extracted wires
@@ -62,6 +81,11 @@ if {$setup_before >= 0 && $hold_before >= $margin && $markers == 0 && $antennas 
   # detailed routing lays them again.
   set before [net_shapes]
   global_route -start_incremental
+  # Detours of the detailed router can leave a long net over the slew or
+  # capacitance limit that the global routes kept
+  if {$limits > 0} {
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  }
   if {$setup_before < 0} {
     repair_timing -setup -skip_pin_swap
   }
@@ -87,9 +111,10 @@ if {$setup_before >= 0 && $hold_before >= $margin && $markers == 0 && $antennas 
   lassign [worst_slacks] setup_after hold_after
   set markers [router_markers $flow_dir/eco/drc_$mode.rpt]
   set antennas [check_antennas]
+  set limits [limit_violations $limit_margin]
   puts $log "nets rerouted: $touched"
-  puts $log [format "after: setup %.3f ns, hold %.3f ns, router markers %d, antenna violations %d" \
-    $setup_after $hold_after $markers $antennas]
+  puts $log [format "after: setup %.3f ns, hold %.3f ns, router markers %d, antenna violations %d, limit violations %d" \
+    $setup_after $hold_after $markers $antennas $limits]
 }
 close $log
 
