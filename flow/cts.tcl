@@ -140,8 +140,9 @@ trim_crossing_launches $clock_gate_cell $crossing_trim_cell $crossing_trim_guard
 # straight into its merge engine's capture registers, which the tree clocks
 # earlier than the macro. Moving A_CLK one buffer up gives that path the
 # leaf's delay. The write port and every input's hold stay on B_CLK's leaf.
-# Where the net above is full (eight loads, the kit's fanout limit), A_CLK
-# takes the emptiest net at that level nearest the macro.
+# A net that already drives eight loads, the kit's fanout limit, takes no
+# more, and its bank keeps A_CLK on the leaf. A sibling net at that level
+# was tried and arrived 0.5 ns ahead of the tree's mean.
 proc net_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -152,60 +153,29 @@ proc net_loads {net} {
   return $loads
 }
 
-proc read_clock_net {iterm buffer_pattern limit} {
-  set parent [crossing_parent_net $iterm $buffer_pattern]
-  if {$parent eq "" || [net_loads $parent] < $limit} {
-    return $parent
-  }
-  set driver {}
-  foreach candidate [$parent getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set driver [$candidate getInst]
-    }
-  }
-  set above [crossing_parent_net [$driver findITerm A] $buffer_pattern]
-  if {$above eq ""} {
-    return ""
-  }
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach sibling [$above getITerms] {
-    set buffer [$sibling getInst]
-    if {![$sibling isInputSignal] || ![string match $buffer_pattern [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set net [[$buffer findITerm X] getNet]
-    if {$net eq "NULL" || [net_loads $net] >= $limit} {
-      continue
-    }
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 set read_clocks_moved 0
+set read_clocks_kept 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master || ![regexp {^g_bank} [$inst getName]]} {
     continue
   }
   set iterm [$inst findITerm $bank_read_clock_pin]
-  set net [read_clock_net $iterm $clock_buffer_pattern $cts_cluster_size]
-  if {$net eq ""} {
-    error "[$inst getName] $bank_read_clock_pin has no net with room one buffer up"
+  set parent [crossing_parent_net $iterm $clock_buffer_pattern]
+  if {$parent eq ""} {
+    error "[$inst getName] $bank_read_clock_pin has no buffer above it"
+  }
+  if {[net_loads $parent] >= $cts_cluster_size} {
+    puts "bank read clock: [$inst getName]/$bank_read_clock_pin stays on its leaf, [$parent getName] has [net_loads $parent] loads"
+    incr read_clocks_kept
+    continue
   }
   $iterm disconnect
-  $iterm connect $net
-  puts "bank read clock: [$inst getName]/$bank_read_clock_pin now on [$net getName], [net_loads $net] loads"
+  $iterm connect $parent
+  puts "bank read clock: [$inst getName]/$bank_read_clock_pin now on [$parent getName], [net_loads $parent] loads"
   incr read_clocks_moved
 }
-if {$read_clocks_moved != 8} {
-  error "moved $read_clocks_moved bank read clocks, expected 8"
+if {$read_clocks_moved + $read_clocks_kept != 8} {
+  error "found [expr {$read_clocks_moved + $read_clocks_kept}] bank read clocks, expected 8"
 }
 estimate_parasitics -placement
 

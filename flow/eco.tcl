@@ -81,17 +81,16 @@ if {$setup_before >= 0 && $hold_before >= $margin && $markers == 0 && $antennas 
   # detailed routing lays them again.
   set before [net_shapes]
   global_route -start_incremental
-  # Detours of the detailed router can leave a long net over the slew or
-  # capacitance limit that the global routes kept
-  if {$limits > 0} {
-    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-  }
   if {$setup_before < 0} {
     repair_timing -setup -skip_pin_swap
   }
   if {$hold_before < $margin} {
     repair_timing -hold -hold_margin $margin
   }
+  # Detours of the detailed router can leave a long net near the slew or
+  # capacitance limit that the global routes kept, and hold cells can load
+  # a net up to it again
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   detailed_placement
   set touched 0
   dict for {name pins} [net_shapes] {

@@ -153,11 +153,14 @@ set cts_ndr half
 # of utilization that the spare cells need.
 set hold_margin 0.05
 # Area recovery after setup repair: cells on paths with slack to spare are
-# sized down and buffers taken out, keeping this much setup slack in hand
+# sized down and buffers taken out, keeping this much setup slack in hand.
+# The sign-off reads the lane paths 0.14 to 0.23 ns better than the layout
+# tool (route-7, trials 1 and 3), and 0.07 ns left the layout at 63.84 to
+# 63.90% in three of six trials.
 set recover_power_percent 100
 # Macro pins that share one tie cell
 set tie_group_size 8
-set recover_setup_margin 0.07
+set recover_setup_margin 0.04
 # Shift hold at the tree takes the ECO's 0.03 ns. With 0.05 the sign-off
 # read 0.093 ns of shift hold at the fast corner (route-7, trial 1).
 set shift_hold_margin 0.03
