@@ -48,7 +48,8 @@ eight adjacent constant pins of a macro instead of one a pin, and scan
 chains that keep to one clock gate's subtree, which together took the figure
 from 65.4% to 63.7% (run ``route-5``). Release 3.0, with its spare cells
 and a smaller hold margin, comes out at 63.69% (run ``route-6``, section
-Spare cells).
+Spare cells), and release 3.1 with its designed pin map at 63.83% (run
+``route-7``).
 
 Macro places
 ------------
@@ -327,7 +328,7 @@ non-default rule. The builder reaches the banks and the readout in the
 northeast within the insertion limit, so the core tree needs no separate
 trunk.
 
-The final layout of release 3.0 (run ``route-6``) gives these arrivals from
+The final layout of release 3.1 (run ``route-7``) gives these arrivals from
 the clock port, each the mean of the early and the late arrival, with
 extracted wires and one corner loaded at a time (``make clock-report``). The
 limits are 3.0 ns of insertion for the core clock and 3.5 ns for the divided
@@ -344,56 +345,56 @@ clocks, divider included, and 0.6 ns of skew within a clock.
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 2.50
-     - 2.64
-     - 2.82
-     - 0.32
+     - 2.43
+     - 2.70
+     - 2.87
+     - 0.44
    * - ``half_clk``
      - slow
-     - 2.29
-     - 2.72
-     - 2.86
-     - 0.57
+     - 2.50
+     - 2.79
+     - 2.93
+     - 0.43
    * - ``quarter_clk``
      - slow
-     - 2.56
-     - 2.65
-     - 2.79
-     - 0.22
+     - 2.58
+     - 2.68
+     - 2.88
+     - 0.30
    * - ``scan_clk`` (shift)
      - slow
-     - 2.24
-     - 2.63
-     - 2.82
-     - 0.58
+     - 2.43
+     - 2.68
+     - 2.87
+     - 0.44
    * - ``core_clk``
      - fast
-     - 1.11
-     - 1.18
-     - 1.25
-     - 0.14
+     - 1.09
+     - 1.20
+     - 1.27
+     - 0.19
    * - ``half_clk``
      - fast
-     - 0.99
-     - 1.17
-     - 1.23
-     - 0.24
+     - 1.07
+     - 1.19
+     - 1.25
+     - 0.18
    * - ``quarter_clk``
      - fast
-     - 1.09
-     - 1.13
-     - 1.18
-     - 0.10
+     - 1.11
+     - 1.15
+     - 1.22
+     - 0.11
    * - ``scan_clk`` (shift)
      - fast
-     - 0.97
-     - 1.16
-     - 1.25
-     - 0.28
+     - 1.05
+     - 1.18
+     - 1.28
+     - 0.23
 
 Of the 193,088 register pairs that cross between ``core_clk`` and a
 divided clock (clock gates counted as captures), the worst differ by
-0.48 ns at the slow corner and 0.25 ns at the fast one, against the limit of
+0.48 ns at the slow corner and 0.15 ns at the fast one, against the limit of
 0.7 ns. The worst slow pairs end on the readout's two clock gates, whose
 clock pins sit higher in the core tree than the registers. The tree script
 bounds that kind of pair in any floorplan: after the trees are built, each
@@ -406,15 +407,27 @@ after the gates and needed three levels, which took it 0.56 ns ahead of the
 mean of the half tree at sign-off. That register also takes an AXI write,
 so it is a port register, and the sign-off holds those within 0.5 ns of
 their clock's mean. The script therefore trims a moved register with one
-clock buffer (``sg13g2_buf_1``) at a time while it runs more than 0.42 ns
+clock buffer (``sg13g2_buf_1``) at a time while it runs more than 0.30 ns
 ahead of its clock's mean with estimated wires, as long as its pairs stay
-within 0.62 ns. One buffer was put in, and ``close_toggle`` ends 0.46 ns
-ahead of the mean at sign-off, with its pairs at 0.48 ns. It is also the
-half tree's earliest sink, which sets that tree's skew of 0.57 ns. In
-release 2.1 one level was enough (0.64 ns as built, 0.55 ns final). The
-leaves of every tree are ``sg13g2_buf_4``, each driving at most eight sinks
-nearby; ``sg13g2_buf_2`` leaves took 0.18 point of utilization off, but
-left 0.74 ns of skew in the half and scan trees (run ``route-6``,
+within 0.62 ns. The estimate reads such a register about 0.12 ns nearer
+the mean than the sign-off does, which is why the guard sits that far
+inside the 0.42 ns that release 3.0 used. In release 3.1 ``close_toggle``
+needed two levels, one buffer was put in, and it ends 0.33 ns ahead of the
+mean at sign-off, with its pairs at 0.48 ns. The half tree's skew fell
+from 0.57 to 0.43 ns with it.
+
+Each bank's read clock pin (``A_CLK``) is then moved one buffer up its
+tree, where the net there drives fewer than eight loads. The read data leaves the macro 6.9 ns after that clock at the slow
+corner and goes straight into the merge engine's capture registers, which
+the tree clocks from leaves below its mean, so the earlier read clock gives
+that path the leaf's delay (run ``route-7``, section Setup by cause). The
+write port and its inputs stay on ``B_CLK``'s leaf. The macro clock pins
+count as sinks, so the core tree's skew rose from 0.32 to 0.44 ns. In
+release 3.1 six banks moved, and banks 6 and 7 kept their leaves.
+
+The leaves of every tree are ``sg13g2_buf_4``, each driving at most eight
+sinks nearby; ``sg13g2_buf_2`` leaves took 0.18 point of utilization off,
+but left 0.74 ns of skew in the half and scan trees (run ``route-6``,
 trial 5).
 
 Lanes and geometry
@@ -459,7 +472,11 @@ margin for repair inside the band of 62 +- 2%.
 A group takes 112.5 um2, so the band leaves room for about 80 groups. We
 use 73, which gives each of the 27 unit regions at least one and every lane
 two, and adds 8,212 um2 (0.13 point). The release layout with them comes
-out at 63.69%. The groups are split over the regions
+out at 63.69%. For release 3.1 the count was set again from a layout
+without spares, which came out at 63.51% (run ``route-7``, trial 4). The
+73 groups stay, and the release layout comes out at 63.83%, since repair
+moves the figure by up to 0.2 point from one layout to the next. The
+groups are split over the regions
 in proportion to each region's standard-cell area after the first global
 placement, by largest remainder, with at least one a region:
 
