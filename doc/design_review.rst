@@ -460,3 +460,109 @@ Release 3.0 folds the bank map into the RTL and adds ``REVISION`` and the spare 
      - the band of 62 +- 2% is the specification's; the specification gives the reason for the spares
      - none; documentation
      - left as it is
+
+Review of release 3.1
+---------------------
+
+Release 3.1 gives the block a pin map designed from the data flow and holds it from then on (floorplan document, section Pins). The plan's review gave P1 to P4. The changed floorplan document and integration notes then went to a fresh reader who had only the requirements and those documents and who worked cases through them (Q rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - A map that the floorplan script writes and the check compares with the layout is rewritten by every build, so a floorplan change that moves 66 sample pins by a row would pass
+     - high
+     - the map is an input: ``flow/pin_map.tcl`` writes it into the build folder, only ``make pin-map`` copies it over the committed ``flow/pin_map.csv``, and the floorplan places every pin from the committed map. The check compares the generated map with the committed one, each layout with the committed map, and the committed map with its rules; the sign-off's ``rebuilt`` check compares the committed map with the one written from the final layout
+     - ``make check-pins``, ``make check-pins-final``, ``make check-pins-bad`` (two bits swapped, a pin a track off, a pin on the wrong side, the delay-line column one row higher); the sign-off's ``rebuilt``
+     - passes on the placed and final layouts of ``route-7`` and in ``signoff-10``; each of the four broken copies fails with its own line; the ``rebuilt`` check passes
+   * - P2
+     - Release 3.0's setup loss at sign-off is on the bank read path, not on geometry to lane
+     - medium
+     - each path group is read at its own cause and recorded before and after: the bank read data into its merge engine at sign-off, geometry to lane in the layout tool
+     - ``flow/path_groups.tcl`` on the layouts of releases 3.0 and 3.1, the sign-off's ``slack``
+     - done: the bank read path went from +0.163 to +0.317 ns in the layout tool, with six banks' read clocks one buffer up their tree (two stay on their leaves, since the net above was full); geometry to lane read +0.194 ns (+0.052 in release 3.0) and moved by 0.16 ns between trials with the same spares; the sign-off's worst setup is +0.276 ns (``signoff-10``, a delay-line read address), against +0.151
+   * - P3
+     - The sample bus is split between two delay-line channels, so "each bus in order at its pitch" fails on the map itself
+     - low
+     - two groups, ``samples_low`` and ``samples_high``, with order and pitch checked within each and the gap written into the map
+     - ``make check-pins`` (the gap record against the two groups' pins)
+     - passes: gap 501.06 um from ``smp_valid`` to ``smp_data[32]``
+   * - P4
+     - The register file is placed by the placer, so "over the register file" is no fixed anchor; the AXI stretch sets the paths into the clock gates and moves ``close_toggle``
+     - low
+     - the AXI group starts at the delay-line column's east edge; the AXI paths into the clock gates, ``close_toggle``'s port skew and crossing pairs and the half tree's skew are compared with release 3.0
+     - ``flow/path_groups.tcl``, ``make clock-report``, the sign-off's ``clocks``
+     - compared in ``route-7``: AXI into the clock gates +2.398 to +2.070 ns; ``close_toggle``'s port skew 0.458 to 0.325 ns with a trim guard of 0.30 ns; its worst pair 0.48 ns in both; the half tree's skew 0.57 to 0.43 ns
+   * - Q1
+     - The promise that pins stay put rested on "the die and the macro places", while the channel widths, the gap between pairs, the height of the lower pair and the readout strip also set the stretches, and the delay-line channel was an open item (140 um against a rule of 168 um)
+     - high
+     - the floorplan document lists every setting that the map depends on as a fixed setting, held since release 2.0; the delay-line channel stays at 140 um and is held with the map; the integration notes say that a later layout in this outline and floorplan keeps every pin's name, layer, centre and size
+     - ``make check-pins-bad`` (a one-row move of the delay-line column fails the check); the generated map of each later build equals the committed one
+     - passes: the row copy fails, and the generated map of every build in ``route-7`` and ``signoff-10`` equals the committed one
+   * - Q2
+     - Because the check ties the map to the floorplan, a floorplan change that leaves every rule met still forces the pins to move
+     - medium
+     - kept on purpose: the map follows the floorplan by rule, and a floorplan change that moves a stretch is a deliberate renewal of the map with ``make pin-map``; the documents say so
+     - ``make check-pins-bad`` (row case)
+     - done
+   * - Q3
+     - The documents gave the renewal of the map as a commit of its own in one place and as a release of its own in the other, while the equality check stops a floorplan change that lands without its map
+     - medium
+     - one rule in both documents: the map changes only in a commit that renews it, with the floorplan change that caused it, and the integration notes give the count of moved pins; the hand-off's pin list gives every place
+     - none; documentation
+     - done
+   * - Q4
+     - The rules did not fix one map: track origin, the rounding of a centred group, macro or halo edges, and where the gap is measured
+     - medium
+     - the floorplan document gives the track origin and pitches, the rule for a centred group (nearest track, ties to the lower one), that macro edges are the macros' own boxes, and the integration notes give each group's first and last pin and the gap between pin centres
+     - a hand calculation of the map from the documented rules and release 3.0's macro places, compared with ``flow/pin_map.csv``
+     - done: equal record for record
+   * - Q5
+     - The integration notes described release 3.0's layout and figures next to release 3.1's pins
+     - high
+     - the notes' opening and figures come from release 3.1's runs, with the moved-pin counts against releases 3.0 and 2.1
+     - ``make handoff``, ``make clock-report`` on the release layout
+     - done from ``route-7`` and ``signoff-10``
+   * - Q6
+     - The bank block's north-south extent was given as 1,303 um in one place and 1,315 um in another
+     - low
+     - the Pins section gives 1,312 um, the extent of the placed macros; the 1,303 um of the channel sizing is the length used there
+     - none; documentation
+     - done
+   * - Q7
+     - "44 encoder registers" did not match 57 encoder pins
+     - low
+     - the document says that ``enc_angle[11:0]`` is not used, so 44 capture registers stand behind the 57 pins
+     - none; documentation
+     - done
+   * - Q8
+     - The Metal2 pitch was asserted from the router's reserve, not derived
+     - low
+     - the pitch on the north and south sides is derived from the depth of the encoder's capture registers and the reach of the AXI decode logic
+     - none; documentation
+     - done
+   * - Q9
+     - The two documents differed on halos, the AXI order within a channel, the start of the encoder group and "below D1"
+     - low
+     - aligned; the integration notes give the order within each AXI channel and every group's first pin
+     - none; documentation
+     - done
+   * - Q10
+     - The hold of the map left out the supply straps
+     - low
+     - the integration notes say that the straps are not part of the pin map and follow the power grid's settings, unchanged since release 2.0
+     - none; documentation
+     - done
+   * - Q11
+     - No record that the pin check ran or failed on a bad map
+     - low
+     - as P1
+     - ``make check-pins-bad``
+     - passes (``route-7``, ``signoff-10``)
