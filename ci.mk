@@ -21,18 +21,26 @@ early: place
 check-route: layout
 	python3 scripts/check_route.py --flow $(FLOW)
 
-# The check must fail on a copy of the reports with a negative hold slack
+# The check must fail on a copy of the reports with a negative hold slack,
+# and on one with a slew over its limit
 check-route-bad: check-route
 	@scratch=$$(mktemp -d); \
 	mkdir -p $$scratch/route $$scratch/eco $$scratch/final; \
 	cp $(FLOW)/route/checks.rpt $$scratch/route/; \
 	cp -p $(FLOW)/eco/drc_*.rpt $$scratch/eco/; \
-	cp $(FLOW)/final/timing_shift.rpt $$scratch/final/; \
+	cp $(FLOW)/final/timing_shift.rpt $(FLOW)/final/limits_func.rpt $(FLOW)/final/limits_shift.rpt $$scratch/final/; \
 	sed -E 's/^(all +fast +[-0-9.]+ +)[-0-9.]+/\1-0.010/' $(FLOW)/final/timing_func.rpt > $$scratch/final/timing_func.rpt; \
 	if python3 scripts/check_route.py --flow $$scratch > $$scratch/check.log 2>&1; then \
 	  cat $$scratch/check.log; echo "check-route-bad: the check passed a negative hold slack"; rm -rf $$scratch; exit 1; \
 	else \
-	  grep 'NOT listed' $$scratch/check.log; echo "check-route-bad: the check failed on the negative hold slack"; rm -rf $$scratch; \
+	  grep 'NOT listed' $$scratch/check.log; echo "check-route-bad: the check failed on the negative hold slack"; \
+	fi; \
+	cp $(FLOW)/final/timing_func.rpt $$scratch/final/; \
+	printf 'max slew\n\nPin  Limit  Slew  Slack\nu_fault/A  2.51  2.71  -0.20 (VIOLATED)\n' >> $$scratch/final/limits_func.rpt; \
+	if python3 scripts/check_route.py --flow $$scratch > $$scratch/check.log 2>&1; then \
+	  cat $$scratch/check.log; echo "check-route-bad: the check passed a slew over its limit"; rm -rf $$scratch; exit 1; \
+	else \
+	  grep 'final_limits' $$scratch/check.log; echo "check-route-bad: the check failed on the slew over its limit"; rm -rf $$scratch; \
 	fi
 
 # The flow's last netlist against the RTL, scan outputs left out

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the routed layout to the CI bars: no router marker, no unrouted net, no
-antenna fault, and no negative slack in either mode, unless signoff/pending
-lists the miss under its key."""
+antenna fault, no slew, capacitance or fanout over its limit, and no negative
+slack in either mode, unless signoff/pending lists the miss under its key."""
 import argparse
 import re
 import sys
@@ -39,6 +39,12 @@ def eco_markers(folder, mode):
     if after.exists() and (not before.exists() or after.stat().st_mtime >= before.stat().st_mtime):
         return markers(after)
     return markers(before)
+
+
+def limit_violations(path):
+    if not path.exists():
+        sys.exit(f"check_route: no limits report {path}")
+    return sum(1 for line in path.read_text().splitlines() if line.rstrip().endswith("(VIOLATED)"))
 
 
 def worst_slack(path):
@@ -79,6 +85,8 @@ def main():
     }
     if not args.eco:
         figures["eco_markers"] = eco_markers(flow / "eco", "func") + eco_markers(flow / "eco", "shift")
+        figures["final_limits"] = sum(limit_violations(flow / "final" / f"limits_{mode}.rpt")
+                                      for mode in ("func", "shift"))
     for key, value in figures.items():
         print(f"{key:24s} {value}")
         if value > 0:
