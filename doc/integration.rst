@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.0 is a new layout in release 2.1's outline, with the same ports on the same sides, the bank map in the RTL, spare cells and the ``REVISION`` register (run ``route-6``). The pin placer put 345 of the 404 pins at other places along their sides, so the chip takes them from this release's pin map and abstract. Every figure below comes from it unless it names an earlier run. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
+Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.1 is a new layout in release 3.0's outline, with the same ports on the same sides, a designed pin map that later layouts keep, and ``REVISION`` reading 0x03010000 (run ``route-7``). All 402 signal pins moved along their sides against release 3.0, and all but two against release 2.1, so the chip takes them from this release's pin map and abstract once more. Every figure below comes from release 3.1 unless it names an earlier run. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
 
 Pins
 ----
@@ -64,7 +64,7 @@ From release 3.1 the pin map is designed and held. Each group of ports takes one
 
 The two sample groups stand 501.06 um apart, from ``smp_valid`` to ``smp_data[32]``, because each half of the word enters by the channel of its delay-line pair. The committed map, ``flow/pin_map.csv``, gives every pin's group, layer, centre and size, each group's stretch, and that gap. The hand-off holds the same places as written from the final DEF (``nzara_dil.pins.csv``, with each side's groups and spans in ``nzara_dil.pins.txt``). The TopMetal1 supply straps are not part of the pin map. They follow the power grid's settings, which are unchanged since release 2.0.
 
-From release 3.1 on, the map changes only in a commit that renews it, together with the floorplan change that caused it if there is one. That commit gives the reason, and these notes then give the number of pins that moved against the last release.
+From release 3.1 on, the map changes only in a commit that renews it, together with the floorplan change that caused it if there is one. That commit gives the reason, and these notes then give the number of pins that moved against the last release. Release 3.1 itself moved every one of the 402 signal pins against release 3.0, where the pin placer had ordered them, and 400 against release 2.1 (``swath_data[5]`` and ``swath_data[19]`` happen to keep their places). No pin changed its side or layer.
 
 Clocks
 ------
@@ -81,15 +81,15 @@ The chip balances its other ``core_clk`` sinks against the block's insertion del
      - Least (ns)
      - Most (ns)
    * - slow
-     - 2.64
-     - 2.50
-     - 2.82
+     - 2.70
+     - 2.43
+     - 2.87
    * - fast
-     - 1.18
-     - 1.11
-     - 1.25
+     - 1.20
+     - 1.09
+     - 1.27
 
-These figures are from the clock report of release 3.0's layout (run ``signoff-9``, layout ``route-6``). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there (0.18 ns at the slow corner, in the release models) belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
+These figures are from the clock report of release 3.1's layout (run ``signoff-10``, layout ``route-7``). The least arrival at the slow corner is that of the six bank read clocks that stand one buffer up the tree (floorplan document, section Clock trees). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there (0.18 ns at the slow corner, in the release models) belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -165,14 +165,14 @@ The supplies are ``VDD`` and ``VSS``. The block's grid has Metal1 rails along th
      - Value
      - Run
    * - Static drop, the block's own share, fed at every TopMetal1 strap
-     - 0.081% (0.97 mV) on VDD, 0.045% (0.54 mV) on VSS
-     - ``signoff-9``
+     - 0.053% (0.63 mV) on VDD, 0.047% (0.56 mV) on VSS
+     - ``signoff-10``
    * - Static drop allowed for the chip as a whole, per rail
      - 3%
      - requirement
    * - Power on the sustained workload, typical corner
-     - 131.3 mW, 63.6 mW of it in the SRAMs
-     - ``signoff-9``
+     - 132.7 mW, 63.6 mW of it in the SRAMs
+     - ``signoff-10``
 
 The chip's grid down to the straps must keep its own drop within what is left of the 3%.
 
@@ -185,7 +185,7 @@ Scan
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Every register is a scan flop, and each chain stays within one clock domain, so no chain needs a lockup latch. With ``test_mode`` high the root mux selects ``scan_clk``, both dividers are bypassed so that ``scan_clk`` clocks every register, the resets are held inactive and the SRAMs are never written. ``scan_en`` high shifts the chains. Shift is timed at 25 MHz (``scan_clk`` at 40 ns) with its own constraints and timing models.
 
-The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In release 3.0's layout (``route-6``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. Spare cells hold no state and are in no chain. In functional use ``test_mode`` and ``scan_en`` are tied low.
+The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In release 3.1's layout (``route-7``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. Spare cells hold no state and are in no chain. In functional use ``test_mode`` and ``scan_en`` are tied low.
 
 Supported motion
 ----------------
@@ -274,7 +274,7 @@ Not checked
 These were not checked for the block, each for the reason given.
 
 - Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
-- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on release 1.0's layout with no marker (run ``drc-extra-1``), on release 2.0's (run ``drc-extra-2``) and on release 2.1's (run ``drc-extra-3``), also with no marker, and on release 3.0's (run ``drc-extra-4``) with no marker either.
+- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on the layout of each release, 1.0 to 3.1 (runs ``drc-extra-1`` to ``drc-extra-5``), and found no marker in any.
 - Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
 - The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
 - No metal-only fix was tried on the layout, so the spare groups and revision pairs were checked by the floorplan check only (counts, ties, open outputs, pairs side by side), not by rewiring one. The first metal-only fix is an ECO of its own.

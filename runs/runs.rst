@@ -276,5 +276,45 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      -
      - ``drc-extra-4.rst``
+   * - ``route-7``
+     - ``9a0d97a``
+     - release 3.1: the designed pin map, bank read clocks one buffer up, ``close_toggle`` trim at 0.30 ns, ECO of slew and capacitance; seven trials; GDS
+     - +0.082
+     - 0
+     - +0.062
+     - 58 and 88 edges, each with free tracks
+     - 0
+     - 2.221
+     - ``route-7.rst``
+   * - first release run
+     - ``07169e5``
+     - release 3.1 candidate (``route-7``, trial 3) from a clean checkout, SIGNOFF FAIL on ``electrical`` (fanout 9 on two clock buffers, one slew and one capacitance over their limits)
+     - +0.239
+     - 0
+     - +0.057
+     -
+     - 0
+     - 2.216
+     - ``release-3.1.rst``
+   * - ``signoff-10``
+     - ``9a0d97a``
+     - release 3.1 from a clean checkout, SIGNOFF PASS; release bars SIGNOFF PASS, 31 checks (``signoff-10r``)
+     - +0.276
+     - 0
+     - +0.058
+     -
+     - 0
+     - 2.221
+     - ``release-3.1.rst``
+   * - ``drc-extra-5``
+     - ``9a0d97a``
+     - the kit's extra DRC rules on ``route-7``, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc-extra-5.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
