@@ -237,6 +237,8 @@ CROSSING_LIMIT := 0.7
 CLOCK_LIMITS = CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CROSSING_LIMIT=$(CROSSING_LIMIT)
 CLOCK_REPORT_DB := $(FLOW)/final/final.odb
+# A folder of slow.spef and fast.spef, read in place of an extraction
+CLOCK_REPORT_SPEF :=
 
 # $(call clock_report,REPORT_DIR)
 define clock_report
@@ -248,7 +250,8 @@ define clock_report
 	    start=$$(date +%s); \
 	    log=$(1)/clock_report_$${mode}_$$corner.log; \
 	    env $(CLOCK_LIMITS) FLOW_DIR=$(FLOW) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
-	      DB=$(CLOCK_REPORT_DB) REPORT_DIR=$(1) $(LAYOUT) scripts/clock_report.tcl > $$log 2>&1 \
+	      DB=$(CLOCK_REPORT_DB) REPORT_DIR=$(1) SPEF=$(if $(CLOCK_REPORT_SPEF),$(CLOCK_REPORT_SPEF)/$$corner.spef) \
+	      $(LAYOUT) scripts/clock_report.tcl > $$log 2>&1 \
 	      || { status=1; tail -3 $$log; }; \
 	    echo "clock report $$mode $$corner: $$(( $$(date +%s) - start )) s, log in $$log"; \
 	  done; \

@@ -10,6 +10,13 @@ the late arrival. The clean ``make signoff`` of the release (run
 ``signoff-7``) builds the same layout and ran the same report with the same
 figures. Release 1.0's report was run ``clock-report-1`` on ``route-4``.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 Insertion and skew
 ------------------
 

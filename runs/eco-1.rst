@@ -8,6 +8,13 @@ document, section Encoder jitter); the specification (section Banks) and the
 interface document (section Changes from release 2.0) say what changes at
 the ports.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 Start database
 --------------
 

@@ -3,6 +3,13 @@ Release 1.0
 
 Run ``signoff-5``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``a921a65`` with an empty build folder, on 8 jobs. It rebuilt synthesis to GDS, ran the own checks of the final layout (clock report at both corners, utilization, GDS layers, routed-layout check, hand-off views, scan shift, four-state, divider phase, ``SPOTS`` variants, queue head latency and the failing inputs of each) and the whole sign-off command. It took 31 minutes, 21 of them in the sign-off command. The layout is that of run ``route-4``: its DEF is the same file, byte for byte.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 An attempt on ``6d11ec6`` ran out of memory in its power check and was stopped by the system, because the run of the kit's extra DRC rules (``drc-extra-1``, about 18 GB) was going on beside it. Its checks up to then had all passed. The release run started after that DRC run had ended.
 
 .. code-block:: text

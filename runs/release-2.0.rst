@@ -13,6 +13,13 @@ minutes, 25 of them in the sign-off command. The layout is that of run
 ``make layout SPOTS=16`` built from the same commit in the work tree, and
 the clock report is the same line for line.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 .. code-block:: text
 
    PASS  bench        16 of 16     PASS  slack        36 of 36     PASS  drc          3 of 3

@@ -14,6 +14,13 @@ ECO with release 2.0 and the failing inputs of the ECO's new bench runs, and
 then the sign-off command on both configurations. It took 73
 minutes, 49 of them in the two sign-off runs.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 .. code-block:: text
 
    SIGNOFF PASS nzara_dil: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

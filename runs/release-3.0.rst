@@ -13,6 +13,13 @@ four-state, divider phase, the workload at four spot counts, queue head
 latency, the comparison with release 2.1 and its failing copies, the lane
 schedule's assertions), and then the sign-off command. It took 37 minutes, 27 of them in the sign-off run.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 .. code-block:: text
 
    SIGNOFF PASS nzara_dil: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

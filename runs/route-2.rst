@@ -3,6 +3,13 @@ Routed layout on the resized die
 
 Run ``route-2``: commit ``0534a82`` (flow of ``15a5f97``), die 3225 x 2150 um, port buffers, clock net names apart. Synthesis to GDS in 6.5 minutes on 8 threads.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 .. list-table::
    :header-rows: 1
 

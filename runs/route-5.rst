@@ -8,6 +8,13 @@ commit ``076151d`` from trial 5 on, the flow that of commit ``c90d6cb`` for
 the last trial and ``03bbe86`` for the layout that the release builds (the
 same layout with plain names for the macro tie cells, below).
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 The die limit of 6.35 mm2 and 62% +- 2% utilization decided the trials: the
 first layout at 16 spots came out at 65.4%, and the die could not grow. Each
 trial kept what it gained.

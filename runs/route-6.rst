@@ -7,6 +7,13 @@ of release 2.1, each trial a full ``make layout`` (about 6 minutes on 8
 threads, 9 on 4). The question was how many spare groups the utilization
 band leaves room for, so the first trials had no spares.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 .. list-table::
    :header-rows: 1
 

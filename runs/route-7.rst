@@ -8,6 +8,13 @@ the pin placer no longer run. Each trial was a full ``make layout`` on 8
 threads, about 6 minutes, so each was judged on its final layout. The spare
 groups and revision pairs are those of release 3.0.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 .. list-table::
    :header-rows: 1
 

@@ -3,6 +3,13 @@ Sign-off from a clean checkout
 
 Run ``signoff-3``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``f1af565`` with an empty build folder. It rebuilt synthesis to GDS, ran the own checks of the final layout (clock report, utilization, GDS layers, routed-layout check, hand-off views, scan shift, four-state, divider phase, ``SPOTS`` variants) and the whole sign-off command. The first attempt stopped at the routed-layout check, which looked for an ECO router report that a clean build does not write (fixed in ``f1af565``), and the second reused the stages that the first had built. The sign-off part took 31 minutes on 8 jobs.
 
+.. note:: The clock figures in this record (insertion, skew, crossing
+   pairs) were taken at the flow's parasitics: nominal capacitance at both
+   corners and 2 ohm per via cut, where the sign-off takes 1.12 and 0.88
+   times the capacitance and the technology LEF's 20 ohm. On release 3.1
+   these parasitics read the latest core register 0.17 ns earlier than the
+   sign-off's do (``parasitics-1``).
+
 .. code-block:: text
 
    PASS  bench        15 of 15     PASS  slack        36 of 36     PASS  drc          3 of 3

@@ -5,6 +5,9 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set parasitics $::env(SPEF)
+}
 file mkdir $report_dir
 if {$corner ni $corners} {
   error "corner $corner is not one of $corners"
@@ -41,8 +44,12 @@ set_propagated_clock [all_clocks]
 # Parasitics
 if {$parasitics eq "extract"} {
   extract_for_timing $rc_rules
-} else {
+} elseif {$parasitics eq "estimate"} {
   estimate_parasitics -placement
+} elseif {[file exists $parasitics]} {
+  read_spef -corner $corner $parasitics
+} else {
+  error "parasitics $parasitics: no such SPEF file"
 }
 
 # Clocks of the mode

@@ -25,11 +25,11 @@ Figures of release 3.1 from run `signoff-10` (a clean `make signoff` of `9a0d97a
 | Outputs equal to release 2.1's except `REVISION`'s read data, functional mode | no difference | none in 4 seeds of 250,000 core cycles (75,492 reads, 483 windows, 288,913 beats, resets of each domain alone) | `make release21-diff` in signoff-10 |
 | Worst setup slack, all clocks, modes and corners | >= 0 | +0.276 ns (functional, slow: the deinterleaver's slot register into a delay-line SRAM's read address) | signoff-10 |
 | Worst hold slack, all clocks, modes and corners | >= 0 | +0.058 ns (functional, fast: a deinterleaver register into a delay-line SRAM's write data); +0.098 ns in shift | signoff-10 |
-| Core clock insertion from the port | <= 3.0 ns | 2.87 ns slow, 1.27 ns fast (latest sink) | signoff-10, clock report |
-| Divided clock insertion (divider included) | <= 3.5 ns | 2.93 half, 2.88 quarter slow; 1.25, 1.22 fast | signoff-10, clock report |
-| Skew within a domain | <= 0.6 ns | 0.44 core, 0.43 half, 0.30 quarter, 0.44 scan (slow); 0.23 at most (fast) | signoff-10, clock report |
+| Core clock insertion from the port | <= 3.0 ns | **missed**: 3.040 ns slow at the sign-off's parasitics (scan clock 3.039 ns), 1.34 ns fast; the flow's own parasitics read 2.87 ns | parasitics-1 (clock report on the sign-off's SPEF of `signoff-10`'s layout) |
+| Divided clock insertion (divider included) | <= 3.5 ns | 3.10 half, 3.03 quarter slow; 1.25, 1.22 fast | parasitics-1 |
+| Skew within a domain | <= 0.6 ns | 0.46 core, 0.49 half, 0.31 quarter, 0.50 scan (slow); 0.19 at most (fast) | parasitics-1 |
 | Port registers near their clock's mean arrival | <= 0.5 ns | 0.33 ns (`close_toggle`, `half_clk`, slow) | signoff-10 |
-| Core versus divided arrival at every crossing pair (193,088) | <= 0.7 ns | 0.48 ns slow, 0.15 ns fast (readout clock gates against `close_toggle`) | signoff-10, clock report |
+| Core versus divided arrival at every crossing pair (193,088) | <= 0.7 ns | 0.47 ns slow, 0.22 ns fast (readout clock gate against `close_toggle`) | parasitics-1 |
 | Static IR drop per rail | <= 3% | 0.053% VDD (0.63 mV), 0.047% VSS (0.56 mV), fed at every TopMetal1 strap | signoff-10 |
 | Utilization (cells without fill, plus macros, over the core) | 62 +- 2%, at most about 63.8% with spares | 63.83% | signoff-10, route-7 |
 | Spare groups, one at least in every unit region | 27 regions | 73 groups (876 cells), every region, inputs tied, outputs open; 8 revision pairs | signoff-10, `make check-floorplan-final` |
@@ -57,6 +57,7 @@ Closed:
 
 Open, with its figure in `signoff/pending`:
 
+- Release 3.1 misses the core insertion limit at the sign-off's parasitics: its latest core register arrives at 3.040 ns at the slow corner (`runs/parasitics-1.rst`). The flow built and judged the tree with 2 ohm per via cut, where the sign-off takes the technology LEF's 20 ohm, and with nominal capacitance at the slow corner, where the sign-off scales it by 1.12, so its clock report read 2.87 ns. Every clock figure of releases 3.1 and earlier in the run records was taken at the flow's parasitics.
 - Windows follow the head only up to about d/139 cells per frame (0.154 to 0.458 by scan angle and pitch at 16 spots, full run with `M274`). Above that, closes are held and samples outside the open window are counted and lost (5.1% at 0.25 and 66.7% at 1.0 cell per frame), because the 128-bit port carries 16 cells per quarter cycle.
 
 Known weaknesses, not misses of a limit: utilization is 63.83%, 0.03 point over the 63.8% that the spare count was set against, because the repair moves it by up to 0.2 point from one layout to the next (63.71% to 63.90% over six trials in `route-7`); two of the eight banks keep their read clock on the leaf, since the net above was full; the layout tool reads the lane paths up to 0.23 ns worse than the sign-off, so its setup figures rank trials only roughly; global routing leaves 58 gcell edges over their adjusted capacity (all with free tracks), most at the upper delay-line channel's east mouth; a register read at the half edge where a core register changes returns the old value in the layout and the new one in a simulation without delays, and a divided domain that leaves reset at one of its own edges starts one divided cycle earlier in such a simulation (interface document, section AXI4-Lite behaviour; the second is stated from the RTL's clocking without a directed test); no metal-only fix was tried on the layout, so the tie pairs and spares are checked by the floorplan check only; no simulation compares release 3.1 with release 3.0, whose RTL differs in one constant; under random encoder jitter of 0.5 cell at 0.05 cell per frame `M274` uses 15 of the 16 queue entries, and a jitter that alternates between two head positions can make either map drop (outside the supported geometry, bench run `overload`); two mutants survive the bench (the `CLEAR_DROPS` counter's bit 14 and the unreset queue entries), both equivalent at the ports (argued in `runs/release-1.0.rst`); the queue head latency checker is bound into the design, which the sign-off's bench does not allow, so it runs in `make tests` only; and the static IR drop is the block's own share.
