@@ -7,21 +7,17 @@ proc hold_off_crosstalk_repair {} {
 }
 
 # laypnr's tree builder takes a skew bound, which it spends on nothing else,
-# and the cell that drives each cluster of sinks
-proc build_clock_trees {cluster_size max_skew ndr leaf_cell} {
+# the cell that drives each cluster of sinks, and the slew that its leaves
+# aim at (by default one from the libraries' pace)
+proc build_clock_trees {cluster_size max_skew ndr leaf_cell leaf_slew} {
   clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr $ndr \
-    -sink_clustering_buffer $leaf_cell
+    -sink_clustering_buffer $leaf_cell -max_slew $leaf_slew
 }
 
 # Nets of ports under case analysis (scan_en, test_mode) get a buffer tree
 # only with -case_ports.
 proc repair_limits {} {
   repair_design -case_ports
-}
-
-# Extracted parasitics straight to the timer, without a SPEF in between
-proc extract_for_timing {rules} {
-  extract_parasitics -for_timing -ext_model_file $rules
 }
 
 # The router's check of a routed design, without routing

@@ -5,8 +5,12 @@ THREADS := 8
 # Synthesis: the script reads its inputs from the environment
 SYNTHESIS := gatesyn tools/synth.tcl
 
+# Extraction: the open OpenROAD's extractor, since laypnr's own gave other
+# capacitance than the sign-off's on most nets (tools/README.rst)
+EXTRACTION := openroad -no_splash -threads 1 -exit
+
 # Layout: one stage script a run, with the hooks that hold laypnr's own commands
-LAYOUT := env LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -exit
+LAYOUT := env LAYOUT_HOOKS=tools/layout_hooks.tcl EXTRACTION='$(EXTRACTION)' laypnr -threads $(THREADS) -exit
 
 # Pictures: the layout tool draws none, so the open OpenROAD reads the DEF
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
