@@ -34,7 +34,7 @@ RTL_FILES := rtl/files.f
 SDC := constraints/func.sdc
 SDC_HELPERS := /opt/signoff
 FLOW_ENV := env FLOW_DIR=$(FLOW) SDC=$(SDC) FLOW_HOME=$(FLOW_HOME)
-COMMON := flow/common.tcl flow/settings.tcl tools/layout_hooks.tcl $(SDC)
+COMMON := flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/extract.tcl tools/layout_hooks.tcl $(SDC)
 
 # A stage runs again only when the sum over its command and the content of
 # its inputs differs from the one that its last good run left.
@@ -117,8 +117,16 @@ LYT := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 finish: eco
 	$(call stage,finish,flow/finish.tcl flow/pin_map.tcl flow/final_timing.tcl flow/gds.py flow/layout_picture.tcl $(LAYOUT_COMMON) $(SHIFT_SDC) $(FLOW)/eco/eco.odb,\
 	  $(FLOW_ENV) $(LAYOUT) flow/finish.tcl && \
-	  $(FLOW_ENV) MODE=func $(LAYOUT) flow/final_timing.tcl && \
-	  $(SHIFT_ENV) MODE=shift $(LAYOUT) flow/final_timing.tcl && \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      env FLOW_DIR=$(FLOW) SDC=constraints/$$mode.sdc FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$$corner \
+	        $(LAYOUT) flow/final_timing.tcl || exit 1; \
+	    done; \
+	    for report in timing limits paths; do \
+	      cat $(FLOW)/final/$${report}_$${mode}_slow.rpt $(FLOW)/final/$${report}_$${mode}_fast.rpt \
+	        > $(FLOW)/final/$${report}_$$mode.rpt || exit 1; \
+	    done; \
+	  done && \
 	  $(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW)/final/$(TOP).def --tech $(LYT) \
 	    --lef-list $(FLOW)/final/lef_files.txt $(addprefix --gds ,$(GDS_LAYOUTS)) --output $(FLOW)/final/$(TOP).gds && \
 	  env DEF=$(FLOW)/final/$(TOP).def PIN_MAP=$(FLOW)/final/pin_map.csv IMAGE=$(FLOW)/final/layout.png WIDTH=800 $(PICTURE) flow/layout_picture.tcl)
@@ -128,8 +136,9 @@ layout: finish
 # Hand-off views, one layout session a corner and mode
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef \
-  $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib \
-  $(TOP)_slow.spef $(TOP)_fast.spef $(TOP).v $(TOP).physical.v $(TOP).func.sdc $(TOP).shift.sdc \
+  $(TOP)_func_slow.lib $(TOP)_func_typ.lib $(TOP)_func_fast.lib \
+  $(TOP)_shift_slow.lib $(TOP)_shift_typ.lib $(TOP)_shift_fast.lib \
+  $(TOP)_slow.spef $(TOP)_typ.spef $(TOP)_fast.spef $(TOP).v $(TOP).physical.v $(TOP).func.sdc $(TOP).shift.sdc \
   $(TOP).pins.csv $(TOP).pins.txt $(TOP).scan_chains.txt crossing_pairs.csv $(TOP).spares.csv
 
 .PHONY: handoff-bad pin-map-bad
@@ -152,11 +161,11 @@ SCAN_CHAINS = $(FLOW)/place/scan_chains.txt
 
 handoff: finish clock-report
 	@test -s $(REPORTS)/crossing_pairs.csv || { echo "handoff: $(REPORTS)/crossing_pairs.csv is missing"; exit 1; }
-	$(call stage,views,flow/views.tcl flow/settings.tcl scripts/pin_map.py constraints/func.sdc constraints/shift.sdc \
+	$(call stage,views,flow/views.tcl flow/settings.tcl scripts/pin_map.py $(FLOW)/final/parasitics/nominal.spef constraints/func.sdc constraints/shift.sdc \
 	  scripts/spare_list.py $(FLOW)/final/final.odb $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).gds $(SCAN_CHAINS) \
 	  $(REPORTS)/crossing_pairs.csv,\
 	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    for mode in func shift; do \
 	      env FLOW_DIR=$(FLOW) FLOW_HOME=$(FLOW_HOME) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
 	        HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/views.tcl || exit 1; \
@@ -172,12 +181,15 @@ handoff: finish clock-report
 	  file corner mode contents \
 	  $(TOP).gds - - 'layout with the kit cells and SRAMs merged in, nothing on TopMetal2' \
 	  $(TOP).lef - - 'abstract: signal pins on the edges, supply straps on TopMetal1, obstructions' \
-	  $(TOP)_func_slow.lib slow func 'timing model, 1.08 V 125 C' \
-	  $(TOP)_func_fast.lib fast func 'timing model, 1.32 V -40 C' \
+	  $(TOP)_func_slow.lib slow func 'timing model, 1.08 V 125 C, from the slow SPEF' \
+	  $(TOP)_func_typ.lib typ func 'timing model, 1.2 V 25 C, from the typical SPEF' \
+	  $(TOP)_func_fast.lib fast func 'timing model, 1.32 V -40 C, from the fast SPEF' \
 	  $(TOP)_shift_slow.lib slow shift 'timing model of scan shift, 1.08 V 125 C' \
+	  $(TOP)_shift_typ.lib typ shift 'timing model of scan shift, 1.2 V 25 C' \
 	  $(TOP)_shift_fast.lib fast shift 'timing model of scan shift, 1.32 V -40 C' \
-	  $(TOP)_slow.spef slow - 'parasitics from the nominal extraction rules' \
-	  $(TOP)_fast.spef fast - 'parasitics from the nominal extraction rules' \
+	  $(TOP)_slow.spef slow - 'nominal extraction with LEF via resistance, capacitance x1.12 (C_UNIT)' \
+	  $(TOP)_typ.spef typ - 'nominal extraction with LEF via resistance, capacitance x1.0' \
+	  $(TOP)_fast.spef fast - 'nominal extraction with LEF via resistance, capacitance x0.88 (C_UNIT)' \
 	  $(TOP).v - - 'netlist without physical-only cells and supply pins' \
 	  $(TOP).physical.v - - 'netlist of every cell, fill and antenna diodes included, with supply pins' \
 	  $(TOP).func.sdc - func 'constraints' \
@@ -237,8 +249,8 @@ CROSSING_LIMIT := 0.7
 CLOCK_LIMITS = CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CROSSING_LIMIT=$(CROSSING_LIMIT)
 CLOCK_REPORT_DB := $(FLOW)/final/final.odb
-# A folder of slow.spef and fast.spef, read in place of an extraction
-CLOCK_REPORT_SPEF :=
+# A folder of each corner's SPEF, such as the sign-off's
+CLOCK_REPORT_SPEF := $(FLOW)/final/parasitics
 
 # $(call clock_report,REPORT_DIR)
 define clock_report
@@ -250,7 +262,7 @@ define clock_report
 	    start=$$(date +%s); \
 	    log=$(1)/clock_report_$${mode}_$$corner.log; \
 	    env $(CLOCK_LIMITS) FLOW_DIR=$(FLOW) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
-	      DB=$(CLOCK_REPORT_DB) REPORT_DIR=$(1) SPEF=$(if $(CLOCK_REPORT_SPEF),$(CLOCK_REPORT_SPEF)/$$corner.spef) \
+	      DB=$(CLOCK_REPORT_DB) REPORT_DIR=$(1) SPEF=$(CLOCK_REPORT_SPEF)/$$corner.spef \
 	      $(LAYOUT) scripts/clock_report.tcl > $$log 2>&1 \
 	      || { status=1; tail -3 $$log; }; \
 	    echo "clock report $$mode $$corner: $$(( $$(date +%s) - start )) s, log in $$log"; \
@@ -323,8 +335,12 @@ utilization: finish
 .PHONY: path-groups
 path-groups: finish
 	@mkdir -p $(REPORTS)
-	$(FLOW_ENV) REPORT=$(REPORTS)/path_groups.txt $(LAYOUT) flow/path_groups.tcl > $(REPORTS)/path_groups.log 2>&1 \
-	  || { tail -5 $(REPORTS)/path_groups.log; exit 1; }
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) CORNER=$$corner REPORT=$(REPORTS)/path_groups_$$corner.txt $(LAYOUT) flow/path_groups.tcl \
+	    > $(REPORTS)/path_groups_$$corner.log 2>&1 || { tail -5 $(REPORTS)/path_groups_$$corner.log; exit 1; }; \
+	done
+	@cat $(REPORTS)/path_groups_slow.txt > $(REPORTS)/path_groups.txt
+	@tail -n +2 $(REPORTS)/path_groups_fast.txt >> $(REPORTS)/path_groups.txt
 	@cat $(REPORTS)/path_groups.txt
 
 # The check must fail against a target of 50%
@@ -418,3 +434,4 @@ include tests/tests.mk
 include tests/pins.mk
 include tests/bench.mk
 include ci.mk
+include correlation.mk

@@ -1,6 +1,7 @@
 # Shared steps of the stage scripts
 source [file dirname [info script]]/settings.tcl
 source $::env(LAYOUT_HOOKS)
+source [file dirname [info script]]/parasitics.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set place_sdc $::env(SDC)

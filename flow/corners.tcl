@@ -18,12 +18,32 @@ proc read_corner_views {} {
 }
 
 proc load_corner_stage {stage sdc} {
-  global flow_dir dont_use_cells
+  global flow_dir dont_use_cells corners
   read_corner_views
   read_db $flow_dir/$stage/$stage.odb
   read_sdc $sdc
   set_dont_use $dont_use_cells
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_signoff_wire_values $corners
+}
+
+# A stage with one corner loaded, for figures and reports
+# With both corners loaded a generated clock takes the slow corner's
+# latency up to its divider at the fast corner too.
+proc load_one_corner {stage sdc corner} {
+  global tech_lef cell_lefs flow_dir dont_use_cells corners
+  set corners [list $corner]
+  define_corners $corner
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lib [set ::${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
+  read_db $flow_dir/$stage/$stage.odb
+  read_sdc $sdc
+  set_dont_use $dont_use_cells
+  set_signoff_wire_values $corners
 }
 
 # Worst setup and hold slack of each clock at each corner

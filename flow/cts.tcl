@@ -96,6 +96,7 @@ foreach name [concat core_tree_root $root_delay_names] {
 # through a buffer, which keeps the clock edge at its Q sharp.
 foreach name [lrange $divider_cells 0 1] {
   set net [[[$block findInst $name] findITerm Q] getNet]
+  unset_dont_touch [get_nets [$net getName]]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $divider_cells} {
@@ -115,7 +116,7 @@ foreach name [concat $divider_cells $root_delay_names core_tree_root] {
 # Trees
 set_cts_config -skip_nets [list [$root_net getName]]
 estimate_parasitics -placement
-build_clock_trees $cts_cluster_size $cts_max_skew $cts_ndr $cts_leaf_cell
+build_clock_trees $cts_cluster_size $cts_max_skew $cts_ndr $cts_leaf_cell $cts_leaf_slew
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -63,7 +63,7 @@ proc limit_violations {margin} {
   return [expr {$count + [regexp -all {\(VIOLATED\)} $text]}]
 }
 
-extract_for_timing $rc_rules
+extract_corners $flow_dir/eco/parasitics_$mode
 lassign [worst_slacks] setup_before hold_before
 set markers [router_markers $flow_dir/eco/drc_before_$mode.rpt]
 set antennas [check_antennas]
@@ -106,7 +106,7 @@ if {$setup_before >= 0 && $hold_before >= $margin && $markers == 0 && $antennas 
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route -bottom_routing_layer $detailed_bottom_layer -top_routing_layer $max_signal_layer -verbose 1
 
-  extract_for_timing $rc_rules
+  extract_corners $flow_dir/eco/parasitics_$mode
   lassign [worst_slacks] setup_after hold_after
   set markers [router_markers $flow_dir/eco/drc_$mode.rpt]
   set antennas [check_antennas]

@@ -33,6 +33,7 @@ set lef_list [open $flow_dir/final/lef_files.txt w]
 puts $lef_list [join [concat [list $tech_lef] $cell_lefs] "\n"]
 close $lef_list
 write_def $flow_dir/final/$top.def
+extract_corners $flow_dir/final/parasitics $flow_dir/final/$top.def 0
 write_verilog -remove_cells $fill_cells $flow_dir/final/$top.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $flow_dir/final/$top.power.v
 

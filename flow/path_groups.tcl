@@ -1,10 +1,11 @@
-# Worst paths by interface and by cause, final layout, extracted wires
+# Worst paths by interface and by cause, final layout, extracted wires, one corner a run
 source [file dirname [info script]]/corners.tcl
 
+set corner $::env(CORNER)
 set ::clock_tree_built 1
-load_corner_stage final $place_sdc
+load_one_corner final $place_sdc $corner
 set_propagated_clock [all_clocks]
-extract_for_timing $rc_rules
+read_parasitics $corner $flow_dir/final/parasitics/$corner.spef
 
 proc macro_pins {pattern direction} {
   return [get_pins -of_objects [get_cells $pattern] -filter "direction == $direction"]
@@ -35,7 +36,9 @@ set groups [list \
 set report [open $::env(REPORT) w]
 puts $report [format "%-38s %-5s %-5s %9s  %s" group check corner slack_ns "start -> end"]
 foreach {name delay from to} $groups {
-  set corner [expr {$delay eq "max" ? "slow" : "fast"}]
+  if {$delay ne [dict get {slow max fast min} $corner]} {
+    continue
+  }
   set arguments [list -path_delay $delay -scenes $corner -group_path_count 1]
   if {[llength $from]} {
     lappend arguments -from $from

@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 load_stage pdn
 file mkdir $flow_dir/place
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_signoff_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -34,6 +34,11 @@ source [file dirname [info script]]/spare_cells.tcl
 place_spare_cells $spare_group_count $spare_groups_by_region $flow_dir/place/spares.rpt
 
 # Timing-driven placement of the stitched netlist
+# It can buffer a divider register's output for the phase logic and put the
+# bypass mux behind that buffer, a clock path. The tree script splits these
+# loads itself.
+set divider_nets [get_nets -of_objects [get_pins [lmap name [lrange $divider_cells 0 1] {string cat $name /Q}]]]
+set_dont_touch $divider_nets
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 

@@ -80,7 +80,7 @@ puts $checks "antenna violations: $antennas"
 close $checks
 
 # Timing on extracted wires
-extract_for_timing $rc_rules
+extract_corners $flow_dir/route/parasitics
 write_slack_table $flow_dir/route/timing.rpt "Worst slack by clock and corner, extracted wires"
 report_tns >> $flow_dir/route/timing.rpt
 report_worst_slack -max >> $flow_dir/route/timing.rpt

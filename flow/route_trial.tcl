@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 load_stage place
 file mkdir $flow_dir/route_trial
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_signoff_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

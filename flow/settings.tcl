@@ -11,8 +11,12 @@ set tech_lef $platform_lef/sg13g2_tech.lef
 set cell_lefs [list \
   $platform_lef/sg13g2_stdcell.lef \
   $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]
+# The sign-off times the cells with the platform's copy of their Liberty,
+# whose tables differ from the kit's newer copy by tens of ps on a path, so
+# the layout reads that copy too.
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
 set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set dont_use_cells {
@@ -109,9 +113,15 @@ set spare_groups_by_region {
 # The slow corner is read first, so that it stays the session's default.
 set corners {slow fast}
 set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set typ_libs [list \
+  $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# The kit's rules hold one nominal model. The sign-off reads its extraction
+# with the capacitance scaled by these factors, resistance unscaled.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Clock trees
 set root_mux u_clock_reset.u_root_mux.u_cell
@@ -129,6 +139,10 @@ set cts_max_skew 0.3
 # Each leaf drives at most eight registers nearby: a buf_4 does, where the
 # builder's own choice gave a third of the leaves a buf_8
 set cts_leaf_cell sg13g2_buf_4
+# Slew that the leaves aim at, slow corner. The builder derives 83.6 ps from
+# the platform's Liberty (92.5 ps from the kit's), which took 4,438 leaf
+# buffers against 3,528 and 0.16 point of utilization.
+set cts_leaf_slew 0.0925
 # Clock gates that capture a crossing: the launching register's arrival
 # stays within this margin of the gate's clock pin (slow corner, estimated
 # wires), 0.2 ns inside the clock report's 0.7 ns limit. A tighter margin

@@ -13,7 +13,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
+foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 read_db $::env(FLOW_DIR)/final/final.odb
@@ -35,14 +35,11 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 file delete $sdc_file
 
-# Parasitics
-# The functional session of a corner extracts, and the shift session reads
-# its file. The rules hold one nominal model for every corner.
+# Parasitics of the final stage's extraction, the corner's capacitance scale
+# in the C_UNIT line
 set spef $handoff/${top}_$corner.spef
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {$mode eq "func"} {
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $spef
+  file copy -force $::env(FLOW_DIR)/final/parasitics/$corner.spef $spef
 }
 read_spef $spef
 

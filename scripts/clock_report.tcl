@@ -4,10 +4,8 @@ source [file dirname [info script]]/../flow/corners.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
-set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set parasitics $::env(SPEF)
-}
+# A SPEF file of the corner, or estimate
+set parasitics [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 file mkdir $report_dir
 if {$corner ni $corners} {
   error "corner $corner is not one of $corners"
@@ -38,16 +36,14 @@ foreach lib [set ${corner}_libs] {
 }
 read_db $::env(DB)
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_signoff_wire_values [list $corner]
 set_propagated_clock [all_clocks]
 
 # Parasitics
-if {$parasitics eq "extract"} {
-  extract_for_timing $rc_rules
-} elseif {$parasitics eq "estimate"} {
+if {$parasitics eq "estimate"} {
   estimate_parasitics -placement
 } elseif {[file exists $parasitics]} {
-  read_spef -corner $corner $parasitics
+  read_parasitics $corner $parasitics
 } else {
   error "parasitics $parasitics: no such SPEF file"
 }
