@@ -409,7 +409,7 @@ The register file sits on the half clock behind the AXI4-Lite port. Addresses ar
    * - 0x03C
      - ``REVISION``
      - RO
-     - 0x03010000
+     - 0x03020000
      - ``METAL`` in bits 7:0, ``MINOR`` in bits 23:16, ``MAJOR`` in bits 31:24 (section Revision)
    * - 0x100 + 0x20 s
      - ``SPOT_DELAY``
@@ -440,7 +440,7 @@ The register file sits on the half clock behind the AXI4-Lite port. Addresses ar
 Revision
 ~~~~~~~~
 
-``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 1 for release 3.1. ``METAL`` counts the metal-only revisions of that base, 0 as released and 1 after the first metal-only fix. Bits 15:8 read 0. A new base layout, made in all layers, takes the next ``MINOR`` or ``MAJOR`` and starts ``METAL`` at 0 again. Release 3.1 has a new pin map and therefore a base of its own, so it reads 0x03010000, where release 3.0 read 0x03000000. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
+``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 2 for release 3.2. ``METAL`` counts the metal-only revisions of that base, 0 as released and 1 after the first metal-only fix. Bits 15:8 read 0. A new base layout, made in all layers, takes the next ``MINOR`` or ``MAJOR`` and starts ``METAL`` at 0 again. Release 3.1 has a new pin map and therefore a base of its own, so it reads 0x03010000, where release 3.0 read 0x03000000. Release 3.2 is a new layout in all layers with the same pins, and reads 0x03020000. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
 
 Each bit of ``METAL`` comes from its own pair of tie cells in the layout, one tie-high and one tie-low cell side by side, and the bit is wired to one of the two. A metal-only fix rewires the bits that it changes, so ``METAL`` changes with it while ``MAJOR`` and ``MINOR`` stay. Only the eight ``METAL`` bits can change this way. The release notes of each metal revision give its ``METAL`` value and what it fixes.
 
@@ -485,6 +485,11 @@ Where requests meet
      - no window is closed by it. A close whose write took effect before the reset stands
    * - A reset during a transfer
      - see Resets. A beat in flight on the swath port when the core reset asserts is lost. An AXI transfer is never accepted twice
+
+Changes from release 3.1
+------------------------
+
+Release 3.2 is a new layout of the same design in the same outline, with the same pin map. Only the value of ``REVISION`` changes at the ports: it reads 0x03020000, where release 3.1 read 0x03010000. The clock trees were built again for the sign-off's parasitics, so the clock arrivals that the chip sees in the timing views change (integration notes, section Timing views). The RTL differs from release 3.1's only in the constant of the ``MINOR`` field, so in the functional mode every output equals release 3.1's in every core cycle for the same inputs, except ``axi_rdata`` for a read of 0x03C. That follows from the one changed constant, and no simulation compares the two releases. Against release 2.1, ``make release21-diff`` finds every output equal except ``axi_rdata`` for a read of 0x03C, which answers 0x03020000 where release 2.1 answers 0.
 
 Changes from release 3.0
 ------------------------

@@ -40,4 +40,4 @@ bench-bad:
 	$(call bench_fault,close_hold_early,line_readout.sv,tests/cases/bench_close_hold_early.sed,\
 	  +test=close_edges +seed=4,^MISMATCH cycle [0-9]+: close_edges w = E: CLOSES_HELD reads [0-9]+)
 	$(call bench_fault,revision_metal,axi_regs.sv,tests/cases/bench_revision_metal.sed,\
-	  +test=quarter_reset +seed=7,^MISMATCH cycle [0-9]+: REVISION read 0x03010001 expected 0x03010000 after the)
+	  +test=quarter_reset +seed=7,^MISMATCH cycle [0-9]+: REVISION read 0x03020001 expected 0x03020000 after the)

@@ -8,7 +8,7 @@
 //
 // Every output port of the two tops is compared after every rising core
 // edge. They may differ only in axi_rdata while it holds the answer to a read
-// of REVISION (0x03C), which must be 0x03010000 in the current design and 0
+// of REVISION (0x03C), which must be 0x03020000 in the current design and 0
 // in release 2.1. Inputs follow the interface document's timing and the
 // release copy's outputs steer the handshakes.
 //
@@ -41,7 +41,7 @@ module release21_diff_tb;
   localparam int FIELD_OFFSET_V = 4;
 
   // REVISION of the current design; release 2.1 reads 0 there
-  localparam logic [31:0] REVISION_VALUE = 32'h0301_0000;
+  localparam logic [31:0] REVISION_VALUE = 32'h0302_0000;
 
   // Kinds of write, for the counts
   localparam int KIND_DELAY = 0;
