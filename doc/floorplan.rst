@@ -315,24 +315,199 @@ The root mux stands at the southwest corner beside ``core_clk`` and
 ``scan_clk``. Both divider registers, both bypass delay cells and both bypass
 muxes are placed right beside it and take the root clock directly, ahead of
 any tree, so each divided tree starts one register (in shift mode one delay
-cell) and one mux after the root. That start costs about 0.4 ns at the slow
-corner, so the core tree starts behind a delay cell of the same size
-(``sg13g2_dlygate4sd2_1``) and a root buffer (``sg13g2_buf_16``), and the
-three trees arrive together. Each divider register drives its bypass mux
-alone and the phase logic through a buffer, which keeps its clock edge sharp.
+cell) and one mux after the root mux, 0.59 ns later at the slow corner. The
+core tree starts behind a delay cell (``sg13g2_dlygate4sd1_1``, 0.31 ns) and
+a root buffer (``sg13g2_buf_16``). Each divider register drives its bypass
+mux alone and the phase logic through a buffer, which keeps its clock edge
+sharp. The placement keeps the divider registers' outputs free of buffers
+(``set_dont_touch`` on those two nets until the tree script splits their
+loads), since the timing-driven placer once put a bypass mux behind a
+phase-logic buffer and made the half clock 3 ns late (run ``route-8``,
+trial 1).
 
-The tree builder grows the core, half and quarter trees from these roots. A
-leaf drives at most eight sinks, which is the kit's fanout limit, and the
-skew bound is 0.3 ns. The upper half of each tree's levels gets a
-non-default rule. The builder reaches the banks and the readout in the
-northeast within the insertion limit, so the core tree needs no separate
-trunk.
+The tree builder grows the three trees from these roots and balances them
+together, since all three come from ``core_clk``. A leaf drives at most
+eight sinks, the fanout limit of the kit's Liberty, and the skew bound is
+0.3 ns. The upper half of each tree's levels gets the builder's
+non-default rule (``cts_ndr``). The clock enters at the southwest corner and
+most of its load lies to the northeast, so the latest registers hang from a
+trunk of nine levels that crosses the die, and most of them sit behind a
+clock gate in the readout or the register file.
 
-The final layout of release 3.1 (run ``route-7``) gives these arrivals from
-the clock port, each the mean of the early and the late arrival, with
-extracted wires and one corner loaded at a time (``make clock-report``). The
-limits are 3.0 ns of insertion for the core clock and 3.5 ns for the divided
-clocks, divider included, and 0.6 ns of skew within a clock.
+Parasitics
+~~~~~~~~~~
+
+The trees are built, repaired and judged at the sign-off's parasitics. The
+estimates of the tree builder and of every repair take the technology LEF's
+via resistance and the corner's capacitance scale (1.12 slow, 0.88 fast),
+and every clock figure below comes from the final layout extracted as the
+sign-off extracts it, one corner a session (``make clock-report``). Release
+3.1's tree was built and judged with 2 ohm a via cut and nominal
+capacitance. A clock net that climbs from a cell pin to Metal4 and back
+passes six cuts, 120 ohm at the LEF's 20 ohm a cut, which costs a net of
+100 fF about 12 ps, so over the seventeen nets from the root to a gated
+register the vias alone are worth up to 0.2 ns. Release 3.1's latest core
+register arrived at 2.87 ns by its own report and at 3.04 ns at the
+sign-off's parasitics (run ``parasitics-1``).
+
+Targets
+~~~~~~~
+
+The limits are 3.0 ns of insertion for the core clock and 3.5 ns for the
+divided clocks, divider included, 0.6 ns of skew within a clock and 0.7 ns
+between the two registers of a crossing pair. The design aims inside them
+at the slow corner: the latest core register at 2.90 ns, the divided trees
+at 3.4 ns, 0.55 ns of skew in every clock of both modes (``scan_clk``
+included, which spans all three trees) with the macro clock pins counted,
+0.65 ns at every crossing pair with the clock gates counted, and the port
+registers within the sign-off's 0.5 ns of their clock's mean. The 0.1 ns
+below the core limit covers the spread between layouts of the same
+settings: trials 8, 10 and 11 of ``route-8`` share one tree and put the
+latest core register between 2.778 and 2.825 ns, while trials with other
+leaf aims moved it by up to 0.2 ns.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The budget from the port to the latest register of each tree, at the slow
+corner and the sign-off's parasitics, in release 3.2's layout (``route-8``,
+trial 11).
+
+.. list-table:: ``core_clk``, latest register ``u_readout.g_bank[4].entry[3][19]``
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Delay (ns)
+     - Arrival (ns)
+   * - Port and root mux
+     - ``sg13g2_mux2_1``
+     - 0.204
+     - 0.204
+   * - Core root delay
+     - ``sg13g2_dlygate4sd1_1``
+     - 0.306
+     - 0.510
+   * - Root buffer
+     - ``sg13g2_buf_16``
+     - 0.160
+     - 0.669
+   * - Trunk, southwest to northeast
+     - six ``sg13g2_inv_16``, ``sg13g2_buf_16``, ``sg13g2_buf_8``
+     - 0.879
+     - 1.548
+   * - Distribution
+     - ``sg13g2_buf_16``
+     - 0.145
+     - 1.693
+   * - Readout clock gate
+     - ``sg13g2_slgcp_1``
+     - 0.171
+     - 1.864
+   * - Gated tree, five levels and the leaf
+     - ``_4`` and ``_8`` inverters and buffers
+     - 0.919
+     - 2.783
+
+.. list-table:: Divided trees, latest registers
+   :header-rows: 1
+
+   * - Stage
+     - ``half_clk`` (ns)
+     - ``quarter_clk`` (ns)
+   * - Port and root mux
+     - 0.204
+     - 0.204
+   * - Divider register, clock to output
+     - 0.385
+     - 0.365
+   * - Bypass mux
+     - 0.204
+     - 0.199
+   * - Tree to the clock gate
+     - 1.736
+     - 1.555
+   * - Clock gate and gated tree
+     - 0.355
+     - 0.515
+   * - Latest register
+     - 2.885 (``u_axi_regs.g_spot[5].delay_q[3]``)
+     - 2.839 (``g_lane[2].u_lane.pending_q[0]``)
+
+The core root delay moves the core tree against the divided trees. Release
+3.1 used ``sg13g2_dlygate4sd2_1`` (0.39 ns at these parasitics) so that the
+core tree started with the divided ones. With the builder balancing the
+three trees together, a cell of 0.31 ns took the latest core register 0.08
+ns lower in the builder's estimate and 0.08 ns lower at the final layout
+(``route-8``, trials 3 and 4, which differ in that cell only), and the
+worst crossing pair stayed at 0.43 to 0.45 ns. A plain buffer there
+(0.1 ns) took the estimate 0.22 ns lower, but moved the readout's clock
+gates so far ahead of ``close_toggle`` that it had to climb further up its
+tree (below), with 0.59 ns of half-tree skew and a pair at 0.63 ns in the
+builder's estimate.
+
+The leaves aim at a slew of 120 ps at the slow corner (``cts_leaf_slew``).
+The builder otherwise takes its aim from the libraries' pace, which gives
+83.6 ps with the platform's Liberty. At the sign-off's parasitics a
+``sg13g2_buf_4`` leaf then drives about four registers, and the tree took
+4,815 leaves and 94,200 um2 where release 3.1's took 3,528 leaves and
+69,800 um2 (trial 7). At 120 ps it takes 3,503 leaves and 69,100 um2
+(trials 8 to 11). The sign-off holds every register clock pin to 150 ps
+of slew at the typical corner, and the release run's figure is in its
+record.
+
+Crossing gates and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 192,608 register pairs that cross between ``core_clk`` and a
+divided clock, the clock gates counted as captures, the worst differ by
+0.335 ns at the slow corner and 0.240 ns at the fast one. The readout's
+two clock gates take ``close_toggle`` (half clock) at their enable, and
+their clock pins sit higher in the core tree than the registers, since
+their gated trees are deep. After the trees are built, each register that
+feeds a clock gate of another clock moves up its own tree, one buffer at a
+time, until its arrival is within 0.5 ns of the gate's clock pin at the
+slow corner with estimated wires (``crossing_gate_margin``). That register
+also takes an AXI write, so it is a port register, which the sign-off holds
+within 0.5 ns of its clock's mean. The script therefore trims a moved
+register with one clock buffer (``sg13g2_buf_1``) at a time while it runs
+more than 0.30 ns ahead of its clock's mean (``crossing_trim_guard``), as
+long as its pairs stay within 0.62 ns (``crossing_trim_limit``), both with
+estimated wires.
+
+Both limits can be met only while the gate's clock pin lies within about
+0.9 ns of the register's clock mean (0.30 plus 0.62 in the estimate), and a
+level of the half tree is 0.1 to 0.2 ns. The script does not fail when its
+trim stops on the pair guard with the register still ahead of the guard;
+the clock report's pair limit and the sign-off's port-register check then
+catch it. In release 3.2 the pair stood at 0.66 and 0.69 ns as built,
+``close_toggle`` moved up two levels, one trim buffer followed, and the
+estimate put it 0.28 ns ahead of the mean with its pairs at 0.41 ns. At the
+sign-off's parasitics its pairs are 0.31 and 0.34 ns. Moving the gate's
+clock pin down its tree instead would delay every register behind it, the
+latest core registers among them.
+
+Bank read clocks
+~~~~~~~~~~~~~~~~
+
+Each bank's read clock pin (``A_CLK``) is then moved one buffer up its
+tree, where the net there drives fewer than eight loads. The read data
+leaves the macro 6.9 ns after that clock at the slow corner (the SRAM's
+slow Liberty, clock to ``A_DOUT``) and goes straight into the merge
+engine's capture registers, which the tree clocks from leaves below its
+mean, so the earlier read clock gives that path the leaf's delay (run
+``route-7``, section Setup by cause). The write port and its inputs stay on
+``B_CLK``'s leaf, so a bank's read clock runs one leaf delay (0.2 to 0.3 ns)
+ahead of its write clock. The macro clock pins count as sinks. In release
+3.2 all eight banks moved.
+
+Arrivals
+~~~~~~~~
+
+Release 3.2's layout (``route-8``, trial 11, rebuilt by the release run)
+gives these arrivals from the clock port, each the mean of the early and
+the late arrival, at the sign-off's parasitics with one corner loaded at a
+time (``make clock-report``).
 
 .. list-table::
    :header-rows: 1
@@ -345,90 +520,131 @@ clocks, divider included, and 0.6 ns of skew within a clock.
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 2.43
-     - 2.70
-     - 2.87
-     - 0.44
+     - 2.361
+     - 2.617
+     - 2.783
+     - 0.422
    * - ``half_clk``
      - slow
-     - 2.50
-     - 2.79
-     - 2.93
-     - 0.43
+     - 2.440
+     - 2.773
+     - 2.885
+     - 0.445
    * - ``quarter_clk``
      - slow
-     - 2.58
-     - 2.68
-     - 2.88
-     - 0.30
+     - 2.545
+     - 2.684
+     - 2.839
+     - 0.294
    * - ``scan_clk`` (shift)
      - slow
-     - 2.43
-     - 2.68
-     - 2.87
-     - 0.44
+     - 2.355
+     - 2.625
+     - 2.800
+     - 0.445
    * - ``core_clk``
      - fast
-     - 1.09
-     - 1.20
-     - 1.27
-     - 0.19
+     - 1.087
+     - 1.184
+     - 1.253
+     - 0.166
    * - ``half_clk``
      - fast
-     - 1.07
-     - 1.19
-     - 1.25
-     - 0.18
+     - 0.965
+     - 1.094
+     - 1.139
+     - 0.174
    * - ``quarter_clk``
      - fast
-     - 1.11
-     - 1.15
-     - 1.22
-     - 0.11
+     - 1.113
+     - 1.154
+     - 1.200
+     - 0.088
    * - ``scan_clk`` (shift)
      - fast
-     - 1.05
-     - 1.18
-     - 1.28
-     - 0.23
+     - 0.938
+     - 1.166
+     - 1.254
+     - 0.316
 
-Of the 193,088 register pairs that cross between ``core_clk`` and a
-divided clock (clock gates counted as captures), the worst differ by
-0.48 ns at the slow corner and 0.15 ns at the fast one, against the limit of
-0.7 ns. The worst slow pairs end on the readout's two clock gates, whose
-clock pins sit higher in the core tree than the registers. The tree script
-bounds that kind of pair in any floorplan: after the trees are built, each
-register that feeds a clock gate of another clock moves up its own tree, one
-buffer at a time, until its arrival is within 0.5 ns of the gate's clock pin
-at the slow corner with estimated wires (``crossing_gate_margin``).
+In shift mode every register takes ``scan_clk`` through the same trees,
+with the bypass delay cells in place of the divider registers, so the scan
+clock's skew spans all three trees.
 
-A level is a coarse step. In release 3.0 ``close_toggle`` started 0.84 ns
-after the gates and needed three levels, which took it 0.56 ns ahead of the
-mean of the half tree at sign-off. That register also takes an AXI write,
-so it is a port register, and the sign-off holds those within 0.5 ns of
-their clock's mean. The script therefore trims a moved register with one
-clock buffer (``sg13g2_buf_1``) at a time while it runs more than 0.30 ns
-ahead of its clock's mean with estimated wires, as long as its pairs stay
-within 0.62 ns. The estimate reads such a register about 0.12 ns nearer
-the mean than the sign-off does, which is why the guard sits that far
-inside the 0.42 ns that release 3.0 used. In release 3.1 ``close_toggle``
-needed two levels, one buffer was put in, and it ends 0.33 ns ahead of the
-mean at sign-off, with its pairs at 0.48 ns. The half tree's skew fell
-from 0.57 to 0.43 ns with it.
+Margins
+-------
 
-Each bank's read clock pin (``A_CLK``) is then moved one buffer up its
-tree, where the net there drives fewer than eight loads. The read data leaves the macro 6.9 ns after that clock at the slow
-corner and goes straight into the merge engine's capture registers, which
-the tree clocks from leaves below its mean, so the earlier read clock gives
-that path the leaf's delay (run ``route-7``, section Setup by cause). The
-write port and its inputs stay on ``B_CLK``'s leaf. The macro clock pins
-count as sinks, so the core tree's skew rose from 0.32 to 0.44 ns. In
-release 3.1 six banks moved, and banks 6 and 7 kept their leaves.
+Every repair of the flow keeps a margin, and each margin is the residual of
+the flow's final timing against the sign-off's on one layout plus the drift
+from the parasitics that the repair works on to the final extraction. The
+residual was measured by ``make correlation`` against a sign-off run of
+route-8's trial 2 (run ``correlation-1``), the drift from the slack tables
+that each stage writes and, at the tree, endpoint by endpoint (trial 8).
 
-The leaves of every tree are ``sg13g2_buf_4``, each driving at most eight
-sinks nearby; ``sg13g2_buf_2`` leaves took 0.18 point of utilization off,
-but left 0.74 ns of skew in the half and scan trees (run ``route-6``,
-trial 5).
+On the 176 setup endpoints that the sign-off puts within 0.5 ns of a miss
+the flow read at most 2.1 ps better than the sign-off, and on the 14,881
+hold endpoints within 0.2 ns at most 1.7 ps. The groups that lie further
+apart (output ports, recovery, AXI inputs of the half clock, a few
+multi-input cells) read worse in the flow, except recovery, whose least
+slack at sign-off is 0.87 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Setting
+     - Value (ns)
+     - Residual plus drift
+   * - Setup repair and area recovery at the tree
+     - ``setup_margins`` tree
+     - -0.04
+     - 0.002 residual; the tree's estimate read the worst setup 0.08 ns worse than the final extraction (trial 2); per endpoint, the near-critical ones from 0.29 ns worse to 0.08 ns better, 13 ps worse at the median (trial 8)
+   * - Setup repair and area recovery at global routing
+     - ``setup_margins`` route
+     - -0.065
+     - 0.002 residual; global routing read the worst setup 0.13 ns worse than the extraction after detailed routing (trial 2)
+   * - Setup repair in the ECO
+     - ``setup_margins`` eco
+     - 0.01
+     - 0.002 residual; the ECO times the final extraction itself, so no drift
+   * - Hold repair at the tree and at global routing, functional mode
+     - ``hold_margin``
+     - 0.02
+     - 0.002 residual; global routing read the worst hold 18 ps better than its extraction, the tree's estimate 4 ps
+   * - Hold repair at the tree, shift mode
+     - ``shift_hold_margin``
+     - 0.02
+     - as the functional mode
+   * - Hold repair in the ECO, functional mode
+     - ``eco_hold_margins``
+     - 0.05
+     - 0.002 residual; the ECO loads both corners, and that session read the output ports' hold up to 0.047 ns better than a session of the fast corner alone (route-8, trial 3)
+   * - Hold repair in the ECO, shift mode
+     - ``eco_hold_margins``
+     - 0.01
+     - 0.002 residual; the two-corner session read shift hold worse than the one-corner sessions
+   * - Slew and capacitance in the ECO
+     - ``limit_margin``
+     - 12%
+     - none of it is residual, since the final extraction gives the sign-off's slews; what it covers is the nets that the ECO's own repair changes and times on estimates until they are routed again, and that was not measured
+
+The estimates of the tree and of global routing read setup worse than the
+final extraction, so their repairs aim below zero. Trial 10 took the whole
+worst-path drift (-0.08 and -0.13 ns) and left +0.030 ns of setup at the
+final layout; trial 11 took half of it and left +0.272 ns with 0.03 point
+less utilization, since the repairs then spent less on paths that the
+estimate reads too badly; with +0.01 at both (trials 6 to 9) the layouts
+came out 0.3 to 0.45 point higher. A path that the estimate reads too well
+is left to the ECO, which repairs setup on the final extraction.
+
+The repairs at the tree, at routing and in the ECO load both corners in one
+session, since one repair must see setup at the slow corner and hold at the
+fast one. Against sessions of one corner on the same wires, such a session
+read the same worst setup and the same register-to-register hold, and read
+the output ports' hold up to 0.047 ns better, which the ECO's functional
+hold margin takes up. Every figure that the flow reports or judges by, in
+the final timing, the worst paths by group, the clock report and the views,
+comes from a session of one corner.
 
 Lanes and geometry
 ------------------
