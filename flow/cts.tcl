@@ -182,8 +182,8 @@ estimate_parasitics -placement
 
 # Repair on both corners
 repair_limits
-repair_timing -setup
-repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
+repair_timing -setup -setup_margin [dict get $setup_margins tree]
+repair_timing -recover_power $recover_power_percent -setup_margin [dict get $setup_margins tree]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

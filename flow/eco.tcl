@@ -45,11 +45,8 @@ proc net_shapes {} {
   return $shapes
 }
 
-# Slew and capacitance within 12% of the library's limits, and fanout over
-# its limit. The sign-off reads the slow corner's capacitance 1.12 times this
-# extraction's, and it failed a routed layout on a slew that the layout tool
-# read at 2.71 ns and the sign-off at 3.00 ns, against 2.51 ns.
-set limit_margin 12
+# Slew and capacitance within the margin of the library's limits, and fanout
+# over its limit
 proc limit_violations {margin} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4}
   set count 0
@@ -70,10 +67,10 @@ set antennas [check_antennas]
 set limits [limit_violations $limit_margin]
 
 set log [open $flow_dir/eco/eco_$mode.rpt w]
-puts $log [format "before: setup %.3f ns, hold %.3f ns (margin %.2f), router markers %d, antenna violations %d, limit violations %d" \
-  $setup_before $hold_before $margin $markers $antennas $limits]
+puts $log [format "before: setup %.3f ns (margin %.2f), hold %.3f ns (margin %.2f), router markers %d, antenna violations %d, limit violations %d" \
+  $setup_before [dict get $setup_margins eco] $hold_before $margin $markers $antennas $limits]
 
-if {$setup_before >= 0 && $hold_before >= $margin && $markers == 0 && $antennas == 0 && $limits == 0} {
+if {$setup_before >= [dict get $setup_margins eco] && $hold_before >= $margin && $markers == 0 && $antennas == 0 && $limits == 0} {
   puts $log "nothing to mend, the routed design passes unchanged"
 } else {
   # Timing repair on extracted wires
@@ -81,8 +78,8 @@ if {$setup_before >= 0 && $hold_before >= $margin && $markers == 0 && $antennas 
   # detailed routing lays them again.
   set before [net_shapes]
   global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup -skip_pin_swap
+  if {$setup_before < [dict get $setup_margins eco]} {
+    repair_timing -setup -skip_pin_swap -setup_margin [dict get $setup_margins eco]
   }
   if {$hold_before < $margin} {
     repair_timing -hold -hold_margin $margin

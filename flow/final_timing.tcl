@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 read_parasitics $corner $flow_dir/final/parasitics/$corner.spef
 write_slack_table $flow_dir/final/timing_${mode}_$corner.rpt \
   "Worst slack by clock in mode $mode at the $corner corner, final layout, extracted wires"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/final/limits_${mode}_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -digits 4 > $flow_dir/final/limits_${mode}_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/final/limits_${mode}_$corner.rpt
 
 # Worst paths of each clock, setup at the slow corner and hold at the fast one
 set delay [dict get {slow max fast min typ max} $corner]

@@ -41,8 +41,8 @@ write_slack_table $flow_dir/route/global_timing.rpt "Worst slack by clock and co
 # Repair on global routes
 global_route -start_incremental
 repair_limits
-repair_timing -setup
-repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
+repair_timing -setup -setup_margin [dict get $setup_margins route]
+repair_timing -recover_power $recover_power_percent -setup_margin [dict get $setup_margins route]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -132,17 +132,19 @@ set divider_cells {
 }
 set divider_offset 20.0
 set core_root_cell sg13g2_buf_16
-set core_root_delays {sg13g2_dlygate4sd2_1}
+# The trees are balanced together, so this delay only sets where the core
+# tree starts against the divided ones (floorplan document, Clock trees)
+set core_root_delays {sg13g2_dlygate4sd1_1}
 set divider_data_cell sg13g2_buf_4
 set cts_cluster_size 8
 set cts_max_skew 0.3
 # Each leaf drives at most eight registers nearby: a buf_4 does, where the
 # builder's own choice gave a third of the leaves a buf_8
 set cts_leaf_cell sg13g2_buf_4
-# Slew that the leaves aim at, slow corner. The builder derives 83.6 ps from
-# the platform's Liberty (92.5 ps from the kit's), which took 4,438 leaf
-# buffers against 3,528 and 0.16 point of utilization.
-set cts_leaf_slew 0.0925
+# Slew that the leaves aim at, slow corner. The builder's own aim from the
+# platform's Liberty, 83.6 ps, took 4,815 leaves at the sign-off's
+# parasitics, against 3,528 in release 3.1, and 0.38 point of utilization.
+set cts_leaf_slew 0.12
 # Clock gates that capture a crossing: the launching register's arrival
 # stays within this margin of the gate's clock pin (slow corner, estimated
 # wires), 0.2 ns inside the clock report's 0.7 ns limit. A tighter margin
@@ -162,22 +164,24 @@ set crossing_trim_cell sg13g2_buf_1
 set crossing_trim_guard 0.30
 set crossing_trim_limit 0.62
 set cts_ndr half
-# Half of the 0.1 ns that releases up to 2.1 kept: scan paths of the
-# functional mode take most hold cells, and the 0.1 margin cost 0.18 point
-# of utilization that the spare cells need.
-set hold_margin 0.05
-# Area recovery after setup repair: cells on paths with slack to spare are
-# sized down and buffers taken out, keeping this much setup slack in hand.
-# The sign-off reads the lane paths 0.14 to 0.23 ns better than the layout
-# tool (route-7, trials 1 and 3), and 0.07 ns left the layout at 63.84 to
-# 63.90% in three of six trials.
+
+# Margins of the repairs
+# Each is the residual of the flow's final timing against the sign-off's on
+# one layout plus the drift from the repair's own parasitics to the final
+# extraction (floorplan document, section Margins). On endpoints within
+# 0.5 ns of a setup miss or 0.2 ns of a hold miss the flow read at most 2 ps
+# better than the sign-off. The estimates of the tree and of global routing
+# read the worst setup 0.08 and 0.13 ns worse than the final extraction, and
+# their setup repair and area recovery aim at half of that below zero; the
+# ECO keeps the residual on the final extraction.
+set setup_margins {tree -0.04 route -0.065 eco 0.01}
 set recover_power_percent 100
+# Global routing read the worst hold 18 ps better than its extraction, the
+# tree's estimate 4 ps.
+set hold_margin 0.02
+set shift_hold_margin 0.02
 # Macro pins that share one tie cell
 set tie_group_size 8
-set recover_setup_margin 0.04
-# Shift hold at the tree takes the ECO's 0.03 ns. With 0.05 the sign-off
-# read 0.093 ns of shift hold at the fast corner (route-7, trial 1).
-set shift_hold_margin 0.03
 
 # Routing
 # The placement's reserve on Metal2 to Metal5 left 1,247 gcell edges over
@@ -186,10 +190,15 @@ set shift_hold_margin 0.03
 # leave three edges over by one track each.
 set route_layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
-# The ECO keeps the tree's hold margin in the functional mode, and pads
-# shift paths only up to 0.03 ns, as the full margin there would take
-# thousands of cells on the chains.
-set eco_hold_margins {func 0.05 shift 0.03}
+# The ECO times both corners in one session, which in the functional mode
+# read the output ports' hold up to 0.047 ns better than a session of the
+# fast corner alone (route-8, trial 3); in shift mode it read worse.
+set eco_hold_margins {func 0.05 shift 0.01}
+# Slew and capacitance within this share of the limits, in per cent. The
+# final extraction gives the sign-off's figures, so this covers only the
+# nets that the ECO's own repair changes and times on estimates until they
+# are routed and extracted again; it was not measured again.
+set limit_margin 12
 set antenna_margin 30
 set detailed_bottom_layer Metal1
 
