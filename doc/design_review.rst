@@ -566,3 +566,121 @@ Release 3.1 gives the block a pin map designed from the data flow and holds it f
      - as P1
      - ``make check-pins-bad``
      - passes (``route-7``, ``signoff-10``)
+
+Review of release 3.2
+---------------------
+
+Release 3.2 brings the flow's parasitics to the sign-off's and builds the clock trees again for them, after release 3.1 turned out to miss the core insertion limit where it is signed off. The plan's review gave V1 to V5. The floorplan document's section Clock trees, as drafted before the release layout, then went to a fresh reader who had only the requirements and that section and worked cases through it (W rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - V1
+     - Release 3.1 misses the core insertion limit at the sign-off's parasitics (3.045 ns by the sign-off's own arrivals), and no clock figure had a target there
+     - high
+     - the miss recorded first (pending row, README, run records marked); the tree built and judged at the sign-off's parasitics, with targets of 2.90 ns core, 3.4 ns divided, 0.55 ns skew and 0.65 ns at every crossing pair
+     - the clock report on the sign-off's SPEF of release 3.1 (``parasitics-1``) and on the release layout; arrivals against the sign-off's ``sink`` lines (``correlation-1``)
+     - done: the latest core register arrives at 2.783 ns at the slow corner on the release layout (``route-8``, trial 11, rebuilt by ``signoff-11``), 0.217 ns inside the limit, where release 3.1 arrived at 3.040 ns; every register within 1.6 ps of the sign-off's arrivals on trial 2 (``correlation-1``); the pending row is closed
+   * - V2
+     - The flow's via resistance is a tenth of the sign-off's, so a capacitance scale alone cannot correlate
+     - high
+     - the technology LEF's via resistance in every extraction and estimate; extraction by the open extractor, since the layout tool's own missed the sign-off's capacitance on most nets; each corner's scale in ``C_UNIT`` and in the estimates
+     - ``scripts/spef_compare.py`` against the sign-off's SPEF of each corner (``correlation-1``)
+     - done: every net equal at all three corners (1,534.5, 1,370.1 and 1,205.7 pF, 24.17 Mohm)
+   * - V3
+     - The flow's pessimism was its only setup margin, and figures drift after each repair
+     - high
+     - every setup repair gets a margin; every margin is derived from the residual against the sign-off plus the drift from the repair's parasitics to the final extraction (floorplan document, section Margins)
+     - ``correlation-1`` (residual), route-8 trial 2 (drift)
+     - done: setup margins of -0.04 ns at the tree, -0.065 ns at global routing and 0.01 ns in the ECO; hold 0.02, 0.02 and 0.05 (0.01 in shift); the release layout reads +0.258 ns of setup and +0.067 ns of hold at the sign-off
+   * - V4
+     - The hand-off's views and the integration notes' insertions differ from what was signed off, and the fast views would hide hold at the chip
+     - medium
+     - SPEF of the slow, typical and fast corners from the final extraction with the corner's scale; timing models of each mode and corner written from them, one corner a session; the insertion table from the clock report at the sign-off's parasitics
+     - ``make handoff``; each SPEF's totals against the sign-off's of the same corner
+     - done: three SPEF files and six models in the release run's hand-off; each SPEF equals the sign-off's of its corner on every one of 126,489 nets (1,625.8, 1,451.6 and 1,277.4 pF, 24.54 Mohm); the integration notes give the insertion at the sign-off's parasitics
+   * - V5
+     - A from-to group has no sign-off figure, because the sign-off keeps one worst path per endpoint
+     - medium
+     - groups are compared at their endpoints
+     - ``make correlation`` (``scripts/correlate.py``, by unit and by clock pair)
+     - done (``correlation-1``): endpoints near a miss within 2.1 ps (setup) and 1.7 ps (hold); four groups further apart, each with its cause
+   * - W1
+     - The draft's budget ended at 2.927 ns, over its own 2.90 ns target, and the spread it cited came from changing a setting, not from layouts of the same settings
+     - high
+     - the release tree (leaves at 120 ps) budgets 2.783 ns; the spread is now taken from three layouts that share one tree (trials 8, 10 and 11: 2.778 to 2.825 ns)
+     - ``make clock-report`` on route-8's trials and on the release layout
+     - done: 2.783 ns on the release layout; 2.778 to 2.825 ns over trials 8, 10 and 11
+   * - W2
+     - The targets did not bound ``scan_clk``'s skew across the three trees, and the section gave no shift-mode figure
+     - high
+     - the 0.55 ns skew target holds for every clock of both modes, ``scan_clk`` included; the arrivals table gives ``scan_clk`` at both corners; the bypass delay cells take the divider registers' place in shift mode
+     - ``make clock-report`` in shift mode at both corners
+     - done: ``scan_clk`` skew 0.445 ns slow and 0.316 ns fast on the release layout
+   * - W3
+     - The crossing-gate rule cannot meet both its pair limit and the port-register limit when the gate lies far up the tree, and the script does not fail when its trim stops on the pair guard
+     - high
+     - the section states when both limits can be met (gate within about 0.9 ns of the register's mean in the estimate); a stop on the guard is caught by the clock report's pair limit and the sign-off's port-register check, not by the script
+     - the clock report and the sign-off's ``clocks`` check on the release layout
+     - open in part: the script itself still does not fail on a guard stop; on the release layout the trim ended on its 0.30 ns guard, not on the pair guard, and the pairs are 0.31 and 0.34 ns
+   * - W4
+     - The 0.30 ns trim guard rests on an estimate error measured with the old parasitics
+     - medium
+     - the estimate error measured again on the release layout: ``close_toggle`` 0.28 ns ahead of its mean in the tree's estimate, ``close_toggle`` 0.28 ns ahead of its mean in the tree's estimate and 0.332 ns at the sign-off (worst port register), an error of 0.05 ns, inside the 0.20 ns between the guard and the limit at the sign-off
+     - the sign-off's ``clocks`` check (port registers) on the release layout
+     - done: ``close_toggle`` 0.28 ns ahead of its mean in the tree's estimate and 0.332 ns at the sign-off (worst port register), an error of 0.05 ns, inside the 0.20 ns between the guard and the limit
+   * - W5
+     - The root-delay paragraph cited a trial for two changes and said the crossing pair stayed unchanged without a figure
+     - medium
+     - the paragraph cites trials 3 and 4, which differ in the delay cell only, and the tree-only trials for the builder's estimate, with the worst pair in each
+     - route-8, trials 3 and 4
+     - done: 3.013 to 2.930 ns at the latest core register, worst pair 0.45 and 0.43 ns
+   * - W6
+     - The divided trees had no budget and no measured figures
+     - medium
+     - a stage table for each divided tree's latest register and the arrivals table for all clocks of both modes, from the release layout
+     - ``make clock-report``; the budget session on the release layout
+     - done: half 2.885 ns, quarter 2.839 ns at the slow corner
+   * - W7
+     - A bank's read clock one buffer up runs ahead of its write clock, which the section did not weigh against the macro's collision window, and banks 6 and 7 had no read-path figure
+     - medium
+     - the section states the offset (one leaf delay, 0.2 to 0.3 ns) and names the 6.9 ns as the SRAM's slow clock to ``A_DOUT``; all eight banks now move
+     - the sign-off's setup on every bank's read path
+     - open in part: the macro's Liberty gives no collision window between its ports, and no simulation with delays drives a same-address read and write in one cycle
+   * - W8
+     - The core insertion target was not checked against the swath port's output budget, whose registers sit at the late end of the core tree
+     - medium
+     - the swath outputs are held by the sign-off's port budgets and reported by interface in the worst paths by group
+     - ``make path-groups`` (swath out) and the sign-off's ``slack`` on the release layout
+     - done: swath outputs +2.360 ns of setup at the slow corner (``make path-groups``); the sign-off's port budgets pass
+   * - W9
+     - Figures came from three layouts and several cited no run
+     - medium
+     - every figure of the clock section comes from route-8's trial 11 (the release layout) or names its trial or run
+     - the release run's clock report against the section's tables
+     - done: the section's tables equal the release run's clock report
+   * - W10
+     - No clock slew figure or limit was given for the tree's weak drivers
+     - medium
+     - the section names the sign-off's 150 ps limit at the typical corner; the release record gives the measured figure
+     - the sign-off's ``clocks`` check
+     - done: 2.783 ns on the release layout; 2.778 to 2.825 ns over trials 8, 10 and 110
+   * - W11
+     - The via arithmetic counted eight cuts where a pin to Metal4 and back passes six
+     - low
+     - corrected to six cuts, 120 ohm, about 12 ps for 100 fF
+     - none; documentation
+     - done
+   * - W12
+     - Settings needed to reproduce the tree were not named
+     - low
+     - the section names ``cts_ndr``, ``cts_leaf_slew``, ``crossing_gate_margin``, ``crossing_trim_guard``, ``crossing_trim_limit`` and the ``set_dont_touch`` on the divider outputs; the fanout limit is the kit Liberty's
+     - none; documentation
+     - done

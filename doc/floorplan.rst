@@ -48,8 +48,9 @@ eight adjacent constant pins of a macro instead of one a pin, and scan
 chains that keep to one clock gate's subtree, which together took the figure
 from 65.4% to 63.7% (run ``route-5``). Release 3.0, with its spare cells
 and a smaller hold margin, comes out at 63.69% (run ``route-6``, section
-Spare cells), and release 3.1 with its designed pin map at 63.83% (run
-``route-7``).
+Spare cells), release 3.1 with its designed pin map at 63.83% (run
+``route-7``), and release 3.2 at 63.92% (run ``route-8``), since at the
+sign-off's parasitics the repairs add about 2,100 buffers more.
 
 Macro places
 ------------
@@ -691,7 +692,9 @@ two, and adds 8,212 um2 (0.13 point). The release layout with them comes
 out at 63.69%. For release 3.1 the count was set again from a layout
 without spares, which came out at 63.51% (run ``route-7``, trial 4). The
 73 groups stay, and the release layout comes out at 63.83%, since repair
-moves the figure by up to 0.2 point from one layout to the next. The
+moves the figure by up to 0.2 point from one layout to the next. Release
+3.2 keeps the 73 groups and comes out at 63.92% (run ``route-8``), inside
+the band but 0.12 point over the 63.8% that the count was set against. The
 groups are split over the regions
 in proportion to each region's standard-cell area after the first global
 placement, by largest remainder, with at least one a region:

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.1 is a new layout in release 3.0's outline, with the same ports on the same sides, a designed pin map that later layouts keep, and ``REVISION`` reading 0x03010000 (run ``route-7``). All 402 signal pins moved along their sides against release 3.0, and all but two against release 2.1, so the chip takes them from this release's pin map and abstract once more. Every figure below comes from release 3.1 unless it names an earlier run. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
+Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.2 is a new layout in release 3.1's outline with release 3.1's pins, clock trees built for the sign-off's parasitics, and ``REVISION`` reading 0x03020000 (run ``route-8``). No pin moved against release 3.1. The timing views and the clock figures now carry the parasitics that the block is signed off with, so the chip takes this release's views and insertion delays. Every figure below comes from release 3.2 unless it names an earlier run. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
 
 Pins
 ----
@@ -64,14 +64,14 @@ From release 3.1 the pin map is designed and held. Each group of ports takes one
 
 The two sample groups stand 501.06 um apart, from ``smp_valid`` to ``smp_data[32]``, because each half of the word enters by the channel of its delay-line pair. The committed map, ``flow/pin_map.csv``, gives every pin's group, layer, centre and size, each group's stretch, and that gap. The hand-off holds the same places as written from the final DEF (``nzara_dil.pins.csv``, with each side's groups and spans in ``nzara_dil.pins.txt``). The TopMetal1 supply straps are not part of the pin map. They follow the power grid's settings, which are unchanged since release 2.0.
 
-From release 3.1 on, the map changes only in a commit that renews it, together with the floorplan change that caused it if there is one. That commit gives the reason, and these notes then give the number of pins that moved against the last release. Release 3.1 itself moved every one of the 402 signal pins against release 3.0, where the pin placer had ordered them, and 400 against release 2.1 (``swath_data[5]`` and ``swath_data[19]`` happen to keep their places). No pin changed its side or layer.
+From release 3.1 on, the map changes only in a commit that renews it, together with the floorplan change that caused it if there is one. That commit gives the reason, and these notes then give the number of pins that moved against the last release. Release 3.1 itself moved every one of the 402 signal pins against release 3.0, where the pin placer had ordered them, and 400 against release 2.1 (``swath_data[5]`` and ``swath_data[19]`` happen to keep their places). No pin changed its side or layer. Release 3.2 keeps release 3.1's map: no pin moved, and the pin check holds both layouts to the committed map.
 
 Clocks
 ------
 
 ``core_clk`` enters on the south edge near the southwest corner, beside ``scan_clk``, and goes straight to the root mux in that corner. The block builds its own trees from there: the core tree behind a matched delay cell and a root buffer, and the half and quarter trees behind the two dividers. The chip therefore brings one clock to one pin, and the block's divided clocks are not ports.
 
-The chip balances its other ``core_clk`` sinks against the block's insertion delay, the arrival of the clock edge at the block's registers counted from the ``core_clk`` pin. The table gives it from the clock report with extracted wires.
+The chip balances its other ``core_clk`` sinks against the block's insertion delay, the arrival of the clock edge at the block's registers counted from the ``core_clk`` pin. The table gives it from the clock report at the sign-off's parasitics (the final layout extracted with the technology LEF's via resistance, capacitance times 1.12 at the slow corner and 0.88 at the fast, one corner a session).
 
 .. list-table::
    :header-rows: 1
@@ -81,15 +81,15 @@ The chip balances its other ``core_clk`` sinks against the block's insertion del
      - Least (ns)
      - Most (ns)
    * - slow
-     - 2.70
-     - 2.43
-     - 2.87
+     - 2.617
+     - 2.361
+     - 2.783
    * - fast
-     - 1.20
-     - 1.09
-     - 1.27
+     - 1.184
+     - 1.087
+     - 1.253
 
-These figures are from the clock report of release 3.1's layout (run ``signoff-10``, layout ``route-7``). The least arrival at the slow corner is that of the six bank read clocks that stand one buffer up the tree (floorplan document, section Clock trees). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there (0.18 ns at the slow corner, in the release models) belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
+These figures are from the clock report of release 3.2's layout (run ``signoff-11``, layout ``route-8``, trial 11). Earlier releases gave figures at the flow's older parasitics, which read the slow corner 0.16 to 0.17 ns early: release 3.1's mean was 2.86 ns and its latest register 3.04 ns at the parasitics used here, where its notes gave 2.70 and 2.87 ns (run ``parasitics-1``). The least arrival at the slow corner is that of the eight bank read clocks that stand one buffer up the tree (floorplan document, section Clock trees). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -165,14 +165,14 @@ The supplies are ``VDD`` and ``VSS``. The block's grid has Metal1 rails along th
      - Value
      - Run
    * - Static drop, the block's own share, fed at every TopMetal1 strap
-     - 0.053% (0.63 mV) on VDD, 0.047% (0.56 mV) on VSS
-     - ``signoff-10``
+     - 0.070% (0.84 mV) on the worse rail
+     - ``signoff-11``
    * - Static drop allowed for the chip as a whole, per rail
      - 3%
      - requirement
    * - Power on the sustained workload, typical corner
-     - 132.7 mW, 63.6 mW of it in the SRAMs
-     - ``signoff-10``
+     - 132.7 mW, 63.6 mW of it in the SRAMs and 15.4 mW in the clock trees
+     - ``signoff-11``
 
 The chip's grid down to the straps must keep its own drop within what is left of the 3%.
 
@@ -185,7 +185,7 @@ Scan
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Every register is a scan flop, and each chain stays within one clock domain, so no chain needs a lockup latch. With ``test_mode`` high the root mux selects ``scan_clk``, both dividers are bypassed so that ``scan_clk`` clocks every register, the resets are held inactive and the SRAMs are never written. ``scan_en`` high shifts the chains. Shift is timed at 25 MHz (``scan_clk`` at 40 ns) with its own constraints and timing models.
 
-The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In release 3.1's layout (``route-7``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. Spare cells hold no state and are in no chain. In functional use ``test_mode`` and ``scan_en`` are tied low.
+The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In release 3.2's layout (``route-8``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. Spare cells hold no state and are in no chain. In functional use ``test_mode`` and ``scan_en`` are tied low.
 
 Supported motion
 ----------------
@@ -197,7 +197,7 @@ Following the head with windows is the narrower limit. A closed buffer leaves wi
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final layout, after the clock report of that layout. Each timing model and each parasitics file is written in a layout session with only its own corner loaded, since with both corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip. The models are written from the mode's constraints without their ``set_driving_cell`` lines, because a driving cell on the clock pin would count into every arc. The target then checks that every file is there, is not empty and stands in ``MANIFEST``, which lists each file with its corner and mode.
+``make handoff`` writes the views into ``build/handoff`` from the final layout, after the clock report of that layout. Each timing model is written in a layout session with only its own corner loaded, since with both corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip. The models are written from the mode's constraints without their ``set_driving_cell`` lines, because a driving cell on the clock pin would count into every arc. The target then checks that every file is there, is not empty and stands in ``MANIFEST``, which lists each file with its corner and mode.
 
 .. list-table::
    :header-rows: 1
@@ -214,18 +214,18 @@ Hand-off views
      -
      - the layout tool's abstract, in the slow functional session
      - wiring inside the block, which it shows only as obstructions per layer
-   * - ``nzara_dil_func_slow.lib``, ``nzara_dil_func_fast.lib``
-     - slow, fast, func
-     - the layout tool's timing model, with the constraints of the functional mode and the corner's extracted wires
+   * - ``nzara_dil_func_slow.lib``, ``nzara_dil_func_typ.lib``, ``nzara_dil_func_fast.lib``
+     - slow, typical, fast, func
+     - the layout tool's timing model, with the constraints of the functional mode and the corner's SPEF below
      - the multicycle relation of the AXI and encoder pins, the port budgets, and scan
-   * - ``nzara_dil_shift_slow.lib``, ``nzara_dil_shift_fast.lib``
-     - slow, fast, shift
+   * - ``nzara_dil_shift_slow.lib``, ``nzara_dil_shift_typ.lib``, ``nzara_dil_shift_fast.lib``
+     - slow, typical, fast, shift
      - as above, with the shift constraints (``test_mode`` and ``scan_en`` high)
      - every ``core_clk`` arc and the capture cycle of scan
-   * - ``nzara_dil_slow.spef``, ``nzara_dil_fast.spef``
-     - slow, fast
-     - the layout tool's extraction in the corner's functional session
-     - corner scaling, because the kit's extraction rules hold one nominal model, so both files carry nearly the same values
+   * - ``nzara_dil_slow.spef``, ``nzara_dil_typ.spef``, ``nzara_dil_fast.spef``
+     - slow (capacitance x1.12), typical (x1.0), fast (x0.88)
+     - the final stage's extraction, as the sign-off makes it: the kit's rules, the technology LEF's via resistance (20 ohm a cut of Via1 to Via4), one nominal extraction with the corner's scale in the ``C_UNIT`` line and resistance unscaled
+     - coupling capacitance below 0.1 fF, which is grounded
    * - ``nzara_dil.v``
      -
      - the layout tool's netlist writer, without fill, decap, tap, end-cap and antenna-diode cells
@@ -264,7 +264,7 @@ Spare cells and revision
 
 The block holds groups of spare gates for metal-only fixes (specification, section Revision and metal fixes). ``nzara_dil.spares.csv`` lists every spare cell with its instance name, cell, group, unit region, place and orientation in um, and the tie cell that holds its inputs low. The same file lists the eight revision pairs of ``REVISION.METAL``, the bit that each pair gives, which of its two cells drives the bit and where both lie. Spare instances are named ``spare_<region>_<n>_<cell>`` (``inv_0``, ``inv_1``, ``nand2``, ``nor2``, ``xor2``, ``xnor2``, ``mux2``, ``a21oi``, ``o21ai``), the three tie cells of a group ``spare_<region>_<n>_tie_<k>`` and their nets ``spare_<region>_<n>_low_<k>``, so a fix can find them by name in the netlist as well.
 
-A metal-only fix is made as an ECO on the block's released layout, with its RTL and testbench patches, its own synthesis for the equivalence check and its own sign-off configuration that keeps the base layers. It disconnects a spare's inputs from the tie net, wires them and its output to the logic, moves the ``METAL`` bits of ``REVISION`` to the next count, and leaves every cell in place. The RTL patch sets the same ``METAL`` value, so that the equivalence check and the testbench expect it. The block's views must then be written again from that layout. Fill belongs to the chip, and a chip that fills again after a metal-only fix must keep its active fill as it was. ``REVISION`` reads 0x03010000 as released.
+A metal-only fix is made as an ECO on the block's released layout, with its RTL and testbench patches, its own synthesis for the equivalence check and its own sign-off configuration that keeps the base layers. It disconnects a spare's inputs from the tie net, wires them and its output to the logic, moves the ``METAL`` bits of ``REVISION`` to the next count, and leaves every cell in place. The RTL patch sets the same ``METAL`` value, so that the equivalence check and the testbench expect it. The block's views must then be written again from that layout. Fill belongs to the chip, and a chip that fills again after a metal-only fix must keep its active fill as it was. ``REVISION`` reads 0x03020000 as released.
 
 Fixes that fit are gate-level changes near a group: an inverted or swapped term, an added XOR into a map or a compare, a MUX that selects another source, or an AND-OR term. A lane has two groups (four XOR-type gates, two MUX2, two of each AND-OR-invert and OR-AND-invert cell and four inverters), and each bank channel two groups for its two merge engines, so a fix that needs more gates in one merge engine than its channel holds, such as a change to the whole 9-bit forwarding compare, does not fit. A fix that needs a new register does not fit either, because the groups hold none. The groups carry no antenna diode, so a long new wire is kept within the antenna rule by changing layers on the way.
 
@@ -274,10 +274,9 @@ Not checked
 These were not checked for the block, each for the reason given.
 
 - Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
-- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on the layout of each release, 1.0 to 3.1 (runs ``drc-extra-1`` to ``drc-extra-5``), and found no marker in any.
+- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on the layout of each release, 1.0 to 3.2 (runs ``drc-extra-1`` to ``drc-extra-6``), and found no marker in any.
 - Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
 - The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
 - No metal-only fix was tried on the layout, so the spare groups and revision pairs were checked by the floorplan check only (counts, ties, open outputs, pairs side by side), not by rewiring one. The first metal-only fix is an ECO of its own.
 - The static drop was taken with an ideal supply at every TopMetal1 strap, so it shows the block's own share only. Dynamic drop and electromigration in the chip's grid were not looked at.
-- No views were written for the typical corner, which the sign-off timed too.
 - Antennas on nets that cross the block's edge were not checked, because the wire outside belongs to the chip. The abstract gives each pin's antenna areas for the chip's own check.

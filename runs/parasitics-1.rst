@@ -62,3 +62,7 @@ sign-off's parasitics. The scan clock, which the report holds to the same
 limit, misses it by the same amount, since it drives the same tree. The
 miss is listed in ``signoff/pending`` as ``core_insertion``. The sign-off's
 own checks do not judge insertion, so release 3.1 still passes them.
+
+Release 3.2 closes the item: its latest core register arrives at 2.783 ns
+at the same parasitics (``route-8``, ``signoff-11``), and the row has left
+``signoff/pending``.

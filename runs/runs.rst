@@ -316,5 +316,55 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      -
      - ``drc-extra-5.rst``
+   * - ``parasitics-1``
+     - ``275768c``
+     - release 3.1's layout (``signoff-10``) timed by the clock report on the sign-off's SPEF: latest core register 3.040 ns, over the 3.0 ns limit
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``parasitics-1.rst``
+   * - ``correlation-1``
+     - ``ff0f504``
+     - route-8 trial 2 timed by the flow and by the sign-off: SPEF equal on every net, arrivals within 1.6 ps, endpoints near a miss within 2.1 ps
+     - +0.289
+     - 0
+     - +0.094
+     -
+     - 0
+     -
+     - ``correlation-1.rst``
+   * - ``route-8``
+     - ``ad0949d``
+     - release 3.2: parasitics as signed off, the tree and margins designed again; eleven trials; GDS
+     - +0.272
+     - 0
+     - +0.078
+     - 17 edges, each with free tracks
+     - 0
+     - 2.228
+     - ``route-8.rst``
+   * - ``signoff-11``
+     - ``ad0949d``
+     - release 3.2 from a clean checkout, SIGNOFF PASS with 30 checks and every own check passing; release bars SIGNOFF PASS with 31 checks (``signoff-11r``)
+     - +0.258
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.228
+     - ``release-3.2.rst``
+   * - ``drc-extra-6``
+     - ``ad0949d``
+     - the kit's extra DRC rules on ``route-8``, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc-extra-6.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
