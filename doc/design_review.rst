@@ -633,9 +633,9 @@ Release 3.2 brings the flow's parasitics to the sign-off's and builds the clock 
    * - W4
      - The 0.30 ns trim guard rests on an estimate error measured with the old parasitics
      - medium
-     - the estimate error measured again on the release layout: ``close_toggle`` 0.28 ns ahead of its mean in the tree's estimate, ``close_toggle`` 0.28 ns ahead of its mean in the tree's estimate and 0.332 ns at the sign-off (worst port register), an error of 0.05 ns, inside the 0.20 ns between the guard and the limit at the sign-off
+     - the estimate error measured again on the release layout, from the tree's estimate against the sign-off's port-register figure
      - the sign-off's ``clocks`` check (port registers) on the release layout
-     - done: ``close_toggle`` 0.28 ns ahead of its mean in the tree's estimate and 0.332 ns at the sign-off (worst port register), an error of 0.05 ns, inside the 0.20 ns between the guard and the limit
+     - done: ``close_toggle`` 0.28 ns ahead of its mean in the tree's estimate and 0.332 ns at the sign-off (worst port register, ``signoff-11``), an error of 0.05 ns, inside the 0.20 ns between the guard and the limit
    * - W5
      - The root-delay paragraph cited a trial for two changes and said the crossing pair stayed unchanged without a figure
      - medium
@@ -671,7 +671,7 @@ Release 3.2 brings the flow's parasitics to the sign-off's and builds the clock 
      - medium
      - the section names the sign-off's 150 ps limit at the typical corner; the release record gives the measured figure
      - the sign-off's ``clocks`` check
-     - done: 2.783 ns on the release layout; 2.778 to 2.825 ns over trials 8, 10 and 110
+     - done: the worst clock slew at a clock pin is 81 ps at the typical corner against the 150 ps limit (``signoff-11``, release layout)
    * - W11
      - The via arithmetic counted eight cuts where a pin to Metal4 and back passes six
      - low

@@ -352,7 +352,7 @@ Revision and metal fixes
 
 Release 3.0 is the first base layout made for metal-only fixes. It holds spare cells, and a read-only register ``REVISION`` (interface document, section Revision) whose ``METAL`` field software can read after such a fix.
 
-``REVISION`` reads ``MAJOR`` = 3 and ``MINOR`` = 1 from the RTL's constants, and ``METAL`` from eight ``revision_tie`` modules. Each holds a tie-high cell and a tie-low cell and wires its bit to the cell that gives the built value, 0 in every bit as released. Synthesis keeps both cells of every pair, the unloaded one too, and the layout places each pair side by side next to the register file's read path and fixes them. A metal-only fix moves a bit to the other cell of its pair by rewiring Metal1 and above, so ``METAL`` changes with the fix.
+``REVISION`` reads ``MAJOR`` = 3 and ``MINOR`` = 2 (release 3.2) from the RTL's constants, and ``METAL`` from eight ``revision_tie`` modules. Each holds a tie-high cell and a tie-low cell and wires its bit to the cell that gives the built value, 0 in every bit as released. Synthesis keeps both cells of every pair, the unloaded one too, and the layout places each pair side by side next to the register file's read path and fixes them. A metal-only fix moves a bit to the other cell of its pair by rewiring Metal1 and above, so ``METAL`` changes with the fix.
 
 Spare cells sit in groups over the standard-cell area, so that a fix can take a gate within a short wire of the logic it mends. The bank map ECO of release 2.1 needed XOR and XNOR gates; a group also holds the gates that other one-gate fixes take:
 
