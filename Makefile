@@ -435,3 +435,4 @@ include tests/pins.mk
 include tests/bench.mk
 include ci.mk
 include correlation.mk
+include eco/metal.mk
