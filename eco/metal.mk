@@ -252,6 +252,13 @@ metal-paths: metal-layout
 	@python3 eco/metal_paths.py $(METAL_PATHS) > $(METAL_PATHS)/paths.txt
 	@cat $(METAL_PATHS)/paths.txt
 
+# The changed nets, the spares that now serve and the old gates over the
+# rehearsal's layout (runs/metal-1.png)
+.PHONY: metal-picture
+metal-picture: metal-layout
+	env DEF=$(METAL_DIR)/final/$(TOP).def METAL_PLAN=$(METAL_PLAN) ROUTED_NETS=$(METAL_DIR)/route/routed_nets.txt \
+	  IMAGE=$(METAL_DIR)/final/changes.png WIDTH=800 $(PICTURE) eco/metal_picture.tcl
+
 # The rehearsal's netlist against the patched RTL
 metal-equivalence: metal-layout metal-source
 	$(EQUIVALENCE) $(METAL_DIR)/final/$(TOP).v $(BUILD)/flow/synth/stages $(METAL_DIR)/equivalence $(METAL_SOURCE)/rtl/files.f
