@@ -684,3 +684,133 @@ Release 3.2 brings the flow's parasitics to the sign-off's and builds the clock 
      - the section names ``cts_ndr``, ``cts_leaf_slew``, ``crossing_gate_margin``, ``crossing_trim_guard``, ``crossing_trim_limit`` and the ``set_dont_touch`` on the divider outputs; the fanout limit is the kit Liberty's
      - none; documentation
      - done
+
+Review of the metal rehearsal
+-----------------------------
+
+A metal-only fix is rehearsed on release 3.2's layout (run ``metal-1``). The plan's review gave M1 to M5. The rehearsal's documents (its run record, the specification's and the interface document's sections on revision and metal fixes, the integration notes on spare cells) and its scripts and configuration then went, before the rehearsal's sign-off run, to a fresh reader who had only the requirements and those files (X rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - Gate choices by unit region forced limit breaks: the readout region's box spans most of the die, a least-slack gate is often upsized, and clock-tree, hold, tie and diode cells were not excluded
+     - high
+     - a reach estimate from the DEF first (``scripts/spare_reach.py``), choices by floor position among logic gates only, each within the estimated reach and its path's slack, a stronger replaced drive recorded, extreme cases as scratch trials
+     - ``make metal-candidates``; the run record's reach table and each change's estimated and measured cost; the scratch trials
+     - done: 97,984 logic gates measured; the four gates chosen by the stated rules at 25 to 230 um, estimated against measured cost in ``metal-1``; bank 7's ``_2`` gate rebuilt from a ``_1`` spare, recorded; the forwarding-loop gate and the farthest gate as scratch trials (-0.064 ns and +1.366 ns)
+   * - M2
+     - A kept break cannot pass, the rehearsal's verdict would mix with the release's, a new configuration has no record rows, it would double CI's time, and ``METAL`` = 1 belongs to the first real fix
+     - high
+     - the rehearsal must pass its own sign-off; its own make target, configuration, verdict line and record rows; ``make signoff`` runs it after the release's sign-off, CI does not; ``METAL`` bit 7 (0x03020080), values with bit 7 set reserved in the interface document
+     - the rehearsal's sign-off with ``--record``; ``make signoff`` of the job's last commit; CI's time
+     - done: the rehearsal's sign-off SIGNOFF PASS with 30 checks and ``--record`` (``metal-1``); ``make signoff`` prints both verdicts (``signoff-12``); CI does not run it
+   * - M3
+     - The release bench's faulty copy with ``METAL`` = 1 would collide with the patch, and the release-2.1 comparison checks its own ``REVISION`` value
+     - medium
+     - ``eco/`` patches for the built value, the bench's expected value and the comparison's value; the release's faulty copy unchanged; a faulty copy of the rehearsal's own
+     - ``make metal-bench-bad``, ``make metal-release21-diff``, ``make metal-release21-diff-bad``; ``make bench-bad`` on the release
+     - done: the patched bench passes and fails on its copy with 0x81; the comparison passes four seeds and fails on the release's RTL; the release's ``make bench-bad`` is unchanged
+   * - M4
+     - Incremental routing moves neighbours and clock trunks, so a ceiling on rerouted nets is a guess, ``[frozen]`` ``clock_tree`` does not see trunk wiring, and antenna repair adds diodes
+     - medium
+     - only the changed nets are routed, every other net held as special wiring and the changed nets spliced into the start DEF; an exact goal on rerouted nets; no diode repair; the grid's layers held
+     - ``[frozen]`` figures of the rehearsal's sign-off; its clock report against release 3.2's
+     - done: ``[frozen]`` passes 10 of 10 items with no cell added, removed, moved or resized and exactly 21 nets rerouted, two of them held nets that the plan had to release; no diode added; the clock report within 1 ps of release 3.2's
+   * - M5
+     - A change to ``flow/`` reruns the tree stage and takes the rehearsal off release 3.2's database
+     - low
+     - the crossing-gate script's guard-stop failure and the cure for the 14 ps wait for the next base layout
+     - ``make signoff`` of the job's last commit gives release 3.2's figures
+     - done: no file under ``flow/`` changed; the crossing-gate script and the select net's slew are listed for the next base layout
+   * - X1
+     - Metal5 and ``Via4`` were held in ``[frozen]``, but two input nets of the readout change had Metal5 wire in release 3.2, which a reroute on Metal1 to Metal4 removes
+     - high
+     - ``[frozen]`` holds the grid's ``TopVia1`` and ``TopMetal1`` and the chip's empty ``TopVia2`` and ``TopMetal2``; the record says where Metal5 changes
+     - ``signoff run --only frozen`` before the full run, then the sign-off
+     - done: the first check failed on Metal5 and ``Via4`` (two nets); with the grid's layers held, the sign-off's ``frozen`` passes
+   * - X2
+     - The 0.1 ns margin did not hold for the merge engine's change: its estimated 0.797 ns cost became 0.876 ns, which leaves 0.025 ns and makes it the block's worst path
+     - high
+     - recorded as measured; the estimate's error for each change is in the run record with its cause, and the scratch trial on the forwarding loop shows the limit
+     - ``make metal-paths``; the sign-off's ``slack``
+     - done: the sign-off reads +0.025 ns on that path, the block's worst; the cause of each estimate error is in ``metal-1`` (weak input drivers slowing under the added wire); the forwarding-loop trial at 230.9 um misses by 0.064 ns
+   * - X3
+     - The start is ``make layout``'s rebuild, and nothing compared it with release 3.2
+     - high
+     - ``make metal-layout`` stops unless the rebuilt final DEF has the checksum recorded in ``eco/metal.mk``; the release's clock report on the rebuild equals release 3.2's record
+     - the checksum check in every ``metal-layout``; ``make clock-report`` on the rebuild
+     - done: the rebuild gives 2.783 ns core, 2.885 and 2.839 ns divided, as release 3.2's record
+   * - X4
+     - Changed nets are rerouted whole, and only paths through the rebuilt gate were timed, so paths into the other loads of a changed input net went unchecked
+     - medium
+     - ``make metal-paths`` times the worst setup and hold through every net whose wiring changed, in both modes at both corners, before and after
+     - ``make metal-paths``
+     - done: the least setup slack through a changed net is the merge engine's (0.025 ns); the least hold slack 0.183 ns, on a released net
+   * - X5
+     - The released nets came from a failed first run, and nothing timed them
+     - medium
+     - the released nets are timed with the changed ones; the cause (no protected way into the revision pairs' and spares' pins) is listed for the next base layout
+     - ``make metal-paths``
+     - done: ``net12482`` loses 0.033 ns of setup (3.619 ns left), the deinterleaver's net 0.002 ns; open for the next base: pin access over the spares and pairs
+   * - X6
+     - The choices could not be reproduced: no command, no join of slack and cost, no rule for the lane's gate, and "a path with room" is no rule
+     - medium
+     - ``make metal-candidates`` writes the reach table and the slack of every gate of the four regions and applies the stated rules with their tie-breaks
+     - ``make metal-candidates``
+     - done: the rules give the four gates of the plan
+   * - X7
+     - The exact count might be judged otherwise by the sign-off, and the splice and the stage's count had no failing test
+     - medium
+     - ``signoff run --only frozen`` before the full run; ``make metal-splice-bad``; the stage stops when its count differs from the plan's
+     - ``signoff run --only frozen``; ``make metal-splice-bad``
+     - done: the sign-off counts 21 rerouted nets, as the plan; the splice stopped on a held net with a pin added and on a moved cell. The first frozen check also counted one cell removed, the tie-low left without any connection, so the pair now swaps its cells' nets
+   * - X8
+     - The hand-off views are not rehearsed
+     - medium
+     - none; the rehearsal's layout is never handed off, and the views follow the same scripts as the release's
+     - none
+     - open: no view was written from the rehearsal's layout
+   * - X9
+     - Every rebuild keeps the function, so no logic change, two-spare change, far-corner gate, hold fix or ``METAL`` count is exercised
+     - medium
+     - the far gate and a two-spare change are scratch trials; what was not tried is listed in the run record and the integration notes
+     - the scratch trials
+     - open in part: a change of function, a hold fix and a fix that needs a register were not tried
+   * - X10
+     - The 14 ps came from one path, but the record turned it into a bound for all crossings
+     - low
+     - the record gives the spread over every crossing endpoint within 0.5 ns from the trace
+     - the trace of the worst path (``metal-1``, section Choice of the changes)
+     - done: 48 crossing endpoints, 10 to 13.9 ps
+   * - X11
+     - The integration notes spoke of the released layout and the next ``METAL`` count, the not-checked list said no fix was tried, and the specification's "Metal1 and above" ignored the held layers
+     - low
+     - the integration notes and the specification rewritten from the rehearsal's measurements
+     - none; documentation
+     - done
+   * - X12
+     - ``TopVia2`` and ``TopMetal2`` were not held, and no GDS comparison of the base layers was made
+     - low
+     - both held empty in ``[frozen]``; the base layers rest on ``[frozen]`` ``base_layers`` (same cells in the same places)
+     - the sign-off's ``frozen``
+     - open in part: no XOR of the base layers between the two GDS files
+   * - X13
+     - No rule checked the fanout limit on an input net that gains a spare
+     - low
+     - the stage stops if a net would exceed 8 loads
+     - the stage's log
+     - done: 7 loads at most
+   * - X14
+     - The finish session ran the router's check twice, and the splice took the start's vias without comparing them
+     - low
+     - the direct check removed; the splice compares the VIAS sections too
+     - the splice on the rehearsal's session DEF
+     - done: the spliced DEF is unchanged by the added comparison

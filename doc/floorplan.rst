@@ -589,6 +589,17 @@ apart (output ports, recovery, AXI inputs of the half clock, a few
 multi-input cells) read worse in the flow, except recovery, whose least
 slack at sign-off is 0.87 ns.
 
+The release layout showed one more group. Its setup paths from the half
+and quarter clocks into the core clock read 10 to 14 ps better in the flow
+than at the sign-off (48 endpoints within 0.5 ns, worst path +0.272 ns in
+the flow and +0.258 ns at the sign-off). The sign-off counts the slew of
+the clock muxes' select arc from ``test_mode``, whose net is slow, and the
+layout tool drops the arc of a pin held constant (run ``metal-1``). The
+ECO's 0.01 ns setup margin does not cover it on these paths. The next base
+layout should buffer that select net, or take the margin from this group;
+release 3.2 keeps its margins, since a change to the flow would rebuild its
+tree.
+
 .. list-table::
    :header-rows: 1
 

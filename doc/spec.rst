@@ -352,7 +352,7 @@ Revision and metal fixes
 
 Release 3.0 is the first base layout made for metal-only fixes. It holds spare cells, and a read-only register ``REVISION`` (interface document, section Revision) whose ``METAL`` field software can read after such a fix.
 
-``REVISION`` reads ``MAJOR`` = 3 and ``MINOR`` = 2 (release 3.2) from the RTL's constants, and ``METAL`` from eight ``revision_tie`` modules. Each holds a tie-high cell and a tie-low cell and wires its bit to the cell that gives the built value, 0 in every bit as released. Synthesis keeps both cells of every pair, the unloaded one too, and the layout places each pair side by side next to the register file's read path and fixes them. A metal-only fix moves a bit to the other cell of its pair by rewiring Metal1 and above, so ``METAL`` changes with the fix.
+``REVISION`` reads ``MAJOR`` = 3 and ``MINOR`` = 2 (release 3.2) from the RTL's constants, and ``METAL`` from eight ``revision_tie`` modules. Each holds a tie-high cell and a tie-low cell and wires its bit to the cell that gives the built value, 0 in every bit as released. Synthesis keeps both cells of every pair, the unloaded one too, and the layout places each pair side by side next to the register file's read path and fixes them. A metal-only fix moves a bit to the other cell of its pair by rewiring the signal layers (Metal1 to Metal5) and their vias, so ``METAL`` changes with the fix. Values of ``METAL`` with bit 7 set are reserved for rehearsals, which are never released.
 
 Spare cells sit in groups over the standard-cell area, so that a fix can take a gate within a short wire of the logic it mends. The bank map ECO of release 2.1 needed XOR and XNOR gates; a group also holds the gates that other one-gate fixes take:
 
@@ -393,6 +393,8 @@ Spare cells sit in groups over the standard-cell area, so that a fix can take a 
 Every spare input is tied low and every spare output is left open, so a fix only reconnects pins and needs no new cell. The kit's fanout limit of 8, which the sign-off applies to every net, allows 8 inputs on one tie cell, so the 19 inputs of a group take three tie-low cells (8, 8 and 3 inputs) rather than one. The layout keeps these tie nets out of repair, which would otherwise give each input a tie cell of its own. A group holds 12 cells of 112.5 um2, 21.8 um2 of it in the tie cells. The group has no register, because a spare register would need a clock leaf, a reset tie, a place in or out of the scan chains and a name in the equivalence check. A fix that needs a new state element therefore needs a new base. Spare cells stay out of the scan chains, since they hold no state.
 
 The groups are spread over the unit regions in proportion to each region's logic, with at least one in each region. Their count is set so that the layout stays inside the utilization band of 62 +- 2% (floorplan document, section Spare cells), and their names, kinds and places are in the spare list of the hand-off views.
+
+A fix was rehearsed on release 3.2's layout (run ``metal-1``), and the figures below come from it. The slew limit does not bound a spare's reach: a ``_1`` spare can drive about 860 um (``sg13g2_o21ai_1``) to 2,100 um (``sg13g2_mux2_1``) of detour within it, and 99.9% of the gates of a spare's kind lie within that reach of their nearest spare of the same kind. Slack bounds it. The median gate lies 111 um from its nearest spare of the same kind, and the estimate puts 4.4% of the gates within a cost of 0.1 ns, 24.6% within 0.25 ns and 59.8% within 0.5 ns. Four gates were rebuilt from spares at 25 to 230 um, and their paths lost 0.179 to 0.876 ns of setup slack. A gate's weak input drivers count as much as the distance: at 38.8 um a lane gate cost 0.347 ns, because the ``sg13g2_o21ai_1`` that drives one of its inputs slowed by 0.168 ns under the added wire. A fix is made by ``make metal-layout``'s stage and checked by a sign-off configuration of its own, as the rehearsal's were (integration notes, section Spare cells and revision). Where a held wire covers the only way into a pin that a fix must reach, that wire has to be routed again too (two of five changes in the rehearsal). A fix that needs a register, or more gates of one kind than a group holds, was not tried and cannot be made this way.
 
 Floorplan
 ---------

@@ -211,6 +211,20 @@ metal-splice-bad: metal-layout
 	done; \
 	rm -rf $$scratch; exit $$status
 
+# The stage must stop on a copy of the plan whose count of nets is one short
+.PHONY: metal-plan-bad
+metal-plan-bad: layout
+	@scratch=$$(mktemp -d); \
+	sed 's/^set metal_planned_nets \([0-9]*\)$$/echo "set metal_planned_nets $$((\1 - 1))"/e' $(METAL_PLAN) > $$scratch/plan.tcl; \
+	if cmp -s $(METAL_PLAN) $$scratch/plan.tcl; then echo "metal-plan-bad: the plan's count was not found"; rm -rf $$scratch; exit 1; fi; \
+	if env METAL_PLAN=$$scratch/plan.tcl METAL_ROUTE_DIR=$$scratch/route START_DEF=$(METAL_START_DEF) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT) eco/metal_fix.tcl > $$scratch/run.log 2>&1; then \
+	  echo "metal-plan-bad: the stage passed a plan one net short"; rm -rf $$scratch; exit 1; \
+	fi; \
+	grep -o 'the changes touch the wiring of [0-9]* nets, the plan [0-9]*' $$scratch/run.log \
+	  || { echo "metal-plan-bad: the stage failed without the expected line"; tail -3 $$scratch/run.log; rm -rf $$scratch; exit 1; }; \
+	echo "metal-plan-bad: the stage stopped on the plan one net short"; rm -rf $$scratch
+
 # Router markers, unrouted nets, antennas and slack of the rehearsal's layout
 metal-check-route: metal-layout
 	python3 scripts/check_route.py --flow $(METAL_DIR) --eco
@@ -265,7 +279,7 @@ metal-equivalence: metal-layout metal-source
 
 # The project's own checks of the rehearsal's layout
 metal-checks: metal-layout
-	$(MAKE) --no-print-directory metal-splice-bad metal-check-route metal-check-route-bad metal-clock-report metal-paths \
+	$(MAKE) --no-print-directory metal-splice-bad metal-plan-bad metal-check-route metal-check-route-bad metal-clock-report metal-paths \
 	  metal-equivalence metal-bench-bad metal-release21-diff metal-release21-diff-bad
 	$(call utilization_check,$(METAL_DIR))
 	$(call gds_check,$(METAL_DIR))

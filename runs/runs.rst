@@ -366,5 +366,15 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      -
      - ``drc-extra-6.rst``
+   * - ``metal-1``
+     - ``26a2d44``
+     - metal rehearsal on ``route-8``'s layout: four gate rebuilds and ``REVISION.METAL`` bit 7, 21 nets rerouted, no cell changed; its sign-off SIGNOFF PASS with 30 checks (``--record``); two scratch trials
+     - +0.025
+     - 0
+     - +0.078
+     -
+     - 0
+     - 2.228
+     - ``metal-1.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.

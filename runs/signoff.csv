@@ -15,3 +15,19 @@ nzara_dil,setup_slack_ns,0.258233
 nzara_dil,synth_cells,101862
 nzara_dil,timed_endpoints,96378
 nzara_dil,wire_length_um,8.92764e+06
+nzara_dil-metal,bench_cycles,5874
+nzara_dil-metal,bench_samples_per_quarter,16
+nzara_dil-metal,bench_samples_per_spot_per_quarter,1
+nzara_dil-metal,cell_area_um2,2.22633e+06
+nzara_dil-metal,core_area_um2,6.31149e+06
+nzara_dil-metal,die_area_um2,6.34996e+06
+nzara_dil-metal,excepted_endpoints,6
+nzara_dil-metal,exceptions,6
+nzara_dil-metal,hold_slack_ns,0.067384
+nzara_dil-metal,max_delays_ns,8
+nzara_dil-metal,period_ns,8
+nzara_dil-metal,power_mw,132.684
+nzara_dil-metal,setup_slack_ns,0.024759
+nzara_dil-metal,synth_cells,101884
+nzara_dil-metal,timed_endpoints,96378
+nzara_dil-metal,wire_length_um,8.929e+06

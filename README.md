@@ -6,11 +6,17 @@ Nzara-DIL is the multi-spot deinterleaver of a darkfield wafer inspector's acqui
 
 ## Release 3.2
 
-Release 3.2 is signed off at the parasitics it was built with. Release 3.1 passed the sign-off, but its flow, its clock report and its timing views worked with a tenth of the technology LEF's via resistance and without the corners' capacitance scale, and where it is signed off its latest core register arrived at 3.040 ns, over the 3.0 ns limit (`runs/parasitics-1.rst`). The flow now extracts every routed layout as the sign-off does, with the open extractor, the LEF's via resistance and a SPEF for each corner with its capacitance scale; its estimates take the same values; every figure it reports comes from a session of one corner; and it times the cells with the Liberty that the sign-off reads. Its SPEF files equal the sign-off's on every net, every register's clock arrival lies within 1.6 ps of the sign-off's, and endpoints near a miss within 2.1 ps (`runs/correlation-1.rst`). The clock trees were designed again for these parasitics (floorplan document, sections Clock trees and Margins): the latest core register now arrives at 2.783 ns, and every margin of the flow was derived again from the measured residual and drift. Release 3.2 is commit `ad0949d`: a clean `make signoff SIGNOFF_FLAGS=--record` of it (run `signoff-11`, `runs/release-3.2.rst`) gave SIGNOFF PASS with 30 checks and every own check passing, `signoff run --release` on the same build gave SIGNOFF PASS with 31 checks (`signoff-11r`), and the kit's extra DRC rules found no marker in 862 rules on its layout (`drc-extra-6`). The commits after it change documents and run records.
+Release 3.2 is signed off at the parasitics it was built with. Release 3.1 passed the sign-off, but its flow, its clock report and its timing views worked with a tenth of the technology LEF's via resistance and without the corners' capacitance scale, and where it is signed off its latest core register arrived at 3.040 ns, over the 3.0 ns limit (`runs/parasitics-1.rst`). The flow now extracts every routed layout as the sign-off does, with the open extractor, the LEF's via resistance and a SPEF for each corner with its capacitance scale; its estimates take the same values; every figure it reports comes from a session of one corner; and it times the cells with the Liberty that the sign-off reads. Its SPEF files equal the sign-off's on every net, every register's clock arrival lies within 1.6 ps of the sign-off's, and endpoints near a miss within 2.1 ps (`runs/correlation-1.rst`). The clock trees were designed again for these parasitics (floorplan document, sections Clock trees and Margins): the latest core register now arrives at 2.783 ns, and every margin of the flow was derived again from the measured residual and drift. Release 3.2 is commit `ad0949d`: a clean `make signoff SIGNOFF_FLAGS=--record` of it (run `signoff-11`, `runs/release-3.2.rst`) gave SIGNOFF PASS with 30 checks and every own check passing, `signoff run --release` on the same build gave SIGNOFF PASS with 31 checks (`signoff-11r`), and the kit's extra DRC rules found no marker in 862 rules on its layout (`drc-extra-6`). The commits after it change documents and run records and add the metal rehearsal below, which leaves release 3.2's RTL, scripts and layout as they are.
 
 For the chip, the pins are unchanged: release 3.2 keeps release 3.1's pin map, checked pin by pin. The timing views are new: SPEF for the slow, typical and fast corners with the sign-off's parasitics, and timing models for each mode at all three corners written from them, one corner a session. The insertion delays that the integration notes give changed with the tree (mean 2.617 ns slow, 1.184 ns fast). `REVISION` reads 0x03020000; the RTL differs from release 3.1's only in that constant, and against release 2.1 every output is equal except `REVISION`'s read data (`make release21-diff`).
 
 Earlier releases rebuild from their own commits with `make signoff` in a clean checkout: release 3.1 (designed pin map) is commit `9a0d97a`, release 3.0 (spare cells, `REVISION`, pins from the pin placer) is commit `1d1476d`, release 2.1 (bank map ECO on release 2.0's layout) is commit `5ffbe43`, release 2.0 (16 spots, `M234`) is commit `479d8e0`, and release 1.0 (10 spots) is commit `a921a65` (`runs/release-3.1.rst` and the records of the others). Their clock figures were taken at the flow's parasitics of their time. The comparisons of releases 2.0 and 2.1 with their predecessors that ran with the build folder inside the checkout compared the design with itself; the records of those releases list which runs did.
+
+## Metal fix rehearsed on release 3.2
+
+A metal-only fix was rehearsed on release 3.2's layout as `make layout` rebuilds it (run `metal-1`, `runs/metal-1.rst`). The rehearsal is never handed off, and release 3.2 stays the release. Four logic gates, in a lane at the die's centre, bank 7's merge engine in the north-east bank channel, the readout by the east edge and the deinterleaver in a west delay-line channel, were rebuilt from spare gates 25 to 230 um away, and bit 7 of `REVISION.METAL` moved to the tie-high cell of its pair, so the rehearsal reads 0x03020080 (values with bit 7 set are reserved for rehearsals). The metal-only stage (`make metal-layout`) holds every other net's wiring, routes only the 21 planned nets and splices them into release 3.2's DEF; no cell was added, removed, moved or resized. Its own sign-off configuration (`signoff/nzara_dil_metal.toml`) keeps ports, pins, outline, clock tree and base layers, holds the grid's TopMetal1, and requires exactly 21 rerouted nets. Its sign-off in the working build gave SIGNOFF PASS with 30 checks, setup +0.025 ns and hold +0.067 ns, 21 nets rerouted and no cell changed, in 35 minutes (`metal-1`, `--record`, so it has its own rows in `runs/signoff.csv`).
+
+The rehearsal measured what a fix costs: the rebuilt gates' paths lost 0.18 to 0.88 ns of setup slack, from 18% less to 144% more than the estimate, and the merge engine's change, at the largest distance that the estimate allowed, left +0.025 ns. Two of the five changes could only be routed by releasing one held wire each, which covered the only way into the pin (the unused tie-high of the revision pair, and a spare's input). The trace of release 3.2's worst setup path found why the flow reads it 14 ps better than the sign-off: the sign-off counts the slow `test_mode` select net's slew at the three clock muxes, which the layout tool drops; the cure waits for the next base layout.
 
 ## Targets and results
 
@@ -56,12 +62,13 @@ Closed:
 - Constraints for the functional and shift modes, the flow from synthesis to GDS at the 6.35 mm2 die with the spare groups and revision pairs, the bank read clocks one buffer up their tree, and an ECO stage that mends timing and slew, capacitance and fanout on the routed layout; the routed-layout check (router markers, open nets, antennas, slew, capacitance and fanout over their limits, slack) with its faulty copies; the floorplan check with its faulty copies, the clock report at both corners with every crossing pair, utilization, GDS layers, the worst paths by interface and cause (`make path-groups`), the equivalence of the routed netlist with the RTL, and the hand-off views with the pin list and the spare list (`make handoff`, manifest in the integration notes).
 - Parasitics as signed off throughout the flow: extraction of every routed layout by the open extractor with the technology LEF's via resistance and a SPEF for each corner with its capacitance scale, the same values in every estimate, every reported figure from a session of one corner, the sign-off's Liberty; the calibration against a sign-off run (`make correlation`, `scripts/spef_compare.py`) with its residuals traced to their causes; the clock trees designed again for these parasitics, every margin derived again, and the hand-off's SPEF and timing models at the slow, typical and fast corners from the final extraction. Release 3.1's miss of the core insertion limit is closed by release 3.2 (2.783 ns).
 - The run records of releases 2.0 and 2.1 now say which of their comparisons with releases 1.0 and 2.0 compared two designs and which, run with the build folder inside the checkout, compared the design with itself.
+- A metal-only fix rehearsed on release 3.2's layout (`runs/metal-1.rst`): the reach of the spares estimated from the layout (`scripts/spare_reach.py`), the changes chosen by stated rules (`make metal-candidates`), the metal-only stage that routes only the planned nets and splices them into the released DEF (`make metal-layout`), its own checks (`make metal-checks`) and its own sign-off configuration with `[frozen]` against release 3.2's DEF, run by `make signoff` after the release's; two scratch trials beyond the estimate's reach; the integration notes and the specification give the measured reach and cost. The review's W10 and W4 rows and the specification's `MINOR` were put right, and release 3.2's 14 ps between the flow and the sign-off on its worst setup path was traced to its cause.
 
 Open, with its figure in `signoff/pending`:
 
 - Windows follow the head only up to about d/139 cells per frame (0.154 to 0.458 by scan angle and pitch at 16 spots, full run with `M274`). Above that, closes are held and samples outside the open window are counted and lost (5.1% at 0.25 and 66.7% at 1.0 cell per frame), because the 128-bit port carries 16 cells per quarter cycle.
 
-Known weaknesses, not misses of a limit: utilization is 63.92%, 0.12 point over the 63.8% that the spare count was set against and inside the band's 64%, because at the sign-off's parasitics the repairs add 2,100 more buffers than release 3.1's did (`route-8`); the tree builder's latest core register moved by up to 0.2 ns with the leaves' slew aim, and by 0.05 ns between layouts of one tree, so the 0.1 ns inside the limit is kept as a target; the crossing-gate script does not fail when its trim stops on the pair guard, so such a layout is caught only by the clock report and the sign-off; a bank's read clock runs one leaf delay ahead of its write clock, and no simulation with delays drives a same-address read and write in one cycle; the electrical repair's 12% was not measured again; synthesis maps with the kit's newer Liberty while the layout and the sign-off time with the platform's copy; the flow reads the output ports' budgets, the AXI inputs of the half clock and a few multi-input cells worse than the sign-off and the recovery checks up to 36 ps better (`runs/correlation-1.rst`); a register read at the half edge where a core register changes returns the old value in the layout and the new one in a simulation without delays, and a divided domain that leaves reset at one of its own edges starts one divided cycle earlier in such a simulation (interface document, section AXI4-Lite behaviour; the second is stated from the RTL's clocking without a directed test); no metal-only fix was tried on the layout, so the tie pairs and spares are checked by the floorplan check only; no simulation compares release 3.2 with release 3.1, whose RTL differs in one constant; under random encoder jitter of 0.5 cell at 0.05 cell per frame `M274` uses 15 of the 16 queue entries, and a jitter that alternates between two head positions can make either map drop (outside the supported geometry, bench run `overload`); two mutants survive the bench (the `CLEAR_DROPS` counter's bit 14 and the unreset queue entries), both equivalent at the ports (argued in `runs/release-1.0.rst`); the queue head latency checker is bound into the design, which the sign-off's bench does not allow, so it runs in `make tests` only; and the static IR drop is the block's own share.
+Known weaknesses, not misses of a limit: the flow reads setup on crossings from the half and quarter clocks 10 to 14 ps better than the sign-off, because the layout tool drops the slew of the clock muxes' `test_mode` select arc, whose net is slow (0.82 ns); the cure (a buffer or repair of that net) and the crossing-gate script's failure on a stop at its pair guard wait for the next base layout, since a change to `flow/` would rebuild the tree (`runs/metal-1.rst`); the unused tie-high of revision bit 7 and some spare inputs lie under other nets' Metal2, so a metal fix that must reach them has to reroute one held wire each, and the next base layout should keep a way into those pins; the reach estimate missed the measured cost of a rebuild by -18 to +144%, most where an input driver is weak; utilization is 63.92%, 0.12 point over the 63.8% that the spare count was set against and inside the band's 64%, because at the sign-off's parasitics the repairs add 2,100 more buffers than release 3.1's did (`route-8`); the tree builder's latest core register moved by up to 0.2 ns with the leaves' slew aim, and by 0.05 ns between layouts of one tree, so the 0.1 ns inside the limit is kept as a target; the crossing-gate script does not fail when its trim stops on the pair guard, so such a layout is caught only by the clock report and the sign-off; a bank's read clock runs one leaf delay ahead of its write clock, and no simulation with delays drives a same-address read and write in one cycle; the electrical repair's 12% was not measured again; synthesis maps with the kit's newer Liberty while the layout and the sign-off time with the platform's copy; the flow reads the output ports' budgets, the AXI inputs of the half clock and a few multi-input cells worse than the sign-off and the recovery checks up to 36 ps better (`runs/correlation-1.rst`); a register read at the half edge where a core register changes returns the old value in the layout and the new one in a simulation without delays, and a divided domain that leaves reset at one of its own edges starts one divided cycle earlier in such a simulation (interface document, section AXI4-Lite behaviour; the second is stated from the RTL's clocking without a directed test); no simulation compares release 3.2 with release 3.1, whose RTL differs in one constant; under random encoder jitter of 0.5 cell at 0.05 cell per frame `M274` uses 15 of the 16 queue entries, and a jitter that alternates between two head positions can make either map drop (outside the supported geometry, bench run `overload`); two mutants survive the bench (the `CLEAR_DROPS` counter's bit 14 and the unreset queue entries), both equivalent at the ports (argued in `runs/release-1.0.rst`); the queue head latency checker is bound into the design, which the sign-off's bench does not allow, so it runs in `make tests` only; and the static IR drop is the block's own share.
 
 ## Use
 
@@ -76,7 +83,10 @@ It runs the bench, coverage and mutants through the sign-off command, the bench 
     make release21-diff  # the design against release 2.1 on the same random inputs
     make pin-map         # renew the committed pin map from the floorplan (a deliberate change)
     make correlation SIGNOFF_OUT=DIR  # the flow's arrivals and endpoint slacks against a sign-off run's
-    make signoff         # everything from a clean checkout, then the sign-off (29 minutes in signoff-11)
+    make metal-layout    # the metal rehearsal's stage on release 3.2's layout, build/metal/final
+    make metal-checks    # its own checks: splice, routing, clocks, slack through the changes, equivalence, bench, comparison
+    make metal-candidates  # the reach of the spares and the rehearsal's candidate gates by its rules
+    make signoff         # everything from a clean checkout, the release's sign-off, then the rehearsal's (about two hours)
 
 `build/` is the only output folder and can be a link to a cache folder. A release is rebuilt by `make signoff` in a clean checkout of its commit. The kit's extra DRC rules run once with `signoff run signoff/nzara_dil_drc.toml --only drc -D layout=FOLDER --out DIR`.
 
