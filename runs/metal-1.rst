@@ -435,7 +435,8 @@ changed (the splice keeps their lines of the DEF, and ``[frozen]``
 ``clock_tree`` passes); we did not trace which new wire adds the 1 ps.
 
 The rehearsal's own checks (``make metal-checks``, 10 minutes): the
-splice stops on its two faulty copies; the routed-layout check passes and
+splice stops on its two faulty copies, and the stage on a copy of the plan
+one net short (``make metal-plan-bad``, added after ``signoff-12``); the routed-layout check passes and
 fails on its faulty copy; the netlist equals the patched RTL (equivalence,
 about 6 minutes, where release 3.2's takes one); the patched bench passes
 and fails on its copy with ``METAL`` = 0x81
@@ -517,6 +518,16 @@ release's run. Its figures, now the rehearsal's rows in ``signoff.csv``:
    * - Bench (patched), coverage, mutants
      - pass
      - pass: 16 items; lines 100%, branches 99.6%; 28 of 30 and 20 of 20
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit ``26a2d44`` in a
+fresh clone (run ``signoff-12``, 100 minutes) rebuilt release 3.2 and gave
+its figures again (SIGNOFF PASS, 30 checks, setup +0.258 ns, hold
++0.067 ns), then ran the rehearsal's stage (220 s), its own checks and its
+sign-off, which gave the same DEF byte for byte and SIGNOFF PASS with 30
+checks; the rehearsal's part took 44 minutes. The run ends with::
+
+    release 3.2, signoff/nzara_dil.toml: SIGNOFF PASS nzara_dil: 30 passed; not applicable: frozen, levels, faults, record
+    metal rehearsal, signoff/nzara_dil_metal.toml: SIGNOFF PASS nzara_dil-metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Not tried
 ---------

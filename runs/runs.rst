@@ -376,5 +376,15 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.228
      - ``metal-1.rst``
+   * - ``signoff-12``
+     - ``26a2d44``
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: release 3.2 SIGNOFF PASS with 30 checks (its figures unchanged) and the rehearsal SIGNOFF PASS with 30 checks, each verdict on its own line; 100 minutes
+     - +0.258
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.228
+     - ``metal-1.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.

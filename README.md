@@ -14,7 +14,7 @@ Earlier releases rebuild from their own commits with `make signoff` in a clean c
 
 ## Metal fix rehearsed on release 3.2
 
-A metal-only fix was rehearsed on release 3.2's layout as `make layout` rebuilds it (run `metal-1`, `runs/metal-1.rst`). The rehearsal is never handed off, and release 3.2 stays the release. Four logic gates, in a lane at the die's centre, bank 7's merge engine in the north-east bank channel, the readout by the east edge and the deinterleaver in a west delay-line channel, were rebuilt from spare gates 25 to 230 um away, and bit 7 of `REVISION.METAL` moved to the tie-high cell of its pair, so the rehearsal reads 0x03020080 (values with bit 7 set are reserved for rehearsals). The metal-only stage (`make metal-layout`) holds every other net's wiring, routes only the 21 planned nets and splices them into release 3.2's DEF; no cell was added, removed, moved or resized. Its own sign-off configuration (`signoff/nzara_dil_metal.toml`) keeps ports, pins, outline, clock tree and base layers, holds the grid's TopMetal1, and requires exactly 21 rerouted nets. Its sign-off in the working build gave SIGNOFF PASS with 30 checks, setup +0.025 ns and hold +0.067 ns, 21 nets rerouted and no cell changed, in 35 minutes (`metal-1`, `--record`, so it has its own rows in `runs/signoff.csv`).
+A metal-only fix was rehearsed on release 3.2's layout as `make layout` rebuilds it (run `metal-1`, `runs/metal-1.rst`). The rehearsal is never handed off, and release 3.2 stays the release. Four logic gates, in a lane at the die's centre, bank 7's merge engine in the north-east bank channel, the readout by the east edge and the deinterleaver in a west delay-line channel, were rebuilt from spare gates 25 to 230 um away, and bit 7 of `REVISION.METAL` moved to the tie-high cell of its pair, so the rehearsal reads 0x03020080 (values with bit 7 set are reserved for rehearsals). The metal-only stage (`make metal-layout`) holds every other net's wiring, routes only the 21 planned nets and splices them into release 3.2's DEF; no cell was added, removed, moved or resized. Its own sign-off configuration (`signoff/nzara_dil_metal.toml`) keeps ports, pins, outline, clock tree and base layers, holds the grid's TopMetal1, and requires exactly 21 rerouted nets. Its sign-off in the working build gave SIGNOFF PASS with 30 checks, setup +0.025 ns and hold +0.067 ns, 21 nets rerouted and no cell changed, in 35 minutes (`metal-1`, `--record`, so it has its own rows in `runs/signoff.csv`). A clean `make signoff SIGNOFF_FLAGS=--record` of commit `26a2d44` in a fresh clone (run `signoff-12`, 100 minutes) gave release 3.2's figures again, SIGNOFF PASS with 30 checks, setup +0.258 ns and hold +0.067 ns, every own check passing, and then, on lines of their own, `release 3.2, signoff/nzara_dil.toml: SIGNOFF PASS` and `metal rehearsal, signoff/nzara_dil_metal.toml: SIGNOFF PASS` (30 checks, the same figures and the same rehearsal layout as `metal-1`, and the same `runs/signoff.csv`). The rehearsal's part of that run (its stage, its own checks and its sign-off) took 44 of the 100 minutes. The commits after it add the rehearsal's picture and a check that the stage stops on a faulty plan, and change documents and records.
 
 The rehearsal measured what a fix costs: the rebuilt gates' paths lost 0.18 to 0.88 ns of setup slack, from 18% less to 144% more than the estimate, and the merge engine's change, at the largest distance that the estimate allowed, left +0.025 ns. Two of the five changes could only be routed by releasing one held wire each, which covered the only way into the pin (the unused tie-high of the revision pair, and a spare's input). The trace of release 3.2's worst setup path found why the flow reads it 14 ps better than the sign-off: the sign-off counts the slow `test_mode` select net's slew at the three clock muxes, which the layout tool drops; the cure waits for the next base layout.
 
@@ -56,7 +56,7 @@ RTL freeze: commit `1cdbf57`. The lane rework of release 2.0 (commits `9c8d907` 
 
 Closed:
 
-- Specification, interface, design review (eight review tables, each finding with its result), floorplan with the pin map's design, queue model and integration notes in `doc/`.
+- Specification, interface, design review (nine review tables, each finding with its result), floorplan with the pin map's design, queue model and integration notes in `doc/`.
 - RTL at `SPOTS` = 16 with the bank map `M274` and `REVISION` (0x03020000), and the bench (twelve entries, among them `close_edges` and the reads of `ID` and `REVISION` after every reset; lines 100% and branches 99.6% covered, mutants 28 of 30 and 20 of 20); faulty copies that the bench must fail (`make bench-bad`); the comparison with release 2.1 (`make release21-diff`, with its failing copies); the RTL assertions of the lane schedule (`make lane-schedule-bad`); scan shift through all sixteen chains, four-state control outputs after reset, divider phase after every reset (RTL and netlist), queue head to bank write, and the workload at `SPOTS` = 8, 10, 13 and 16.
 - The pin map as an input of the layout, with its generator, its make target and the pin check on the placed and final layouts with its four broken copies; the sign-off's `rebuilt` check of the map.
 - Constraints for the functional and shift modes, the flow from synthesis to GDS at the 6.35 mm2 die with the spare groups and revision pairs, the bank read clocks one buffer up their tree, and an ECO stage that mends timing and slew, capacitance and fanout on the routed layout; the routed-layout check (router markers, open nets, antennas, slew, capacitance and fanout over their limits, slack) with its faulty copies; the floorplan check with its faulty copies, the clock report at both corners with every crossing pair, utilization, GDS layers, the worst paths by interface and cause (`make path-groups`), the equivalence of the routed netlist with the RTL, and the hand-off views with the pin list and the spare list (`make handoff`, manifest in the integration notes).
@@ -86,7 +86,7 @@ It runs the bench, coverage and mutants through the sign-off command, the bench 
     make metal-layout    # the metal rehearsal's stage on release 3.2's layout, build/metal/final
     make metal-checks    # its own checks: splice, routing, clocks, slack through the changes, equivalence, bench, comparison
     make metal-candidates  # the reach of the spares and the rehearsal's candidate gates by its rules
-    make signoff         # everything from a clean checkout, the release's sign-off, then the rehearsal's (about two hours)
+    make signoff         # everything from a clean checkout, the release's sign-off, then the rehearsal's (100 minutes in signoff-12)
 
 `build/` is the only output folder and can be a link to a cache folder. A release is rebuilt by `make signoff` in a clean checkout of its commit. The kit's extra DRC rules run once with `signoff run signoff/nzara_dil_drc.toml --only drc -D layout=FOLDER --out DIR`.
 
