@@ -266,7 +266,7 @@ The block holds groups of spare gates for metal-only fixes (specification, secti
 
 A metal-only fix is made as an ECO on the block's layout as released, with its RTL and testbench patches, its own synthesis for the equivalence check and its own sign-off configuration that keeps the base layers. The rehearsal on release 3.2's layout (run ``metal-1``, ``make metal-layout``) shows the steps. A layout session reads the final DEF, disconnects each spare's inputs from its tie net, wires them and its output to the logic, and leaves the old gate in place with its output open. Every other routed net is held as fixed special wiring while the router routes only the changed nets, and their routes are then spliced into the released DEF, so no other wire moves. The stage adds, moves and resizes no cell, and extracts and times the result as the flow's last stage does. Its configuration (``signoff/nzara_dil_metal.toml``) adds ``[frozen]`` against the released DEF, with base layers, ports, pins, outline and clock tree kept, the grid's ``TopMetal1`` held and ``TopMetal2`` held empty, and goals of no cell added, removed, moved or resized and an exact count of rerouted nets. A real fix moves ``METAL`` to the next count, and its RTL patch sets the same value, so that the equivalence check and the testbench expect it. The block's views must then be written again from that layout. Fill belongs to the chip, and a chip that fills again after a metal-only fix must keep its active fill as it was. ``REVISION`` reads 0x03020000 as released and 0x03020080 in the rehearsal, which is never handed off.
 
-The rehearsal measured what a fix costs. A gate rebuilt from a spare 25 to 230 um away cost its path 0.18 to 0.88 ns of setup slack at the slow corner, from 18% less to 144% more than the estimate from the Liberty and the wire's resistance and capacitance. The estimate missed most where an input driver is weak, since that driver slows under the added wire. Plan a fix on a path with about 1 ns of slack for a spare 200 um away, and 0.35 ns for one 40 um away. Five changes (four rebuilds and one revision bit) changed the wiring of 21 nets, 1,356 um of wire. The unused cell of a revision pair and some spare inputs lie under other nets' Metal2, so the router cannot reach them without moving one held wire each, which the fix's plan must then name. The stage ran in about four minutes, and its sign-off took as long as a release's.
+The rehearsal measured what a fix costs. A gate rebuilt from a spare 25 to 230 um away cost its path 0.18 to 0.88 ns of setup slack at the slow corner, from 18% less to 144% more than the estimate from the Liberty and the wire's resistance and capacitance. The estimate missed most where an input driver is weak, since that driver slows under the added wire. Plan a fix on a path with about 1 ns of slack for a spare 200 um away, and 0.35 ns for one 40 um away. Five changes (four rebuilds and one revision bit) changed the wiring of 21 nets and added 1,356 um of wire. The unused cell of a revision pair and some spare inputs lie under other nets' Metal2, so the router cannot reach them without moving one held wire each, which the fix's plan must then name. The stage ran in about four minutes, and its sign-off took as long as a release's.
 
 Fixes that fit are gate-level changes near a group: an inverted or swapped term, an added XOR into a map or a compare, a MUX that selects another source, or an AND-OR term. A lane has two groups (four XOR-type gates, two MUX2, two of each AND-OR-invert and OR-AND-invert cell and four inverters), and each bank channel two groups for its two merge engines, so a fix that needs more gates in one merge engine than its channel holds, such as a change to the whole 9-bit forwarding compare, does not fit. A fix that needs a new register does not fit either, because the groups hold none. The groups carry no antenna diode, so a long new wire is kept within the antenna rule by changing layers on the way.
 

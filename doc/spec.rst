@@ -394,7 +394,7 @@ Every spare input is tied low and every spare output is left open, so a fix only
 
 The groups are spread over the unit regions in proportion to each region's logic, with at least one in each region. Their count is set so that the layout stays inside the utilization band of 62 +- 2% (floorplan document, section Spare cells), and their names, kinds and places are in the spare list of the hand-off views.
 
-A fix was rehearsed on release 3.2's layout (run ``metal-1``), and the figures below come from it. The slew limit does not bound a spare's reach: a ``_1`` spare can drive about 860 um (``sg13g2_o21ai_1``) to 2,100 um (``sg13g2_mux2_1``) of detour within it, and 99.9% of the gates of a spare's kind lie within that reach of their nearest spare of the same kind. Slack bounds it. The median gate lies 111 um from its nearest spare of the same kind, and the estimate puts 4.4% of the gates within a cost of 0.1 ns, 24.6% within 0.25 ns and 59.8% within 0.5 ns. Four gates were rebuilt from spares at 25 to 230 um, and their paths lost 0.179 to 0.876 ns of setup slack. A gate's weak input drivers count as much as the distance: at 38.8 um a lane gate cost 0.347 ns, because the ``sg13g2_o21ai_1`` that drives one of its inputs slowed by 0.168 ns under the added wire. A fix is made by ``make metal-layout``'s stage and checked by a sign-off configuration of its own, as the rehearsal's were (integration notes, section Spare cells and revision). Where a held wire covers the only way into a pin that a fix must reach, that wire has to be routed again too (two of five changes in the rehearsal). A fix that needs a register, or more gates of one kind than a group holds, was not tried and cannot be made this way.
+A fix was rehearsed on release 3.2's layout (run ``metal-1``), and the figures below come from it. The slew limit does not bound a spare's reach: a ``_1`` spare can drive about 860 um (``sg13g2_o21ai_1``) to 2,100 um (``sg13g2_mux2_1``) of detour within it, and 99.9% of the gates of a spare's kind lie within that reach of their nearest spare of the same kind. Slack bounds it. The median gate lies 111 um from its nearest spare of the same kind, and the estimate puts 4.4% of the gates within a cost of 0.1 ns, 24.6% within 0.25 ns and 59.8% within 0.5 ns. Four gates were rebuilt from spares at 25 to 230 um, and their paths lost 0.179 to 0.876 ns of setup slack. A gate's weak input drivers count as much as the distance: at 38.8 um a lane gate cost 0.347 ns, because the ``sg13g2_o21ai_1`` that drives one of its inputs slowed by 0.168 ns under the added wire. A fix is made by ``make metal-layout``'s stage and checked by a sign-off configuration of its own, as the rehearsal's were (integration notes, section Spare cells and revision). Where a held wire covers the only way into a pin that a fix must reach, that wire has to be routed again too (two of five changes in the rehearsal). A fix that needs a register cannot be made this way, since the groups hold none, and one that needs more gates of one kind than a group holds was not tried.
 
 Floorplan
 ---------

@@ -16,6 +16,17 @@ Earlier releases rebuild from their own commits with `make signoff` in a clean c
 
 A metal-only fix was rehearsed on release 3.2's layout as `make layout` rebuilds it (run `metal-1`, `runs/metal-1.rst`). The rehearsal is never handed off, and release 3.2 stays the release. Four logic gates, in a lane at the die's centre, bank 7's merge engine in the north-east bank channel, the readout by the east edge and the deinterleaver in a west delay-line channel, were rebuilt from spare gates 25 to 230 um away, and bit 7 of `REVISION.METAL` moved to the tie-high cell of its pair, so the rehearsal reads 0x03020080 (values with bit 7 set are reserved for rehearsals). The metal-only stage (`make metal-layout`) holds every other net's wiring, routes only the 21 planned nets and splices them into release 3.2's DEF; no cell was added, removed, moved or resized. Its own sign-off configuration (`signoff/nzara_dil_metal.toml`) keeps ports, pins, outline, clock tree and base layers, holds the grid's TopMetal1, and requires exactly 21 rerouted nets. Its sign-off in the working build gave SIGNOFF PASS with 30 checks, setup +0.025 ns and hold +0.067 ns, 21 nets rerouted and no cell changed, in 35 minutes (`metal-1`, `--record`, so it has its own rows in `runs/signoff.csv`). A clean `make signoff SIGNOFF_FLAGS=--record` of commit `26a2d44` in a fresh clone (run `signoff-12`, 100 minutes) gave release 3.2's figures again, SIGNOFF PASS with 30 checks, setup +0.258 ns and hold +0.067 ns, every own check passing, and then, on lines of their own, `release 3.2, signoff/nzara_dil.toml: SIGNOFF PASS` and `metal rehearsal, signoff/nzara_dil_metal.toml: SIGNOFF PASS` (30 checks, the same figures and the same rehearsal layout as `metal-1`, and the same `runs/signoff.csv`). The rehearsal's part of that run (its stage, its own checks and its sign-off) took 44 of the 100 minutes. The commits after it add the rehearsal's picture and a check that the stage stops on a faulty plan, and change documents and records.
 
+| Rehearsal target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of the rehearsal's layout, both modes, all corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks | metal-1, signoff-12 |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | metal-1 (`[frozen]`) |
+| Nets rerouted | exactly the plan's 21 | 21 | metal-1 (`[frozen]`) |
+| Ports, pins, pin order, outline, clock tree, base layers, TopVia1 and TopMetal1 kept, TopVia2 and TopMetal2 empty | unchanged | 10 of 10 unchanged | metal-1 (`[frozen]`) |
+| `REVISION` | 0x03020080 | patched bench and comparison with release 2.1 pass; faulty copy with 0x81 fails | metal-1 (`make metal-checks`) |
+| Netlist against the patched RTL | equal | equal | metal-1 (`equiv`, `make metal-equivalence`) |
+| Worst setup and hold slack | >= 0 | +0.025 ns (bank 7's change), +0.067 ns | metal-1 |
+| Clock figures against release 3.2's | no change beyond the limits | within 1 ps (latest core register 2.784 ns) | metal-1 (`make metal-clock-report`) |
+
 The rehearsal measured what a fix costs: the rebuilt gates' paths lost 0.18 to 0.88 ns of setup slack, from 18% less to 144% more than the estimate, and the merge engine's change, at the largest distance that the estimate allowed, left +0.025 ns. Two of the five changes could only be routed by releasing one held wire each, which covered the only way into the pin (the unused tie-high of the revision pair, and a spare's input). The trace of release 3.2's worst setup path found why the flow reads it 14 ps better than the sign-off: the sign-off counts the slow `test_mode` select net's slew at the three clock muxes, which the layout tool drops; the cure waits for the next base layout.
 
 ## Targets and results
@@ -76,7 +87,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the bench on faulty copies, the whole flow at full size to a routed layout with its checks (routing, floorplan with spares and the pin check on the placed and final layouts, each with faulty copies), the equivalence of the routed netlist with the RTL, the sign-off's early check of the placed layout, the queue model's quick run, and the own simulation checks, among them the comparison with release 2.1. It took 28 minutes on a clean clone of `ad0949d` with an empty `HOME` on this machine (15 cores), beside the release build and the extra DRC run of the release layout.
+It runs the bench, coverage and mutants through the sign-off command, the bench on faulty copies, the whole flow at full size to a routed layout with its checks (routing, floorplan with spares and the pin check on the placed and final layouts, each with faulty copies), the equivalence of the routed netlist with the RTL, the sign-off's early check of the placed layout, the queue model's quick run, and the own simulation checks, among them the comparison with release 2.1. It took 30 minutes on a clean clone of `34edd1b` with an empty `HOME` on this machine (15 cores), beside a clean `make signoff`. The metal rehearsal stays out of it.
 
     make layout          # synthesis to GDS, build/flow/final
     make handoff         # the hand-off views and MANIFEST in build/handoff
