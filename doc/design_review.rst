@@ -711,7 +711,7 @@ A metal-only fix is rehearsed on release 3.2's layout (run ``metal-1``). The pla
      - high
      - the rehearsal must pass its own sign-off; its own make target, configuration, verdict line and record rows; ``make signoff`` runs it after the release's sign-off, CI does not; ``METAL`` bit 7 (0x03020080), values with bit 7 set reserved in the interface document
      - the rehearsal's sign-off with ``--record``; ``make signoff`` of the job's last commit; CI's time
-     - done: the rehearsal's sign-off SIGNOFF PASS with 30 checks and ``--record`` (``metal-1``); ``make signoff`` prints both verdicts (``signoff-12``); CI does not run it
+     - done: the rehearsal's sign-off SIGNOFF PASS with 30 checks and ``--record`` (``metal-1``); ``make signoff`` prints both verdicts (``signoff-12`` and ``signoff-13``, SIGNOFF PASS on each line); CI does not run it and took 30 minutes
    * - M3
      - The release bench's faulty copy with ``METAL`` = 1 would collide with the patch, and the release-2.1 comparison checks its own ``REVISION`` value
      - medium
@@ -729,7 +729,7 @@ A metal-only fix is rehearsed on release 3.2's layout (run ``metal-1``). The pla
      - low
      - the crossing-gate script's guard-stop failure and the cure for the 14 ps wait for the next base layout
      - ``make signoff`` of the job's last commit gives release 3.2's figures
-     - done: no file under ``flow/`` changed; the crossing-gate script and the select net's slew are listed for the next base layout
+     - done: no file under ``flow/`` changed; ``make signoff`` of ``34edd1b`` gives release 3.2's figures (``signoff-13``); the crossing-gate script and the select net's slew are listed for the next base layout
    * - X1
      - Metal5 and ``Via4`` were held in ``[frozen]``, but two input nets of the readout change had Metal5 wire in release 3.2, which a reroute on Metal1 to Metal4 removes
      - high

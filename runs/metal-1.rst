@@ -529,6 +529,13 @@ checks; the rehearsal's part took 44 minutes. The run ends with::
     release 3.2, signoff/nzara_dil.toml: SIGNOFF PASS nzara_dil: 30 passed; not applicable: frozen, levels, faults, record
     metal rehearsal, signoff/nzara_dil_metal.toml: SIGNOFF PASS nzara_dil-metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
+A clean ``make signoff`` of commit ``34edd1b`` (run ``signoff-13``, 111
+minutes, without ``--record``, so the record check compared both runs'
+figures with ``signoff.csv``) ran the faulty-plan check as well and gave
+SIGNOFF PASS with 31 checks for release 3.2 and for the rehearsal, the same
+figures and the same rehearsal DEF; the rehearsal's part took 55 minutes.
+Commits after ``34edd1b`` change documents only.
+
 Not tried
 ---------
 

@@ -386,5 +386,15 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.228
      - ``metal-1.rst``
+   * - ``signoff-13``
+     - ``34edd1b``
+     - ``make signoff`` from a clean checkout of the code of the final commit: release 3.2 SIGNOFF PASS with 31 checks (record check passing), the rehearsal SIGNOFF PASS with 31 checks, the stage's faulty-plan check included; 111 minutes
+     - +0.258
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.228
+     - ``metal-1.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.

@@ -14,7 +14,7 @@ Earlier releases rebuild from their own commits with `make signoff` in a clean c
 
 ## Metal fix rehearsed on release 3.2
 
-A metal-only fix was rehearsed on release 3.2's layout as `make layout` rebuilds it (run `metal-1`, `runs/metal-1.rst`). The rehearsal is never handed off, and release 3.2 stays the release. Four logic gates, in a lane at the die's centre, bank 7's merge engine in the north-east bank channel, the readout by the east edge and the deinterleaver in a west delay-line channel, were rebuilt from spare gates 25 to 230 um away, and bit 7 of `REVISION.METAL` moved to the tie-high cell of its pair, so the rehearsal reads 0x03020080 (values with bit 7 set are reserved for rehearsals). The metal-only stage (`make metal-layout`) holds every other net's wiring, routes only the 21 planned nets and splices them into release 3.2's DEF; no cell was added, removed, moved or resized. Its own sign-off configuration (`signoff/nzara_dil_metal.toml`) keeps ports, pins, outline, clock tree and base layers, holds the grid's TopMetal1, and requires exactly 21 rerouted nets. Its sign-off in the working build gave SIGNOFF PASS with 30 checks, setup +0.025 ns and hold +0.067 ns, 21 nets rerouted and no cell changed, in 35 minutes (`metal-1`, `--record`, so it has its own rows in `runs/signoff.csv`). A clean `make signoff SIGNOFF_FLAGS=--record` of commit `26a2d44` in a fresh clone (run `signoff-12`, 100 minutes) gave release 3.2's figures again, SIGNOFF PASS with 30 checks, setup +0.258 ns and hold +0.067 ns, every own check passing, and then, on lines of their own, `release 3.2, signoff/nzara_dil.toml: SIGNOFF PASS` and `metal rehearsal, signoff/nzara_dil_metal.toml: SIGNOFF PASS` (30 checks, the same figures and the same rehearsal layout as `metal-1`, and the same `runs/signoff.csv`). The rehearsal's part of that run (its stage, its own checks and its sign-off) took 44 of the 100 minutes. The commits after it add the rehearsal's picture and a check that the stage stops on a faulty plan, and change documents and records.
+A metal-only fix was rehearsed on release 3.2's layout as `make layout` rebuilds it (run `metal-1`, `runs/metal-1.rst`). The rehearsal is never handed off, and release 3.2 stays the release. Four logic gates, in a lane at the die's centre, bank 7's merge engine in the north-east bank channel, the readout by the east edge and the deinterleaver in a west delay-line channel, were rebuilt from spare gates 25 to 230 um away, and bit 7 of `REVISION.METAL` moved to the tie-high cell of its pair, so the rehearsal reads 0x03020080 (values with bit 7 set are reserved for rehearsals). The metal-only stage (`make metal-layout`) holds every other net's wiring, routes only the 21 planned nets and splices them into release 3.2's DEF; no cell was added, removed, moved or resized. Its own sign-off configuration (`signoff/nzara_dil_metal.toml`) keeps ports, pins, outline, clock tree and base layers, holds the grid's TopMetal1, and requires exactly 21 rerouted nets. Its sign-off in the working build gave SIGNOFF PASS with 30 checks, setup +0.025 ns and hold +0.067 ns, 21 nets rerouted and no cell changed, in 35 minutes (`metal-1`, `--record`, so it has its own rows in `runs/signoff.csv`). A clean `make signoff SIGNOFF_FLAGS=--record` of commit `26a2d44` in a fresh clone (run `signoff-12`, 100 minutes) gave release 3.2's figures again, SIGNOFF PASS with 30 checks, setup +0.258 ns and hold +0.067 ns, every own check passing, and then, on lines of their own, `release 3.2, signoff/nzara_dil.toml: SIGNOFF PASS` and `metal rehearsal, signoff/nzara_dil_metal.toml: SIGNOFF PASS` (30 checks, the same figures and the same rehearsal layout as `metal-1`, and the same `runs/signoff.csv`). The rehearsal's part of that run (its stage, its own checks and its sign-off) took 44 of the 100 minutes. A clean `make signoff` of `34edd1b` (run `signoff-13`, 111 minutes, without `--record`), whose build and checks are those of the final commit (the later commits change documents only), ran the stage's faulty-plan check as well and gave the same: release 3.2 SIGNOFF PASS with 31 checks (the record check passing) and its figures, then the rehearsal's stage, checks and sign-off, SIGNOFF PASS with 31 checks on its own line, the same rehearsal DEF byte for byte; the rehearsal's part took 55 of the 111 minutes.
 
 | Rehearsal target | Limit | Measured | Run |
 |---|---|---|---|
@@ -97,7 +97,7 @@ It runs the bench, coverage and mutants through the sign-off command, the bench 
     make metal-layout    # the metal rehearsal's stage on release 3.2's layout, build/metal/final
     make metal-checks    # its own checks: splice, routing, clocks, slack through the changes, equivalence, bench, comparison
     make metal-candidates  # the reach of the spares and the rehearsal's candidate gates by its rules
-    make signoff         # everything from a clean checkout, the release's sign-off, then the rehearsal's (100 minutes in signoff-12)
+    make signoff         # everything from a clean checkout, the release's sign-off, then the rehearsal's (111 minutes in signoff-13, 55 of them the rehearsal's)
 
 `build/` is the only output folder and can be a link to a cache folder. A release is rebuilt by `make signoff` in a clean checkout of its commit. The kit's extra DRC rules run once with `signoff run signoff/nzara_dil_drc.toml --only drc -D layout=FOLDER --out DIR`.
 
