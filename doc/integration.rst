@@ -140,14 +140,14 @@ The reset ports go into two-register synchronizers. The block bounds its own pat
 Phase outputs
 ~~~~~~~~~~~~~
 
-``half_clk`` and ``quarter_clk`` rise on ``core_clk`` edges. ``half_phase`` is high in each core cycle that ends on a ``half_clk`` rising edge, and ``quarter_phase`` in each core cycle that ends on a ``quarter_clk`` rising edge. Both are ``core_clk`` register outputs. The AXI ports are sampled and change only at the ``core_clk`` edge that ends a cycle with ``half_phase`` high, and the encoder ports only at the edge that ends a cycle with ``quarter_phase`` high. The chip's AXI master and encoder interface run on ``core_clk`` and use the phase outputs as enables. For example, when ``half_phase`` is high in cycle ``n``, the block samples the AXI inputs at the end of cycle ``n``, and a master that changes its outputs at that same edge has until the end of cycle ``n + 2``, the next half edge.
+``half_clk`` and ``quarter_clk`` rise on ``core_clk`` edges. ``half_phase`` is high in each core cycle that ends on a ``half_clk`` rising edge, and ``quarter_phase`` in each core cycle that ends on a ``quarter_clk`` rising edge. Both are ``core_clk`` register outputs. The AXI ports are sampled and change only at the ``core_clk`` edge that ends a cycle with ``half_phase`` high (except that a half reset takes the AXI outputs low at the core edge at which it takes effect, see Resets), and the encoder ports only at the edge that ends a cycle with ``quarter_phase`` high. The chip's AXI master and encoder interface run on ``core_clk`` and use the phase outputs as enables. For example, when ``half_phase`` is high in cycle ``n``, the block samples the AXI inputs at the end of cycle ``n``, and a master that changes its outputs at that same edge has until the end of cycle ``n + 2``, the next half edge.
 
 The timing models relate the AXI and encoder pins to ``core_clk``, the only functional clock pin. The chip's constraints must therefore make these paths multicycle paths of ``core_clk``: ``set_multicycle_path -setup 2`` and ``-hold 1`` to and from ``axi_*``, and ``-setup 4`` and ``-hold 3`` to ``enc_*``. The chip must not divide ``core_clk`` itself for these ports, because its divider would not follow the block's, which stops and restarts with the core reset.
 
 Resets
 ------
 
-``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` are active low and asynchronous at the pins. Each must be held low for at least 16 ``core_clk`` cycles while ``core_clk`` runs, because the dividers stop and settle only with the clock running (interface document, section Resets). The three are independent and need no order, so at power-up they are simply asserted together and released together.
+``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` are active low and asynchronous at the pins. Each must be held low for at least 16 ``core_clk`` cycles while ``core_clk`` runs, because the dividers stop and settle only with the clock running (interface document, section Resets). The three are independent and need no order, so at power-up they are simply asserted together and released together. ``half_rst_n`` is the reset of the AXI4-Lite interface, and the master must be held in reset with it. The AXI outputs go low at the core edge at which the half domain enters reset, which can fall between half edges, and a transfer in progress is abandoned.
 
 After the release a domain leaves reset at the second ``core_clk`` edge. The first half and quarter edges are the fourth ``core_clk`` edge after ``core_rst_n`` rises, and both phase outputs stay low until then. The first AXI transfer is accepted at the second half edge after the half domain leaves reset. After every core reset the block clears both buffers of every bank, which takes 512 core cycles with ``STATUS.CLEARING`` high, and samples handed to the lanes meanwhile are counted in ``CLEAR_DROPS`` and not merged. The front end should therefore start its frames once ``CLEARING`` has fallen.
 
@@ -192,7 +192,7 @@ Supported motion
 
 With combining in the lanes, the bank queues drop no operation for a spot pitch of 1.0 to 1.5 cells, any motion from 0 to 1 cell per frame and every scan angle. The same holds under encoder jitter that displaces the head by up to 0.5 cell on each axis at random in every frame, with at most 15 of the 16 queue entries in use (specification, section Supported scan geometry). That is why the block uses the bank map ``M274`` from release 2.1 on, since release 2.0's ``M234`` filled a queue and dropped under such jitter. A jitter that alternates between two head positions in every frame, placed so that many spots cross one cell edge together, is outside the supported geometry and can make either map drop, counted in ``QUEUE_DROPS``.
 
-Following the head with windows is the narrower limit. A closed buffer leaves within the window period only up to about ``d / 139`` cells per frame, where ``d`` is the head's travel across a window (21 to 64 cells by angle and pitch at ``SPOTS`` = 16), so the limit lies between 0.15 and 0.46 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 16 with ``M274``; the limit comes from the port, whatever the map). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle. This is the open item of the specification.
+Following the head with windows is the narrower limit. A closed buffer leaves within the window period of 568 core cycles only up to about ``d / 142`` cells per frame, where ``d`` is the head's travel across a window (21 to 64 cells by angle and pitch at ``SPOTS`` = 16), so the limit lies between 0.150 and 0.449 cells per frame. Above it closes are held, and samples outside the open window are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of them at 0.25 and 67% at 1.0 cell per frame (queue model, full sweep at ``SPOTS`` = 16 with ``M274``; the limit comes from the port, whatever the map). The inspector must keep its sweep below the limit for its geometry or accept that loss. The limit is set by the 128-bit port, which carries 16 cells per quarter cycle. This is the open item of the specification.
 
 Hand-off views
 --------------

@@ -163,7 +163,7 @@ The AXI ports are ``axi_awaddr[11:0]``, ``axi_awvalid``, ``axi_awready``, ``axi_
 Clocks and phase outputs
 ------------------------
 
-``half_clk`` and ``quarter_clk`` are divided from ``core_clk`` on the block and are not ports. Their rising edges coincide with ``core_clk`` rising edges. Logic outside that works on the AXI or encoder ports follows them through ``half_phase`` and ``quarter_phase``. A port on a divided clock is sampled, and changes, only at the ``core_clk`` edge that ends a core cycle in which the matching phase output was high. We call such an edge a half edge or a quarter edge. Every quarter edge is also a half edge.
+``half_clk`` and ``quarter_clk`` are divided from ``core_clk`` on the block and are not ports. Their rising edges coincide with ``core_clk`` rising edges. Logic outside that works on the AXI or encoder ports follows them through ``half_phase`` and ``quarter_phase``. A port on a divided clock is sampled, and changes, only at the ``core_clk`` edge that ends a core cycle in which the matching phase output was high, except that the AXI outputs go low at the core edge at which a half reset takes effect (section Resets). We call such an edge a half edge or a quarter edge. Every quarter edge is also a half edge.
 
 While the core domain is in reset both divided clocks are stopped low and both phase outputs are low. The dividers stop only at the end of a quarter cycle, so a divided clock never gives a short pulse. The phase outputs announce every divided edge that still comes after ``core_rst_n`` falls, and are low from the core edge at which the dividers stop.
 
@@ -190,16 +190,16 @@ A domain leaves reset at the second ``core_clk`` edge after its reset port rises
      - the core domain and the lanes use the reset values of the configuration from the next cycle on
    * - ``quarter_rst_n``
      - the lanes, geometry unit and the outside counter
-     - frames handed to the lanes during the reset are lost without being counted, and so are the lanes' pending values. The core domain goes on, and a window closed during or after the reset still drains
+     - frames handed to the lanes during the reset are lost, and so are the lanes' pending values. Those frames are counted in ``FRAMES``, during the clear also in ``CLEAR_DROPS``, and in no other counter. The core domain goes on, and a window closed during or after the reset still drains
 
-No port accepts a transfer while the logic behind it is in reset. The AXI ready and valid outputs are low during a half reset. Sample beats are ignored during a core reset, encoder words during a quarter reset, and ``swath_valid`` is low during a core reset. In test mode (``test_mode`` high) every reset is held inactive inside the block.
+No port accepts a transfer while the logic behind it is in reset. ``half_rst_n`` is the reset of the AXI4-Lite interface, and the master must be held in reset with it. The AXI outputs go low at the core edge at which the half domain enters reset, which can fall between half edges, and a transfer in progress is abandoned. The AXI ready and valid outputs stay low during a half reset. Sample beats are ignored during a core reset, encoder words during a quarter reset, and ``swath_valid`` is low during a core reset. A frame due at the quarter edge at which the core domain enters reset is still handed to the lanes. In test mode (``test_mode`` high) every reset is held inactive inside the block.
 
 Samples
 -------
 
 A beat is taken at a ``core_clk`` edge where ``smp_valid`` is high. A beat with ``smp_slot0`` high is slot 0 of a new frame, and the next ``SLOTS - 1`` beats are slots 1 to ``SLOTS - 1``. Slot ``s``, lane ``k`` carries spot ``4s + k``. Lanes of spots at or above ``SPOTS`` are ignored. Beats may be separated by cycles with ``smp_valid`` low. A frame ends with its last slot. A beat with ``smp_slot0`` low that is not expected (no frame in progress) is ignored and counted in ``FRAME_ERRORS``, and a slot 0 beat that arrives before the previous frame is complete aborts that frame, which is counted in ``FRAME_ERRORS`` and not used.
 
-The block takes at most one frame per quarter cycle. A complete frame is handed to the lanes at the first quarter edge that comes at least three core edges after the edge that took its last beat. A frame that is overtaken by a newer complete frame before it is handed over is lost and counted in ``FRAME_ERRORS``. So a front end that sends one frame every four core cycles (``SLOTS = 4``) never loses one, whatever the alignment of slot 0 to ``quarter_phase``.
+The block takes at most one frame per quarter cycle. A complete frame is handed to the lanes at the first quarter edge that comes at least three core edges after the edge that took its last beat. A frame is lost, and counted in ``FRAME_ERRORS``, when a newer frame is due at the same quarter edge, and the newer frame is handed over instead. So a front end that sends one frame every four core cycles (``SLOTS = 4``) never loses one, whatever the alignment of slot 0 to ``quarter_phase``.
 
 Delay lines
 ~~~~~~~~~~~
@@ -294,9 +294,9 @@ One buffer, called the open buffer, takes the samples. After a core reset buffer
 Close command
 ~~~~~~~~~~~~~
 
-Writing 1 to ``COMMAND.CLOSE`` closes the open window. Let ``w`` be the half edge at which that write takes effect (the edge at which ``axi_bvalid`` rises). At core edge ``w + 1`` the command captures ``NEXT_ORIGIN_X`` and ``NEXT_ORIGIN_Y``. If no readout is in progress and none is waiting, the switch happens at the first quarter edge ``q`` at least three core edges after ``w``. Every frame handed to the lanes at ``q`` or later carries the other buffer's tag and the captured origin, and every earlier frame carries the old ones. The closed buffer is read out once every operation of its tag has been merged.
+Writing 1 to ``COMMAND.CLOSE`` closes the open window. Let ``w`` be the half edge at which that write takes effect (the edge at which ``axi_bvalid`` rises). At core edge ``w + 1`` the command captures ``NEXT_ORIGIN_X`` and ``NEXT_ORIGIN_Y``. If no readout is in progress and none is waiting, the switch happens at the first quarter edge ``q`` at least three core edges after ``w``. Every frame handed to the lanes at ``q`` or later carries the other buffer's tag and the captured origin, and every earlier frame carries the old ones. ``STATUS.BUFFER`` changes and ``STATUS.DRAINING`` rises at the core edge before ``q``. A close that takes effect before the core domain leaves reset is lost. The closed buffer is read out once every operation of its tag has been merged.
 
-A close is held pending when it takes effect while the other buffer waits to be read (``STATUS.DRAINING`` high) or is being read out (``STATUS.READOUT`` high), while another close is pending (``STATUS.CLOSE_PENDING`` high), or between an earlier close and its switch. That last wait lasts from ``w`` until one core edge before the switch, at most five core cycles, and ``STATUS`` does not show it: a read of ``STATUS`` accepted at ``w + 2`` or ``w + 4`` can show the old ``BUFFER`` with ``READOUT``, ``CLOSE_PENDING`` and ``DRAINING`` low. ``CLOSES_HELD`` counts every held close, and ``STATUS.CLOSE_PENDING`` stays high until the readout of the closed buffer ends. The open window keeps accumulating. A second close while one is pending is counted too and replaces the pending one's captured origin. The pending switch happens at the first quarter edge at least three core edges after the readout's last beat is accepted at the swath port.
+A close is held pending when it takes effect while the other buffer waits to be read (``STATUS.DRAINING`` high) or is being read out (``STATUS.READOUT`` high), while another close is pending (``STATUS.CLOSE_PENDING`` high), or between an earlier close and its switch. That last wait lasts from ``w`` until one core edge before the switch, at most five core cycles, and ``STATUS`` does not show it: a read of ``STATUS`` accepted at ``w + 2`` or ``w + 4`` can show the old ``BUFFER`` with ``READOUT``, ``CLOSE_PENDING`` and ``DRAINING`` low. ``CLOSES_HELD`` counts every held close, and ``STATUS.CLOSE_PENDING`` stays high until the readout of the closed buffer ends. The open window keeps accumulating. A second close while one is pending is counted too and replaces the pending one's captured origin. A close that takes effect after that readout has ended but before the held close's switch is held in turn, and waits for the next readout to end. The pending switch happens at the first quarter edge at least three core edges after the readout's last beat is accepted at the swath port.
 
 Let ``E`` be the core edge that accepts the readout's last beat. The readout ends at ``E + 1``, where ``STATUS.READOUT`` falls, and the block decides on a close at ``w + 1``. A close near the end of a readout, with no other close pending, therefore comes out as follows (``E`` is a half edge only in the second row):
 
@@ -321,17 +321,17 @@ In all three cases the switch falls on the first quarter edge at least three cor
 Readout
 ~~~~~~~
 
-A closed buffer leaves as 32 lines (``wy = 0`` first) of 16 beats (beat ``b`` carries ``wx = 4b`` to ``4b + 3``, cell ``wx = 4b + j`` in ``swath_data[32j+31:32j]``). ``swath_last`` is high on beat 15 of every line, and ``swath_window_end`` on beat 15 of line 31. A beat is transferred at a core edge where ``swath_valid`` and ``swath_ready`` are both high. ``swath_valid`` stays high, with the beat unchanged, until it is transferred. Every cell is cleared as it is read. A buffer takes at least 512 core cycles to leave. So the shortest window period is 512 core cycles (128 quarter cycles), and at full rate the port carries at most 16 cells per quarter cycle.
+A closed buffer leaves as 32 lines (``wy = 0`` first) of 16 beats (beat ``b`` carries ``wx = 4b`` to ``4b + 3``, cell ``wx = 4b + j`` in ``swath_data[32j+31:32j]``). ``swath_last`` is high on beat 15 of every line, and ``swath_window_end`` on beat 15 of line 31. A beat is transferred at a core edge where ``swath_valid`` and ``swath_ready`` are both high. ``swath_valid`` stays high, with the beat unchanged, until it is transferred. Every cell is cleared as it is read. ``DRAINING`` falls and ``READOUT`` rises at the same core edge, ``q + 44`` at the earliest, and ``swath_valid`` rises 6 core edges later, so the first beat is valid 50 core cycles after the switch. A buffer takes at least 512 core cycles to leave, so with no stall the last beat is taken 562 core cycles after the switch. The next close then switches at the first quarter edge at least three core edges later, so the shortest window period is 568 core cycles (142 quarter cycles), and at full rate the port carries at most 16 cells per quarter cycle.
 
 Clear after core reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset the block writes zero to both buffers of every bank, which takes 512 core cycles, with ``STATUS.CLEARING`` high. Frames handed to the lanes meanwhile are not merged, although the lanes still update their baselines with them. Their valid samples are counted in ``CLEAR_DROPS``, and the lanes discard their pending operations. Readout never starts while the clear runs.
+After a core reset the block writes zero to both buffers of every bank, which takes 512 core cycles, with ``STATUS.CLEARING`` high. Frames handed to the lanes meanwhile are not merged, although the lanes still update their baselines with them. Their valid samples are counted in ``CLEAR_DROPS`` and not in ``OUTSIDE_SAMPLES``. The lanes discard their pending operations, and the operations of frames handed to the lanes before the reset are discarded and not counted. ``STATUS.CLEARING`` falls at the 513th core edge after the core domain leaves reset, and frames handed to the lanes from the next quarter edge on are merged. Readout never starts while the clear runs.
 
 Registers
 ---------
 
-The register file sits on the half clock behind the AXI4-Lite port. Addresses are byte addresses of 32-bit words. Unused bits read 0. Writes honour ``axi_wstrb`` byte by byte. An address that holds no register reads 0 and ignores writes. Every response is OKAY. Registers of spots at or above ``SPOTS`` read 0 and ignore writes. Counters are 32 bits, saturate at 2\ :sup:`32` - 1, clear only with the reset of the domain that counts, and read as held data.
+The register file sits on the half clock behind the AXI4-Lite port. Addresses are byte addresses of 32-bit words, and address bits 1:0 are ignored. Unused bits read 0. Writes honour ``axi_wstrb`` byte by byte. An address that holds no register reads 0 and ignores writes. Every response is OKAY. Registers of spots at or above ``SPOTS`` read 0 and ignore writes. Counters are 32 bits, saturate at 2\ :sup:`32` - 1, clear only with the reset of the domain that counts, and read as held data. ``FRAMES``, ``FRAME_ERRORS``, ``CLEAR_DROPS``, ``CLOSES_HELD`` and ``WINDOWS_DONE`` take in an event within 8 core cycles. ``OUTSIDE_SAMPLES`` takes in a sample within 12 quarter cycles of the quarter edge that hands over its frame. ``QUEUE_DROPS`` takes in a drop within 18 quarter cycles of the handover of the frame that sends the operation on.
 
 .. list-table::
    :header-rows: 1

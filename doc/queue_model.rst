@@ -263,9 +263,9 @@ The largest occupancy of ``M274`` and ``M234`` is 8 entries with combining and w
 Window period and sweep rate
 ----------------------------
 
-The port carries one beat of four cells per core cycle, which is 16 cells per quarter cycle whatever the spot count. A buffer of 2,048 cells therefore needs at least 512 core cycles (128 quarter cycles) to leave. With the drain wait of 44 cycles, the shortest window period is 556 core cycles (139 quarter cycles). Under load the readout takes only the bank cycles that the queues leave free. With combining the full run gives ``M274`` readouts of up to 547 core cycles at 0.1 cell per frame or less and up to 597 core cycles from 0.25 to 1.0 cell per frame.
+The port carries one beat of four cells per core cycle, which is 16 cells per quarter cycle whatever the spot count. A buffer of 2,048 cells therefore needs at least 512 core cycles (128 quarter cycles) to leave. The first beat is valid 50 core cycles after the switch (the drain wait of 44 cycles and 6 more), so with no stall the last beat is taken 562 cycles after the switch, and the next close switches at the first quarter edge at least three core edges later. The shortest window period is therefore 568 core cycles (142 quarter cycles). Under load the readout takes only the bank cycles that the queues leave free. With combining the full run gives ``M274`` readouts of up to 547 core cycles at 0.1 cell per frame or less and up to 597 core cycles from 0.25 to 1.0 cell per frame.
 
-A window lasts while the head travels a distance ``d`` across it, which is ``4d / m`` core cycles at a motion of ``m`` cells per frame. The line of spots spans about ``15 * pitch * |cos t| + 1`` cells in x and ``15 * pitch * |sin t| + 1`` cells in y, so ``d`` is roughly the smaller of ``(64 - span x) / |sin t|`` and ``(32 - span y) / |cos t|``. The window period must cover the readout, so the fastest sweep the map can follow is ``m = 4d / 556``, about ``d / 139`` cells per frame. The full run (``python3 model/queue_model.py --spots 16 --processes 4``) measures ``d`` for ``M274`` from the shortest window period at 0.05 cell per frame. The table lists the angles of ``model/results/sweep_limit.csv`` at 0, 45, 60 and 90 degrees and the worst angle of each pitch, and the file lists more angles.
+A window lasts while the head travels a distance ``d`` across it, which is ``4d / m`` core cycles at a motion of ``m`` cells per frame. The line of spots spans about ``15 * pitch * |cos t| + 1`` cells in x and ``15 * pitch * |sin t| + 1`` cells in y, so ``d`` is roughly the smaller of ``(64 - span x) / |sin t|`` and ``(32 - span y) / |cos t|``. The window period must cover the readout, so the fastest sweep the map can follow is ``m = 4d / 568``, about ``d / 142`` cells per frame. The full run (``python3 model/queue_model.py --spots 16 --processes 4``) measures ``d`` for ``M274`` from the shortest window period at 0.05 cell per frame. The table lists the angles of ``model/results/sweep_limit.csv`` at 0, 45, 60 and 90 degrees and the worst angle of each pitch, and the file lists more angles. The file's ``fastest_motion`` column divides by the readout and drain alone (556 core cycles), so it reads about 2% higher than the table.
 
 .. list-table::
    :header-rows: 1
@@ -273,55 +273,55 @@ A window lasts while the head travels a distance ``d`` across it, which is ``4d 
    * - Pitch (cells)
      - Scan angle (degrees)
      - Travel ``d`` (cells)
-     - Fastest motion (cells per frame)
+     - Fastest motion, ``4d / 568`` (cells per frame)
      - Fastest swept motion without a held close
    * - 1.0
      - 0
      - 31.4
-     - 0.226
+     - 0.221
      - 0.1
    * - 1.0
      - 27.9 (worst)
      - 27.15
-     - 0.195
+     - 0.191
      - 0.1
    * - 1.0
      - 45
      - 29.65
-     - 0.213
+     - 0.209
      - 0.1
    * - 1.0
      - 60
      - 37.8
-     - 0.272
+     - 0.266
      - 0.25
    * - 1.0
      - 90
      - 63.35
-     - 0.456
+     - 0.446
      - 0.25
    * - 1.5
      - 0
      - 31.4
-     - 0.226
+     - 0.221
      - 0.1
    * - 1.5
      - 45
      - 21.85
-     - 0.157
+     - 0.154
      - 0.1
    * - 1.5
      - 90
      - 63.35
-     - 0.456
+     - 0.446
      - 0.25
    * - 1.5
      - 134.6 (worst)
      - 21.35
-     - 0.154
+     - 0.150
      - 0.1
 
-Over every swept angle and all seven pitches, the per-case file of the same run (``chosen_cases.csv`` in its scratch folder) gives ``d`` from 21.35 cells (pitch 1.5, 134.6 degrees) to 63.7 cells (270 degrees, every pitch). So the host can follow the head at up to about ``d / 139`` cells per frame, 0.154 to 0.458 by angle and pitch. Without jitter every buffer empties within the window period up to 0.1 cell per frame at every angle and pitch, and no case from 0 to 0.1 cell per frame holds a close. Jitter of 0.5 cell holds a few closes at 0.1 cell per frame (section Encoder jitter). Above ``d / 139`` cells per frame closes are held, and the samples that fall outside the open window meanwhile are lost. With combining that is 5.1% of all samples at 0.25 cell per frame (15,790,875 of 309,657,600) and 66.7% at 1.0 (206,621,745 of 309,657,600) for ``M274``, from the outside counts in ``model/results/chosen.csv`` and 16 samples a frame for 768 frames in each of the 25,200 cases. The earlier full run with ``--map M234`` (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``) gave 5.1% and 66.6% for ``M234``.
+Over every swept angle and all seven pitches, the per-case file of the same run (``chosen_cases.csv`` in its scratch folder) gives ``d`` from 21.35 cells (pitch 1.5, 134.6 degrees) to 63.7 cells (270 degrees, every pitch). So the host can follow the head at up to about ``d / 142`` cells per frame, 0.150 to 0.449 by angle and pitch. Without jitter every buffer empties within the window period up to 0.1 cell per frame at every angle and pitch, and no case from 0 to 0.1 cell per frame holds a close. Jitter of 0.5 cell holds a few closes at 0.1 cell per frame (section Encoder jitter). Above ``d / 142`` cells per frame closes are held, and the samples that fall outside the open window meanwhile are lost. With combining that is 5.1% of all samples at 0.25 cell per frame (15,790,875 of 309,657,600) and 66.7% at 1.0 (206,621,745 of 309,657,600) for ``M274``, from the outside counts in ``model/results/chosen.csv`` and 16 samples a frame for 768 frames in each of the 25,200 cases. The earlier full run with ``--map M234`` (``python3 model/queue_model.py --spots 16 --map M234 --processes 4``) gave 5.1% and 66.6% for ``M234``.
 
 The bank map and the queue depth cannot change this limit. The whole window leaves through the port, and a window ``w`` cells wide along the line of spots and ``h`` cells deep along the motion takes at least ``w * h / 4`` core cycles to leave, while the head crosses it in ``4h / m``. The port alone therefore limits the motion to about ``16 / w`` cells per frame, where ``w`` is 64 cells at 0 degrees and 32 cells at 90 degrees. Only a window closer to the span of the line itself, at most 23.5 cells at pitch 1.5, would raise the limit, and the window size is fixed by the bank address.
 

@@ -345,7 +345,7 @@ Outside the supported geometry either map can drop, also without jitter. A merge
 
 Every such drop is counted in ``QUEUE_DROPS``.
 
-Windows limit the sweep rate with either map, because the limit comes from the port. A buffer needs at least 512 core cycles to leave through the 128-bit port, and 556 with the drain wait, while the head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window and ``m`` the motion per frame. The fastest sweep that the block can follow is therefore about ``d / 139`` cells per frame. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle. The following figures come from the model's full run, which checks ``M274`` (``python3 model/queue_model.py --spots 16 --processes 4``, queue model document, section Window period and sweep rate). In that run ``d`` is 21.35 to 63.7 cells at ``SPOTS`` = 16, by angle and pitch, so the limit lies between 0.154 and 0.458 cell per frame, and no close is held at 0.1 cell per frame or less at any angle and pitch. At those motions the longest readout is 547 core cycles (queue model document, section Results). Above the limit a close is held until the readout ends, and the samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of all samples at 0.25 cell per frame and 66.7% at 1.0. The earlier run with ``M234`` gave the same limit and 66.6% at 1.0.
+Windows limit the sweep rate with either map, because the limit comes from the port. A buffer needs at least 512 core cycles to leave through the 128-bit port, and the shortest window period is 568 core cycles (142 quarter cycles, interface document, section Readout), while the head crosses a window in ``4d / m`` core cycles, where ``d`` is its travel across the window and ``m`` the motion per frame. The fastest sweep that the block can follow is therefore about ``d / 142`` cells per frame. No bank map or queue depth changes this, since the port carries only 16 cells per quarter cycle. The following figures come from the model's full run, which checks ``M274`` (``python3 model/queue_model.py --spots 16 --processes 4``, queue model document, section Window period and sweep rate). In that run ``d`` is 21.35 to 63.7 cells at ``SPOTS`` = 16, by angle and pitch, so the limit lies between 0.150 and 0.449 cell per frame, and no close is held at 0.1 cell per frame or less at any angle and pitch. At those motions the longest readout is 547 core cycles (queue model document, section Results). Above the limit a close is held until the readout ends, and the samples that fall outside the open window meanwhile are counted in ``OUTSIDE_SAMPLES`` and lost, 5.1% of all samples at 0.25 cell per frame and 66.7% at 1.0. The earlier run with ``M234`` gave the same limit and 66.6% at 1.0.
 
 Revision and metal fixes
 ------------------------

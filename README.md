@@ -77,7 +77,7 @@ Closed:
 
 Open, with its figure in `signoff/pending`:
 
-- Windows follow the head only up to about d/139 cells per frame (0.154 to 0.458 by scan angle and pitch at 16 spots, full run with `M274`). Above that, closes are held and samples outside the open window are counted and lost (5.1% at 0.25 and 66.7% at 1.0 cell per frame), because the 128-bit port carries 16 cells per quarter cycle.
+- Windows follow the head only up to about d/142 cells per frame (0.150 to 0.449 by scan angle and pitch at 16 spots, full run with `M274`), since the shortest window period is 568 core cycles. Above that, closes are held and samples outside the open window are counted and lost (5.1% at 0.25 and 66.7% at 1.0 cell per frame), because the 128-bit port carries 16 cells per quarter cycle.
 
 Known weaknesses, not misses of a limit: the flow reads setup on crossings from the half and quarter clocks 10 to 14 ps better than the sign-off, because the layout tool drops the slew of the clock muxes' `test_mode` select arc, whose net is slow (0.82 ns); the cure (a buffer or repair of that net) and the crossing-gate script's failure on a stop at its pair guard wait for the next base layout, since a change to `flow/` would rebuild the tree (`runs/metal-1.rst`); the unused tie-high of revision bit 7 and some spare inputs lie under other nets' Metal2, so a metal fix that must reach them has to reroute one held wire each, and the next base layout should keep a way into those pins; the reach estimate missed the measured cost of a rebuild by -18 to +144%, most where an input driver is weak; utilization is 63.92%, 0.12 point over the 63.8% that the spare count was set against and inside the band's 64%, because at the sign-off's parasitics the repairs add 2,100 more buffers than release 3.1's did (`route-8`); the tree builder's latest core register moved by up to 0.2 ns with the leaves' slew aim, and by 0.05 ns between layouts of one tree, so the 0.1 ns inside the limit is kept as a target; the crossing-gate script does not fail when its trim stops on the pair guard, so such a layout is caught only by the clock report and the sign-off; a bank's read clock runs one leaf delay ahead of its write clock, and no simulation with delays drives a same-address read and write in one cycle; the electrical repair's 12% was not measured again; synthesis maps with the kit's newer Liberty while the layout and the sign-off time with the platform's copy; the flow reads the output ports' budgets, the AXI inputs of the half clock and a few multi-input cells worse than the sign-off and the recovery checks up to 36 ps better (`runs/correlation-1.rst`); a register read at the half edge where a core register changes returns the old value in the layout and the new one in a simulation without delays, and a divided domain that leaves reset at one of its own edges starts one divided cycle earlier in such a simulation (interface document, section AXI4-Lite behaviour; the second is stated from the RTL's clocking without a directed test); no simulation compares release 3.2 with release 3.1, whose RTL differs in one constant; under random encoder jitter of 0.5 cell at 0.05 cell per frame `M274` uses 15 of the 16 queue entries, and a jitter that alternates between two head positions can make either map drop (outside the supported geometry, bench run `overload`); two mutants survive the bench (the `CLEAR_DROPS` counter's bit 14 and the unreset queue entries), both equivalent at the ports (argued in `runs/release-1.0.rst`); the queue head latency checker is bound into the design, which the sign-off's bench does not allow, so it runs in `make tests` only; and the static IR drop is the block's own share.
 
