@@ -66,7 +66,7 @@
       "+test=scan +seed=2",
       "+test=scan_slow +seed=3",
       "+test=held_close,close_edges +seed=4",
-      "+test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=core_reset,core_reset_stale +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=half_reset +seed=6",
       "+test=quarter_reset +seed=7",
       "+test=resets +seed=8",

@@ -326,7 +326,7 @@ A closed buffer leaves as 32 lines (``wy = 0`` first) of 16 beats (beat ``b`` ca
 Clear after core reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset the block writes zero to both buffers of every bank, which takes 512 core cycles, with ``STATUS.CLEARING`` high. Frames handed to the lanes meanwhile are not merged, although the lanes still update their baselines with them. Their valid samples are counted in ``CLEAR_DROPS`` and not in ``OUTSIDE_SAMPLES``. The lanes discard their pending operations, and the operations of frames handed to the lanes before the reset are discarded and not counted. ``STATUS.CLEARING`` falls at the 513th core edge after the core domain leaves reset, and frames handed to the lanes from the next quarter edge on are merged. Readout never starts while the clear runs.
+After a core reset the block writes zero to both buffers of every bank, which takes 512 core cycles, with ``STATUS.CLEARING`` high. Frames handed to the lanes meanwhile are not merged, although the lanes still update their baselines with them. Their valid samples are counted in ``CLEAR_DROPS`` and not in ``OUTSIDE_SAMPLES``. The lanes discard their pending operations, and the operations of frames handed to the lanes before the reset are discarded and not counted. Samples of those frames that fall outside the window are counted in ``OUTSIDE_SAMPLES`` as without the reset, since the quarter domain keeps running. ``STATUS.CLEARING`` falls at the 513th core edge after the core domain leaves reset, and frames handed to the lanes from the next quarter edge on are merged. Readout never starts while the clear runs.
 
 Registers
 ---------

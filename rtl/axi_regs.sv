@@ -54,8 +54,8 @@ module axi_regs #(
 
   localparam logic [31:0] BLOCK_ID = 32'h4E5A_4431;
 
-  // Release 3.2, metal revision 0
-  localparam logic [15:0] REVISION_BASE = 16'h0302;
+  // Release 3.3, metal revision 0
+  localparam logic [15:0] REVISION_BASE = 16'h0303;
   localparam logic [7:0]  REVISION_METAL = 8'h00;
 
   // Metal field

@@ -10,6 +10,7 @@ module lane_serializer
   input  merge_op_t [MAX_SPOTS-1:0] lane_operation,
   input  logic      [MAX_SPOTS-1:0] lane_operation_valid,
   input  logic                      quarter_end,
+  input  logic                      clearing,
 
   output merge_op_t [STREAMS-1:0]   stream_operation,
   output logic      [STREAMS-1:0]   stream_valid
@@ -24,13 +25,17 @@ module lane_serializer
   logic      [STREAMS-1:0]  last_valid;
 
   // Group counter, aligned to each quarter edge
+  // We keep the streams off until the clear after a core reset ends, because
+  // the lanes still hold frames handed over before the reset. Their slots
+  // carry the clear flag low, so their operations would fill the queues that
+  // the merge engines empty meanwhile and count as drops.
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
       group <= '0;
       running <= 1'b0;
     end else begin
       group <= quarter_end ? 2'd0 : group + 2'd1;
-      running <= running | quarter_end;
+      running <= (running | quarter_end) & ~clearing;
     end
   end
 

@@ -333,6 +333,7 @@ module nzara_dil
     .lane_operation      (lane_operation),
     .lane_operation_valid(lane_operation_valid),
     .quarter_end         (quarter_end),
+    .clearing            (clearing),
     .stream_operation    (stream_operation),
     .stream_valid        (stream_valid)
   );

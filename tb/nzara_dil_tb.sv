@@ -2152,6 +2152,70 @@ module nzara_dil_tb;
     settle_and_check(0);
   endtask
 
+  // Core reset with an operation pending in every lane. All spots share one
+  // cell, which alternates between (20, 0) and (28, 0) in every frame, both
+  // in bank 4, so the lanes hold SPOTS operations of one bank when the reset
+  // comes. No frame follows, so nothing may be counted or merged after it.
+  task automatic run_core_reset_stale();
+    int first_frame;
+    longint frames_before;
+    power_up();
+    axi_write(ADDR_CONFIG, 15);
+    for (int s = 0; s < SPOTS; s++)
+      set_spot(s, 0, 0, 'h1000, 0, 0);
+    close_window(980, 0);
+    wait_clear_done();
+    wait_readouts();
+
+    // Radius 1000.5 and 1008.5 cells at angle 0
+    encoder_pair = 1;
+    pair_angle = '{32'h0, 32'h0};
+    pair_radius = '{24'd256128, 24'd258176};
+    encoder_on = 1;
+    sample_style = 1;
+    sample_level = 3000;
+    ready_mode = 0;
+    wait_cycles(8);
+
+    // 24 frames at full rate, the last one started before the driver is stopped
+    frames_before = m_frames;
+    first_frame = driver_frame;
+    start_traffic();
+    while (driver_frame != first_frame + 23 || driver_slot == 0)
+      @(negedge core_clk);
+    traffic_on = 0;
+    while (m_frames < frames_before + 24)
+      @(negedge core_clk);
+    $display("core_reset_stale: %0d frames, %0d operations, the bank queues drop %0d or %0d before the reset",
+             m_frames - frames_before, open_window[open_tag].total_ops, queue_drops_model[0], queue_drops_model[1]);
+    if (open_window[open_tag].total_ops < SPOTS * 20)
+      fail($sformatf("bench: core_reset_stale sent fewer than %0d operations a frame", SPOTS));
+
+    // Reset at the negedge after the hand-over of the last frame
+    core_rst_n = 0;
+    wait_cycles(16);
+    core_rst_n = 1;
+    check_identity();
+    while (cycle < core_release_edge + 700)
+      @(negedge core_clk);
+    expect_register(ADDR_QUEUE_DROPS, 0, "QUEUE_DROPS");
+    expect_register(ADDR_CLEAR_DROPS, 0, "CLEAR_DROPS");
+    expect_register(ADDR_OUTSIDE_SAMPLES, 0, "OUTSIDE_SAMPLES");
+    expect_register(ADDR_CLOSES_HELD, 0, "CLOSES_HELD");
+    expect_register(ADDR_WINDOWS_DONE, 0, "WINDOWS_DONE");
+    expect_register(ADDR_FRAMES, 0, "FRAMES");
+    expect_register(ADDR_FRAME_ERRORS, 0, "FRAME_ERRORS");
+    check_status_idle();
+
+    // Both buffers read out empty
+    close_window(0, 0);
+    wait_readouts();
+    close_window(0, 0);
+    wait_readouts();
+    wait_cycles(40);
+    check_counters(0);
+  endtask
+
   // Half reset alone in mid-traffic
   task automatic run_half_reset();
     bit [31:0] data;
@@ -3163,6 +3227,7 @@ module nzara_dil_tb;
       "held_close": run_held_close();
       "close_edges": run_close_edges();
       "core_reset": run_core_reset();
+      "core_reset_stale": run_core_reset_stale();
       "half_reset": run_half_reset();
       "quarter_reset": run_quarter_reset();
       "resets": run_resets();

@@ -26,7 +26,7 @@ package nzara_tb_pkg;
   localparam bit [11:0] ADDR_SPOT_BASE = 12'h100;
   localparam int SPOT_STRIDE = 'h20;
   localparam bit [31:0] ID_VALUE = 32'h4E5A4431;
-  localparam bit [31:0] REVISION_VALUE = 32'h03020000;
+  localparam bit [31:0] REVISION_VALUE = 32'h03030000;
 
   // Queue head to bank write without contention, in core cycles
   localparam int HEAD_LATENCY_BUDGET = 6;

@@ -31,7 +31,9 @@ endef
 # at 1, which moves the frames placed after an offset write at the half edge
 # inside a quarter cycle. The hold decision one core edge early, so that a
 # close at the edge that takes a readout's last beat is not held. A metal
-# revision of REVISION that the bench does not know.
+# revision of REVISION that the bench does not know. The serializer sending
+# the lanes' operations during the clear after a core reset, so that those of
+# frames handed before the reset are counted as drops.
 bench-bad:
 	$(call bench_fault,jitter_drop_m234,nzara_pkg.sv,tests/cases/bench_bank_map_m234.sed,\
 	  +test=jitter_drop +seed=11,^MISMATCH cycle [0-9]+: QUEUE_DROPS [0-9]+: operations were dropped under encoder jitter)
@@ -40,4 +42,6 @@ bench-bad:
 	$(call bench_fault,close_hold_early,line_readout.sv,tests/cases/bench_close_hold_early.sed,\
 	  +test=close_edges +seed=4,^MISMATCH cycle [0-9]+: close_edges w = E: CLOSES_HELD reads [0-9]+)
 	$(call bench_fault,revision_metal,axi_regs.sv,tests/cases/bench_revision_metal.sed,\
-	  +test=quarter_reset +seed=7,^MISMATCH cycle [0-9]+: REVISION read 0x03020001 expected 0x03020000 after the)
+	  +test=quarter_reset +seed=7,^MISMATCH cycle [0-9]+: REVISION read 0x03030001 expected 0x03030000 after the)
+	$(call bench_fault,stale_operations,lane_serializer.sv,tests/cases/bench_stale_operations.sed,\
+	  +test=core_reset_stale +seed=5,^MISMATCH cycle [0-9]+: QUEUE_DROPS reads [1-9][0-9]* \([0-9a-f]+\))

@@ -8,8 +8,10 @@
 //
 // Every output port of the two tops is compared after every rising core
 // edge. They may differ only in axi_rdata while it holds the answer to a read
-// of REVISION (0x03C), which must be 0x03020000 in the current design and 0
-// in release 2.1. Inputs follow the interface document's timing and the
+// of REVISION (0x03C), which must be 0x03030000 in the current design and 0
+// in release 2.1, or to a read of QUEUE_DROPS (0x020), which may be lower in
+// the current design, since it does not count the operations of frames
+// handed before a core reset. Inputs follow the interface document's timing and the
 // release copy's outputs steer the handshakes.
 //
 // Plusargs: +seed=N (1), +cycles=N core cycles, power-up included (40000),
@@ -31,6 +33,7 @@ module release21_diff_tb;
   localparam logic [11:0] ADDR_COMMAND = 12'h00C;
   localparam logic [11:0] ADDR_NEXT_ORIGIN_X = 12'h010;
   localparam logic [11:0] ADDR_NEXT_ORIGIN_Y = 12'h014;
+  localparam logic [11:0] ADDR_QUEUE_DROPS = 12'h020;
   localparam logic [11:0] ADDR_REVISION = 12'h03C;
   localparam logic [11:0] ADDR_SPOT_BASE = 12'h100;
   localparam int SPOT_STRIDE = 'h20;
@@ -41,7 +44,7 @@ module release21_diff_tb;
   localparam int FIELD_OFFSET_V = 4;
 
   // REVISION of the current design; release 2.1 reads 0 there
-  localparam logic [31:0] REVISION_VALUE = 32'h0302_0000;
+  localparam logic [31:0] REVISION_VALUE = 32'h0303_0000;
 
   // Kinds of write, for the counts
   localparam int KIND_DELAY = 0;
@@ -264,6 +267,8 @@ module release21_diff_tb;
   // another read is accepted or the two copies differ in any other way.
   bit revision_held = 1'b0;
   longint revision_cycles = 0;
+  bit drops_held = 1'b0;
+  longint drops_lower_cycles = 0;
 
   function automatic bit check_read_data();
     if (revision_held && n_axi_rdata === REVISION_VALUE && r_axi_rdata === 32'h0) begin
@@ -271,6 +276,11 @@ module release21_diff_tb;
       return 1'b0;
     end
     revision_held = 1'b0;
+    if (drops_held && !$isunknown({n_axi_rdata, r_axi_rdata}) && n_axi_rdata < r_axi_rdata) begin
+      drops_lower_cycles++;
+      return 1'b0;
+    end
+    drops_held = 1'b0;
     return check_port(7, "axi_rdata", 128'(n_axi_rdata), 128'(r_axi_rdata), 32);
   endfunction
 
@@ -1195,6 +1205,8 @@ module release21_diff_tb;
   task automatic step();
     if (hs_ar)
       revision_held = r_address == ADDR_REVISION;
+    if (hs_ar)
+      drops_held = r_address == ADDR_QUEUE_DROPS;
     compare_outputs();
     // The rising edge just passed
     edge_half = next_half;
@@ -1262,6 +1274,7 @@ module release21_diff_tb;
     $display("reads: %0d answered (%0d of spot registers, %0d of spots at or above SPOTS, %0d of REVISION as expected), %0d abandoned to a half reset",
              reads_done, reads_spot, reads_above_spots, reads_revision, reads_aborted);
     $display("REVISION: axi_rdata held the answer in %0d cycles", revision_cycles);
+    $display("QUEUE_DROPS: axi_rdata held a lower answer than release 2.1's in %0d cycles", drops_lower_cycles);
     $display("reset scenarios: core %0d, half %0d, quarter %0d, half in core %0d, all three %0d, core after offset write %0d, half after offset write %0d, quarter and half %0d",
              scenario_count[SC_CORE], scenario_count[SC_HALF], scenario_count[SC_QUARTER],
              scenario_count[SC_HALF_IN_CORE], scenario_count[SC_ALL], scenario_count[SC_CORE_AFTER_WRITE],

@@ -1,0 +1,1 @@
+s/running <= (running | quarter_end) \& ~clearing;/running <= running | quarter_end;/
