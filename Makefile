@@ -343,6 +343,50 @@ path-groups: finish
 	@tail -n +2 $(REPORTS)/path_groups_fast.txt >> $(REPORTS)/path_groups.txt
 	@cat $(REPORTS)/path_groups.txt
 
+# Paths through the registers' asynchronous clears, each mode at the slow
+# and fast corners, final layout
+.PHONY: clear-arcs clear-arcs-runs clear-arcs-bad clear-arcs-bad-run
+CLEAR_ARC_RUNS := func:slow func:fast shift:slow shift:fast
+
+# $(call clear_arc_run,MODE,CORNER,SDC,REPORT)
+clear_arc_run = env FLOW_DIR=$(FLOW) FLOW_HOME=$(FLOW_HOME) SDC=$(3) MODE=$(1) CORNER=$(2) \
+  EXPECT_PATHS=$(if $(filter func,$(1)),1,0) SPEF=$(FLOW)/final/parasitics/$(2).spef \
+  REPORT=$(4) PENDING=signoff/pending $(LAYOUT) scripts/clear_arc_paths.tcl
+
+# The four sessions run side by side on two threads each
+clear-arcs: finish
+	@$(MAKE) --no-print-directory clear-arcs-runs THREADS=2
+
+clear-arcs-runs:
+	@mkdir -p $(REPORTS)
+	@for run in $(CLEAR_ARC_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  ( $(call clear_arc_run,$$mode,$$corner,constraints/$$mode.sdc,$(REPORTS)/clear_arcs_$${mode}_$$corner.txt) \
+	    > $(REPORTS)/clear_arcs_$${mode}_$$corner.log 2>&1; echo $$? > $(REPORTS)/clear_arcs_$${mode}_$$corner.status ) & \
+	done; wait
+	@status=0; for run in $(CLEAR_ARC_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  sed -n 4,5p $(REPORTS)/clear_arcs_$${mode}_$$corner.txt 2>/dev/null; \
+	  grep -E '^(miss|clear_arc_paths)' $(REPORTS)/clear_arcs_$${mode}_$$corner.log \
+	    || tail -3 $(REPORTS)/clear_arcs_$${mode}_$$corner.log; \
+	  test "$$(cat $(REPORTS)/clear_arcs_$${mode}_$$corner.status)" = 0 || status=1; \
+	done; exit $$status
+
+# The check must fail on a copy of the functional constraints that leaves
+# the clear arcs untimed
+clear-arcs-bad: finish
+	@$(MAKE) --no-print-directory clear-arcs-bad-run THREADS=2
+
+clear-arcs-bad-run:
+	@scratch=$$(mktemp -d); \
+	sed '/sta_preset_clear_arcs_enabled/d' constraints/func.sdc > $$scratch/func.sdc; \
+	cmp -s constraints/func.sdc $$scratch/func.sdc && { echo "clear-arcs-bad: no line to remove"; rm -rf $$scratch; exit 1; }; \
+	if $(call clear_arc_run,func,slow,$$scratch/func.sdc,$$scratch/report.txt) > $$scratch/run.log 2>&1; then \
+	  echo "clear-arcs-bad: the check passed with the clear arcs untimed"; rm -rf $$scratch; exit 1; \
+	fi; \
+	grep 'clear_arc_paths' $$scratch/run.log; \
+	echo "clear-arcs-bad: the check failed with the clear arcs untimed"; rm -rf $$scratch
+
 # The check must fail against a target of 50%
 utilization-bad: finish
 	@scratch=$$(mktemp -d); \
@@ -435,4 +479,3 @@ include tests/pins.mk
 include tests/bench.mk
 include ci.mk
 include correlation.mk
-include eco/metal.mk

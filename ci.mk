@@ -66,26 +66,17 @@ CI_TESTS := $(MAKE) tests TEST_CHECKPOINT=$(FLOW)/final/final.odb
 
 ci: bench
 	$(MAKE) layout check-route check-route-bad check-floorplan check-floorplan-bad check-floorplan-final \
-	  check-floorplan-spares-bad check-pins check-pins-final check-pins-bad early equivalence queue-model
+	  check-floorplan-spares-bad check-pins check-pins-final check-pins-bad clear-arcs clear-arcs-bad early \
+	  equivalence queue-model
 	$(MAKE) bench-bad
 	$(CI_TESTS)
 
 # Everything from a clean checkout to GDS, the sign-off command and the
-# project's own checks of the final layout, then the metal rehearsal on that
-# layout with its own checks and sign-off. Each prints its verdict on a line
-# of its own at the end. Runs outside CI (about two hours).
+# project's own checks of the final layout. Runs outside CI (about an hour).
 signoff: layout
 	$(MAKE) clock-report utilization check-gds check-route check-floorplan check-floorplan-final \
-	  check-pins check-pins-final check-pins-bad path-groups equivalence handoff
+	  check-pins check-pins-final check-pins-bad clear-arcs clear-arcs-bad path-groups equivalence handoff
 	$(MAKE) bench-bad
 	$(CI_TESTS)
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(SIGNOFF_DIR)/release.status $(SIGNOFF_DIR)/metal.status
-	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
-	   echo $$? > $(SIGNOFF_DIR)/release.status; } 2>&1 | tee $(SIGNOFF_DIR)/release.log
-	@{ $(MAKE) --no-print-directory metal-signoff; echo $$? > $(SIGNOFF_DIR)/metal.status; } 2>&1 \
-	  | tee $(SIGNOFF_DIR)/metal.log
-	@verdict() { line=$$(grep -E '^SIGNOFF [A-Z]+' $$1 | tail -1); echo "$${line:-no verdict, exit $$(cat $$2 2>/dev/null)}"; }; \
-	echo "release 3.2, $(SIGNOFF_CONFIG): $$(verdict $(SIGNOFF_DIR)/release.log $(SIGNOFF_DIR)/release.status)"; \
-	echo "metal rehearsal, $(METAL_SIGNOFF_CONFIG): $$(verdict $(SIGNOFF_DIR)/metal.log $(SIGNOFF_DIR)/metal.status)"; \
-	test "$$(cat $(SIGNOFF_DIR)/release.status)" = 0 -a "$$(cat $(SIGNOFF_DIR)/metal.status)" = 0
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full

@@ -63,6 +63,103 @@ set resets [get_ports {core_rst_n half_rst_n quarter_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# Reset clears
+# Each synchronized reset asserts at a core edge, so paths through a
+# register's asynchronous clear to its output are timed like data paths.
+set sta_preset_clear_arcs_enabled 1
+
+# Nets of a signal behind its buffers and inverters
+proc buffered_nets {nets} {
+  set found [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      dict set found [get_full_name $net] 1
+    }
+    foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set test_nets [buffered_nets [get_nets -of_objects [get_ports test_mode]]]
+
+# Loads of a reset net behind its buffers, inverters and test-mode gate
+proc reset_loads {pins} {
+  global test_nets
+  set loads {}
+  set nets [get_nets -of_objects $pins]
+  while {[llength $nets]} {
+    set next {}
+    foreach load [get_pins -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set through [regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]
+      if {!$through} {
+        set others [get_pins -of_objects $cell -filter "direction == input && name != [get_property $load lib_pin_name]"]
+        set through [llength $others]
+        foreach other $others {
+          set net [get_nets -quiet -of_objects $other]
+          if {$net in {"" NULL} || ![dict exists $test_nets [get_full_name $net]]} {
+            set through 0
+          }
+        }
+      }
+      if {$through} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend loads $load
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
+# Registers held by their own reset
+# A register that a reset clears keeps its reset value, whatever its data
+# input carries, for as long as that reset is asserted, which is at least 16
+# core cycles (interface document, section Resets). A path through a clear
+# into a register or clock gate of the same reset therefore has 16 core
+# cycles; it is timed, not cut. A clock gate counts when every register
+# behind it is held.
+set clock_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+foreach domain {core half quarter} {
+  set source [get_cells u_clock_reset.u_${domain}_sync.stage2_q*]
+  set clears {}
+  foreach load [reset_loads [get_pins -of_objects $source -filter "direction == output"]] {
+    if {[get_property $load lib_pin_name] eq "RESET_B"} {
+      lappend clears $load
+    }
+  }
+  set held_cells [get_cells -of_objects $clears]
+  set held_names [dict create]
+  foreach cell $held_cells {
+    dict set held_names [get_full_name $cell] 1
+  }
+  set held [get_pins -of_objects $held_cells -filter "lib_pin_name == D || lib_pin_name == SCD"]
+  foreach gate $clock_gates {
+    set sinks [get_cells -of_objects [reset_loads [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+    set all_held [llength $sinks]
+    foreach sink $sinks {
+      if {![dict exists $held_names [get_full_name $sink]]} {
+        set all_held 0
+        break
+      }
+    }
+    if {$all_held} {
+      lappend held [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+    }
+  }
+  set_multicycle_path 16 -setup -start -from $source -through $clears -to $held
+  set_multicycle_path 15 -hold -start -from $source -through $clears -to $held
+  set reset_source($domain) $source
+  set reset_clears($domain) $clears
+}
+
 # Scan ports
 # The chains are idle in functional mode, so no register takes these
 # ports. The delays only keep every port constrained.
@@ -72,3 +169,35 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 4.0 $chain_in
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $chain_in
 set_output_delay {*}[at_mean_arrival core_clk] -max 4.0 $chain_out
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $chain_out
+
+# Captures that a reset masks
+# While the half reset is asserted the lanes and the rotation fix-up take
+# the results of the spot registers' reset values, and the readout ignores
+# the close toggle, so what the product, fix-up and held-close registers
+# capture through a clearing register is never used. After a core reset the
+# banks are cleared before any read, and no delay-line word written before
+# it gives a valid sample, so the memories' inputs do not matter either.
+# These paths also get the reset's 16 core cycles. A bench run that injects
+# unknown values there shows the claim.
+set masked [get_pins -of_objects [get_cells -regexp {g_lane\[[0-9]+\]\.u_lane\.(gained_core|u_product|v_product|common_product)_q.*|u_rotation_fixup\.fix_(product|u|v).*|u_readout\.u_held_counter\.count.*}] -filter "lib_pin_name == D || lib_pin_name == SCD"]
+set_multicycle_path 16 -setup -start -from $reset_source(half) -through $reset_clears(half) -to $masked
+set_multicycle_path 15 -hold -start -from $reset_source(half) -through $reset_clears(half) -to $masked
+set memory_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] -filter "direction == input"] {
+  if {[regexp {^[AB]_(ADDR|DIN|BM|MEN|REN|WEN)} [get_property $pin lib_pin_name]]} {
+    lappend memory_inputs $pin
+  }
+}
+set_multicycle_path 16 -setup -start -from $reset_source(core) -through $reset_clears(core) -to $memory_inputs
+set_multicycle_path 15 -hold -start -from $reset_source(core) -through $reset_clears(core) -to $memory_inputs
+
+# Outputs behind a reset clear
+# The AXI master is held in reset with the half domain, and nothing samples
+# the scan outputs in functional mode, so a path through a clear to these
+# ports also has the reset's 16 core cycles.
+set_multicycle_path 16 -setup -start -from $reset_source(half) -through $reset_clears(half) -to $axi_out
+set_multicycle_path 15 -hold -start -from $reset_source(half) -through $reset_clears(half) -to $axi_out
+foreach domain {core half quarter} {
+  set_multicycle_path 16 -setup -start -from $reset_source($domain) -through $reset_clears($domain) -to $chain_out
+  set_multicycle_path 15 -hold -start -from $reset_source($domain) -through $reset_clears($domain) -to $chain_out
+}

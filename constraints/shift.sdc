@@ -15,6 +15,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Reset clears
+# Test mode holds every reset inactive, so no clear switches here. The
+# clear arcs are timed as in the functional mode.
+set sta_preset_clear_arcs_enabled 1
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

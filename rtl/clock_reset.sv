@@ -182,4 +182,17 @@ module clock_reset (
   assert property (half_high_phase);
   assert property (quarter_high_phase);
 
+  // Reset length
+  // The constraints give a path through a clear into a register of the same
+  // reset 16 core cycles, which holds only while each synchronized reset
+  // stays asserted that long.
+  property reset_length(logic reset_sync);
+    @(posedge root_clk) disable iff (test_mode)
+      $fell(reset_sync) |-> !reset_sync [*16];
+  endproperty
+
+  assert property (reset_length(core_sync));
+  assert property (reset_length(half_sync));
+  assert property (reset_length(quarter_sync));
+
 endmodule

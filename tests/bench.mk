@@ -7,8 +7,8 @@ BENCH_FIXUP_SED := tests/cases/release_diff_fixup_bit3.sed
 
 # A copy of rtl/ and tb/ with one RTL file changed by a sed script, built and
 # run as the sign-off runs the bench. The bench exits 0 on either verdict, so
-# the run counts as failed only when it ends with BENCH FAIL, and it must
-# print the expected line as well.
+# the run counts as failed when it ends with BENCH FAIL or stops on a failed
+# assertion, and it must print the expected line as well.
 # $(call bench_fault,NAME,RTL_FILE,SED_FILE,PLUSARGS,FAILURE_PATTERN)
 define bench_fault
 	@rm -rf $(BENCH_BAD_DIR)/$(1)
@@ -20,7 +20,7 @@ define bench_fault
 	$(call expect_failure,bench-bad $(1),$(BENCH_BAD_DIR)/$(1)/run.log,\
 	  cd $(BENCH_BAD_DIR)/$(1)/copy && \
 	  $(call verilate,tb/nzara_dil_tb.f,$(KIT_PRIMITIVES),nzara_dil_tb,NZARA_SPOTS=16,$(abspath $(BENCH_BAD_DIR)/$(1)/build)) && \
-	  $(abspath $(BENCH_BAD_DIR)/$(1)/build)/nzara_dil_tb $(4) < /dev/null; \
+	  $(abspath $(BENCH_BAD_DIR)/$(1)/build)/nzara_dil_tb $(4) < /dev/null && \
 	  ! grep -qx 'BENCH FAIL' $(abspath $(BENCH_BAD_DIR)/$(1)/run.log),\
 	  $(5))
 	@rm -rf $(BENCH_BAD_DIR)/$(1)/copy $(BENCH_BAD_DIR)/$(1)/build
@@ -33,7 +33,8 @@ endef
 # close at the edge that takes a readout's last beat is not held. A metal
 # revision of REVISION that the bench does not know. The serializer sending
 # the lanes' operations during the clear after a core reset, so that those of
-# frames handed before the reset are counted as drops.
+# frames handed before the reset are counted as drops. A reset-length
+# assertion one cycle longer than the bench's 16-cycle resets.
 bench-bad:
 	$(call bench_fault,jitter_drop_m234,nzara_pkg.sv,tests/cases/bench_bank_map_m234.sed,\
 	  +test=jitter_drop +seed=11,^MISMATCH cycle [0-9]+: QUEUE_DROPS [0-9]+: operations were dropped under encoder jitter)
@@ -45,3 +46,5 @@ bench-bad:
 	  +test=quarter_reset +seed=7,^MISMATCH cycle [0-9]+: REVISION read 0x03030001 expected 0x03030000 after the)
 	$(call bench_fault,stale_operations,lane_serializer.sv,tests/cases/bench_stale_operations.sed,\
 	  +test=core_reset_stale +seed=5,^MISMATCH cycle [0-9]+: QUEUE_DROPS reads [1-9][0-9]* \([0-9a-f]+\))
+	$(call bench_fault,reset_length,clock_reset.sv,tests/cases/bench_reset_length_17.sed,\
+	  +test=resets +seed=8,%Error: clock_reset.sv:[0-9]+: Assertion failed in nzara_dil_tb.dut.u_clock_reset)

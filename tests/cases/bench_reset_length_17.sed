@@ -1,0 +1,1 @@
+s/!reset_sync \[\*16\];/!reset_sync [*17];/
