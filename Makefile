@@ -477,5 +477,6 @@ include tools/sim.mk
 include tests/tests.mk
 include tests/pins.mk
 include tests/bench.mk
+include tests/reset_garbage.mk
 include ci.mk
 include correlation.mk

@@ -68,7 +68,7 @@ ci: bench
 	$(MAKE) layout check-route check-route-bad check-floorplan check-floorplan-bad check-floorplan-final \
 	  check-floorplan-spares-bad check-pins check-pins-final check-pins-bad clear-arcs clear-arcs-bad early \
 	  equivalence queue-model
-	$(MAKE) bench-bad
+	$(MAKE) bench-bad reset-garbage reset-garbage-bad
 	$(CI_TESTS)
 
 # Everything from a clean checkout to GDS, the sign-off command and the
@@ -76,7 +76,7 @@ ci: bench
 signoff: layout
 	$(MAKE) clock-report utilization check-gds check-route check-floorplan check-floorplan-final \
 	  check-pins check-pins-final check-pins-bad clear-arcs clear-arcs-bad path-groups equivalence handoff
-	$(MAKE) bench-bad
+	$(MAKE) bench-bad reset-garbage reset-garbage-bad
 	$(CI_TESTS)
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full

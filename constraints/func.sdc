@@ -121,11 +121,13 @@ proc reset_loads {pins} {
 
 # Registers held by their own reset
 # A register that a reset clears keeps its reset value, whatever its data
-# input carries, for as long as that reset is asserted, which is at least 16
-# core cycles (interface document, section Resets). A path through a clear
-# into a register or clock gate of the same reset therefore has 16 core
-# cycles; it is timed, not cut. A clock gate counts when every register
-# behind it is held.
+# input carries, for as long as that reset is asserted. A reset port lasts at
+# least 16 core cycles (interface document, section Resets), and the
+# synchronizer may take one off. A path through a clear into a register or
+# clock gate of the same reset therefore gets 8 core cycles, which covers a
+# quarter cycle of logic behind the reset net and leaves half the reset in
+# hand; it is timed, not cut. A clock gate counts when every register behind
+# it is held.
 set clock_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 foreach domain {core half quarter} {
   set source [get_cells u_clock_reset.u_${domain}_sync.stage2_q*]
@@ -154,8 +156,8 @@ foreach domain {core half quarter} {
       lappend held [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
     }
   }
-  set_multicycle_path 16 -setup -start -from $source -through $clears -to $held
-  set_multicycle_path 15 -hold -start -from $source -through $clears -to $held
+  set_multicycle_path 8 -setup -start -from $source -through $clears -to $held
+  set_multicycle_path 7 -hold -start -from $source -through $clears -to $held
   set reset_source($domain) $source
   set reset_clears($domain) $clears
 }
@@ -172,32 +174,44 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $chain_out
 
 # Captures that a reset masks
 # While the half reset is asserted the lanes and the rotation fix-up take
-# the results of the spot registers' reset values, and the readout ignores
-# the close toggle, so what the product, fix-up and held-close registers
-# capture through a clearing register is never used. After a core reset the
-# banks are cleared before any read, and no delay-line word written before
-# it gives a valid sample, so the memories' inputs do not matter either.
-# These paths also get the reset's 16 core cycles. A bench run that injects
-# unknown values there shows the claim.
-set masked [get_pins -of_objects [get_cells -regexp {g_lane\[[0-9]+\]\.u_lane\.(gained_core|u_product|v_product|common_product)_q.*|u_rotation_fixup\.fix_(product|u|v).*|u_readout\.u_held_counter\.count.*}] -filter "lib_pin_name == D || lib_pin_name == SCD"]
-set_multicycle_path 16 -setup -start -from $reset_source(half) -through $reset_clears(half) -to $masked
-set_multicycle_path 15 -hold -start -from $reset_source(half) -through $reset_clears(half) -to $masked
+# the results of the spot registers' reset values, so what the rotation
+# product and fix-up registers capture through a clearing register is never
+# used. Only the capture at the first core edge after the clear is let go:
+# these paths get 2 core cycles. make reset-garbage runs the bench with
+# unknown values there at that edge.
+set masked [get_pins -of_objects [get_cells -regexp {g_lane\[[0-9]+\]\.u_lane\.(u_product|v_product|common_product)_q.*|u_rotation_fixup\.fix_(product|u|v).*}] -filter "lib_pin_name == D || lib_pin_name == SCD"]
+set_multicycle_path 2 -setup -start -from $reset_source(half) -through $reset_clears(half) -to $masked
+set_multicycle_path 1 -hold -start -from $reset_source(half) -through $reset_clears(half) -to $masked
+
+# Under a half reset a lane's gained register takes the sample itself, and
+# it loads only at the end of slot 3, where the multiplier takes dark and
+# gain, so the clears of the spot offset and gain registers reach it only
+# through unselected inputs. These paths get 2 core cycles too.
+set spot_clears [get_pins -of_objects [get_cells -regexp {u_axi_regs\.g_spot\[[0-9]+\]\.(offset_u|offset_v|gain)_q.*}] -filter "lib_pin_name == RESET_B"]
+set gained [get_pins -of_objects [get_cells -regexp {g_lane\[[0-9]+\]\.u_lane\.gained_core_q.*}] -filter "lib_pin_name == D || lib_pin_name == SCD"]
+set_multicycle_path 2 -setup -start -from $reset_source(half) -through $spot_clears -to $gained
+set_multicycle_path 1 -hold -start -from $reset_source(half) -through $spot_clears -to $gained
+
+# After a core reset the banks are cleared before any read, and no
+# delay-line word written before it gives a valid sample, so the memories'
+# inputs behind a clear get 2 core cycles as well.
 set memory_inputs {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] -filter "direction == input"] {
   if {[regexp {^[AB]_(ADDR|DIN|BM|MEN|REN|WEN)} [get_property $pin lib_pin_name]]} {
     lappend memory_inputs $pin
   }
 }
-set_multicycle_path 16 -setup -start -from $reset_source(core) -through $reset_clears(core) -to $memory_inputs
-set_multicycle_path 15 -hold -start -from $reset_source(core) -through $reset_clears(core) -to $memory_inputs
+set_multicycle_path 2 -setup -start -from $reset_source(core) -through $reset_clears(core) -to $memory_inputs
+set_multicycle_path 1 -hold -start -from $reset_source(core) -through $reset_clears(core) -to $memory_inputs
 
 # Outputs behind a reset clear
-# The AXI master is held in reset with the half domain, and nothing samples
-# the scan outputs in functional mode, so a path through a clear to these
-# ports also has the reset's 16 core cycles.
-set_multicycle_path 16 -setup -start -from $reset_source(half) -through $reset_clears(half) -to $axi_out
-set_multicycle_path 15 -hold -start -from $reset_source(half) -through $reset_clears(half) -to $axi_out
+# The AXI master is held in reset with the half domain, so it samples no
+# output at the first half edge after the clear, and nothing samples the
+# scan outputs in functional mode. A path through a clear to these ports
+# gets 2 core cycles.
+set_multicycle_path 2 -setup -start -from $reset_source(half) -through $reset_clears(half) -to $axi_out
+set_multicycle_path 1 -hold -start -from $reset_source(half) -through $reset_clears(half) -to $axi_out
 foreach domain {core half quarter} {
-  set_multicycle_path 16 -setup -start -from $reset_source($domain) -through $reset_clears($domain) -to $chain_out
-  set_multicycle_path 15 -hold -start -from $reset_source($domain) -through $reset_clears($domain) -to $chain_out
+  set_multicycle_path 2 -setup -start -from $reset_source($domain) -through $reset_clears($domain) -to $chain_out
+  set_multicycle_path 1 -hold -start -from $reset_source($domain) -through $reset_clears($domain) -to $chain_out
 }

@@ -177,7 +177,7 @@ The three functional clocks come from one root and their edges coincide, so ever
 Resets
 ------
 
-Each of ``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` passes a two-register synchronizer (``sync_cell``) on the root clock, for assertion and release. The synchronized level clears its domain's registers through their asynchronous reset pins. Since assertion is synchronous too, a domain's registers clear just after a core edge, and the clear-to-output paths into running domains are timed like any other path. In test mode the three synchronized resets are held inactive.
+Each of ``core_rst_n``, ``half_rst_n`` and ``quarter_rst_n`` passes a two-register synchronizer (``sync_cell``) on the root clock, for assertion and release. The synchronized level clears its domain's registers through their asynchronous reset pins. Since assertion is synchronous too, a domain's registers clear just after a core edge, and the clear-to-output paths into running domains are timed like any other path. The timer follows a register's clear arc only when the constraints switch it on, which both modes' constraints do, so the flow's repair and the sign-off see these paths. A path through a clear whose capture the same reset makes irrelevant gets more than one core cycle. Into registers and clock gates that the same reset holds it gets 8 core cycles, half the minimum reset length of 16 (the synchronizer may take one cycle off a reset), which covers a quarter cycle of logic behind the reset net. Where the reset only masks the capture at the first core edge after the clear, it gets 2 core cycles: into the AXI outputs (whose master is in reset with the half domain), the scan outputs in functional mode, the lanes' rotation product registers and the fix-up's registers, whose captures are not used under a half reset, a lane's gained register from the spot offset and gain registers, which reach it only through unselected inputs (the half reset selects the sample itself), and the memories' inputs after a core reset. In test mode the three synchronized resets are held inactive.
 
 The core reset also stops the dividers, but only at the end of a quarter cycle. The dividers step on while their state is not (0, 0), and hold (0, 0) while the synchronized core reset is active. A divided clock therefore never gives a short pulse (review finding R8). After release both divided clocks rise on the second core edge after the synchronized reset is released, which is the fourth core edge after the port rises. The dividers follow the synchronized reset through one more register, so that the phase outputs can announce that first edge from the synchronizer's output alone. The divider registers have no reset of their own. Once the core reset has been active for eight core cycles they have already stopped, and only then a registered clear forces them to (0, 0). That clear changes nothing in silicon but gives simulation a known divider state at power-up.
 

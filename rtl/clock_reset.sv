@@ -184,8 +184,8 @@ module clock_reset (
 
   // Reset length
   // The constraints give a path through a clear into a register of the same
-  // reset 16 core cycles, which holds only while each synchronized reset
-  // stays asserted that long.
+  // reset 8 core cycles, half the minimum reset length of 16, so each
+  // synchronized reset must stay asserted that long.
   property reset_length(logic reset_sync);
     @(posedge root_clk) disable iff (test_mode)
       $fell(reset_sync) |-> !reset_sync [*16];
