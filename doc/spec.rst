@@ -264,7 +264,7 @@ Resets of the new registers. The slot copies take no reset and follow the divide
 
 The products of a quarter cycle are ready by its end, so the lane's latency is unchanged at 7 quarter cycles from the quarter edge that takes a sample to the one that loads its operation, and the drain wait of 44 core cycles stands.
 
-Every path through the multiplier is one core cycle: quarter to core from edge 0 to edge 1, half to core from edge 2 to edge 3, core to core within the lane, and core to quarter from edge 3 to edge 4. Static timing takes exactly those edge pairs by default, so no path is cut and none is a multicycle path. Paths that the schedule never uses, such as from ``gain`` through the multiplier into ``U``, are timed at the same 8 ns. Two assertions in the RTL hold the schedule to the clocks in functional mode: at every quarter edge each lane's slot copy shows slot 3, and at every half edge the fix-up's copy shows slot 1 or 3.
+Every path through the multiplier is one core cycle: quarter to core from edge 0 to edge 1, half to core from edge 2 to edge 3, core to core within the lane, and core to quarter from edge 3 to edge 4. Static timing takes exactly those edge pairs by default, so no path is cut and, apart from the paths through a clear that a half reset masks (section Resets), none is a multicycle path. Paths that the schedule never uses, such as from ``gain`` through the multiplier into ``U``, are timed at the same 8 ns. Two assertions in the RTL hold the schedule to the clocks in functional mode: at every quarter edge each lane's slot copy shows slot 3, and at every half edge the fix-up's copy shows slot 1 or 3.
 
 Cell budget. The requirements plan 16 spots in about 105,000 cells. Outside the lanes the block took 43,400 cells at 10 spots and about 47,000 at 16 (run ``synthesis-2b``), and the fix-up adds about 1,300, which leaves about 56,700 cells, or 3,550 a lane, for 16 lanes. The earlier lane took 5,600 to 6,700 cells: inside lane 0 at 10 spots, its three rotation products with the position adders and the window compare took 4,614 cells and the gain product 1,185. A 17 x 17 multiplier with its operand multiplexers took about 1,250 cells at 8 ns in a trial synthesis. With about 150 product and slot registers and about 180 cells for the fix-up's substitution and the half-reset selects (review of the lane schedule, finding L2), a lane was expected near 4,300 cells, over the budget. Synthesis gave 3,440 cells a lane at ``SPOTS`` = 16 and 102,323 cells in all (run ``synthesis-3``): inside lane 0, the multiplier with its operand selects, the product registers and the gain saturation took 1,824 cells and the position adders with the window compare 701, where the earlier lane's three rotation products with their adders had taken 4,614. Sixteen lanes fit the plan.
 

@@ -182,17 +182,4 @@ module clock_reset (
   assert property (half_high_phase);
   assert property (quarter_high_phase);
 
-  // Reset length
-  // The constraints give a path through a clear into a register of the same
-  // reset 8 core cycles, half the minimum reset length of 16, so each
-  // synchronized reset must stay asserted that long.
-  property reset_length(logic reset_sync);
-    @(posedge root_clk) disable iff (test_mode)
-      $fell(reset_sync) |-> !reset_sync [*16];
-  endproperty
-
-  assert property (reset_length(core_sync));
-  assert property (reset_length(half_sync));
-  assert property (reset_length(quarter_sync));
-
 endmodule

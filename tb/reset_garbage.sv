@@ -412,6 +412,36 @@ module reset_garbage #(
     end
   end
 
+  // Reset length
+  // The constraints give a path through a clear into a register of the same
+  // reset 8 core cycles, half the minimum reset length of 16, so every
+  // synchronized reset must stay asserted that long. A reset counts from a
+  // fall after the level was seen high, so the power-up state is left out.
+  localparam string RESET_NAMES [3] = '{"core", "half", "quarter"};
+  int synchronized_low [3] = '{0, 0, 0};
+  bit synchronized_high [3] = '{0, 0, 0};
+  int reset_lengths = 0;
+
+  always @(posedge root_clk) begin
+    logic [2:0] level;
+    #SETTLE;
+    level = {quarter_sync, half_sync, core_sync};
+    for (int r = 0; r < 3; r++) begin
+      if (level[r] === 1'b1) begin
+        if (synchronized_low[r] > 0 && test_mode === 1'b0) begin
+          reset_lengths++;
+          if (synchronized_low[r] < 16)
+            report($sformatf("synchronized %s reset low for %0d core cycles", RESET_NAMES[r],
+                             synchronized_low[r]));
+        end
+        synchronized_low[r] = 0;
+        synchronized_high[r] = 1;
+      end else if (synchronized_high[r]) begin
+        synchronized_low[r]++;
+      end
+    end
+  end
+
   final begin
     string counts;
     bit missing;
@@ -430,9 +460,11 @@ module reset_garbage #(
       foreach (captures[name])
         $display("reset garbage: %s took garbage %0d times", name, captures[name]);
       $display("reset garbage: %0d core edges with an unknown output, %0d mismatches", unknown_edges, errors);
+      $display("reset garbage: %0d synchronized resets measured", reset_lengths);
       if (on[SPOT_INPUTS])
         $display("reset garbage: %0d checks of the gained value in slot 3 with unknown spot inputs", spot_checks);
       missing |= on[SPOT_INPUTS] && spot_checks == 0;
+      missing |= reset_lengths == 0;
       if (missing || errors > 0 || !judged)
         $display("RESET GARBAGE FAIL");
       else

@@ -33,8 +33,7 @@ endef
 # close at the edge that takes a readout's last beat is not held. A metal
 # revision of REVISION that the bench does not know. The serializer sending
 # the lanes' operations during the clear after a core reset, so that those of
-# frames handed before the reset are counted as drops. A reset-length
-# assertion one cycle longer than the bench's 16-cycle resets.
+# frames handed before the reset are counted as drops.
 bench-bad:
 	$(call bench_fault,jitter_drop_m234,nzara_pkg.sv,tests/cases/bench_bank_map_m234.sed,\
 	  +test=jitter_drop +seed=11,^MISMATCH cycle [0-9]+: QUEUE_DROPS [0-9]+: operations were dropped under encoder jitter)
@@ -46,5 +45,3 @@ bench-bad:
 	  +test=quarter_reset +seed=7,^MISMATCH cycle [0-9]+: REVISION read 0x03030001 expected 0x03030000 after the)
 	$(call bench_fault,stale_operations,lane_serializer.sv,tests/cases/bench_stale_operations.sed,\
 	  +test=core_reset_stale +seed=5,^MISMATCH cycle [0-9]+: QUEUE_DROPS reads [1-9][0-9]* \([0-9a-f]+\))
-	$(call bench_fault,reset_length,clock_reset.sv,tests/cases/bench_reset_length_17.sed,\
-	  +test=resets +seed=8,%Error: clock_reset.sv:[0-9]+: Assertion failed in nzara_dil_tb.dut.u_clock_reset)

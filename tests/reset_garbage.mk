@@ -66,15 +66,18 @@ reset-garbage:
 	echo "reset-garbage: $$((runs - failed)) of $$runs runs passed, $(RESET_GARBAGE_EDGES) garbage edges, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
-# Three faulty inputs, beside the unchanged lanes (the control run). An RTL copy whose lanes take the rotated
+# Four faulty inputs, beside the unchanged lanes (the control run). An RTL copy whose lanes take the rotated
 # position even when the fix-up flags a half reset, which the bench alone
 # passes because no sample is in a lane then. One whose multiplier takes an
 # offset in slot 3 and whose gained register ignores the half reset, so that
-# unknown spot inputs reach it. And garbage in the WINDOWS_DONE counter, which
-# takes no close_event and keeps the garbage.
+# unknown spot inputs reach it. Synchronizers that release one cycle early,
+# so that a 16-cycle reset port gives a 15-cycle synchronized reset. And
+# garbage in the WINDOWS_DONE counter, which takes no close_event and keeps
+# the garbage.
 RESET_GARBAGE_BAD_RUN := +test=half_reset +seed=6
 RESET_GARBAGE_MASK_LINE := ^MISMATCH reset garbage: core edge [0-9]+: lane [0-9]+ position unknown at a quarter edge$$
 RESET_GARBAGE_OPERAND_LINE := ^MISMATCH reset garbage: core edge [0-9]+: lane [0-9]+ gained [0-9a-fx]+ in slot 3 with unknown spot inputs
+RESET_GARBAGE_SHORT_LINE := ^MISMATCH reset garbage: core edge [0-9]+: synchronized [a-z]+ reset low for 15 core cycles$$
 RESET_GARBAGE_DONE_LINE := ^MISMATCH cycle [0-9]+: WINDOWS_DONE reads [0-9]+ \([0-9a-f]+\), expected [1-9][0-9]*$$
 
 reset-garbage-bad:
@@ -102,6 +105,16 @@ reset-garbage-bad:
 	  $(call reset_garbage_run,$(RESET_GARBAGE_DIR)/bad/copy,$(RESET_GARBAGE_BAD_RUN) +inject_reset_garbage=spot_inputs); \
 	  ! grep -qx 'RESET GARBAGE FAIL' $(abspath $(RESET_GARBAGE_DIR))/bad/operand_select.log,\
 	  $(RESET_GARBAGE_OPERAND_LINE))
+	@rm -rf $(RESET_GARBAGE_DIR)/bad/copy
+	@mkdir -p $(RESET_GARBAGE_DIR)/bad/copy
+	@cp -r rtl tb $(RESET_GARBAGE_DIR)/bad/copy/
+	@sed -i -f tests/cases/reset_garbage_sync_short.sed $(RESET_GARBAGE_DIR)/bad/copy/rtl/sync_cell.sv
+	@! cmp -s rtl/sync_cell.sv $(RESET_GARBAGE_DIR)/bad/copy/rtl/sync_cell.sv \
+	  || { echo "reset-garbage-bad: the stage line was not found in rtl/sync_cell.sv"; exit 1; }
+	$(call expect_failure,reset-garbage-bad sync_short,$(RESET_GARBAGE_DIR)/bad/sync_short.log,\
+	  $(call reset_garbage_run,$(RESET_GARBAGE_DIR)/bad/copy,$(RESET_GARBAGE_BAD_RUN) +inject_reset_garbage=banks); \
+	  ! grep -qx 'RESET GARBAGE FAIL' $(abspath $(RESET_GARBAGE_DIR))/bad/sync_short.log,\
+	  $(RESET_GARBAGE_SHORT_LINE))
 	@rm -rf $(RESET_GARBAGE_DIR)/bad/copy
 	$(call expect_failure,reset-garbage-bad done_counter,$(RESET_GARBAGE_DIR)/bad/done_counter.log,\
 	  $(call reset_garbage_run,$(CURDIR),$(RESET_GARBAGE_BAD_RUN) +inject_reset_garbage=done_counter); \

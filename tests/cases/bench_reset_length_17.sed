@@ -1,1 +1,0 @@
-s/!reset_sync \[\*16\];/!reset_sync [*17];/
