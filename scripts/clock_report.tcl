@@ -208,6 +208,7 @@ dict for {clock pins} $dividers {
 if {$mode eq "func"} {
   set pairs {}
   set unpaired {}
+  set clear_endpoints {}
   set port_endpoints 0
   foreach {launch_clock capture_clock} {
     core_clk half_clk  half_clk core_clk  core_clk quarter_clk  quarter_clk core_clk
@@ -249,7 +250,16 @@ if {$mode eq "func"} {
             "launches into $endpoint_name ($capture_clock) and is no register"]
         }
       }
-      if {$launches == 0 && ![get_property [get_property $path startpoint] is_port]} {
+      # A path through a register's clear starts at a reset synchronizer,
+      # which the fanin walk does not reach across the clear. Such a path
+      # is no register crossing, and the clear-arc report times it, so it
+      # is counted apart and not paired.
+      set start [get_property $path startpoint]
+      if {$launches == 0 && [regexp {^u_clock_reset\.u_[a-z]+_sync\.} [get_full_name $start]]} {
+        dict set clear_endpoints $endpoint_name 1
+        continue
+      }
+      if {$launches == 0 && ![get_property $start is_port]} {
         dict set unpaired $endpoint_name [list $capture_clock \
           "captures $launch_clock, but no register of $launch_clock was found in its fanin"]
       }
@@ -331,6 +341,7 @@ if {$mode eq "func"} {
   puts $out "Crossing captures at clock gates: $gate_pairs"
 
   puts $out ""
+  puts $out "Endpoints reached from the other clock only through a reset clear, not paired: [dict size $clear_endpoints]"
   puts $out "Crossing registers without a partner: [dict size $unpaired]"
   dict for {name entry} $unpaired {
     puts $out "FAIL unpaired $name: [lindex $entry 1]"
