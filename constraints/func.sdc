@@ -86,7 +86,7 @@ proc buffered_nets {nets} {
   }
   return $found
 }
-set test_nets [buffered_nets [get_nets -of_objects [get_ports test_mode]]]
+set test_nets [buffered_nets [get_nets test_mode]]
 
 # Loads of a reset net behind its buffers, inverters and test-mode gate
 proc reset_loads {pins} {
