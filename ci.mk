@@ -73,10 +73,17 @@ ci: bench
 
 # Everything from a clean checkout to GDS, the sign-off command and the
 # project's own checks of the final layout. Runs outside CI (about an hour).
+# A failing own check does not stop the others or the sign-off; the run
+# lists every failed step at the end and fails.
 signoff: layout
-	$(MAKE) clock-report utilization check-gds check-route check-floorplan check-floorplan-final \
-	  check-pins check-pins-final check-pins-bad clear-arcs clear-arcs-bad path-groups equivalence handoff
-	$(MAKE) bench-bad reset-garbage reset-garbage-bad
-	$(CI_TESTS)
-	@mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
+	@failed=""; \
+	$(MAKE) -k clock-report utilization check-gds check-route check-floorplan check-floorplan-final \
+	  check-pins check-pins-final check-pins-bad clear-arcs clear-arcs-bad path-groups equivalence handoff \
+	  || failed="$$failed own-checks"; \
+	$(MAKE) -k bench-bad reset-garbage reset-garbage-bad || failed="$$failed faulty-inputs"; \
+	$(CI_TESTS) || failed="$$failed tests"; \
+	mkdir -p $(SIGNOFF_DIR); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full \
+	  || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
