@@ -66,7 +66,11 @@ set_false_path -hold -from $resets
 # Reset clears
 # Each synchronized reset asserts at a core edge, so paths through a
 # register's asynchronous clear to its output are timed like data paths.
-set sta_preset_clear_arcs_enabled 1
+# Synthesis reads these constraints before any register has its cell, when
+# the reset nets below cannot be traced, so the clear arcs are switched on
+# for a mapped netlist only.
+set mapped [llength [get_cells -quiet -filter "ref_name =~ sg13g2_*" u_clock_reset.u_core_sync.stage2_q*]]
+set sta_preset_clear_arcs_enabled $mapped
 
 # Nets of a signal behind its buffers and inverters
 proc buffered_nets {nets} {
