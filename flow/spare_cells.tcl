@@ -338,11 +338,11 @@ proc spare_free_space_init {block} {
     }
   }
 
-  # Offsets of the search, nearest first: up to 40 rows and 200 um away
+  # Offsets of the search, nearest first: up to 80 rows and 400 um away
   set spare_offsets {}
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {int(200.0 * $dbu / $spare_site_width / 2)}]
-  for {set rows -40} {$rows <= 40} {incr rows} {
+  set reach [expr {int(400.0 * $dbu / $spare_site_width / 2)}]
+  for {set rows -80} {$rows <= 80} {incr rows} {
     for {set steps -$reach} {$steps <= $reach} {incr steps} {
       set dx [expr {2 * $steps * $spare_site_width}]
       set dy [expr {$rows * $spare_row_height}]
