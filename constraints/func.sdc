@@ -69,8 +69,8 @@ set_false_path -hold -from $resets
 # Synthesis reads these constraints before any register has its cell, when
 # the reset nets below cannot be traced, so the clear arcs are switched on
 # for a mapped netlist only.
-set mapped [llength [get_cells -quiet -filter "ref_name =~ sg13g2_*" u_clock_reset.u_core_sync.stage2_q*]]
-set sta_preset_clear_arcs_enabled $mapped
+set mapped [llength [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" u_clock_reset.u_core_sync.stage2_q*]]
+set sta_preset_clear_arcs_enabled [expr {$mapped > 0}]
 
 # Nets of a signal behind its buffers and inverters
 proc buffered_nets {nets} {
@@ -134,7 +134,7 @@ proc reset_loads {pins} {
 # it is held.
 set clock_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 foreach domain {core half quarter} {
-  set source [get_cells u_clock_reset.u_${domain}_sync.stage2_q*]
+  set source [get_cells -filter "ref_name =~ sg13g2_*df*" u_clock_reset.u_${domain}_sync.stage2_q*]
   set clears {}
   foreach load [reset_loads [get_pins -of_objects $source -filter "direction == output"]] {
     if {[get_property $load lib_pin_name] eq "RESET_B"} {
