@@ -135,9 +135,9 @@ Second review
    * - C6
      - An asynchronous reset assertion changes registers at any time, violating setup in domains that keep running
      - medium
-     - every reset is synchronized for assertion as well as release, so its paths are timed
-     - sign-off timing (recovery and removal) and the crossing check
-     - passes in ``signoff-3``: slack (recovery and removal included) and crossings
+     - every reset is synchronized for assertion as well as release, so its paths are timed; from release 3.3 the constraints also switch on the clear arcs, so the paths through a clearing register are timed too (review of release 3.3, S2)
+     - sign-off timing (recovery and removal, and the paths through clears from release 3.3) and the crossing check; ``make clear-arcs``
+     - passes in ``signoff-3``: slack (recovery and removal included) and crossings; from release 3.3 the paths through clears too, none missing in ``signoff-14``
 
 Review of the resized block
 ---------------------------
@@ -814,3 +814,61 @@ A metal-only fix is rehearsed on release 3.2's layout (run ``metal-1``). The pla
      - the direct check removed; the splice compares the VIAS sections too
      - the splice on the rehearsal's session DEF
      - done: the spliced DEF is unchanged by the added comparison
+
+Review of release 3.3
+---------------------
+
+Release 3.3 mends two faults of release 3.2: ``QUEUE_DROPS`` counted the operations of frames handed before a core reset (S1), and no timing session followed the registers' clear arcs, so the paths from a clearing register into running domains, which the specification says are timed, were not (S2). The constraints that time them give some of these paths more than one core cycle (specification, section Resets). Those constraints, with the RTL and the interface document, then went to a fresh reader who had only those files and who worked resets at each edge of the lane schedule through the RTL (Z rows). The bench run that injects unknown values where the constraints let a capture go found Y1 and Y2. Each row's status comes from the release run ``signoff-14``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - The specification's first constructed overload at 16 spots, with ``core_rst_n`` low for 16 cycles just after the 24th frame's handover: ``QUEUE_DROPS`` reads 70 (16 at 8 spots) where the interface document gives 0, because the lanes' stale operations fill the queues that the merge engines empty during the clear
+     - medium
+     - the serializer keeps its streams off while the clear runs
+     - bench run ``core_reset_stale`` (every counter and both buffers after the reset), with its faulty copy in ``make bench-bad``; ``make release21-diff``
+     - done: 0 at every spot count; the faulty copy reads 70; the comparison with release 2.1 differs only in ``REVISION`` and in lower ``QUEUE_DROPS`` answers
+   * - S2
+     - With the clear arcs switched on, release 3.2's layout has 38,499 functional endpoints behind a clear, of which 12,457 miss setup at the slow corner (worst -15.31 ns, the quarter reset through the geometry unit); the constraints, the flow and the sign-off never timed them
+     - high
+     - both modes' constraints switch the arcs on, so the flow repairs and the sign-off judges these paths; paths whose capture the same reset makes irrelevant get 8 or 2 core cycles, each group with its reason
+     - ``make clear-arcs`` in each mode and corner, with its faulty copy in ``make clear-arcs-bad``; the sign-off's timing
+     - done: on release 3.3's layout 38,499 functional endpoints have a path through a clear and none misses (worst setup +0.069 ns, hold +0.486 ns, ``signoff-14``)
+   * - Z1
+     - A half reset of the minimum 16 cycles lets the master, which leaves reset two cycles before the half domain, sample the AXI outputs at the 15th core edge after the clear, one edge before the 16 cycles first given to those paths
+     - low
+     - the AXI outputs' paths through a clear get 2 core cycles
+     - ``make clear-arcs``
+     - done
+   * - Z2
+     - A 16-cycle reset port can give a 15-cycle synchronized reset; a lane's ``u_product_q`` taken at the 15th edge is then used after the fix-up's flags have fallen, which the 16 cycles first given to the lanes' products let go
+     - low
+     - the lanes' and the fix-up's paths through a clear get 2 core cycles, the held registers' 8
+     - ``make reset-garbage`` (unknown values at the edges let go)
+     - done: passes at 1 and at 15 edges
+   * - Z3
+     - The constraints named a bench run with unknown values as evidence before it existed
+     - medium
+     - ``make reset-garbage`` and ``make reset-garbage-bad`` written, in CI
+     - ``make reset-garbage``
+     - done: 17 of 17 runs pass; both faulty inputs fail
+   * - Y1
+     - Unknown values in the held-close counter or in the readout's ``switch_wait`` and ``pending`` at the edges after a half reset reach ``CLOSES_HELD`` and stall the readout; only the ``close_event`` mask keeps them out
+     - medium
+     - those paths keep one core cycle and are met; only registers whose value goes unused are let go
+     - ``make reset-garbage`` groups ``held_counter`` and ``readout`` (not in the target); ``make clear-arcs``
+     - done
+   * - Y2
+     - A lane's ``gained_core_q`` is masked only through the half reset's select of the sample, so an unsettled product could still reach it through a glitch
+     - medium
+     - its paths keep one core cycle and are met
+     - ``make clear-arcs``; the sign-off's timing
+     - done: no such path misses on release 3.3's layout (``signoff-14``); the offset and gain registers' clears into it get 2 cycles, checked by ``make reset-garbage`` with unknown spot inputs

@@ -595,10 +595,10 @@ than at the sign-off (48 endpoints within 0.5 ns, worst path +0.272 ns in
 the flow and +0.258 ns at the sign-off). The sign-off counts the slew of
 the clock muxes' select arc from ``test_mode``, whose net is slow, and the
 layout tool drops the arc of a pin held constant (run ``metal-1``). The
-ECO's 0.01 ns setup margin does not cover it on these paths. The next base
-layout should buffer that select net, or take the margin from this group;
-release 3.2 keeps its margins, since a change to the flow would rebuild its
-tree.
+ECO's 0.01 ns setup margin does not cover it on these paths. A later base
+layout should buffer that select net, or take the margin from this group.
+Release 3.3 keeps release 3.2's margins and tree settings, since it changes only the
+RTL, the constraints and the spare search that its two mends needed.
 
 .. list-table::
    :header-rows: 1
@@ -705,8 +705,9 @@ without spares, which came out at 63.51% (run ``route-7``, trial 4). The
 73 groups stay, and the release layout comes out at 63.83%, since repair
 moves the figure by up to 0.2 point from one layout to the next. Release
 3.2 keeps the 73 groups and comes out at 63.92% (run ``route-8``), inside
-the band but 0.12 point over the 63.8% that the count was set against. The
-groups are split over the regions
+the band but 0.12 point over the 63.8% that the count was set against.
+Release 3.3 keeps them too and comes out at 64.02%, 0.02 point over the
+band (run ``signoff-14``). The groups are split over the regions
 in proportion to each region's standard-cell area after the first global
 placement, by largest remainder, with at least one a region:
 

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.2 is a new layout in release 3.1's outline with release 3.1's pins, clock trees built for the sign-off's parasitics, and ``REVISION`` reading 0x03020000 (run ``route-8``). No pin moved against release 3.1. The timing views and the clock figures now carry the parasitics that the block is signed off with, so the chip takes this release's views and insertion delays. Every figure below comes from release 3.2 unless it names an earlier run. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
+Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.2, the last release that passed the sign-off, is a layout in release 3.1's outline with release 3.1's pins, clock trees built for the sign-off's parasitics, and ``REVISION`` reading 0x03020000 (run ``route-8``). Every figure below comes from release 3.2 unless it names another run. Release 3.3 (``REVISION`` 0x03030000) mends ``QUEUE_DROPS`` after a core reset and times the paths through the registers' clears, with the same pins, but it is not signed off: its half clock tree misses the skew limit, so ``make handoff``, which waits for the clock report, wrote no views for it (run ``signoff-14``, README). Release 3.2's layout has paths through clears that miss one core cycle (run ``clear-arcs-1``), which release 3.3 mends. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
 
 Pins
 ----
@@ -276,7 +276,7 @@ Not checked
 These were not checked for the block, each for the reason given.
 
 - Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
-- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on the layout of each release, 1.0 to 3.2 (runs ``drc-extra-1`` to ``drc-extra-6``), and found no marker in any.
+- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on the layout of each release from 1.0 to 3.2 (runs ``drc-extra-1`` to ``drc-extra-6``) and found no marker in any. They have not run on release 3.3's layout.
 - Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
 - The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
 - A metal-only fix was rehearsed on release 3.2's layout (run ``metal-1``), with four gate rebuilds and one revision bit. A fix that changes the block's function, a hold fix, a fix that needs a register, and one that needs more gates of a kind than a group holds were not tried. No view was written from the rehearsal's layout.

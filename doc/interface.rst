@@ -409,7 +409,7 @@ The register file sits on the half clock behind the AXI4-Lite port. Addresses ar
    * - 0x03C
      - ``REVISION``
      - RO
-     - 0x03020000
+     - 0x03030000
      - ``METAL`` in bits 7:0, ``MINOR`` in bits 23:16, ``MAJOR`` in bits 31:24 (section Revision)
    * - 0x100 + 0x20 s
      - ``SPOT_DELAY``
@@ -440,7 +440,7 @@ The register file sits on the half clock behind the AXI4-Lite port. Addresses ar
 Revision
 ~~~~~~~~
 
-``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 2 for release 3.2. ``METAL`` counts the metal-only revisions of that base, 0 as released and 1 after the first metal-only fix. Values with bit 7 set are reserved for rehearsals of a metal fix, which are never released, so a block in the field reads ``METAL`` below 0x80. The rehearsal on release 3.2's layout reads 0x03020080. Bits 15:8 read 0. A new base layout, made in all layers, takes the next ``MINOR`` or ``MAJOR`` and starts ``METAL`` at 0 again. Release 3.1 has a new pin map and therefore a base of its own, so it reads 0x03010000, where release 3.0 read 0x03000000. Release 3.2 is a new layout in all layers with the same pins, and reads 0x03020000. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
+``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 3 for release 3.3. ``METAL`` counts the metal-only revisions of that base, 0 as released and 1 after the first metal-only fix. Values with bit 7 set are reserved for rehearsals of a metal fix, which are never released, so a block in the field reads ``METAL`` below 0x80. The rehearsal on release 3.2's layout reads 0x03020080. Bits 15:8 read 0. A new base layout, made in all layers, takes the next ``MINOR`` or ``MAJOR`` and starts ``METAL`` at 0 again. Release 3.1 has a new pin map and therefore a base of its own, so it reads 0x03010000, where release 3.0 read 0x03000000. Release 3.2 is a new layout in all layers with the same pins, and reads 0x03020000, and release 3.3, another, reads 0x03030000. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
 
 Each bit of ``METAL`` comes from its own pair of tie cells in the layout, one tie-high and one tie-low cell side by side, and the bit is wired to one of the two. A metal-only fix rewires the bits that it changes, so ``METAL`` changes with it while ``MAJOR`` and ``MINOR`` stay. Only the eight ``METAL`` bits can change this way. The release notes of each metal revision give its ``METAL`` value and what it fixes.
 
@@ -485,6 +485,11 @@ Where requests meet
      - no window is closed by it. A close whose write took effect before the reset stands
    * - A reset during a transfer
      - see Resets. A beat in flight on the swath port when the core reset asserts is lost. An AXI transfer is never accepted twice
+
+Changes from release 3.2
+------------------------
+
+Release 3.3 is a new layout in the same outline with the same pin map. ``REVISION`` reads 0x03030000. ``QUEUE_DROPS`` no longer counts the operations of frames handed to the lanes before a core reset (section Clear after core reset). Release 3.2 counted those that met a full queue while the merge engines emptied the queues during the clear, which needs a bank to receive more operations than its queue takes, outside the supported geometry. Nothing else changes at the ports. The paths through the registers' clears are now timed and met (specification, section Resets), which changes nothing in a simulation without delays. Against release 2.1, ``make release21-diff`` finds every output equal except ``axi_rdata`` for a read of 0x03C, which answers 0x03030000 where release 2.1 answers 0, and for reads of ``QUEUE_DROPS`` after a core reset, which may answer less.
 
 Changes from release 3.1
 ------------------------

@@ -128,7 +128,7 @@ Every register is a scan flop (``sg13g2_sdfrbp``). Every clock gate is ``sg13g2_
 Crossings between clocks
 ------------------------
 
-The three functional clocks come from one root and their edges coincide, so every crossing is a plain register-to-register path that static timing checks at the tightest edge pair: 8 ns between the core clock and a divided clock, 16 ns between the half and quarter clocks. No path between them is cut and none is a multicycle path.
+The three functional clocks come from one root and their edges coincide, so every crossing is a plain register-to-register path that static timing checks at the tightest edge pair: 8 ns between the core clock and a divided clock, 16 ns between the half and quarter clocks. No path between them is cut, and only paths through a reset's clear are multicycle paths (section Resets).
 
 .. list-table::
    :header-rows: 1
