@@ -396,5 +396,35 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.228
      - ``metal-1.rst``
+   * - ``clear-arcs-1``
+     - ``8167044``
+     - release 3.2's layout rebuilt by ``make layout`` and timed with the clear arcs switched on: 38,499 functional endpoints behind a clear, 12,457 missing setup
+     - -15.314
+     -
+     - +1.25
+     -
+     -
+     - 2.228
+     - ``release-3.3.rst``
+   * - ``route-9``
+     - ``4683166`` to ``b544c71``
+     - three trial layouts with the clear arcs timed (trial 3: release 3.3's RTL, held registers at 8 cycles, masked captures at 2); final layouts
+     - -0.485
+     -
+     - +0.087
+     -
+     - 0
+     - 2.320
+     - ``release-3.3.rst``
+   * - ``signoff-14``
+     - ``3055986``
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: release 3.3, every path through a clear met; its sign-off stopped on the constraints; ``signoff-14b``, the sign-off command on the same build with the constraints of ``7be94fd``: SIGNOFF PASS with 30 checks; own clock report (half and scan skew, scan insertion, 14 crossing pairs) and utilization (64.02%) fail
+     - +0.093
+     - 0
+     - +0.087
+     -
+     - 0
+     - 2.233
+     - ``release-3.3.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
