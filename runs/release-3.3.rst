@@ -240,3 +240,6 @@ rejects SystemVerilog's consecutive repetition (``[*16]``), and the
 sign-off forbids a bench that reaches inside the design, so the reset
 length is measured in the bound reset-garbage module and not in the
 sign-off's own bench runs.
+
+CI passed on a clean clone of ``7be94fd`` with an empty ``HOME`` in 37
+minutes, beside ``signoff-14b``.

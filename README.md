@@ -81,7 +81,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the bench on faulty copies, the whole flow at full size to a routed layout with its checks (routing, floorplan with spares, the pin check on the placed and final layouts, and the paths through the registers' clears, each with faulty copies), the equivalence of the routed netlist with the RTL, the sign-off's early check of the placed layout, the queue model's quick run, the bench with unknown values injected after resets, and the own simulation checks, among them the comparison with release 2.1. CI ran on a clean clone of `7be94fd` with an empty `HOME` on this machine (15 cores), beside the sign-off run `signoff-14b`. The metal rehearsal stays out of it.
+It runs the bench, coverage and mutants through the sign-off command, the bench on faulty copies, the whole flow at full size to a routed layout with its checks (routing, floorplan with spares, the pin check on the placed and final layouts, and the paths through the registers' clears, each with faulty copies), the equivalence of the routed netlist with the RTL, the sign-off's early check of the placed layout, the queue model's quick run, the bench with unknown values injected after resets, and the own simulation checks, among them the comparison with release 2.1. It passed in 37 minutes on a clean clone of `7be94fd` (the code of the final commit; later commits change documents and records only) with an empty `HOME` on this machine (15 cores), beside the sign-off run `signoff-14b`. The metal rehearsal stays out of it.
 
     make layout          # synthesis to GDS, build/flow/final
     make handoff         # the hand-off views and MANIFEST in build/handoff
