@@ -321,7 +321,7 @@ In all three cases the switch falls on the first quarter edge at least three cor
 Readout
 ~~~~~~~
 
-A closed buffer leaves as 32 lines (``wy = 0`` first) of 16 beats (beat ``b`` carries ``wx = 4b`` to ``4b + 3``, cell ``wx = 4b + j`` in ``swath_data[32j+31:32j]``). ``swath_last`` is high on beat 15 of every line, and ``swath_window_end`` on beat 15 of line 31. A beat is transferred at a core edge where ``swath_valid`` and ``swath_ready`` are both high. ``swath_valid`` stays high, with the beat unchanged, until it is transferred. Every cell is cleared as it is read. ``DRAINING`` falls and ``READOUT`` rises at the same core edge, ``q + 44`` at the earliest, and ``swath_valid`` rises 6 core edges later, so the first beat is valid 50 core cycles after the switch. A buffer takes at least 512 core cycles to leave, so with no stall the last beat is taken 562 core cycles after the switch. The next close then switches at the first quarter edge at least three core edges later, so the shortest window period is 568 core cycles (142 quarter cycles), and at full rate the port carries at most 16 cells per quarter cycle.
+A closed buffer leaves as 32 lines (``wy = 0`` first) of 16 beats (beat ``b`` carries ``wx = 4b`` to ``4b + 3``, cell ``wx = 4b + j`` in ``swath_data[32j+31:32j]``). ``swath_last`` is high on beat 15 of every line, and ``swath_window_end`` on beat 15 of line 31. A beat is transferred at a core edge where ``swath_valid`` and ``swath_ready`` are both high. ``swath_valid`` stays high, with the beat unchanged, until it is transferred. Every cell is cleared as it is read. ``DRAINING`` falls and ``READOUT`` rises at the same core edge, ``q + 45`` at the earliest, and ``swath_valid`` rises 5 core edges later at the earliest, so with no stall the first beat is valid 50 core cycles after the switch. A buffer takes at least 512 core cycles to leave, so with no stall the last beat is taken 562 core cycles after the switch. The next close then switches at the first quarter edge at least three core edges later, so the shortest window period is 568 core cycles (142 quarter cycles), and at full rate the port carries at most 16 cells per quarter cycle.
 
 Clear after core reset
 ~~~~~~~~~~~~~~~~~~~~~~

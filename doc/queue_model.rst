@@ -263,7 +263,7 @@ The largest occupancy of ``M274`` and ``M234`` is 8 entries with combining and w
 Window period and sweep rate
 ----------------------------
 
-The port carries one beat of four cells per core cycle, which is 16 cells per quarter cycle whatever the spot count. A buffer of 2,048 cells therefore needs at least 512 core cycles (128 quarter cycles) to leave. The first beat is valid 50 core cycles after the switch (the drain wait of 44 cycles and 6 more), so with no stall the last beat is taken 562 cycles after the switch, and the next close switches at the first quarter edge at least three core edges later. The shortest window period is therefore 568 core cycles (142 quarter cycles). Under load the readout takes only the bank cycles that the queues leave free. With combining the full run gives ``M274`` readouts of up to 547 core cycles at 0.1 cell per frame or less and up to 597 core cycles from 0.25 to 1.0 cell per frame.
+The port carries one beat of four cells per core cycle, which is 16 cells per quarter cycle whatever the spot count. A buffer of 2,048 cells therefore needs at least 512 core cycles (128 quarter cycles) to leave. The first beat is valid 50 core cycles after the switch (``READOUT`` rises 45 core cycles after the switch at the earliest, and ``swath_valid`` 5 core edges later), so with no stall the last beat is taken 562 cycles after the switch, and the next close switches at the first quarter edge at least three core edges later. The shortest window period is therefore 568 core cycles (142 quarter cycles). Under load the readout takes only the bank cycles that the queues leave free. With combining the full run gives ``M274`` readouts of up to 547 core cycles at 0.1 cell per frame or less and up to 597 core cycles from 0.25 to 1.0 cell per frame.
 
 A window lasts while the head travels a distance ``d`` across it, which is ``4d / m`` core cycles at a motion of ``m`` cells per frame. The line of spots spans about ``15 * pitch * |cos t| + 1`` cells in x and ``15 * pitch * |sin t| + 1`` cells in y, so ``d`` is roughly the smaller of ``(64 - span x) / |sin t|`` and ``(32 - span y) / |cos t|``. The window period must cover the readout, so the fastest sweep the map can follow is ``m = 4d / 568``, about ``d / 142`` cells per frame. The full run (``python3 model/queue_model.py --spots 16 --processes 4``) measures ``d`` for ``M274`` from the shortest window period at 0.05 cell per frame. The table lists the angles of ``model/results/sweep_limit.csv`` at 0, 45, 60 and 90 degrees and the worst angle of each pitch, and the file lists more angles. The file's ``fastest_motion`` column divides by the readout and drain alone (556 core cycles), so it reads about 2% higher than the table.
 
