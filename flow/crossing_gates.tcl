@@ -8,9 +8,14 @@
 # floorplan. After the trees are built, we move each such launching register
 # up its tree, one buffer at a time, until its arrival lies within the margin
 # of every clock gate that it feeds across clocks. Only the launching
-# register's clock pin moves; the gates and their subtrees stay as built.
-# Hold repair follows, since an earlier launch eats into hold within its own
-# clock.
+# register's clock moves; the gates and their subtrees stay as built.
+# The register takes its clock through a tap buffer that stands beside the
+# driver of the tree net it moves to, so that the tree net gains one pin and
+# no wire. Hung on that net directly, the register's wire to its own place,
+# a few hundred microns, loads the net's driver and slows every sink below
+# it (0.16 ns on 93 half-clock sinks behind a buf_2 three levels up, run
+# route-10). Hold repair follows, since an earlier launch eats into hold
+# within its own clock.
 
 # Arrival of the rising clock edge at a pin, midway between early and late,
 # at one scene, with the clock's name
@@ -79,8 +84,56 @@ proc crossing_gate_pairs {gate_master scene} {
   return $pairs
 }
 
-proc balance_crossing_gates {gate_master buffer_pattern margin scene report} {
+# Driver instance of a net, or NULL
+proc crossing_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Move a launching register's clock to the tree net above it through its
+# tap buffer, which is made on the first move. Returns the new tree net's
+# name, or "" where no buffer stands above.
+proc crossing_move_up {iterm launch tap_cell buffer_pattern} {
+  set block [ord::get_db_block]
+  if {![dict exists $::crossing_taps $launch]} {
+    set parent [crossing_parent_net $iterm $buffer_pattern]
+    if {$parent eq ""} {
+      return ""
+    }
+    set index [dict size $::crossing_taps]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] crossing_tap_$index]
+    if {$tap eq "NULL"} {
+      error "crossing tap: no cell $tap_cell"
+    }
+    set tap_net [odb::dbNet_create $block crossing_tap_net_$index]
+    $tap_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $tap_net
+    [$tap findITerm X] connect $tap_net
+    dict set ::crossing_taps $launch [$tap getName]
+  } else {
+    set tap [$block findInst [dict get $::crossing_taps $launch]]
+    set parent [crossing_parent_net [$tap findITerm A] $buffer_pattern]
+    if {$parent eq ""} {
+      return ""
+    }
+    [$tap findITerm A] disconnect
+  }
+  [$tap findITerm A] connect $parent
+  set driver [crossing_net_driver $parent]
+  lassign [$driver getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  return [$parent getName]
+}
+
+proc balance_crossing_gates {gate_master buffer_pattern tap_cell margin scene report} {
   set ::crossing_as_built {}
+  set ::crossing_taps {}
   set block [ord::get_db_block]
   set out [open $report w]
   puts $out "Crossing captures at clock gates, scene $scene, margin $margin ns"
@@ -115,14 +168,12 @@ proc balance_crossing_gates {gate_master buffer_pattern margin scene report} {
       }
       set name [regsub {/CLK$} $launch {}]
       set iterm [[$block findInst $name] findITerm CLK]
-      set parent [crossing_parent_net $iterm $buffer_pattern]
+      set parent [crossing_move_up $iterm $launch $tap_cell $buffer_pattern]
       if {$parent eq ""} {
         puts $out "round $round: $launch stays at [format %.3f $difference] ns: no buffer above it"
         continue
       }
-      $iterm disconnect
-      $iterm connect $parent
-      dict lappend moved $launch [$parent getName]
+      dict lappend moved $launch $parent
       incr changed
     }
     if {$changed == 0} {
@@ -134,7 +185,7 @@ proc balance_crossing_gates {gate_master buffer_pattern margin scene report} {
   puts $out ""
   puts $out "Launching registers moved up their tree: [dict size $moved]"
   dict for {launch nets} $moved {
-    puts $out "  $launch: [llength $nets] levels, now on [lindex $nets end]"
+    puts $out "  $launch: [llength $nets] levels, now on [lindex $nets end] through [dict get $::crossing_taps $launch]"
   }
   puts $out ""
   puts $out "After: [llength $pairs] pairs"

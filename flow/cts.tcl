@@ -124,11 +124,66 @@ read_sdc $place_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock nets slower than the leaves' aim
+# The tree builder aims its slew at the register clock pins only, and
+# leaves weak cells on long nets inside a tree, such as the inverters of the
+# register file's gated subtrees, whose 300 um nets route to 40 to 60% more
+# capacitance than the estimate gives. Behind two of them the half clock's
+# latest registers took 1.14 ns from their clock gate, where the estimate
+# gave 0.88 ns. Each clock buffer or inverter whose output slew exceeds the
+# leaves' aim at the slow corner steps up one size, round by round, so that
+# no net inside a tree is slower than its leaves.
+proc size_slow_clock_cells {aim report} {
+  set steps {
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+  }
+  set db [ord::get_db]
+  set out [open $report w]
+  puts $out "Clock cells sized up where their output slew exceeded $aim ns at the slow corner, estimated wires"
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set sized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $steps $master] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [expr {[string match *_inv_* $master] ? "Y" : "X"}]
+      set iterm [$inst findITerm $output]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$output]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $aim} {
+        lappend sized [list $inst $master $slew]
+      }
+    }
+    foreach item $sized {
+      lassign $item inst master slew
+      $inst swapMaster [$db findMaster [dict get $steps $master]]
+      puts $out [format "  round %d %-36s %-14s -> %-14s %.3f ns" $round [$inst getName] $master [dict get $steps $master] $slew]
+    }
+    puts $out "round $round: [llength $sized] cells"
+    incr total [llength $sized]
+    if {[llength $sized] == 0} {
+      break
+    }
+  }
+  puts $out "cells sized up: $total"
+  close $out
+  return $total
+}
+set clock_cells_sized [size_slow_clock_cells $cts_leaf_slew $flow_dir/cts/clock_sizing.rpt]
+puts "clock cells sized up: $clock_cells_sized"
+
 # Crossing captures at clock gates
 # Each register that feeds a clock gate of another clock moves up its tree
 # until its arrival is within the margin of the gate's clock pin.
 source [file dirname [info script]]/crossing_gates.tcl
-set over [balance_crossing_gates $clock_gate_cell $clock_buffer_pattern $crossing_gate_margin slow \
+set over [balance_crossing_gates $clock_gate_cell $clock_buffer_pattern $crossing_tap_cell $crossing_gate_margin slow \
   $flow_dir/cts/crossing_gates.rpt]
 if {$over > 0} {
   error "$over crossing captures at clock gates stay over $crossing_gate_margin ns, see crossing_gates.rpt"

@@ -153,6 +153,9 @@ set clock_gate_cell sg13g2_slgcp_1
 set bank_read_clock_pin A_CLK
 set clock_buffer_pattern sg13g2_buf_*
 set crossing_gate_margin 0.5
+# The tap buffer that a moved register takes its clock through, beside the
+# tree net's driver; it drives the wire to the register
+set crossing_tap_cell sg13g2_buf_4
 # A moved register that launches at a port may run at most this far ahead
 # of its as-built arrival (port budgets allow 0.5 ns from the tree's mean),
 # trimmed with one clock buffer at a time while its pairs stay within the
