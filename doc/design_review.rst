@@ -137,7 +137,7 @@ Second review
      - medium
      - every reset is synchronized for assertion as well as release, so its paths are timed; from release 3.3 the constraints also switch on the clear arcs, so the paths through a clearing register are timed too (review of release 3.3, S2)
      - sign-off timing (recovery and removal, and the paths through clears from release 3.3) and the crossing check; ``make clear-arcs``
-     - passes in ``signoff-3``: slack (recovery and removal included) and crossings; from release 3.3 the paths through clears too, none missing in ``signoff-14``
+     - passes in ``signoff-3``: slack (recovery and removal included) and crossings; from release 3.3 the paths through clears too, none missing in ``signoff-15``
 
 Review of the resized block
 ---------------------------
@@ -818,7 +818,7 @@ A metal-only fix is rehearsed on release 3.2's layout (run ``metal-1``). The pla
 Review of release 3.3
 ---------------------
 
-Release 3.3 mends two faults of release 3.2: ``QUEUE_DROPS`` counted the operations of frames handed before a core reset (S1), and no timing session followed the registers' clear arcs, so the paths from a clearing register into running domains, which the specification says are timed, were not (S2). The constraints that time them give some of these paths more than one core cycle (specification, section Resets). Those constraints, with the RTL and the interface document, then went to a fresh reader who had only those files and who worked resets at each edge of the lane schedule through the RTL (Z rows). The bench run that injects unknown values where the constraints let a capture go found Y1 and Y2. Each row's status comes from the release run ``signoff-14``.
+Release 3.3 mends two faults of release 3.2: ``QUEUE_DROPS`` counted the operations of frames handed before a core reset (S1), and no timing session followed the registers' clear arcs, so the paths from a clearing register into running domains, which the specification says are timed, were not (S2). The constraints that time them give some of these paths more than one core cycle (specification, section Resets). Those constraints, with the RTL and the interface document, then went to a fresh reader who had only those files and who worked resets at each edge of the lane schedule through the RTL (Z rows). The bench run that injects unknown values where the constraints let a capture go found Y1 and Y2. The first layout's clock misses, traced in run ``route-10``, are T1 and T2. Each row's status comes from the release run ``signoff-15``.
 
 .. list-table::
    :header-rows: 1
@@ -841,7 +841,7 @@ Release 3.3 mends two faults of release 3.2: ``QUEUE_DROPS`` counted the operati
      - high
      - both modes' constraints switch the arcs on, so the flow repairs and the sign-off judges these paths; paths whose capture the same reset makes irrelevant get 8 or 2 core cycles, each group with its reason
      - ``make clear-arcs`` in each mode and corner, with its faulty copy in ``make clear-arcs-bad``; the sign-off's timing
-     - done: on release 3.3's layout 38,499 functional endpoints have a path through a clear and none misses (worst setup +0.069 ns, hold +0.486 ns, ``signoff-14``)
+     - done: on release 3.3's layout 38,499 functional endpoints have a path through a clear and none misses (worst setup +0.231 ns, hold +0.510 ns, ``signoff-15``)
    * - Z1
      - A half reset of the minimum 16 cycles lets the master, which leaves reset two cycles before the half domain, sample the AXI outputs at the 15th core edge after the clear, one edge before the 16 cycles first given to those paths
      - low
@@ -871,4 +871,16 @@ Release 3.3 mends two faults of release 3.2: ``QUEUE_DROPS`` counted the operati
      - medium
      - its paths keep one core cycle and are met
      - ``make clear-arcs``; the sign-off's timing
-     - done: no such path misses on release 3.3's layout (``signoff-14``); the offset and gain registers' clears into it get 2 cycles, checked by ``make reset-garbage`` with unknown spot inputs
+     - done: no such path misses on release 3.3's layout (``signoff-15``); the offset and gain registers' clears into it get 2 cycles, checked by ``make reset-garbage`` with unknown spot inputs
+   * - T1
+     - Release 3.3's first layout (``signoff-14``): the crossing-gate script hangs ``close_toggle``'s clock pin on a tree net three levels up, a ``sg13g2_buf_2`` net, and the register's wire of about 200 um slows the 93 half-clock sinks below it by 0.16 ns; half skew 0.670 ns, scan skew 0.849 ns and latest 3.194 ns, 14 crossing pairs over 0.7 ns
+     - high
+     - a moved register takes its clock through a tap buffer beside the tree net's driver
+     - ``make clock-report`` at both corners in both modes; ``cts/crossing_gates.rpt``
+     - done: half skew 0.322 ns, scan skew 0.434 ns and latest 2.718 ns, worst pair 0.488 ns (``signoff-15``)
+   * - T2
+     - The tree builder leaves ``sg13g2_inv_2`` cells on the 300 um nets of the register file's gated subtrees, which route to 40 to 60% more capacitance than its estimate: the latest half registers take 1.14 ns from their clock gate, and with the tap alone the scan clock's skew is 0.723 ns and its latest register 3.069 ns (``route-10``, trial 1)
+     - high
+     - every clock buffer or inverter whose estimated slew exceeds the leaves' aim steps up one size after the trees are built
+     - ``make clock-report``; ``cts/clock_sizing.rpt``; ``make utilization``
+     - done: 494 cells sized; every clock limit met at both corners; utilization 64.00% (``signoff-15``)

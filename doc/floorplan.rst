@@ -49,8 +49,11 @@ chains that keep to one clock gate's subtree, which together took the figure
 from 65.4% to 63.7% (run ``route-5``). Release 3.0, with its spare cells
 and a smaller hold margin, comes out at 63.69% (run ``route-6``, section
 Spare cells), release 3.1 with its designed pin map at 63.83% (run
-``route-7``), and release 3.2 at 63.92% (run ``route-8``), since at the
-sign-off's parasitics the repairs add about 2,100 buffers more.
+``route-7``), release 3.2 at 63.92% (run ``route-8``), since at the
+sign-off's parasitics the repairs add about 2,100 buffers more, and release
+3.3 at 64.00% (63.997%, run ``signoff-15``), whose repairs also mend the
+paths through the registers' clears. The band's edge then lies about
+190 um2 of cells away.
 
 Macro places
 ------------
@@ -335,6 +338,24 @@ most of its load lies to the northeast, so the latest registers hang from a
 trunk of nine levels that crosses the die, and most of them sit behind a
 clock gate in the readout or the register file.
 
+The builder aims its slew at the register clock pins only. Inside a tree it
+can leave a weak cell on a long net, and the long nets of the register
+file's gated subtrees route to 40 to 60% more capacitance than the
+placement's estimate gives them. Once the trees are built, every clock
+buffer or inverter whose output slew at the slow corner exceeds the leaves'
+aim (``cts_leaf_slew``, 0.12 ns) therefore steps up one size, round by round
+until none does, before the crossing gates are balanced and the tree is
+repaired (``cts/clock_sizing.rpt``). On release 3.3's placement this takes
+494 cells up in two rounds; without it the half clock's latest registers,
+behind two ``sg13g2_inv_2`` of one gated subtree, took 1.14 ns from their
+clock gate and the scan clock's skew came to 0.723 ns (run ``route-10``).
+
+The placement times the paths through the registers' clears, as every
+other step does. Placed without the clear arcs, release 3.3's trees came
+out 0.13 to 0.17 ns earlier by the tree stage's estimate, but the repairs of
+those paths then took the layout to 64.27% (``route-10``, trial 2), so the
+placement keeps them.
+
 Parasitics
 ~~~~~~~~~~
 
@@ -371,10 +392,10 @@ Insertion budget
 ~~~~~~~~~~~~~~~~
 
 The budget from the port to the latest register of each tree, at the slow
-corner and the sign-off's parasitics, in release 3.2's layout (``route-8``,
-trial 11).
+corner and the sign-off's parasitics, in release 3.3's layout (run
+``signoff-15``), each the mean of the early and the late arrival.
 
-.. list-table:: ``core_clk``, latest register ``u_readout.g_bank[4].entry[3][19]``
+.. list-table:: ``core_clk``, latest register ``u_deinterleaver.g_buffer[0].g_spot[11].g_used.sample_q[15]``
    :header-rows: 1
 
    * - Stage
@@ -383,32 +404,28 @@ trial 11).
      - Arrival (ns)
    * - Port and root mux
      - ``sg13g2_mux2_1``
-     - 0.204
-     - 0.204
+     - 0.200
+     - 0.200
    * - Core root delay
      - ``sg13g2_dlygate4sd1_1``
-     - 0.306
-     - 0.510
+     - 0.305
+     - 0.505
    * - Root buffer
      - ``sg13g2_buf_16``
      - 0.160
-     - 0.669
-   * - Trunk, southwest to northeast
-     - six ``sg13g2_inv_16``, ``sg13g2_buf_16``, ``sg13g2_buf_8``
-     - 0.879
-     - 1.548
-   * - Distribution
-     - ``sg13g2_buf_16``
-     - 0.145
-     - 1.693
-   * - Readout clock gate
+     - 0.665
+   * - Tree to the clock gate
+     - four ``_8`` and ``_16`` inverters, six ``_8`` and ``_16`` buffers
+     - 1.523
+     - 2.188
+   * - Deinterleaver clock gate
      - ``sg13g2_slgcp_1``
-     - 0.171
-     - 1.864
-   * - Gated tree, five levels and the leaf
-     - ``_4`` and ``_8`` inverters and buffers
-     - 0.919
-     - 2.783
+     - 0.161
+     - 2.349
+   * - Gated tree, two levels and the leaf
+     - two ``sg13g2_inv_2``, ``sg13g2_buf_4``
+     - 0.369
+     - 2.718
 
 .. list-table:: Divided trees, latest registers
    :header-rows: 1
@@ -417,23 +434,23 @@ trial 11).
      - ``half_clk`` (ns)
      - ``quarter_clk`` (ns)
    * - Port and root mux
-     - 0.204
-     - 0.204
+     - 0.200
+     - 0.200
    * - Divider register, clock to output
-     - 0.385
-     - 0.365
+     - 0.369
+     - 0.374
    * - Bypass mux
-     - 0.204
-     - 0.199
+     - 0.221
+     - 0.207
    * - Tree to the clock gate
-     - 1.736
-     - 1.555
+     - 1.383
+     - 1.042
    * - Clock gate and gated tree
-     - 0.355
-     - 0.515
+     - 0.493
+     - 0.874
    * - Latest register
-     - 2.885 (``u_axi_regs.g_spot[5].delay_q[3]``)
-     - 2.839 (``g_lane[2].u_lane.pending_q[0]``)
+     - 2.666 (``u_axi_regs.g_spot[5].delay_q[6]``)
+     - 2.697 (``g_lane[7].u_lane.operation[21]``)
 
 The core root delay moves the core tree against the divided trees. Release
 3.1 used ``sg13g2_dlygate4sd2_1`` (0.39 ns at these parasitics) so that the
@@ -460,16 +477,22 @@ record.
 Crossing gates and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Of the 192,608 register pairs that cross between ``core_clk`` and a
+Of the 193,088 register pairs that cross between ``core_clk`` and a
 divided clock, the clock gates counted as captures, the worst differ by
-0.335 ns at the slow corner and 0.240 ns at the fast one. The readout's
+0.488 ns at the slow corner and 0.197 ns at the fast one in release 3.3
+(run ``signoff-15``). The readout's
 two clock gates take ``close_toggle`` (half clock) at their enable, and
 their clock pins sit higher in the core tree than the registers, since
 their gated trees are deep. After the trees are built, each register that
 feeds a clock gate of another clock moves up its own tree, one buffer at a
 time, until its arrival is within 0.5 ns of the gate's clock pin at the
-slow corner with estimated wires (``crossing_gate_margin``). That register
-also takes an AXI write, so it is a port register, which the sign-off holds
+slow corner with estimated wires (``crossing_gate_margin``). The register
+takes its clock through a tap buffer (``crossing_tap_cell``,
+``sg13g2_buf_4``) that stands beside the driver of the tree net it moves
+to, so that the tree net gains one pin and none of the register's wire.
+Hung on that net directly, the wire of about 200 um to ``close_toggle``
+slowed the 93 half-clock sinks below a ``sg13g2_buf_2`` by 0.16 ns (run
+``route-10``). That register also takes an AXI write, so it is a port register, which the sign-off holds
 within 0.5 ns of its clock's mean. The script therefore trims a moved
 register with one clock buffer (``sg13g2_buf_1``) at a time while it runs
 more than 0.30 ns ahead of its clock's mean (``crossing_trim_guard``), as
@@ -481,10 +504,10 @@ Both limits can be met only while the gate's clock pin lies within about
 level of the half tree is 0.1 to 0.2 ns. The script does not fail when its
 trim stops on the pair guard with the register still ahead of the guard;
 the clock report's pair limit and the sign-off's port-register check then
-catch it. In release 3.2 the pair stood at 0.66 and 0.69 ns as built,
-``close_toggle`` moved up two levels, one trim buffer followed, and the
-estimate put it 0.28 ns ahead of the mean with its pairs at 0.41 ns. At the
-sign-off's parasitics its pairs are 0.31 and 0.34 ns. Moving the gate's
+catch it. In release 3.3 the pairs stand at 0.513 and 0.487 ns as built,
+``close_toggle`` moves up two levels through its tap, and the estimate puts
+it 0.145 ns ahead of its clock's mean with its pairs at 0.354 and 0.329 ns,
+so no trim buffer follows. Moving the gate's
 clock pin down its tree instead would delay every register behind it, the
 latest core registers among them.
 
@@ -505,10 +528,10 @@ ahead of its write clock. The macro clock pins count as sinks. In release
 Arrivals
 ~~~~~~~~
 
-Release 3.2's layout (``route-8``, trial 11, rebuilt by the release run)
-gives these arrivals from the clock port, each the mean of the early and
-the late arrival, at the sign-off's parasitics with one corner loaded at a
-time (``make clock-report``).
+Release 3.3's layout (run ``signoff-15``) gives these arrivals from the
+clock port, each the mean of the early and the late arrival, at the
+sign-off's parasitics with one corner loaded at a time (``make
+clock-report``).
 
 .. list-table::
    :header-rows: 1
@@ -521,52 +544,52 @@ time (``make clock-report``).
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 2.361
-     - 2.617
-     - 2.783
-     - 0.422
+     - 2.305
+     - 2.592
+     - 2.718
+     - 0.414
    * - ``half_clk``
      - slow
-     - 2.440
-     - 2.773
-     - 2.885
-     - 0.445
+     - 2.344
+     - 2.517
+     - 2.666
+     - 0.322
    * - ``quarter_clk``
      - slow
-     - 2.545
-     - 2.684
-     - 2.839
-     - 0.294
+     - 2.360
+     - 2.519
+     - 2.697
+     - 0.337
    * - ``scan_clk`` (shift)
      - slow
-     - 2.355
-     - 2.625
-     - 2.800
-     - 0.445
+     - 2.284
+     - 2.550
+     - 2.718
+     - 0.434
    * - ``core_clk``
      - fast
-     - 1.087
-     - 1.184
-     - 1.253
-     - 0.166
+     - 1.025
+     - 1.150
+     - 1.236
+     - 0.211
    * - ``half_clk``
      - fast
-     - 0.965
-     - 1.094
-     - 1.139
-     - 0.174
+     - 1.003
+     - 1.072
+     - 1.135
+     - 0.132
    * - ``quarter_clk``
      - fast
-     - 1.113
-     - 1.154
-     - 1.200
-     - 0.088
+     - 1.013
+     - 1.077
+     - 1.149
+     - 0.135
    * - ``scan_clk`` (shift)
      - fast
-     - 0.938
-     - 1.166
-     - 1.254
-     - 0.316
+     - 0.985
+     - 1.123
+     - 1.237
+     - 0.251
 
 In shift mode every register takes ``scan_clk`` through the same trees,
 with the bypass delay cells in place of the divider registers, so the scan
@@ -597,8 +620,9 @@ the clock muxes' select arc from ``test_mode``, whose net is slow, and the
 layout tool drops the arc of a pin held constant (run ``metal-1``). The
 ECO's 0.01 ns setup margin does not cover it on these paths. A later base
 layout should buffer that select net, or take the margin from this group.
-Release 3.3 keeps release 3.2's margins and tree settings, since it changes only the
-RTL, the constraints and the spare search that its two mends needed.
+Release 3.3 keeps release 3.2's margins and tree settings. Its tree stage
+adds the tap buffers and the sizing of slow clock cells (section Clock
+trees), and its placement the wider spare search.
 
 .. list-table::
    :header-rows: 1
@@ -706,8 +730,9 @@ without spares, which came out at 63.51% (run ``route-7``, trial 4). The
 moves the figure by up to 0.2 point from one layout to the next. Release
 3.2 keeps the 73 groups and comes out at 63.92% (run ``route-8``), inside
 the band but 0.12 point over the 63.8% that the count was set against.
-Release 3.3 keeps them too and comes out at 64.02%, 0.02 point over the
-band (run ``signoff-14``). The groups are split over the regions
+Release 3.3 keeps them too and comes out at 64.00% (63.997%, run
+``signoff-15``), 0.2 point over the 63.8% that the count was set against
+and 0.003 point inside the band. The groups are split over the regions
 in proportion to each region's standard-cell area after the first global
 placement, by largest remainder, with at least one a region:
 

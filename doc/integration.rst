@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.2, the last release that passed the sign-off, is a layout in release 3.1's outline with release 3.1's pins, clock trees built for the sign-off's parasitics, and ``REVISION`` reading 0x03020000 (run ``route-8``). Every figure below comes from release 3.2 unless it names another run. Release 3.3 (``REVISION`` 0x03030000) mends ``QUEUE_DROPS`` after a core reset and times the paths through the registers' clears, with the same pins, but it is not signed off: its half clock tree misses the skew limit, so ``make handoff``, which waits for the clock report, wrote no views for it (run ``signoff-14``, README). Release 3.2's layout has paths through clears that miss one core cycle (run ``clear-arcs-1``), which release 3.3 mends. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
+Nzara-DIL is delivered as a hard block, ``nzara_dil``, for the top level of the acquisition ASIC. It is one flat level with twelve SRAM macros, one supply pair on TopMetal1, one functional clock (``core_clk``), a scan clock and three resets. This note gives the chip team what it needs to place, clock, power and test the block. Release 3.3 is a layout in release 3.1's outline with release 3.1's pins, ``REVISION`` reading 0x03030000, ``QUEUE_DROPS`` mended after a core reset and the paths through the registers' clears timed and met (run ``signoff-15``, README). Every figure below comes from release 3.3 unless it names another run. Release 3.2's layout has paths through clears that miss one core cycle (run ``clear-arcs-1``), so its views should no longer be used. Port functions and registers are in the interface document, the structure in the specification, and the outline and macro places in the floorplan document.
 
 Pins
 ----
@@ -64,7 +64,7 @@ From release 3.1 the pin map is designed and held. Each group of ports takes one
 
 The two sample groups stand 501.06 um apart, from ``smp_valid`` to ``smp_data[32]``, because each half of the word enters by the channel of its delay-line pair. The committed map, ``flow/pin_map.csv``, gives every pin's group, layer, centre and size, each group's stretch, and that gap. The hand-off holds the same places as written from the final DEF (``nzara_dil.pins.csv``, with each side's groups and spans in ``nzara_dil.pins.txt``). The TopMetal1 supply straps are not part of the pin map. They follow the power grid's settings, which are unchanged since release 2.0.
 
-From release 3.1 on, the map changes only in a commit that renews it, together with the floorplan change that caused it if there is one. That commit gives the reason, and these notes then give the number of pins that moved against the last release. Release 3.1 itself moved every one of the 402 signal pins against release 3.0, where the pin placer had ordered them, and 400 against release 2.1 (``swath_data[5]`` and ``swath_data[19]`` happen to keep their places). No pin changed its side or layer. Release 3.2 keeps release 3.1's map: no pin moved, and the pin check holds both layouts to the committed map.
+From release 3.1 on, the map changes only in a commit that renews it, together with the floorplan change that caused it if there is one. That commit gives the reason, and these notes then give the number of pins that moved against the last release. Release 3.1 itself moved every one of the 402 signal pins against release 3.0, where the pin placer had ordered them, and 400 against release 2.1 (``swath_data[5]`` and ``swath_data[19]`` happen to keep their places). No pin changed its side or layer. Releases 3.2 and 3.3 keep release 3.1's map: no pin moved, and the pin check holds both layouts of each to the committed map.
 
 Clocks
 ------
@@ -81,15 +81,15 @@ The chip balances its other ``core_clk`` sinks against the block's insertion del
      - Least (ns)
      - Most (ns)
    * - slow
-     - 2.617
-     - 2.361
-     - 2.783
+     - 2.592
+     - 2.305
+     - 2.718
    * - fast
-     - 1.184
-     - 1.087
-     - 1.253
+     - 1.150
+     - 1.025
+     - 1.236
 
-These figures are from the clock report of release 3.2's layout (run ``signoff-11``, layout ``route-8``, trial 11). Earlier releases gave figures at the flow's older parasitics, which read the slow corner 0.16 to 0.17 ns early: release 3.1's mean was 2.86 ns and its latest register 3.04 ns at the parasitics used here, where its notes gave 2.70 and 2.87 ns (run ``parasitics-1``). The least arrival at the slow corner is that of the eight bank read clocks that stand one buffer up the tree (floorplan document, section Clock trees). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
+These figures are from the clock report of release 3.3's layout (run ``signoff-15``); release 3.2's were 2.617 ns mean and 2.783 ns latest at the slow corner (``signoff-11``). Earlier releases gave figures at the flow's older parasitics, which read the slow corner 0.16 to 0.17 ns early: release 3.1's mean was 2.86 ns and its latest register 3.04 ns at the parasitics used here, where its notes gave 2.70 and 2.87 ns (run ``parasitics-1``). The least arrival at the slow corner is that of the eight bank read clocks that stand one buffer up the tree (floorplan document, section Clock trees). The mean is the value to give the chip's tree builder as the pin's insertion delay. The timing models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but the minimum there belongs to the two divider registers, which take the root clock ahead of every tree. A tree builder that balances to that minimum would clock the block almost a whole insertion delay late.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -165,14 +165,14 @@ The supplies are ``VDD`` and ``VSS``. The block's grid has Metal1 rails along th
      - Value
      - Run
    * - Static drop, the block's own share, fed at every TopMetal1 strap
-     - 0.070% (0.84 mV) on the worse rail
-     - ``signoff-11``
+     - 0.063% (0.75 mV) on the worse rail
+     - ``signoff-15``
    * - Static drop allowed for the chip as a whole, per rail
      - 3%
      - requirement
    * - Power on the sustained workload, typical corner
-     - 132.7 mW, 63.6 mW of it in the SRAMs and 15.4 mW in the clock trees
-     - ``signoff-11``
+     - 132.1 mW, 63.6 mW of it in the SRAMs and 15.8 mW in the clock trees' buffers, inverters, muxes and clock gates
+     - ``signoff-15``
 
 The chip's grid down to the straps must keep its own drop within what is left of the 3%.
 
@@ -185,7 +185,7 @@ Scan
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Every register is a scan flop, and each chain stays within one clock domain, so no chain needs a lockup latch. With ``test_mode`` high the root mux selects ``scan_clk``, both dividers are bypassed so that ``scan_clk`` clocks every register, the resets are held inactive and the SRAMs are never written. ``scan_en`` high shifts the chains. Shift is timed at 25 MHz (``scan_clk`` at 40 ns) with its own constraints and timing models.
 
-The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In release 3.2's layout (``route-8``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. Spare cells hold no state and are in no chain. In functional use ``test_mode`` and ``scan_en`` are tied low.
+The hand-off lists each chain's clock domain, length and end registers (``nzara_dil.scan_chains.txt``). In release 3.3's layout (``signoff-15``) the longest chain holds 1,288 registers (half clock), which takes 52 us to shift at 25 MHz. Spare cells hold no state and are in no chain. In functional use ``test_mode`` and ``scan_en`` are tied low.
 
 Supported motion
 ----------------

@@ -440,7 +440,7 @@ The register file sits on the half clock behind the AXI4-Lite port. Addresses ar
 Revision
 ~~~~~~~~
 
-``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 3 for release 3.3. ``METAL`` counts the metal-only revisions of that base, 0 as released and 1 after the first metal-only fix. Values with bit 7 set are reserved for rehearsals of a metal fix, which are never released, so a block in the field reads ``METAL`` below 0x80. The rehearsal on release 3.2's layout reads 0x03020080. Bits 15:8 read 0. A new base layout, made in all layers, takes the next ``MINOR`` or ``MAJOR`` and starts ``METAL`` at 0 again. Release 3.1 has a new pin map and therefore a base of its own, so it reads 0x03010000, where release 3.0 read 0x03000000. Release 3.2 is a new layout in all layers with the same pins, and reads 0x03020000, and release 3.3, another, reads 0x03030000. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
+``REVISION`` tells software which layout it runs on. ``MAJOR`` and ``MINOR`` name the release whose base layers the block was made from, 3 and 3 for release 3.3. ``METAL`` counts the metal-only revisions of that base, 0 as released and 1 after the first metal-only fix. Values with bit 7 set are reserved for rehearsals of a metal fix, which are never released, so a block in the field reads ``METAL`` below 0x80. The rehearsal on release 3.2's layout reads 0x03020080. Bits 15:8 read 0. A new base layout, made in all layers, takes the next ``MINOR`` or ``MAJOR`` and starts ``METAL`` at 0 again. Release 3.1 has a new pin map and therefore a base of its own, so it reads 0x03010000, where release 3.0 read 0x03000000. Release 3.2 is a new layout in all layers with the same pins, and reads 0x03020000, and release 3.3, another, reads 0x03030000. Release 3.3's first layout was never handed off, and the layout handed off as release 3.3 was built again in all layers under the same value. Releases up to 2.1 have no register at 0x03C and read 0 there, so a value of 0 means release 2.1 or earlier.
 
 Each bit of ``METAL`` comes from its own pair of tie cells in the layout, one tie-high and one tie-low cell side by side, and the bit is wired to one of the two. A metal-only fix rewires the bits that it changes, so ``METAL`` changes with it while ``MAJOR`` and ``MINOR`` stay. Only the eight ``METAL`` bits can change this way. The release notes of each metal revision give its ``METAL`` value and what it fixes.
 
