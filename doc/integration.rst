@@ -276,7 +276,7 @@ Not checked
 These were not checked for the block, each for the reason given.
 
 - Metal and active fill, and the density rules, were not run, because fill belongs to the chip and depends on what lies above and around the block.
-- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on the layout of each release from 1.0 to 3.2 (runs ``drc-extra-1`` to ``drc-extra-6``) and found no marker in any. They have not run on release 3.3's layout.
+- The kit's extra DRC rules are left out of the regular sign-off run, because they take over an hour at this size. They ran once on the layout of each release from 1.0 to 3.3 (runs ``drc-extra-1`` to ``drc-extra-7``) and found no marker in any.
 - Hold in capture was not timed, because no constraint file describes that mode. The bypass delay cells match the trees' arrivals to those of the functional mode, so the functional hold results are the closest guide.
 - The timing models were not compared with a flat timing run of the block inside a chip, since no chip exists yet. The first flat run at the chip, with ``nzara_dil.physical.v`` and the parasitics, should compare the boundary paths with the models.
 - A metal-only fix was rehearsed on release 3.2's layout (run ``metal-1``), with four gate rebuilds and one revision bit. A fix that changes the block's function, a hold fix, a fix that needs a register, and one that needs more gates of a kind than a group holds were not tried. No view was written from the rehearsal's layout.

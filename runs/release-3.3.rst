@@ -6,8 +6,10 @@ operations of frames handed to the lanes before a core reset, and no timing
 session followed the registers' clear arcs, so the paths from a clearing
 register into running domains, which the specification says are timed,
 were never timed. This record covers the measurement on release 3.2's
-layout (run ``clear-arcs-1``), the trial layouts (run ``route-9``) and the
-release run (``signoff-14``).
+layout (run ``clear-arcs-1``), the trial layouts (run ``route-9``), the
+first release layout (``signoff-14``), which missed four limits that
+release 3.2 had met, and the release run of the layout that mends them
+(``signoff-15``, with the trials of run ``route-10``).
 
 Stale operations
 ----------------
@@ -76,7 +78,7 @@ synchronized reset: 18 of 18 runs pass, and four faulty inputs fail
 readout's ``switch_wait`` and ``pending`` corrupts ``CLOSES_HELD`` or stalls
 the readout, which is why those paths keep one cycle.
 
-On release 3.3's layout (``signoff-14``, ``make clear-arcs``):
+On release 3.3's first layout (``signoff-14``, ``make clear-arcs``):
 
 .. code-block:: text
 
@@ -134,8 +136,8 @@ smaller netlist one crossbar spare group found no free place within 40 rows
 and 200 um of its target, so the spare search now goes to 80 rows and 400
 um, nearest first.
 
-Release run
------------
+First layout
+------------
 
 Run ``signoff-14``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
 clone of commit ``3055986`` with an empty build folder, on 8 jobs, beside
@@ -180,12 +182,123 @@ with the RTL, the bench on its faulty copies, the reset-garbage runs with
 their faulty inputs, and the simulation checks, among them the comparison
 with release 2.1 and its failing copies.
 
-The half tree's latest sinks arrive at 3.265 ns where release 3.2's latest
-half register arrived at 2.885 ns, and ``close_toggle`` climbed three
-levels of its tree for the readout's clock gates, as built 0.92 ns behind
-them (0.66 in release 3.2). The tree builder's result moves between layouts
-of the same flow (floorplan document, section Clock trees); this one was
-not traced further, and no other layout of these constraints was built.
+The half tree's latest sinks arrived at 3.265 ns where release 3.2's
+latest half register arrived at 2.885 ns. Run ``route-10`` traced them to
+the tree stage: the crossing-gate script had hung ``close_toggle``'s clock
+wire on a ``sg13g2_buf_2`` three levels up, which slowed the 93 sinks below
+it by 0.16 ns, and the tree builder had left ``sg13g2_inv_2`` cells on the
+long nets of the register file's gated subtrees, which route to 40 to 60%
+more capacitance than its estimate. This layout was never handed off.
+
+Release run
+-----------
+
+Commit ``c5c6104`` takes a moved crossing register's clock through a tap
+buffer beside the tree net's driver and sizes every clock buffer or
+inverter whose estimated slew exceeds the leaves' aim one step up after the
+trees are built (494 cells in two rounds), and ``90a46fb`` takes the three
+met rows out of ``signoff/pending``. The RTL and the constraints are those
+of ``7be94fd``. Run ``signoff-15``: ``make signoff SIGNOFF_FLAGS=--record``
+in a fresh clone of ``90a46fb`` with an empty build folder, on 8 jobs. It
+built the layout from synthesis to GDS in 17 minutes, identical in
+every figure to ``route-10``'s trial 5, ran every own check of the final
+layout, the faulty-input runs and the simulation checks, all passing, and
+then the sign-off command:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 582 s
+   PASS  slack        36 of 36 items passed, 584 s
+   PASS  lvs          10 of 10 items passed, 1052 s
+   PASS  drc          3 of 3 items passed, 1106 s
+   PASS  power        4 of 4 items passed, 1168 s
+   PASS  clocks       16 of 16 items passed, 1257 s
+   PASS  ir           2 of 2 items passed, 1360 s
+   PASS  rtl          7 of 7 items passed, 1941 s
+   SIGNOFF PASS nzara_dil: 30 passed; not applicable: frozen, levels, faults, record
+   make signoff: every step passed
+
+Every own check passed, among them the clock report at both corners in
+both modes (below), the utilization (64.00%, 63.997%), the GDS layers, the
+routed-layout check, the floorplan and pin checks with their broken copies,
+the clear-arc report with its faulty copy, the equivalence of the routed
+netlist with the RTL, the bench on its faulty copies, the reset-garbage
+runs (18 of 18) with their four faulty inputs, and the simulation checks,
+among them the comparison with release 2.1 and its failing copies. The
+paths through clears (``make clear-arcs``):
+
+.. code-block:: text
+
+   func   slow   setup       38499          0      0.231
+   func   slow   hold        38499          0      1.235
+   func   fast   setup       38499          0      2.543
+   func   fast   hold        38499          0       0.51
+   shift  slow   setup           0          0       none
+   shift  fast   setup           0          0       none
+
+The clock report at the sign-off's parasitics:
+
+.. code-block:: text
+
+   clock        corner   sinks      min     mean      max     skew    limit  verdict
+   core_clk     slow     13292    2.305    2.592    2.718    0.414    3.000  pass
+   half_clk     slow      1288    2.344    2.517    2.666    0.322    3.500  pass
+   quarter_clk  slow      4344    2.360    2.519    2.697    0.337    3.500  pass
+   scan_clk     slow     18924    2.284    2.550    2.718    0.434    3.000  pass
+   core_clk     fast     13292    1.025    1.150    1.236    0.211    3.000  pass
+   half_clk     fast      1288    1.003    1.072    1.135    0.132    3.500  pass
+   quarter_clk  fast      4344    1.013    1.077    1.149    0.135    3.500  pass
+   scan_clk     fast     18924    0.985    1.123    1.237    0.251    3.000  pass
+
+The worst crossing pair differs by 0.488 ns at the slow corner
+(``close_toggle`` into the readout's capture gate) and 0.197 ns at the
+fast one. ``close_toggle`` moved up two levels through its tap and took no
+trim buffer.
+
+The sign-off's worst setup is +0.184 ns (functional, slow: delay-line
+memory 2's read data into the deinterleaver's read register), its worst
+hold +0.089 ns (functional, fast: bank 7's merge engine write valid into its
+SRAM's ``B_MEN``; +0.104 ns in shift mode), the port registers lie within
+0.172 ns of their clock's mean (half clock, slow), the clock slew at the
+register pins is 80.9 ps at the typical corner, the power on the workload
+132.1 mW and the static drop 0.063%. The whole run took 60 minutes, 32 of
+them in the sign-off command. ``runs/signoff.csv`` holds its figures.
+
+Release bars
+------------
+
+``signoff run signoff/nzara_dil.toml --release`` ran on the same build
+after the recording run, with its own output folder (run ``signoff-15r``,
+30 minutes, beside CI's run on a clean clone of ``90a46fb``):
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 544 s
+   PASS  slack        36 of 36 items passed, 564 s
+   PASS  lvs          10 of 10 items passed, 1096 s
+   PASS  power        4 of 4 items passed, 1175 s
+   PASS  drc          3 of 3 items passed, 1182 s
+   PASS  clocks       16 of 16 items passed, 1232 s
+   PASS  ir           2 of 2 items passed, 1356 s
+   PASS  rtl          7 of 7 items passed, 1795 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nzara_dil: 31 passed; not applicable: frozen, levels, faults
+
+It held the figures to the new ``runs/signoff.csv``. The one row of
+``signoff/pending``, ``window_follow_rate``, is the project's own.
+
+Hand-off
+--------
+
+``make signoff`` made the hand-off views after the clock report (the
+``views`` stage, 70 s), and ``make handoff`` on the same build then found
+them up to date and checked that all 20 views and the ``MANIFEST`` are
+there. Each hand-off SPEF is the flow's final extraction of its corner,
+which equals the sign-off's on every one of 126,464 nets (run
+``correlation-2``).
+
 
 Before and after
 ----------------
@@ -195,51 +308,61 @@ Before and after
 
    * - Figure
      - Release 3.2 (``signoff-11``)
-     - Release 3.3 (``signoff-14``, ``signoff-14b``)
+     - Release 3.3, first layout (``signoff-14``, ``signoff-14b``)
+     - Release 3.3 (``signoff-15``)
    * - ``REVISION``, ``QUEUE_DROPS`` after the first overload and a core reset
      - 0x03020000, 70
+     - 0x03030000, 0
      - 0x03030000, 0
    * - Paths through clears, functional endpoints and misses
      - not timed (38,499 and 12,457 in ``clear-arcs-1``)
      - 38,499 and 0
+     - 38,499 and 0
    * - Synthesized cells (sign-off's count)
      - 101,862
+     - 102,095
      - 102,095
    * - Cells on the layout, utilization
      - 126,603, 63.92%
      - 126,686, 64.02%
+     - 126,583, 64.00%
    * - Setup and hold slack, worst (sign-off)
      - +0.258 ns, +0.067 ns
      - +0.093 ns, +0.087 ns
-   * - Latest register, slow: core, half, quarter
-     - 2.783, 2.885, 2.839 ns
-     - 2.781, 3.265, 2.956 ns
+     - +0.184 ns, +0.089 ns
+   * - Latest register, slow: core, half, quarter, scan
+     - 2.783, 2.885, 2.839, 2.800 ns
+     - 2.781, 3.265, 2.956, 3.194 ns
+     - 2.718, 2.666, 2.697, 2.718 ns
    * - Skew, slow: core, half, quarter, scan
      - 0.42, 0.45, 0.29, 0.45 ns
      - 0.435, 0.670, 0.313, 0.849 ns
+     - 0.414, 0.322, 0.337, 0.434 ns
    * - Crossing pairs, worst (slow, fast)
      - 0.335, 0.240 ns
      - 0.713, 0.168 ns
+     - 0.488, 0.197 ns
    * - Port skew, worst (sign-off)
      - 0.332 ns
      - 0.350 ns (half clock)
+     - 0.172 ns (half clock)
    * - Power on the workload (typical), static IR drop
      - 132.7 mW, 0.070%
      - 132.2 mW, 0.061%
+     - 132.1 mW, 0.063%
 
 Not checked
 -----------
 
-The kit's extra DRC rules did not run on release 3.3's layout. The flow's
-correlation with the sign-off (``make correlation``) was not run again;
-the flow is release 3.2's but for the spare search. No hand-off view was
-written. ``signoff run --release`` was not run, since the own checks fail. The multicycle paths through clears rest on the reasons in
-the constraints and on ``make reset-garbage``, whose injections cover the
+The kit's extra DRC rules ran once on this layout and found no marker in 862 rules (``drc-extra-7``). The multicycle paths through clears rest on the reasons in the
+constraints and on ``make reset-garbage``, whose injections cover the
 resets of six bench runs, not every reset edge. The sign-off's bench build
 rejects SystemVerilog's consecutive repetition (``[*16]``), and the
 sign-off forbids a bench that reaches inside the design, so the reset
 length is measured in the bound reset-garbage module and not in the
-sign-off's own bench runs.
+sign-off's own bench runs. The tree-stage changes were built with one aim
+for the clock cells' slew (the leaves' aim) and one placement; the layout's
+utilization lies 0.003 point inside the band (``route-10``).
 
-CI passed on a clean clone of ``7be94fd`` with an empty ``HOME`` in 37
-minutes, beside ``signoff-14b``.
+CI passed on a clean clone of ``90a46fb`` with an empty ``HOME`` in 33
+minutes, beside ``signoff-15r``.

@@ -426,5 +426,55 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 2.233
      - ``release-3.3.rst``
+   * - ``route-10``
+     - ``7be94fd`` to ``c5c6104``
+     - the half tree of ``signoff-14`` traced; five trial layouts to GDS with a tap buffer for a moved crossing register, without the clear arcs at placement, and slow clock cells sized at global routing or at the tree stage; trial 5 (``c5c6104``) meets every clock limit and the utilization band (64.00%)
+     - +0.169
+     - 0
+     - +0.089
+     -
+     - 0
+     - 2.231
+     - ``route-10.rst``
+   * - ``signoff-15``
+     - ``90a46fb``
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: release 3.3, SIGNOFF PASS with 30 checks and every own check passing
+     - +0.184
+     - 0
+     - +0.089
+     -
+     - 0
+     - 2.231
+     - ``release-3.3.rst``
+   * - ``signoff-15r``
+     - ``90a46fb``
+     - ``signoff run --release`` on ``signoff-15``'s build: SIGNOFF PASS with 31 checks, the record held
+     - +0.184
+     - 0
+     - +0.089
+     -
+     - 0
+     - 2.231
+     - ``release-3.3.rst``
+   * - ``correlation-2``
+     - ``90a46fb``
+     - the flow's SPEF and timing of ``signoff-15``'s layout against its sign-off's: SPEF equal on every net at three corners, clock pins within 3.6 ps
+     - +0.169 (flow), +0.184 (sign-off)
+     -
+     - +0.089
+     -
+     -
+     - 2.231
+     - ``correlation-2.rst``
+   * - ``drc-extra-7``
+     - ``90a46fb``
+     - the kit's extra DRC rules on ``signoff-15``'s layout: 862 rules, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc-extra-7.rst``
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``, which the sign-off command writes with ``--record`` and holds later runs to.
